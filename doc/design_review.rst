@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it and had only the requirements and the plan. Each finding below was shown
+with a failing case, and the plan was fixed before the RTL was written. A
+second reading of the plan added S1 to S3. No requirement was eased. The last
+column names the testbench run (``+test=NAME``) or flow step that covers the
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Words paired by the index of passing tracks couple the lanes. With all 256 tracks passing on lane 0 and every second one on lane 1, lane 0 can run only 8 fields ahead and its last track is taken near cycle 370, over the 340-cycle rate.
+     - high
+     - Words are filled by arrival index. Every beat is stored, failing and null beats with the valid bit clear, and the 8-field buffers absorb only the finder's skew.
+     - ``skew``: full rate, unequal pass rates, event interval at most 340
+   * - R2
+     - A registered ``rec_ready``, ``s_axi_bready`` or ``s_axi_rready`` is seen one edge late, so a beat or response is lost or sent twice.
+     - high
+     - The three drive their output stage's load enable directly. Budgets 443 ps for ``rec_ready`` (output stage at the east edge) and 976 ps for the AXI ones.
+     - ``backpressure`` and ``random``: random ready on all three, every record and response checked. Placed timing of the ``rec_ready`` path.
+   * - R3
+     - A one-track event right behind a full one waits for the full event's association and jet search, and its record ends 609 cycles after its last track.
+     - high
+     - A last beat is taken only 136 cycles after the previous event ended and with every copy it needs free. Latency counts from the edge that took it.
+     - ``short_after_full``: latency at most 520 for every record. Every run fails on a latency over 520.
+   * - R4
+     - One track of weight 20 in bin 100 gives window sums of 20 at bins 99 to 101. A strict test finds no peak, a loose one finds three.
+     - high
+     - The key (window sum, own sum) must be greater than the two lower bins and at least the two higher ones, so one bin of a flat top passes. Seeds use the same one-sided rule.
+     - ``corner_cases`` (case ``peaks``) and the model's own test of the one-bin case
+   * - R5
+     - The two-port macros have no reset. After a core reset in mid-event, old counts stay in the copies and can outrank the true vertex.
+     - high
+     - After each core reset all eight two-port macros are written to zero in parallel, 128 cycles, before any lane is ready.
+     - ``reset_core``: reset in mid-event, then records equal to the model's. Gate-level simulation from random and all-ones starts.
+   * - R6
+     - Tracks in bins 100 and 101 share word 25. Forwarding one bin leaves the other bin's read, which meets the write of that word, without a valid source.
+     - high
+     - Whole 64-bit words are forwarded by word address from every write in flight. The macro models return garbage on a read of a word being written.
+     - ``corner_cases`` (case ``same_word``)
+   * - R7
+     - The record holds four vertex slots, so ``NUM_VERTICES`` can only lower the cell count from the planned 4.
+     - medium
+     - Accepted. ``NUM_VERTICES`` runs 2 to 4. The planned size is corrected in the specification from the first synthesis, never padded or cut.
+     - First synthesis count and setting in the run records
+   * - R8
+     - The SRAM budgets left out the OCV derate (252 ps read data, not 240), and the macros' 55 ps derated hold exceeds a flip-flop's clock-to-q at every macro input.
+     - medium
+     - Budgets use 252 ps and 58 ps setup. Hold buffers at the 1,404 macro inputs are planned, or the macro clock pins are brought early.
+     - Placed timing with the macro derates in the flow constraints
+   * - R9
+     - No ASAP7 scan flip-flop has an asynchronous reset, so a reset cannot assert asynchronously.
+     - low
+     - Reset is asserted synchronously, two edges after the pin falls, with the clock running.
+     - ``reset_core`` and ``reset_axi``: each reset alone in mid-traffic with an access in the first cycle after it
+   * - S1
+     - A registered ``lane*_ready`` cannot refuse a last beat. A null event's last beat offered one cycle after a full event's is taken at once, and its record ends at cycle 610.
+     - high
+     - ``lane*_ready`` is one gate of two registered permissions and ``lane*_last``, which leaves 161 ps pin to pin. The permission is updated from the boundary register that took the last beat.
+     - ``short_after_full``. Placed timing of the ``lane*_last`` to ``lane*_ready`` path.
+   * - S2
+     - Skew between the two clock pins is not bounded. A ``clk`` to ``axi_clk`` path closed at zero hold slack fails by 22 ps if ``axi_clk`` arrives 30 ps late, and no Liberty view of the block shows it.
+     - medium
+     - A limit of 15 ps between the clock pins is given to chip integration and added to the setup and hold uncertainty of every path between the two clocks.
+     - Flow and sign-off constraints (inter-clock uncertainty), integration notes
+   * - S3
+     - Clamping missing px and py at every addition depends on track order. Forty 127 GeV tracks at phi 0 then forty at phi π give -15,745 instead of 0.
+     - medium
+     - px and py are summed in 21-bit signed accumulators and clamped only when the record is formed. The model does the same.
+     - ``corner_cases`` (case ``saturation``, balanced event) and the model's own test

@@ -1,0 +1,271 @@
+Vertexer specification
+======================
+
+The vertexer finds the primary vertex of each Level-1 trigger event from the
+z0 of its tracks. Tracks arrive from the track finder on two lanes, one track
+per lane per cycle. Each lane fills its own z0 histogram and every beat is
+stored. When an event has ended, a scan adds the two histograms and picks up
+to ``NUM_VERTICES`` candidate vertices. The stored tracks are then read once
+and associated to each candidate, which gives each vertex its track count,
+scalar pT and missing px and py. Tracks of the primary vertex also fill a
+phi-eta pT map per lane, in which a 3x3 local-maximum search finds eight jet
+seeds. The vertices and seeds leave as one four-beat record.
+
+The block is hardened flat on ASAP7 with ten SRAM macros and runs at
+1.0625 GHz (941 ps) at the slow corner (SS, 0.63 V, 100 C). It sustains one
+event of 512 tracks every 340 cycles, and each record ends at most 520 cycles
+after its event's last track. The ports, track word, record and registers are
+given in the interface description, which this page uses without repeating.
+
+Processing
+----------
+
+All widths below are exact. No intermediate value overflows unless a
+saturation or clamp is stated.
+
+Quality cuts and weight
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A beat passes when all of these hold, with the cut values of the
+``CUT_CHI2``, ``CUT_STUBS`` and ``CUT_PT`` registers:
+
+* ``trk_valid`` is 1;
+* ``chi2_rphi`` is at most the ``chi2_rphi`` maximum;
+* ``chi2_rz`` is at most the ``chi2_rz`` maximum;
+* ``stub_count`` is at least the ``stub_count`` minimum;
+* ``pt`` is at least the ``pt`` minimum.
+
+Its weight is min(``pt`` >> 3, 508), a 9-bit value in 0.25 GeV steps that
+saturates at 127 GeV. Only passing beats count anywhere below.
+
+Derived fields
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Rule
+   * - z bin
+     - 8
+     - bits 11:4 of ``z0`` + 2048, so bin 128 starts at z0 = 0
+   * - window index
+     - 4
+     - bits 14:11 of min(\|``tanl``\|, 32767)
+   * - eta bin
+     - 4
+     - the number of *k* in 0 to 14 with ``tanl`` >= ``ETA_EDGE[k]``, signed compare
+   * - phi bin
+     - 5
+     - bits 11:7 of ``phi0``
+
+Histogram
+^^^^^^^^^
+
+Each lane has a histogram of 256 bins with 16-bit sums. A passing beat adds
+its weight to the bin of its z bin, and a sum that would pass 65,535 stays at
+65,535 and sets the record's histogram-saturated flag. Both lanes' histograms
+start every event at zero.
+
+Peaks
+^^^^^
+
+For bin *i*, h[*i*] is the sum of the two lanes' bins (17 bits, not
+clamped), and the window sum w[*i*] = h[*i* - 1] + h[*i*] + h[*i* + 1] (19
+bits), where bins outside 0 to 255 count as zero. The key of bin *i* is the
+pair (w[*i*], h[*i*]), compared on w first and on h when the w are equal.
+Keys of bins outside 0 to 255 are (0, 0).
+
+Bin *i* is a peak when all of these hold:
+
+* w[*i*] > 0;
+* its key is greater than the keys of bins *i* - 1 and *i* - 2;
+* its key is greater than or equal to the keys of bins *i* + 1 and *i* + 2.
+
+Exactly one bin of a flat top passes, the lowest. The peaks with the
+``NUM_VERTICES`` highest keys become the vertices, in falling order of key;
+of two equal keys the lower bin comes first. The vertex count is the number
+of vertices found, 0 to ``NUM_VERTICES``.
+
+Association
+^^^^^^^^^^^
+
+For vertex *v* with z bin *b*, the centre in z0 units is
+c = 16 *b* + 8 - 2048. A passing beat is associated to vertex *v* when
+\|z0 - c\| <= ``WINDOW[window index]``. A beat can be associated to several
+vertices, and counts in each of them.
+
+For each vertex the block sums, over its associated beats:
+
+* the track count (10 bits);
+* the scalar pT, the sum of weights (18 bits, saturating at 2^18 - 1, which
+  512 tracks cannot reach);
+* px and py, each track's signed components (below), in 21-bit signed
+  accumulators that no event can overflow.
+
+The record's missing px is -(sum of px) and missing py is -(sum of py), each
+clamped to -65,536 to 65,535 only when the record is formed. A clamp sets the
+sum-saturated flag. Because the sums are exact until then, the result does
+not depend on the order of the tracks.
+
+Track components
+^^^^^^^^^^^^^^^^
+
+Let q = ``phi0`` bits 11:10 and *a* = ``phi0`` bits 9:4. With T = the
+``COS`` table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - cos
+     - sin
+   * - 0
+     - +T[*a*]
+     - +T[63 - *a*]
+   * - 1
+     - -T[63 - *a*]
+     - +T[*a*]
+   * - 2
+     - -T[*a*]
+     - -T[63 - *a*]
+   * - 3
+     - +T[63 - *a*]
+     - -T[*a*]
+
+The magnitude of each component is (weight * T + 512) >> 10, which is the
+product rounded half up to 1/16 GeV, at most 2,031. The component carries
+the sign of the table row. A track therefore gives the same magnitudes at
+phi and at phi + π.
+
+Jet map
+^^^^^^^
+
+Each lane has a map of 32 phi bins by 16 eta bins with 16-bit cells. Every
+beat associated to vertex slot 0 (the primary vertex) adds its weight to the
+cell (phi bin, eta bin) of its lane's map. A cell that would pass 65,535
+stays there and sets the jet-saturated flag. An event with no vertex fills
+nothing. Both maps start every event at zero.
+
+Jet seeds
+^^^^^^^^^
+
+The cell value c[phi][eta] is the sum of the two lanes' cells (17 bits). The
+scan order of a cell is n = 16 phi + eta. Cell (phi, eta) is a seed when
+c > 0 and, for each of its eight neighbours (phi ± 1 modulo 32, eta ± 1,
+where a neighbour with eta outside 0 to 15 is left out), c is greater than
+the neighbour's value when the neighbour's n is lower, and at least the
+neighbour's value when its n is higher. The eight seeds with the highest c
+are kept, in falling order of c, and of two equal values the lower n comes
+first. The seed's pT in the record is min(c, 65,535), and a clamp sets the
+jet-saturated flag.
+
+Event sequence
+--------------
+
+Events pass through the block in order, each in these steps, timed in
+cycles from the edge that took the event's later last beat (the event end)
+when every unit is free and lanes run at one beat a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Ends at
+   * - Histogram pipeline drains
+     - 4
+     - 4
+   * - Peak scan, 64 words of 4 bins, and peak pipeline
+     - 70
+     - 74
+   * - Association, one track pair a cycle for each track pair of the event, and pipeline
+     - up to 262
+     - 336
+   * - Jet search, 128 words with phi wrap, and pipeline
+     - 135
+     - 471
+   * - Record, four beats
+     - 4
+     - 475
+
+The association reads only the track pairs that the event holds, so a short
+event is associated in a few cycles.
+
+Each histogram, track buffer and jet map exists twice (copies a and b), and
+event *n* uses copy *n* mod 2 of each. A copy is held from the first write of
+its event until the unit that reads it has finished: the histogram until the
+peak scan has read and cleared it, the track buffer until the association
+has read it, and the jet map until the jet search has read and cleared it.
+
+Admission of last beats
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A short event right behind a full one would otherwise wait for the full
+event's association and jet search and end about 609 cycles after its last
+track. The block therefore takes a lane's last beat only when all of these
+hold, which bounds every record to 520 cycles after its event end:
+
+* at least 136 cycles (one jet-search period) have passed since the
+  previous event ended;
+* the lane has not already taken the last beat of an event that has not
+  ended;
+* every copy that the event uses is free of earlier events, including the
+  jet map copy that its association will fill.
+
+The permission is a register, and ``lane*_ready`` is formed from it and
+``lane*_last`` in one gate, so the port can refuse a last beat in the same
+cycle in which it takes ordinary beats.
+
+Backpressure
+^^^^^^^^^^^^
+
+The track buffer has no write mask, so word *i* is written when track *i* of
+both lanes is known. A per-lane buffer of 8 fields absorbs skew between the
+lanes, and a lane that runs 8 beats ahead of the other is held off. A lane
+that has sent its last beat contributes invalid halves for the remaining
+words.
+
+When ``rec_ready`` is low the record waits on the port, the next results
+wait in the jet search and the association, and new events are refused at
+the lanes once the copies they need are held. No result is dropped.
+
+Clocks and resets
+-----------------
+
+``clk`` runs the whole datapath. ``axi_clk`` runs the AXI slave and the
+register file, and is divided from ``clk`` outside the block with its rising
+edges on every second ``clk`` edge. The two are timed together as one
+synchronous system. The core reads the configuration registers directly,
+since a path from ``axi_clk`` to ``clk`` has a full ``clk`` period. A level
+that passes from ``clk`` to ``axi_clk`` must hold for two ``clk`` cycles,
+because ``axi_clk`` samples on every second edge only. ``STATUS`` is built
+from such levels.
+
+The clock pins must arrive at the block within 15 ps of each other. The
+constraints add this skew to the uncertainty of every path between the two
+clocks, and chip integration must meet it.
+
+Each reset passes through a two-stage synchronizer in its own domain and is
+applied synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset. What each reset does alone is given in the interface description,
+section "Resets".
+
+Test and power
+--------------
+
+Every flip-flop is replaced by a scan flip-flop and stitched into one of 40
+chains of equal length, ordered by placement. The ``axi_clk`` flip-flops are
+in chains of their own. In shift mode both clocks run at 5 ns with
+``scan_en`` at 1.
+
+Clock gates with a test enable on ``scan_en`` stand in front of every
+register group that has an enable: pipeline stages by their valid, the
+vertex accumulators by their association bit, line buffers, and table
+registers by their write strobe. At least 92% of flip-flops sit behind a
+gate. Enables and isolation controls are registered one stage ahead and
+duplicated per unit, so that no enable drives more than one unit. The
+multiplier operand registers load only for a passing track that is
+associated to some vertex, and each vertex's accumulators load only for its
+own tracks.
