@@ -1,0 +1,32 @@
+// Two-port 64x64 register file model
+module fakeregfile_64x64 (
+  input              rclk,
+  input              ren_in,
+  input      [5:0]   raddr_in,
+  output reg [63:0]  rdata_out,
+  input              wclk,
+  input              wen_in,
+  input      [5:0]   waddr_in,
+  input      [63:0]  wdata_in,
+  input      [63:0]  wmask_in
+);
+
+  reg [63:0] memory [0:63];
+
+  // read, inverted when the word is written in the same cycle
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in)
+        rdata_out <= ~memory[raddr_in];
+      else
+        rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // write the bits of the mask
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
