@@ -197,11 +197,11 @@ four beats on ``rec_data``. Beat *b* carries record bits 128 *b* + 127 to
    * - 18:16
      - Vertex count, 0 to ``NUM_VERTICES``
    * - 19
-     - Histogram saturated: a bin of either lane's histogram reached its 65,535 limit in this event
+     - Histogram saturated: an add to a bin of either lane's histogram would have passed 65,535 in this event
    * - 20
      - Sum saturated: a vertex's missing px or py was clamped
    * - 21
-     - Jet saturated: a cell of either lane's map reached its 65,535 limit, or a seed's pT was clamped
+     - Jet saturated: an add to a cell of either lane's map would have passed 65,535, or a seed's pT was clamped
    * - 31:22
      - Zero
    * - 32 + 70 *k* + 69 to 32 + 70 *k*

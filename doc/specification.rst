@@ -135,7 +135,7 @@ Let q = ``phi0`` bits 11:10 and *a* = ``phi0`` bits 9:4. With T = the
      - -T[*a*]
 
 The magnitude of each component is (weight * T + 512) >> 10, which is the
-product rounded half up to 1/16 GeV, at most 2,031. The component carries
+product rounded half up to 1/16 GeV, at most 2,032. The component carries
 the sign of the table row. A track therefore gives the same magnitudes at
 phi and at phi + π.
 
