@@ -236,6 +236,152 @@ format) and ``seed_sat`` (held, a seed's pT was clamped).
 ``cfg_cos[767:0]`` straight from its registers, and reads
 ``status_core_ready``, ``status_busy`` and ``status_record_count[15:0]``.
 
+``vtx_lane_in`` takes the lane port of the interface description
+(``lane_valid``, ``lane_last``, ``lane_data[95:0]``, ``lane_ready``) and the
+cut and eta-edge configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Use
+   * - ``lane_enable``
+     - in
+     - Level, the lane may raise ``lane_ready``. Low until the memory clear is over
+   * - ``last_permit``
+     - in
+     - The lane may take a last or 256th beat in the next cycle. The lane registers it as the second term of ``lane_ready``
+   * - ``lead_permit``
+     - in
+     - The lane may raise ``lane_ready`` in the next cycle without running more than 8 beats ahead of the other lane
+   * - ``port_ready``
+     - out
+     - The registered first term of ``lane_ready``
+   * - ``beat_taken``, ``last_taken``
+     - out
+     - The beat in the boundary register was taken, and it ends the lane's part of an event
+   * - ``open``
+     - in
+     - Pulse, pass the beats of the next event downstream
+   * - ``drained``
+     - out
+     - The lane has issued its last beat of the event, and its pipeline is empty
+   * - ``space``
+     - in
+     - The lane may issue a beat in this cycle
+   * - ``issue``, ``issue_last``
+     - out
+     - A beat enters the lane pipeline, and it is the lane's last of the event
+   * - ``field_valid``, ``field_last``, ``field[63:0]``
+     - out
+     - Stored field of every issued beat, two cycles after ``issue``
+   * - ``upd_valid``, ``upd_bin[7:0]``, ``upd_weight[8:0]``
+     - out
+     - Update of the lane's histogram fill, for passing beats only
+
+``vtx_track_store`` takes ``field_valid``, ``field_last`` and ``field`` of
+each lane with the suffix ``_l0`` or ``_l1``, and serves the association's
+``tb_rd_en``, ``tb_rd_addr[7:0]`` and ``tb_rd_data[127:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Use
+   * - ``issue_l0``, ``issue_last_l0``, ``issue_l1``, ``issue_last_l1``
+     - in
+     - The lanes' ``issue`` and ``issue_last``
+   * - ``space_l0``, ``space_l1``
+     - out
+     - Registered. Low while the lane is 8 beats ahead of the other lane and the other lane has not issued its last beat
+   * - ``open``
+     - in
+     - Pulse, the next event's words start at address 0
+   * - ``wr_sel``
+     - in
+     - Copy that words go to. Changes only with ``open``
+   * - ``store_done``
+     - out
+     - Level, both lanes have ended and every word of the event is written
+   * - ``rd_sel``
+     - in
+     - Copy that the association reads
+   * - ``word_count[8:0]``
+     - out
+     - Words of the event held in copy ``rd_sel``
+
+``vtx_record`` drives the record port of the interface description
+(``rec_valid``, ``rec_last``, ``rec_data[127:0]``, ``rec_ready``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Use
+   * - ``bank_load[1:0]``
+     - in
+     - Pulse, capture ``vtx_slots``, ``sum_sat``, ``vtx_count`` and ``hist_sat`` into the bank of that parity
+   * - ``vtx_slots[279:0]``, ``sum_sat``
+     - in
+     - From the association
+   * - ``vtx_count[2:0]``, ``hist_sat``
+     - in
+     - From the event controller, held for the association
+   * - ``form``
+     - in
+     - Pulse, form the record of the next bank in event order
+   * - ``seeds[199:0]``, ``seed_sat``
+     - in
+     - From the jet search
+   * - ``jet_sat``
+     - in
+     - A cell of either lane's map copy saturated
+   * - ``record_free``
+     - out
+     - Registered, the record register can take the next record
+   * - ``record_sent``
+     - out
+     - Pulse, one cycle after beat 3 was taken
+
+``vtx_event_ctrl`` drives the lanes' ``lane_enable_l*``, ``last_permit_l*``,
+``lead_permit_l*`` and ``open_l*`` and reads their ``port_ready_l*``,
+``beat_taken_l*``, ``last_taken_l*`` and ``drained_l*``. Toward the fills it drives ``hist_sel_l*`` and
+``jet_sel_l*`` (``upd_sel``), ``hist_sat_clear_l*`` and ``jet_sat_clear_l*``,
+``hist_clear_l*`` and ``jet_clear_l*`` (``mem_clear``) and ``clear_addr``,
+and it reads ``hist_idle_l*``, ``jet_idle_l*``, ``hist_sat_l*`` and
+``jet_sat_l*``. The remaining ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Use
+   * - ``store_open``, ``store_wr_sel``, ``store_rd_sel``, ``store_done``
+     - out, in
+     - To ``open``, ``wr_sel``, ``rd_sel`` and from ``store_done`` of the track store
+   * - ``peak_start``, ``peak_sel``, ``peak_done``, ``peak_vtx_count``, ``peak_vtx_bins``
+     - out, in
+     - The peak scan. ``peak_sel`` also drives ``scan_sel`` of both histogram fills
+   * - ``assoc_start``, ``assoc_done``
+     - out, in
+     - The association
+   * - ``cand_vtx_count[2:0]``, ``cand_vtx_bins[31:0]``, ``cand_hist_sat``
+     - out
+     - Candidate register, loaded from the peak scan as the association starts and held until it starts again
+   * - ``search_start``, ``search_sel``, ``search_done``
+     - out, in
+     - The jet search. ``search_sel`` also drives ``scan_sel`` of both jet fills
+   * - ``bank_load[1:0]``, ``form``, ``form_jet_sat``, ``record_free``, ``record_sent``
+     - out, in
+     - The record
+   * - ``status_core_ready``, ``status_busy``, ``status_record_count[15:0]``
+     - out
+     - To the register file. Each level holds for at least two cycles
+
 Wrappers
 ^^^^^^^^
 
@@ -252,3 +398,92 @@ Wrappers
      - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
    * - ``vtx_sync``
      - ``clk``, ``d``, ``q``: two flip-flops
+
+Event controller
+----------------
+
+The event controller follows each event twice. At the lane port it decides
+when a last beat may be taken. Behind the lanes it opens each event, starts
+every unit on the event's copies in order and forms the record. Every start
+and select is a register, so a start takes effect one cycle after its
+conditions hold. The open of the next event is the one exception, which the
+lanes and the track store take in the cycle in which it is decided. Events are counted modulo 8 at each step, which is enough
+because no more than four events are ever in the block.
+
+Admission of last beats
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A lane's last beat, or its 256th beat of an event, is taken only in a cycle
+in which the lane's registered permission is 1. The permission for the next
+cycle is given when all of these hold:
+
+* 134 cycles have passed since the edge that ended the previous event, so
+  the beat is taken at least 136 cycles after it;
+* the event's port count leads the count of finished jet searches by at
+  most 1, so every copy that the event uses is free;
+* the lane has not taken its last beat of the event, and the event is not
+  ending in this cycle;
+* the phase bit, which toggles every cycle, is 0.
+
+The boundary register shows a taken beat one cycle after its edge, so a
+last beat taken on one edge cannot withdraw the permission for the next
+cycle. The phase bit removes the permission in that cycle instead, so a
+lane can take at most one last beat in two cycles. Both lanes see the same
+phase, so last beats that both lanes offer in one cycle are permitted or
+refused alike.
+The lane applies the same permission to its ready when its next beat could
+be the 256th.
+
+Lead at the port
+^^^^^^^^^^^^^^^^
+
+No lane may hold more than 8 beats that wait for the other lane. While both
+lanes are in one event, a lane's lead is its beat count minus the other
+lane's. Once a lane has taken its last beat, its beats of the next event add
+to whatever lead it kept in the event that has not ended. The controller
+keeps the lead and the beats taken into the next event, and gives
+``lead_permit`` for the next cycle when the lead, with the beat that the
+lane may take in this cycle, is at most 7. The track store applies the same
+limit of 8 to the beats that the lanes issue, which bounds its skew buffers.
+
+Events behind the lanes
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane issues beats of one event at a time. After its last beat it holds
+further beats in its skid buffer until the next event is opened, which lowers
+``lane_ready`` once the skid buffer is full. The event is in when both lanes
+are drained, both histogram fills are idle and the track store is done. The
+table gives the condition of each step. Copy *n* mod 2 belongs to event *n*
+in every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Starts when
+   * - Open the next event (lanes, histogram ``upd_sel``, track store ``wr_sel``)
+     - The current event is in and every association before it has finished
+   * - Peak scan
+     - An event is in that has not been scanned, the scan is idle and its last result has been taken
+   * - Association (loads the candidate register, ``rd_sel`` and the jet fills' ``upd_sel``)
+     - A peak result is waiting, the association is idle, the jet search of the event two before has finished and the record bank of the parity is free
+   * - Jet map written
+     - The association is done and both jet fills are idle one cycle later
+   * - Jet search
+     - A jet map is written and not searched, the search is idle and its last seeds have been taken
+   * - Record formed
+     - Seeds are waiting and the record register is free
+
+The histogram saturation flags of the copy are taken as the peak scan ends
+and cleared in the next cycle. The jet-map flags are taken and cleared the
+same way as the jet search starts.
+
+Memory clear and status
+^^^^^^^^^^^^^^^^^^^^^^^
+
+After each core reset the controller drives ``mem_clear`` for 128 cycles
+with ``clear_addr`` counting from 0 to 127, and raises ``lane_enable`` in
+the cycle after. ``status_core_ready`` follows one cycle later.
+``status_busy`` is 1 while a beat of an unfinished event has been taken or
+an ended event's record has not been sent. ``status_record_count`` counts the
+records whose beat 3 has been taken.

@@ -36,6 +36,22 @@ module vtx_axi_regs #(
   input  logic         status_busy,
   input  logic [15:0]  status_record_count
 );
+  // Handshake flops, gated off in the reset's first cycle
+  logic awready_q;
+  logic wready_q;
+  logic bvalid_q;
+  logic arready_q;
+  logic rvalid_q;
+
+  // Refuse and withhold transfers while in reset
+  // The flops clear one edge after axi_rst rises, so the ports are also gated
+  // by axi_rst to keep every handshake closed from its first cycle.
+  assign s_axi_awready = awready_q & ~axi_rst;
+  assign s_axi_wready = wready_q & ~axi_rst;
+  assign s_axi_bvalid = bvalid_q & ~axi_rst;
+  assign s_axi_arready = arready_q & ~axi_rst;
+  assign s_axi_rvalid = rvalid_q & ~axi_rst;
+
 
   // Word addresses
   localparam logic [9:0] ID_WORD = 10'h000;
@@ -80,28 +96,28 @@ module vtx_axi_regs #(
   logic        write_address_clock;
   logic        write_data_clock;
 
-  assign write_now = write_address_held & write_data_held & ~s_axi_bvalid;
-  assign write_done = s_axi_bvalid & s_axi_bready;
+  assign write_now = write_address_held & write_data_held & ~bvalid_q;
+  assign write_done = bvalid_q & s_axi_bready;
 
   // take the address while ready, then hold it until the response
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
-      s_axi_awready <= 1'b0;
+      awready_q <= 1'b0;
       write_address_held <= 1'b0;
     end
-    else if (s_axi_awready) begin
-      s_axi_awready <= ~s_axi_awvalid;
+    else if (awready_q) begin
+      awready_q <= ~s_axi_awvalid;
       write_address_held <= s_axi_awvalid;
     end
     else if (!write_address_held || write_done) begin
-      s_axi_awready <= 1'b1;
+      awready_q <= 1'b1;
       write_address_held <= 1'b0;
     end
   end
 
   vtx_clock_gate u_gate_write_address (
     .clk         (axi_clk),
-    .enable      (s_axi_awready),
+    .enable      (awready_q),
     .test_enable (scan_en),
     .gated_clk   (write_address_clock)
   );
@@ -113,22 +129,22 @@ module vtx_axi_regs #(
   // take the data the same way
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
-      s_axi_wready <= 1'b0;
+      wready_q <= 1'b0;
       write_data_held <= 1'b0;
     end
-    else if (s_axi_wready) begin
-      s_axi_wready <= ~s_axi_wvalid;
+    else if (wready_q) begin
+      wready_q <= ~s_axi_wvalid;
       write_data_held <= s_axi_wvalid;
     end
     else if (!write_data_held || write_done) begin
-      s_axi_wready <= 1'b1;
+      wready_q <= 1'b1;
       write_data_held <= 1'b0;
     end
   end
 
   vtx_clock_gate u_gate_write_data (
     .clk         (axi_clk),
-    .enable      (s_axi_wready),
+    .enable      (wready_q),
     .test_enable (scan_en),
     .gated_clk   (write_data_clock)
   );
@@ -159,10 +175,10 @@ module vtx_axi_regs #(
   // raise bvalid on the edge that writes
   always_ff @(posedge write_response_clock) begin
     if (axi_rst) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
     end
     else begin
-      s_axi_bvalid <= write_now;
+      bvalid_q <= write_now;
     end
   end
 
@@ -176,26 +192,26 @@ module vtx_axi_regs #(
   logic       read_now;
   logic       read_address_clock;
 
-  assign read_now = read_address_held & ~s_axi_rvalid;
+  assign read_now = read_address_held & ~rvalid_q;
 
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
-      s_axi_arready <= 1'b0;
+      arready_q <= 1'b0;
       read_address_held <= 1'b0;
     end
-    else if (s_axi_arready) begin
-      s_axi_arready <= ~s_axi_arvalid;
+    else if (arready_q) begin
+      arready_q <= ~s_axi_arvalid;
       read_address_held <= s_axi_arvalid;
     end
-    else if (!read_address_held || (s_axi_rvalid && s_axi_rready)) begin
-      s_axi_arready <= 1'b1;
+    else if (!read_address_held || (rvalid_q && s_axi_rready)) begin
+      arready_q <= 1'b1;
       read_address_held <= 1'b0;
     end
   end
 
   vtx_clock_gate u_gate_read_address (
     .clk         (axi_clk),
-    .enable      (s_axi_arready),
+    .enable      (arready_q),
     .test_enable (scan_en),
     .gated_clk   (read_address_clock)
   );
@@ -414,10 +430,10 @@ module vtx_axi_regs #(
   // raise rvalid on the edge that samples the register
   always_ff @(posedge read_response_clock) begin
     if (axi_rst) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
     end
     else begin
-      s_axi_rvalid <= read_now;
+      rvalid_q <= read_now;
     end
   end
 

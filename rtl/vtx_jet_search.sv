@@ -1,0 +1,512 @@
+// Jet seed search
+
+module vtx_jet_search (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         start,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         sel,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         rd_en,
+  output logic [6:0]   rd_addr,
+  output logic         wr_en,
+  output logic [6:0]   wr_addr,
+  input  logic [63:0]  rd_data_l0,
+  input  logic [63:0]  rd_data_l1,
+  output logic         done,
+  output logic [199:0] seeds,
+  output logic         seed_sat
+);
+
+  localparam int NUM_SEEDS = 8;
+
+  logic          feed_active;
+  logic [6:0]    feed_word;
+  logic          feed_clk;
+
+  logic          sum_valid;
+  logic [6:0]    sum_word;
+
+  logic          cell_valid;
+  logic          cell_clk;
+  logic [6:0]    cell_word;
+  logic [16:0]   cell_value [4];
+  logic [4:0]    cell_row;
+  logic [1:0]    cell_quad;
+
+  logic          window_clk;
+  logic [16:0]   window_value [5][4];
+  logic [3:0]    window_seed [5];
+  logic [3:0]    window_seed_next [5];
+  logic [3:0]    leaving_seed;
+  logic [3:0]    new_seed;
+
+  logic          saved_load;
+  logic          saved_clk;
+  logic [16:0]   saved_value [4][4];
+  logic [3:0]    saved_seed [4];
+  logic [3:0]    saved_seed_next [4];
+
+  logic [16:0]   left_value [4];
+  logic [3:0]    left_exists;
+  logic [3:0]    left_at_least;
+  logic [16:0]   above_value [6];
+  logic [5:0]    above_exists;
+  logic [2:0]    above_at_least [4];
+  logic [16:0]   wrap_row [18];
+  logic [16:0]   wrap_value [6];
+  logic [5:0]    wrap_exists;
+  logic [2:0]    wrap_at_least [4];
+  logic [5:0]    above_keep;
+  logic [5:0]    wrap_keep;
+
+  logic          last_compare;
+  logic          tail_active;
+  logic          tail_run;
+  logic          tail_clk;
+  logic [8:0]    tail_taken;
+  logic [8:0]    tail_pending;
+  logic [8:0]    tail_pick;
+  logic          tail_end;
+  logic          finish;
+
+  logic          final_load;
+  logic          final_valid;
+  logic          final_clk;
+  logic [16:0]   final_value [4];
+  logic [3:0]    final_seed;
+  logic [6:0]    final_word;
+  logic [16:0]   group_value [4];
+  logic [3:0]    group_seed;
+  logic [6:0]    group_word;
+
+  logic [1:0]    first_place;
+  logic [1:0]    second_place;
+  logic          second_valid;
+  logic          second_first;
+
+  logic          candidate_valid;
+  logic          candidate_clk;
+  logic          upper_valid;
+  logic [16:0]   upper_value;
+  logic [8:0]    upper_cell;
+  logic          lower_valid;
+  logic [16:0]   lower_value;
+  logic [8:0]    lower_cell;
+
+  logic          list_load;
+  logic          list_clk;
+  logic [16:0]   list_value [NUM_SEEDS];
+  logic [8:0]    list_cell [NUM_SEEDS];
+  logic [16:0]   list_value_next [NUM_SEEDS];
+  logic [8:0]    list_cell_next [NUM_SEEDS];
+  logic [NUM_SEEDS-1:0] upper_above;
+  logic [NUM_SEEDS-1:0] lower_above;
+  logic [NUM_SEEDS-1:0] upper_before;
+  logic [NUM_SEEDS-1:0] lower_before;
+  logic [NUM_SEEDS-1:0] lower_before_two;
+  logic [16:0]   value_one_up [NUM_SEEDS];
+  logic [16:0]   value_two_up [NUM_SEEDS];
+  logic [8:0]    cell_one_up [NUM_SEEDS];
+  logic [8:0]    cell_two_up [NUM_SEEDS];
+
+  // Read the 128 words in scan order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_active <= 1'b0;
+      feed_word <= 7'd0;
+    end else if (start) begin
+      feed_active <= 1'b1;
+      feed_word <= 7'd0;
+    end else if (feed_active) begin
+      feed_active <= feed_word != 7'd127;
+      feed_word <= feed_word + 7'd1;
+    end
+  end
+
+  assign rd_en = feed_active;
+  assign rd_addr = feed_word;
+
+  // Clear each word in the cycle after its read
+  vtx_clock_gate u_gate_feed (
+    .clk         (clk),
+    .enable      (feed_active),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
+    wr_addr <= rd_addr;
+    sum_word <= feed_word;
+  end
+
+  // Stage valids
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_en <= 1'b0;
+      sum_valid <= 1'b0;
+      cell_valid <= 1'b0;
+      last_compare <= 1'b0;
+      final_valid <= 1'b0;
+      candidate_valid <= 1'b0;
+      finish <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      wr_en <= rd_en;
+      sum_valid <= feed_active;
+      cell_valid <= sum_valid;
+      last_compare <= cell_valid && cell_word == 7'd127;
+      final_valid <= final_load;
+      candidate_valid <= final_valid;
+      finish <= tail_end;
+      done <= finish;
+    end
+  end
+
+  // Add the two lanes
+  vtx_clock_gate u_gate_cell (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cell_clk)
+  );
+
+  always_ff @(posedge cell_clk) begin
+    cell_word <= sum_word;
+    for (int place = 0; place < 4; place++) begin
+      cell_value[place] <= {1'b0, rd_data_l0[16*place +: 16]} + {1'b0, rd_data_l1[16*place +: 16]};
+    end
+  end
+
+  assign cell_row = cell_word[6:2];
+  assign cell_quad = cell_word[1:0];
+
+  // Gather the earlier neighbours: the cell to the left, the row above and, in
+  // row 31, the kept row 0
+  always_comb begin
+    left_value[0] = window_value[0][3];
+    for (int place = 1; place < 4; place++) begin
+      left_value[place] = cell_value[place-1];
+    end
+    left_exists = {3'b111, cell_quad != 2'd0};
+
+    above_value[0] = window_value[4][3];
+    for (int place = 0; place < 4; place++) begin
+      above_value[place+1] = window_value[3][place];
+    end
+    above_value[5] = window_value[2][0];
+    above_exists = {cell_quad != 2'd3, 4'b1111, cell_quad != 2'd0} & {6{cell_row != 5'd0}};
+
+    wrap_row[0] = '0;
+    wrap_row[17] = '0;
+    for (int word = 0; word < 4; word++) begin
+      for (int place = 0; place < 4; place++) begin
+        wrap_row[4*word+place+1] = saved_value[word][place];
+      end
+    end
+    for (int position = 0; position < 6; position++) begin
+      wrap_value[position] = wrap_row[4*cell_quad+position];
+    end
+    wrap_exists = {cell_quad != 2'd3, 4'b1111, cell_quad != 2'd0} & {6{cell_row == 5'd31}};
+  end
+
+  // Compare each new cell with its earlier neighbours. A cell stays a candidate while
+  // it is at least every later neighbour and above every earlier one.
+  always_comb begin
+    for (int place = 0; place < 4; place++) begin
+      left_at_least[place] = left_value[place] >= cell_value[place];
+      for (int offset = 0; offset < 3; offset++) begin
+        above_at_least[place][offset] = above_value[place+offset] >= cell_value[place];
+        wrap_at_least[place][offset] = wrap_value[place+offset] >= cell_value[place];
+      end
+    end
+
+    for (int place = 0; place < 4; place++) begin
+      new_seed[place] = cell_value[place] != 17'd0 && !(left_exists[place] && left_at_least[place]);
+      for (int offset = 0; offset < 3; offset++) begin
+        new_seed[place] = new_seed[place]
+                        && !(above_exists[place+offset] && above_at_least[place][offset])
+                        && !(wrap_exists[place+offset] && wrap_at_least[place][offset]);
+      end
+    end
+
+    for (int place = 0; place < 3; place++) begin
+      new_seed[place] = new_seed[place] && left_at_least[place+1];
+    end
+
+    above_keep = ~above_exists;
+    wrap_keep = ~wrap_exists;
+    for (int position = 0; position < 6; position++) begin
+      logic above_all;
+      logic wrap_all;
+      above_all = 1'b1;
+      wrap_all = 1'b1;
+      for (int place = 0; place < 4; place++) begin
+        if (position - place >= 0 && position - place < 3) begin
+          above_all = above_all && above_at_least[place][position-place];
+          wrap_all = wrap_all && wrap_at_least[place][position-place];
+        end
+      end
+      above_keep[position] = above_keep[position] || above_all;
+      wrap_keep[position] = wrap_keep[position] || wrap_all;
+    end
+  end
+
+  // Update the earlier cells and shift the window by one word. The window holds
+  // the last five words, each cell with its candidate bit.
+  always_comb begin
+    window_seed_next[0] = new_seed;
+    window_seed_next[1] = window_seed[0];
+    window_seed_next[1][3] = window_seed[0][3] && !(cell_quad != 2'd0 && !left_at_least[0]);
+    window_seed_next[2] = window_seed[1];
+    window_seed_next[3] = window_seed[2];
+    window_seed_next[3][0] = window_seed[2][0] && above_keep[5];
+    window_seed_next[4] = window_seed[3] & above_keep[4:1];
+    leaving_seed = window_seed[4];
+    leaving_seed[3] = window_seed[4][3] && above_keep[0];
+  end
+
+  vtx_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (cell_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_value[0] <= cell_value;
+    for (int word = 1; word < 5; word++) begin
+      window_value[word] <= window_value[word-1];
+    end
+    window_seed <= window_seed_next;
+  end
+
+  // Keep row 0 once row 1 has passed it, and complete it against row 31
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      saved_seed_next[word] = saved_seed[word];
+      for (int place = 0; place < 4; place++) begin
+        int position;
+        position = 4 * word + place + 1 - 4 * int'(cell_quad);
+        if (position >= 0 && position < 6) begin
+          saved_seed_next[word][place] = saved_seed[word][place] && wrap_keep[position];
+        end
+      end
+    end
+  end
+
+  assign saved_load = cell_valid && (cell_row == 5'd31 || (cell_word >= 7'd5 && cell_word <= 7'd8));
+
+  vtx_clock_gate u_gate_saved (
+    .clk         (clk),
+    .enable      (saved_load),
+    .test_enable (scan_en),
+    .gated_clk   (saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
+    if (cell_row == 5'd31) begin
+      saved_seed <= saved_seed_next;
+    end else begin
+      // Word w of row 0 leaves the window as word w + 5 arrives
+      saved_value[cell_quad - 2'd1] <= window_value[4];
+      saved_seed[cell_quad - 2'd1] <= leaving_seed;
+    end
+  end
+
+  // Hand the groups still held after the last word to the seed pick, one a cycle,
+  // skipping those without a candidate
+  always_comb begin
+    for (int word = 0; word < 5; word++) begin
+      tail_pending[word] = |window_seed[word];
+    end
+    for (int word = 0; word < 4; word++) begin
+      tail_pending[word+5] = |saved_seed[word];
+    end
+    tail_pending = tail_pending & ~(tail_taken & {9{tail_active}});
+
+    // Lowest pending group
+    tail_pick = tail_pending & (~tail_pending + 9'd1);
+  end
+
+  assign tail_run = last_compare || tail_active;
+  assign tail_end = tail_run && tail_pending == 9'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_active <= 1'b0;
+    end else begin
+      tail_active <= tail_run && !tail_end;
+    end
+  end
+
+  vtx_clock_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (tail_run),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_taken <= (tail_taken & {9{tail_active}}) | tail_pick;
+  end
+
+  // Take each group once all its neighbours are compared
+  always_comb begin
+    group_value = window_value[4];
+    group_seed = leaving_seed;
+    group_word = cell_word - 7'd5;
+    if (tail_run) begin
+      group_value = '{default: '0};
+      group_seed = 4'd0;
+      group_word = 7'd0;
+      for (int word = 0; word < 5; word++) begin
+        if (tail_pick[word]) begin
+          group_value = window_value[word];
+          group_seed = window_seed[word];
+          group_word = 7'd127 - 7'(word);
+        end
+      end
+      for (int word = 0; word < 4; word++) begin
+        if (tail_pick[word+5]) begin
+          group_value = saved_value[word];
+          group_seed = saved_seed[word];
+          group_word = 7'(word);
+        end
+      end
+    end
+  end
+
+  assign final_load = (cell_valid && cell_word >= 7'd9) || (tail_run && !tail_end);
+
+  vtx_clock_gate u_gate_final (
+    .clk         (clk),
+    .enable      (final_load),
+    .test_enable (scan_en),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    final_value <= group_value;
+    final_seed <= group_seed;
+    final_word <= group_word;
+  end
+
+  // Pick the seeds of the group, at most two since neighbours cannot both be seeds
+  always_comb begin
+    if (final_seed[0]) begin
+      first_place = 2'd0;
+    end else if (final_seed[1]) begin
+      first_place = 2'd1;
+    end else if (final_seed[2]) begin
+      first_place = 2'd2;
+    end else begin
+      first_place = 2'd3;
+    end
+    second_place = (final_seed[0] && final_seed[2]) ? 2'd2 : 2'd3;
+    second_valid = (final_seed[0] && (final_seed[2] || final_seed[3])) || (final_seed[1] && final_seed[3]);
+    second_first = final_value[second_place] > final_value[first_place];
+  end
+
+  vtx_clock_gate u_gate_candidate (
+    .clk         (clk),
+    .enable      (final_valid),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    upper_valid <= |final_seed;
+    lower_valid <= second_valid;
+    if (second_valid && second_first) begin
+      upper_value <= final_value[second_place];
+      upper_cell <= {final_word, second_place};
+      lower_value <= final_value[first_place];
+      lower_cell <= {final_word, first_place};
+    end else begin
+      upper_value <= final_value[first_place];
+      upper_cell <= {final_word, first_place};
+      lower_value <= final_value[second_place];
+      lower_cell <= {final_word, second_place};
+    end
+  end
+
+  // Insert both candidates into the sorted list. Row 0 is handed over last, so a
+  // tie is settled by the cell number rather than by arrival.
+  always_comb begin
+    for (int slot = 0; slot < NUM_SEEDS; slot++) begin
+      upper_above[slot] = upper_valid && {upper_value, ~upper_cell} > {list_value[slot], ~list_cell[slot]};
+      lower_above[slot] = lower_valid && {lower_value, ~lower_cell} > {list_value[slot], ~list_cell[slot]};
+    end
+    upper_before = upper_above << 1;
+    lower_before = lower_above << 1;
+    lower_before_two = lower_above << 2;
+
+    value_one_up[0] = '0;
+    cell_one_up[0] = '0;
+    value_two_up[0] = '0;
+    cell_two_up[0] = '0;
+    value_two_up[1] = '0;
+    cell_two_up[1] = '0;
+    for (int slot = 1; slot < NUM_SEEDS; slot++) begin
+      value_one_up[slot] = list_value[slot-1];
+      cell_one_up[slot] = list_cell[slot-1];
+    end
+    for (int slot = 2; slot < NUM_SEEDS; slot++) begin
+      value_two_up[slot] = list_value[slot-2];
+      cell_two_up[slot] = list_cell[slot-2];
+    end
+
+    for (int slot = 0; slot < NUM_SEEDS; slot++) begin
+      if (!upper_above[slot]) begin
+        list_value_next[slot] = list_value[slot];
+        list_cell_next[slot] = list_cell[slot];
+      end else if (!upper_before[slot]) begin
+        list_value_next[slot] = upper_value;
+        list_cell_next[slot] = upper_cell;
+      end else if (!lower_before[slot]) begin
+        list_value_next[slot] = value_one_up[slot];
+        list_cell_next[slot] = cell_one_up[slot];
+      end else if (!lower_before_two[slot]) begin
+        list_value_next[slot] = lower_value;
+        list_cell_next[slot] = lower_cell;
+      end else begin
+        list_value_next[slot] = value_two_up[slot];
+        list_cell_next[slot] = cell_two_up[slot];
+      end
+    end
+  end
+
+  assign list_load = rst || start || (candidate_valid && upper_valid);
+
+  vtx_clock_gate u_gate_list (
+    .clk         (clk),
+    .enable      (list_load),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    if (rst || start) begin
+      list_value <= '{default: '0};
+      list_cell <= '{default: '0};
+    end else begin
+      list_value <= list_value_next;
+      list_cell <= list_cell_next;
+    end
+  end
+
+  // Format the seeds, with the pT clamped to 16 bits
+  always_comb begin
+    seed_sat = 1'b0;
+    for (int slot = 0; slot < NUM_SEEDS; slot++) begin
+      seeds[25*slot +: 5] = list_cell[slot][8:4];
+      seeds[25*slot+5 +: 4] = list_cell[slot][3:0];
+      seeds[25*slot+9 +: 16] = list_value[slot][16] ? 16'hffff : list_value[slot][15:0];
+      seed_sat = seed_sat || list_value[slot][16];
+    end
+  end
+
+endmodule

@@ -1,0 +1,331 @@
+// Histogram peak scan
+
+module vtx_peak_scan #(
+  parameter int NUM_VERTICES = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        start,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        sel,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        rd_en,
+  output logic [5:0]  rd_addr,
+  output logic        wr_en,
+  output logic [5:0]  wr_addr,
+  input  logic [63:0] rd_data_l0,
+  input  logic [63:0] rd_data_l1,
+  output logic        done,
+  output logic [2:0]  vtx_count,
+  output logic [31:0] vtx_bins
+);
+
+  // Window sum over bin sum
+  localparam int KEY_WIDTH = 36;
+
+  logic                 feed_active;
+  logic [6:0]           feed_group;
+  logic                 feed_clk;
+
+  logic                 sum_valid;
+  logic [6:0]           sum_group;
+
+  logic                 hist_valid;
+  logic                 hist_clk;
+  logic [6:0]           hist_group;
+  logic [16:0]          hist_current [4];
+  logic [16:0]          hist_previous [2];
+
+  logic                 key_valid;
+  logic                 key_clk;
+  logic [6:0]           key_group;
+  logic [KEY_WIDTH-1:0] key_current [4];
+  logic [KEY_WIDTH-1:0] key_previous [4];
+  logic [KEY_WIDTH-1:0] key_next [4];
+
+  logic [KEY_WIDTH-1:0] key_window [8];
+  logic [5:1]           at_least_next;
+  logic [5:0]           at_least_after;
+  logic                 later_first;
+  logic [3:0]           peak;
+  logic [1:0]           upper_place;
+  logic [1:0]           lower_place;
+  logic [7:0]           first_bin;
+
+  logic                 candidate_valid;
+  logic                 candidate_clk;
+  logic                 candidate_last;
+  logic                 upper_valid;
+  logic [KEY_WIDTH-1:0] upper_key;
+  logic [7:0]           upper_bin;
+  logic                 lower_valid;
+  logic [KEY_WIDTH-1:0] lower_key;
+  logic [7:0]           lower_bin;
+
+  logic                 list_load;
+  logic                 list_clk;
+  logic [KEY_WIDTH-1:0] list_key [NUM_VERTICES];
+  logic [7:0]           list_bin [NUM_VERTICES];
+  logic [KEY_WIDTH-1:0] list_key_next [NUM_VERTICES];
+  logic [7:0]           list_bin_next [NUM_VERTICES];
+  logic [NUM_VERTICES-1:0] upper_above;
+  logic [NUM_VERTICES-1:0] lower_above;
+  logic [NUM_VERTICES-1:0] upper_before;
+  logic [NUM_VERTICES-1:0] lower_before;
+  logic [NUM_VERTICES-1:0] lower_before_two;
+  logic [KEY_WIDTH-1:0] key_one_up [NUM_VERTICES];
+  logic [KEY_WIDTH-1:0] key_two_up [NUM_VERTICES];
+  logic [7:0]           bin_one_up [NUM_VERTICES];
+  logic [7:0]           bin_two_up [NUM_VERTICES];
+  logic [3:0]           count_sum;
+
+  // Step through the 64 words and a flush group
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_active <= 1'b0;
+      feed_group <= 7'd0;
+    end else if (start) begin
+      feed_active <= 1'b1;
+      feed_group <= 7'd0;
+    end else if (feed_active) begin
+      feed_active <= !feed_group[6];
+      feed_group <= feed_group + 7'd1;
+    end
+  end
+
+  assign rd_en = feed_active && !feed_group[6];
+  assign rd_addr = feed_group[5:0];
+
+  // Clear each word in the cycle after its read
+  vtx_clock_gate u_gate_feed (
+    .clk         (clk),
+    .enable      (feed_active),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
+    wr_addr <= rd_addr;
+    sum_group <= feed_group;
+  end
+
+  // Stage valids
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_en <= 1'b0;
+      sum_valid <= 1'b0;
+      hist_valid <= 1'b0;
+      key_valid <= 1'b0;
+      candidate_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      wr_en <= rd_en;
+      sum_valid <= feed_active;
+      hist_valid <= sum_valid;
+      key_valid <= hist_valid;
+      candidate_valid <= key_valid;
+      done <= candidate_valid && candidate_last;
+    end
+  end
+
+  // Add the two lanes
+  vtx_clock_gate u_gate_hist (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hist_clk)
+  );
+
+  always_ff @(posedge hist_clk) begin
+    hist_group <= sum_group;
+    for (int bin = 0; bin < 4; bin++) begin
+      if (sum_group[6]) begin
+        hist_current[bin] <= 17'd0;
+      end else begin
+        hist_current[bin] <= {1'b0, rd_data_l0[16*bin +: 16]} + {1'b0, rd_data_l1[16*bin +: 16]};
+      end
+    end
+
+    // Keep the last two bins of the group before
+    if (sum_group == 7'd0) begin
+      hist_previous[0] <= 17'd0;
+      hist_previous[1] <= 17'd0;
+    end else begin
+      hist_previous[0] <= hist_current[2];
+      hist_previous[1] <= hist_current[3];
+    end
+  end
+
+  // Form the keys of bins 4g-1 to 4g+2 of group g. Bins -1 and 256 to 258 are keyed
+  // from the zero sums around them rather than forced to zero, which can neither
+  // make nor hide a peak.
+  always_comb begin
+    logic [16:0] neighbours [6];
+    logic [18:0] window_sum;
+    neighbours[0] = hist_previous[0];
+    neighbours[1] = hist_previous[1];
+    for (int bin = 0; bin < 4; bin++) begin
+      neighbours[bin+2] = hist_current[bin];
+    end
+    for (int bin = 0; bin < 4; bin++) begin
+      window_sum = {2'b00, neighbours[bin]} + {2'b00, neighbours[bin+1]} + {2'b00, neighbours[bin+2]};
+      key_next[bin] = {window_sum, neighbours[bin+1]};
+    end
+  end
+
+  vtx_clock_gate u_gate_key (
+    .clk         (clk),
+    .enable      (hist_valid),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    key_group <= hist_group;
+    key_current <= key_next;
+
+    // Zero the keys below bin -1
+    if (hist_group == 7'd0) begin
+      key_previous <= '{default: '0};
+    end else begin
+      key_previous <= key_current;
+    end
+  end
+
+  // Test bins 4g-3 to 4g
+  always_comb begin
+    for (int place = 0; place < 4; place++) begin
+      key_window[place] = key_previous[place];
+      key_window[place+4] = key_current[place];
+    end
+    for (int place = 1; place < 6; place++) begin
+      at_least_next[place] = key_window[place] >= key_window[place+1];
+    end
+    for (int place = 0; place < 6; place++) begin
+      at_least_after[place] = key_window[place] >= key_window[place+2];
+    end
+    for (int place = 0; place < 4; place++) begin
+      peak[place] = key_window[place+2][KEY_WIDTH-1 -: 19] != 19'd0
+                 && !at_least_next[place+1]
+                 && !at_least_after[place]
+                 && at_least_next[place+2]
+                 && at_least_after[place+2];
+    end
+  end
+
+  // Order the candidates. Only the first and last bin of a group can both be
+  // peaks, and of equal keys the lower bin goes first.
+  assign later_first = !(key_window[2] >= key_window[5]);
+
+  always_comb begin
+    if (peak[3] && (!peak[0] || later_first)) begin
+      upper_place = 2'd3;
+    end else if (peak[0]) begin
+      upper_place = 2'd0;
+    end else if (peak[1]) begin
+      upper_place = 2'd1;
+    end else begin
+      upper_place = 2'd2;
+    end
+    lower_place = later_first ? 2'd0 : 2'd3;
+  end
+
+  assign first_bin = {key_group[5:0], 2'b00} - 8'd3;
+
+  vtx_clock_gate u_gate_candidate (
+    .clk         (clk),
+    .enable      (key_valid),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_last <= key_group[6];
+    upper_valid <= |peak;
+    upper_key <= key_window[upper_place+2];
+    upper_bin <= first_bin + 8'(upper_place);
+    lower_valid <= peak[0] && peak[3];
+    lower_key <= key_window[lower_place+2];
+    lower_bin <= first_bin + 8'(lower_place);
+  end
+
+  // Insert both candidates behind equal keys
+  always_comb begin
+    for (int slot = 0; slot < NUM_VERTICES; slot++) begin
+      upper_above[slot] = upper_valid && upper_key > list_key[slot];
+      lower_above[slot] = lower_valid && lower_key > list_key[slot];
+    end
+    upper_before = upper_above << 1;
+    lower_before = lower_above << 1;
+    lower_before_two = lower_above << 2;
+
+    key_one_up[0] = '0;
+    bin_one_up[0] = '0;
+    key_two_up[0] = '0;
+    bin_two_up[0] = '0;
+    key_two_up[1] = '0;
+    bin_two_up[1] = '0;
+    for (int slot = 1; slot < NUM_VERTICES; slot++) begin
+      key_one_up[slot] = list_key[slot-1];
+      bin_one_up[slot] = list_bin[slot-1];
+    end
+    for (int slot = 2; slot < NUM_VERTICES; slot++) begin
+      key_two_up[slot] = list_key[slot-2];
+      bin_two_up[slot] = list_bin[slot-2];
+    end
+
+    for (int slot = 0; slot < NUM_VERTICES; slot++) begin
+      if (!upper_above[slot]) begin
+        list_key_next[slot] = list_key[slot];
+        list_bin_next[slot] = list_bin[slot];
+      end else if (!upper_before[slot]) begin
+        list_key_next[slot] = upper_key;
+        list_bin_next[slot] = upper_bin;
+      end else if (!lower_before[slot]) begin
+        list_key_next[slot] = key_one_up[slot];
+        list_bin_next[slot] = bin_one_up[slot];
+      end else if (!lower_before_two[slot]) begin
+        list_key_next[slot] = lower_key;
+        list_bin_next[slot] = lower_bin;
+      end else begin
+        list_key_next[slot] = key_two_up[slot];
+        list_bin_next[slot] = bin_two_up[slot];
+      end
+    end
+  end
+
+  // Count the peaks up to NUM_VERTICES
+  assign count_sum = {1'b0, vtx_count} + {3'd0, upper_valid} + {3'd0, lower_valid};
+
+  assign list_load = rst || start || (candidate_valid && upper_valid);
+
+  vtx_clock_gate u_gate_list (
+    .clk         (clk),
+    .enable      (list_load),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    if (rst || start) begin
+      list_key <= '{default: '0};
+      list_bin <= '{default: '0};
+      vtx_count <= 3'd0;
+    end else begin
+      list_key <= list_key_next;
+      list_bin <= list_bin_next;
+      vtx_count <= count_sum > 4'(NUM_VERTICES) ? 3'(NUM_VERTICES) : count_sum[2:0];
+    end
+  end
+
+  // Kept bins, zero in unused slots
+  always_comb begin
+    vtx_bins = '0;
+    for (int slot = 0; slot < NUM_VERTICES; slot++) begin
+      vtx_bins[8*slot +: 8] = list_bin[slot];
+    end
+  end
+
+endmodule

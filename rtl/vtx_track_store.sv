@@ -1,0 +1,225 @@
+// Track store
+module vtx_track_store (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         issue_l0,
+  input  logic         issue_last_l0,
+  input  logic         issue_l1,
+  input  logic         issue_last_l1,
+  output logic         space_l0,
+  output logic         space_l1,
+
+  input  logic         field_valid_l0,
+  input  logic         field_last_l0,
+  // Bits 63:47 of a stored field are zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]  field_l0,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         field_valid_l1,
+  input  logic         field_last_l1,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]  field_l1,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic         open,
+  input  logic         wr_sel,
+  output logic         store_done,
+
+  input  logic         rd_sel,
+  output logic [8:0]   word_count,
+  input  logic         tb_rd_en,
+  input  logic [7:0]   tb_rd_addr,
+  output logic [127:0] tb_rd_data
+);
+
+  // Lane skew at issue
+  logic signed [9:0] ahead;
+  logic signed [9:0] ahead_next;
+  logic [1:0]        issued_last;
+  logic [1:0]        issued_last_next;
+
+  // Lane 0 may issue beat i while lane 1 has issued more than i - 8 beats.
+  // Both pipelines have the same depth, so no skew buffer holds more than 8.
+  assign ahead_next = open ? 10'sd0 : ahead + 10'(issue_l0) - 10'(issue_l1);
+  assign issued_last_next = open ? 2'b00 : (issued_last | {issue_last_l1, issue_last_l0});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead <= '0;
+      issued_last <= '0;
+      space_l0 <= 1'b1;
+      space_l1 <= 1'b1;
+    end
+    else begin
+      ahead <= ahead_next;
+      issued_last <= issued_last_next;
+      space_l0 <= issued_last_next[1] | (ahead_next < 10'sd8);
+      space_l1 <= issued_last_next[0] | (ahead_next > -10'sd8);
+    end
+  end
+
+  // Skew buffers
+  logic [1:0]  field_valid;
+  logic [47:0] field_in [2];
+  logic [47:0] fifo_entry [2][8];
+  logic [2:0]  write_ptr [2];
+  logic [2:0]  read_ptr [2];
+  logic [3:0]  fill [2];
+  logic [47:0] fifo_head [2];
+  logic [1:0]  ended;
+  logic [1:0]  have;
+  logic [1:0]  pop;
+  logic        write;
+
+  assign field_valid = {field_valid_l1, field_valid_l0};
+  assign field_in[0] = {field_last_l0, field_l0[46:0]};
+  assign field_in[1] = {field_last_l1, field_l1[46:0]};
+
+  // A lane that has ended gives invalid halves until the other ends too.
+  assign have = {(fill[1] != 4'd0) | ended[1], (fill[0] != 4'd0) | ended[0]};
+  assign write = &have & ~&ended;
+  assign pop = {2{write}} & ~ended;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic entry_clock [8];
+
+    assign fifo_head[lane] = fifo_entry[lane][read_ptr[lane]];
+
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+      vtx_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (field_valid[lane] & (write_ptr[lane] == 3'(entry))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock[entry])
+      );
+
+      logic [47:0] entry_word;
+
+      always_ff @(posedge entry_clock[entry]) begin
+        entry_word <= field_in[lane];
+      end
+
+      assign fifo_entry[lane][entry] = entry_word;
+    end
+
+    // step the pointers and mark the lane's end
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_ptr[lane] <= '0;
+        read_ptr[lane] <= '0;
+        fill[lane] <= '0;
+        ended[lane] <= 1'b0;
+      end
+      else begin
+        write_ptr[lane] <= write_ptr[lane] + 3'(field_valid[lane]);
+        read_ptr[lane] <= read_ptr[lane] + 3'(pop[lane]);
+        fill[lane] <= fill[lane] + 4'(field_valid[lane]) - 4'(pop[lane]);
+        ended[lane] <= (ended[lane] | (pop[lane] & fifo_head[lane][47])) & ~open;
+      end
+    end
+  end
+
+  // Word writer
+  logic [127:0] word;
+  logic [7:0]   word_addr;
+  logic [8:0]   word_index;
+  logic         word_valid;
+  logic         word_clock;
+  logic         index_clock;
+  logic [8:0]   copy_count [2];
+  logic         copy_clock [2];
+
+  vtx_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  // register the word so that the macro pins see flops
+  always_ff @(posedge word_clock) begin
+    word[63:0] <= ended[0] ? 64'd0 : {17'd0, fifo_head[0][46:0]};
+    word[127:64] <= ended[1] ? 64'd0 : {17'd0, fifo_head[1][46:0]};
+    word_addr <= word_index[7:0];
+  end
+
+  vtx_clock_gate u_gate_index (
+    .clk         (clk),
+    .enable      (rst | write | open),
+    .test_enable (scan_en),
+    .gated_clk   (index_clock)
+  );
+
+  // count the words of the event
+  always_ff @(posedge index_clock) begin
+    if (rst || open) begin
+      word_index <= '0;
+    end
+    else begin
+      word_index <= word_index + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+    end
+    else begin
+      word_valid <= write;
+    end
+  end
+
+  // keep the word count of each copy for its association
+  for (genvar copy = 0; copy < 2; copy++) begin : g_count
+    vtx_clock_gate u_gate_copy_count (
+      .clk         (clk),
+      .enable      (write & (wr_sel == 1'(copy))),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clock[copy])
+    );
+
+    logic [8:0] count_word;
+
+    always_ff @(posedge copy_clock[copy]) begin
+      count_word <= word_index + 9'd1;
+    end
+
+    assign copy_count[copy] = count_word;
+  end
+
+  assign store_done = &ended & ~word_valid;
+  assign word_count = rd_sel ? copy_count[1] : copy_count[0];
+
+  // Track buffer copies
+  logic         write_a;
+  logic         write_b;
+  logic [127:0] rd_data_a;
+  logic [127:0] rd_data_b;
+
+  // The write copy and the read copy always differ.
+  assign write_a = word_valid & ~wr_sel;
+  assign write_b = word_valid & wr_sel;
+
+  vtx_sram_1p_256x128 u_trkbuf_a (
+    .clk     (clk),
+    .en      (write_a | (tb_rd_en & ~rd_sel)),
+    .wr_en   (write_a),
+    .addr    (wr_sel ? tb_rd_addr : word_addr),
+    .wr_data (word),
+    .rd_data (rd_data_a)
+  );
+
+  vtx_sram_1p_256x128 u_trkbuf_b (
+    .clk     (clk),
+    .en      (write_b | (tb_rd_en & rd_sel)),
+    .wr_en   (write_b),
+    .addr    (wr_sel ? word_addr : tb_rd_addr),
+    .wr_data (word),
+    .rd_data (rd_data_b)
+  );
+
+  assign tb_rd_data = rd_sel ? rd_data_b : rd_data_a;
+
+endmodule
