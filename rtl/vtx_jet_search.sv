@@ -61,6 +61,7 @@ module vtx_jet_search (
   logic [2:0]    wrap_at_least [4];
   logic [5:0]    above_keep;
   logic [5:0]    wrap_keep;
+  logic [7:0]    wrap_keep_wide;
 
   logic          last_compare;
   logic          tail_active;
@@ -283,6 +284,9 @@ module vtx_jet_search (
     window_seed <= window_seed_next;
   end
 
+  // Widen the wrap results to a power of two, so every index is in range
+  assign wrap_keep_wide = {2'b11, wrap_keep};
+
   // Keep row 0 once row 1 has passed it, and complete it against row 31
   always_comb begin
     for (int word = 0; word < 4; word++) begin
@@ -291,7 +295,7 @@ module vtx_jet_search (
         int position;
         position = 4 * word + place + 1 - 4 * int'(cell_quad);
         if (position >= 0 && position < 6) begin
-          saved_seed_next[word][place] = saved_seed[word][place] && wrap_keep[position];
+          saved_seed_next[word][place] = saved_seed[word][place] && wrap_keep_wide[position[2:0]];
         end
       end
     end

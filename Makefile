@@ -1,0 +1,88 @@
+# Vertexer build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+# Slow-corner Liberty, memories last
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MEMORIES := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128
+CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+               SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS)))) \
+           $(foreach memory,$(MEMORIES),$(LIB_DIR)/$(memory).lib)
+export LIBERTY
+
+# Sources and constraints
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell sed -e 's:\(//\|#\).*::' $(RTL_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]')
+CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+FUNC_SDC := constraints/vertexer_func.sdc
+
+# Hash a stage's inputs, and rewrite the stamp only when the hash changes
+# A stage then runs again when its inputs' content changes, whatever their dates.
+define hash_inputs
+@mkdir -p $(@D)
+@{ { $(TOOL_VERSIONS); } 2>&1; echo $(LIBERTY) $(2); sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+.PHONY: all synth equiv early clean FORCE
+all: synth
+
+# Synthesis
+SYNTH_DIR := build/synth
+SLVT_LIMIT := 0.32
+
+synth: $(SYNTH_DIR)/vertexer.v
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_LIST) FORCE
+	$(call hash_inputs,$(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPTS) tools/tools.mk,$(FUNC_SDC) $(SLVT_LIMIT))
+
+$(SYNTH_DIR)/vertexer.v: $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: $(RTL_LIST) at $(FUNC_SDC)"
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	$(SYNTH) $(SYNTH_DIR) $(RTL_LIST) $(FUNC_SDC) $(THREADS) $(SLVT_LIMIT) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/vertexer.cells.txt
+
+# Equivalence of a netlist with the RTL
+NETLIST ?= build/place/vertexer_placed.v
+EQUIV_DIR = build/equiv/$(basename $(notdir $(NETLIST)))
+
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha256: $(NETLIST) $(RTL_LIST) FORCE
+	$(call hash_inputs,$(NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQUIV_SCRIPTS) tools/tools.mk,$(EQUIV_WALL_S))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(EQUIV) $(NETLIST) $(EQUIV_DIR) $(RTL_LIST) $(SYNTH_DIR)/stages $(THREADS) $(EQUIV_WALL_S)
+	cp $(EQUIV_DIR)/verdict.txt $@
+
+# Early sign-off of the constraints and taps
+SIGNOFF_CONFIG ?= signoff/vertexer.toml
+EARLY_INPUT ?= build/place/vertexer_placed.def
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) $(if $(EARLY_OUT),--out $(EARLY_OUT))
+
+# Clean the stages built here; included makefiles add their own
+clean::
+	rm -rf $(SYNTH_DIR) build/equiv
+
+FORCE:
+
+-include flow/flow.mk
+
+# Bring the placement up to date before checking its netlist or DEF
+ifneq ($(wildcard flow/flow.mk),)
+$(FLOW_BUILD)/vertexer_placed.v $(FLOW_BUILD)/vertexer_placed.def: place ;
+
+clean:: flow-clean
+endif
