@@ -86,3 +86,52 @@ $(FLOW_BUILD)/vertexer_placed.v $(FLOW_BUILD)/vertexer_placed.def: place ;
 
 clean:: flow-clean
 endif
+
+# Simulation of one testbench run in four states
+TEST ?= workload
+SIM_FILES = sim/macros/*.v sim/cells/*.v $(RTL_FILES) tb/vertexer_tb.sv
+
+.PHONY: sim model-test tool-check signoff-bench ci
+sim:
+	@echo "sim: +test=$(TEST) in four states"
+	$(SIM) $(SIM_FILES) --top vertexer_tb +test=$(TEST)
+
+# Self-test of the reference model
+model-test:
+	python3 model/test_model.py
+
+# Check that every tool the build names is on the path
+tool-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE) signoff verilator klayout openroad; do \
+	  command -v $$tool >/dev/null || { echo "tool-check: $$tool is missing"; exit 1; }; \
+	done
+	@echo "tool-check: every tool found"
+
+# Sign-off of the function: lock, design, testbench, coverage and mutants
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+# Continuous integration: model, testbench, flow through global placement,
+# equivalence of its netlist, early sign-off of its DEF and the floorplan check
+CI_STEPS := model-test synth gpl flow-check-gpl ci-equiv ci-early signoff-bench
+
+.PHONY: ci-equiv ci-early
+ci-equiv:
+	$(MAKE) equiv NETLIST=build/place/vertexer_gpl.v
+
+ci-early:
+	$(MAKE) early EARLY_INPUT=build/place/vertexer_gpl.def EARLY_OUT=build/signoff-early
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: step $$step failed"; \
+	    echo "ci: $$passed passed, 1 failed"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
