@@ -451,6 +451,13 @@ def case_peaks():
     ]
     for cells in maps:
         case.add_event(*map_event(rng, cells))
+
+    # Tie the lower seed of word 126 with the seed of word 127, at each list position
+    # The tail hands word 127 over first, so the tie is settled by the cell number alone.
+    for higher in range(7):
+        cells = {(31, 8): 120, (31, 10): 40, (31, 12): 40}
+        cells.update({(2 + 4 * k, 5): 48 + 8 * k for k in range(higher)})
+        case.add_event(*map_event(rng, cells))
     return case
 
 

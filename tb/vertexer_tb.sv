@@ -1073,6 +1073,36 @@ module vertexer_tb;
     end
   endtask
 
+  // write and read of one register, the read offered offset cycles after the write
+  task automatic write_and_read(input logic [11:0] address, input logic [31:0] data, input int offset,
+                                output bit met);
+    logic [31:0] old_value;
+    logic [31:0] read_data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    old_value = shadow[address >> 2];
+    @(posedge axi_clk);
+    fork
+      axi_write_now(address, data, 4'hf, offset < 0 ? -offset : 0, offset < 0 ? -offset : 0, 1'b0, write_response);
+      axi_read_now(address, offset > 0 ? offset : 0, 1'b0, read_data, read_response);
+    join
+    shadow[address >> 2] = data & field_mask(address);
+    met = r_seen == b_seen;
+    if (write_response !== OKAY || read_response !== OKAY)
+      fail($sformatf("write or read of %03h answered an error when offered together", address));
+    if (met) begin
+      if (read_data !== old_value)
+        fail($sformatf("read of %03h with rvalid on the edge of bvalid gave %h, expected the old %h", address,
+                       read_data, old_value));
+    end else if (r_seen > b_seen && read_data !== shadow[address >> 2]) begin
+      fail($sformatf("read of %03h with rvalid after bvalid gave %h, expected the new %h", address, read_data,
+                     shadow[address >> 2]));
+    end else if (r_seen < b_seen && read_data !== old_value) begin
+      fail($sformatf("read of %03h with rvalid before bvalid gave %h, expected the old %h", address, read_data,
+                     old_value));
+    end
+  endtask
+
   // background register traffic that leaves every value as it is
   bit background_on = 1'b0;
   bit background_busy = 1'b0;
@@ -1546,13 +1576,11 @@ module vertexer_tb;
 
   task automatic test_registers();
     logic [31:0] data;
-    logic [31:0] old_value;
     logic [11:0] address;
-    logic [1:0] write_response;
-    logic [1:0] read_response;
-    logic [31:0] read_data;
     int collisions;
+    int same_edge_offset;
     int delay;
+    bit met;
     logic [11:0] unmapped [0:10];
     unmapped = '{12'h00c, 12'h01c, 12'h020, 12'h03c, 12'h0bc, 12'h0c0, 12'h0fc, 12'h200, 12'h210, 12'h7fc, 12'hffc};
 
@@ -1594,34 +1622,33 @@ module vertexer_tb;
     // write and read of one register at offsets around the same edge
     $display("registers: write and read of one register together");
     collisions = 0;
+    same_edge_offset = 0;
     for (int offset = -3; offset <= 3; offset++) begin
       address = offset[0] ? WINDOW_ADDRESS + 12'd28 : CUT_PT_ADDRESS;
-      old_value = shadow[address >> 2];
       main_random = xorshift(main_random);
       data = main_random & field_mask(address);
-      if (data == old_value)
-        data = old_value ^ 32'h1;
-      @(posedge axi_clk);
-      fork
-        axi_write_now(address, data, 4'hf, offset < 0 ? -offset : 0, offset < 0 ? -offset : 0, 1'b0, write_response);
-        axi_read_now(address, offset > 0 ? offset : 0, 1'b0, read_data, read_response);
-      join
-      shadow[address >> 2] = data;
-      if (write_response !== OKAY || read_response !== OKAY)
-        fail("write or read answered an error during the collision test");
-      if (r_seen == b_seen) begin
+      if (data == shadow[address >> 2])
+        data = data ^ 32'h1;
+      write_and_read(address, data, offset, met);
+      if (met) begin
         collisions++;
-        if (read_data !== old_value)
-          fail($sformatf("read with rvalid on the edge of bvalid gave %h, expected the old %h", read_data, old_value));
-      end else if (r_seen > b_seen && read_data !== data) begin
-        fail($sformatf("read with rvalid after bvalid gave %h, expected the new %h", read_data, data));
-      end else if (r_seen < b_seen && read_data !== old_value) begin
-        fail($sformatf("read with rvalid before bvalid gave %h, expected the old %h", read_data, old_value));
+        same_edge_offset = offset;
       end
       $display("  read offered %0d cycles after the write: bvalid edge %0d, rvalid edge %0d", offset, b_seen, r_seen);
     end
     if (collisions == 0)
       fail("no write and read of one register met on one edge");
+
+    // flip every field bit of every RW register, read on the same edge
+    // A byte that loads half a cycle before the bvalid edge is seen only by this read.
+    $display("registers: write and read on one edge, every register, offset %0d", same_edge_offset);
+    for (int i = 0; i < RW_COUNT; i++) begin
+      address = rw_address(i);
+      write_and_read(address, shadow[address >> 2] ^ field_mask(address), same_edge_offset, met);
+      if (!met)
+        fail($sformatf("write and read of %03h did not meet on one edge (bvalid edge %0d, rvalid edge %0d)", address,
+                       b_seen, r_seen));
+    end
 
     // address and data in either order
     $display("registers: address and data apart");
