@@ -22,6 +22,9 @@ PNR = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 # Simulation: compile and run at once, in four states
 SIM = $(SIM_EXE) sim
 
+# Gate-level simulation: kit cell models without their timing blocks
+SIM_GATES = $(SIM) -nospecify --threads $(THREADS)
+
 # Equivalence: NETLIST WORK_DIR FILE_LIST HINTS_DIR THREADS WALL_SECONDS, with LIBERTY in the environment
 EQUIV = tools/eqcheck.sh
 EQUIV_SCRIPTS = tools/eqcheck.sh tools/eqcheck_netlist.py
