@@ -79,6 +79,7 @@ clean::
 FORCE:
 
 -include flow/flow.mk
+include scripts/checks.mk
 
 # Bring the placement up to date before checking its netlist or DEF
 ifneq ($(wildcard flow/flow.mk),)

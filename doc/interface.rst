@@ -103,7 +103,10 @@ Ports
 Every transfer is a valid/ready handshake that completes on a rising edge of
 its clock with both signals high. ``lane*_data``, ``lane*_valid``,
 ``lane*_last``, ``rec_*`` outputs and every AXI signal but ``bready`` and
-``rready`` are registered at the boundary.
+``rready`` are registered at the boundary. The handshake outputs
+(``rec_valid``, ``awready``, ``wready``, ``arready``, ``bvalid`` and
+``rvalid``) then pass one gate with the synchronized reset of their domain,
+so that they close in the first cycle of a reset.
 
 ``lane*_ready`` is the one output with a combinational input. It is formed
 in a single gate from two registered permissions and ``lane*_last``, so a
