@@ -68,6 +68,83 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rules,$(stage))))
 
 flow-force:
 
+# Back end, from the clock trees to the final views. These stages read the
+# libraries of both corners and the back-end settings, and finish writes
+# the final DEF, database and netlist into FLOW_FINAL.
+FLOW_FINAL ?= build/final
+FLOW_BACK_STAGES := cts route_global route_detail finish
+export FLOW_FINAL
+
+flow_inputs_cts := $(call flow_stamp,place_detail) $(FLOW_SDC) flow/back_end.tcl
+flow_inputs_route_global := $(call flow_stamp,cts) flow/back_end.tcl
+flow_inputs_route_detail := $(call flow_stamp,route_global) flow/back_end.tcl
+flow_inputs_finish := $(call flow_stamp,route_detail) flow/back_end.tcl
+
+flow_previous_cts := place_detail
+flow_previous_route_global := cts
+flow_previous_route_detail := route_global
+flow_previous_finish := route_detail
+
+$(foreach stage,$(FLOW_BACK_STAGES),$(eval $(call flow_stage_rules,$(stage))))
+
+.PHONY: cts route final gds clock-report
+
+cts: $(call flow_checkpoint,cts)
+
+route: $(call flow_checkpoint,route_detail)
+
+final: $(call flow_checkpoint,finish)
+
+$(FLOW_FINAL)/vertexer.def $(FLOW_FINAL)/vertexer.odb $(FLOW_FINAL)/vertexer.v: $(call flow_checkpoint,finish)
+	@test -f $@ || { echo "flow: finish wrote no $@"; exit 1; }
+
+# Merge the kit's cell layouts into the routed DEF. The memories have no
+# layout and stay empty cells, which sign-off takes as black boxes.
+KLAYOUT ?= klayout
+GDS_TECH := $(FLOW_PLATFORM)/KLayout/asap7.lyt
+GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach memory,$(MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fake.*
+
+gds: $(FLOW_FINAL)/vertexer.gds
+
+$(call flow_stamp,gds): flow-force | $(call flow_stamp,finish)
+	@mkdir -p $(@D)
+	@{ echo '$(GDS_ALLOW_EMPTY)'; sha256sum scripts/merge_gds.py $(call flow_stamp,finish) $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) | sed 's| .*||'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: gds inputs changed"; fi
+
+$(FLOW_FINAL)/vertexer.gds: $(call flow_stamp,gds) $(FLOW_FINAL)/vertexer.def
+	@echo "flow: merging $@"
+	@$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_FINAL)/vertexer.def -rd out_file=$@.part \
+	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
+	  -rd top=vertexer -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/gds.log; echo "flow: gds failed, log in $(FLOW_BUILD)/logs/gds.log"; exit 1; }
+	@grep '^gds:' $(FLOW_BUILD)/logs/gds.log | tail -6
+	@mv $@.part $@
+
+# Measure clock skew and insertion at each corner, one session a corner,
+# and fail above the limit (CLOCK_LIMIT in ps, else the settings'). The
+# report reads the checkpoint as it stands and builds nothing.
+CLOCK_CHECKPOINT ?= finish.odb
+CLOCK_LIMIT ?=
+CLOCK_CORNERS := SS TT FF
+
+clock-report:
+	@test -f $(FLOW_BUILD)/$(CLOCK_CHECKPOINT) || { echo "clocks: no $(FLOW_BUILD)/$(CLOCK_CHECKPOINT), build it first"; exit 1; }
+	@rm -rf $(FLOW_BUILD)/reports/clocks
+	@mkdir -p $(FLOW_BUILD)/logs
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  echo "clocks: measuring $$corner on $(CLOCK_CHECKPOINT)"; \
+	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_CHECKPOINT=$(CLOCK_CHECKPOINT) CLOCK_REPORT_LIMIT=$(CLOCK_LIMIT) \
+	    $(PNR) scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_$$corner.log 2>&1 || failed=1; \
+	  grep '^clocks:' $(FLOW_BUILD)/logs/clock_report_$$corner.log || true; \
+	done; \
+	cat $(FLOW_BUILD)/reports/clocks/table.txt || failed=1; \
+	exit $$failed
+
 # Hold the placed design to the floorplan and scan targets, at global
 # placement for CI and after detailed placement
 flow-check-gpl: $(call flow_checkpoint,scan_stitch)
@@ -80,4 +157,4 @@ flow-picture: $(call flow_checkpoint,place_detail)
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_PICTURE) $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)
+	rm -rf $(FLOW_BUILD) $(FLOW_FINAL)

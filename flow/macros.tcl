@@ -70,6 +70,23 @@ proc pin_layer_offset {master} {
   flow_fail "[$master getName] has no signal pin"
 }
 
+# Shift, in um, that puts a placed macro's signal pins midway between two
+# tracks of the routing layer above their own
+proc between_tracks {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  set box [$iterm getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set above [[$pin_layer getUpperLayer] getUpperLayer]
+  lassign [[[flow_block] findTrackGrid $above] getGridPatternX 0] origin count pitch
+  set target [expr {$origin + (floor(double($centre - $origin) / $pitch) + 0.5) * $pitch}]
+  return [flow_um [expr {round($target - $centre)}]]
+}
+
 # Place each column, its macros spread evenly over the core height
 set x $core_x0
 set index 0
@@ -93,6 +110,13 @@ foreach {name orient facing grouping patterns} $macros(columns) {
     set origin [flow_um $origin]
     set pitch [flow_um $pitch]
     set y [expr {$origin - $offset + floor(($y + $offset - $origin) / $pitch) * $pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    # Keep the pins off the tracks of the layer above
+    # A track over a pin makes the router drop a via onto it, whose landing
+    # comes within 24 nm of the supply bars of fakeregfile_128x64 and breaks
+    # the end-of-line spacing, so each pin is entered along its own layer.
+    set x [expr {$x + [between_tracks $inst]}]
+    $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "flow: %-28s %-7s %s at %.3f %.3f" [$inst getName] $name $orient $x $y]
