@@ -7,6 +7,11 @@ flow_set_rc
 flow_set_dont_use
 flow_set_routing_layers
 
+# Buffer the data ports
+# Every port that switches gets its own buffer, so that the outside load
+# and slew stop at the edge and never reach the logic behind it.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
