@@ -17,6 +17,20 @@ event of 512 tracks every 340 cycles, and each record ends at most 520 cycles
 after its event's last track. The ports, track word, record and registers are
 given in the interface description, which this page uses without repeating.
 
+Size
+----
+
+The first synthesis of the whole block at ``NUM_VERTICES`` = 4 came to
+26,986 cells with 7,719 flip-flops, 276 clock gates and the ten macros (run
+record "First synthesis"). That is about half of the 47,000 cells that the
+plan estimated, mostly because the association, the peak scan and the
+register file came out smaller than their estimates. The planned size is
+therefore 27,000 cells, plus the hold buffers at the 1,404 macro inputs that
+the clock tree stage adds. ``NUM_VERTICES`` stays at 4, the largest value that
+the record holds, since a lower value would move the count further from the
+50,000 of the requirements. Each vertex adds about 600 cells to the
+association.
+
 Processing
 ----------
 
