@@ -253,7 +253,7 @@ foreach order $ordered {
       set latch [add_cell $scan(lockup_latch) "scan_lockup_${index}_$latches" [lrange [$previous_flop getLocation] 0 1]]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-      set previous_net [odb::dbNet_create $block "scan_lockup_${index}_$latches"]
+      set previous_net [odb::dbNet_create $block "scan_lockup_q_${index}_$latches"]
       [$latch findITerm Q] connect $previous_net
       incr latches
     }
@@ -323,7 +323,7 @@ proc buffer_tree {net fanout cell} {
     }
     set name "scan_en_buffer_$tree_buffers"
     set buffer [add_cell $cell $name [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]]
-    set branch [odb::dbNet_create [flow_block] $name]
+    set branch [odb::dbNet_create [flow_block] "scan_en_branch_$tree_buffers"]
     foreach sink $group {
       set iterm [lindex $sink 0]
       $iterm disconnect
