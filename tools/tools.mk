@@ -25,6 +25,12 @@ SIM = $(SIM_EXE) sim
 # Gate-level simulation: kit cell models without their timing blocks
 SIM_GATES = $(SIM) -nospecify --threads $(THREADS)
 
+# Activity of a simulation: every signal dumped into the VCD file that follows,
+# or the activity of {scope} from tick {start} to tick {end} in the SAIF {file},
+# which ends the run at {end}
+SIM_DUMP = -vcd
+SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start} -timeout {end}
+
 # Equivalence: NETLIST WORK_DIR FILE_LIST HINTS_DIR THREADS WALL_SECONDS, with LIBERTY in the environment
 EQUIV = tools/eqcheck.sh
 EQUIV_SCRIPTS = tools/eqcheck.sh tools/eqcheck_netlist.py
