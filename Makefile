@@ -80,6 +80,7 @@ FORCE:
 
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # Bring the placement up to date before checking its netlist or DEF
 ifneq ($(wildcard flow/flow.mk),)
@@ -136,3 +137,20 @@ ci:
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, 0 failed"
+
+# Whole sign-off: every stage to GDS, the sign-off command, then the
+# project's own checks on the final netlist. Each part runs whatever the
+# others give, and the target fails if any part failed.
+FINAL_NETLIST := build/final/vertexer.v
+OWN_CHECKS := scan-sim reset-sim vt-share gated-share clock-report flow-check-floorplan power
+
+.PHONY: signoff
+signoff: gds
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed part(s) failed"; \
+	test $$failed -eq 0

@@ -27,18 +27,29 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Pin Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement GridX 4
-gui::set_heatmap Placement GridY 4
-gui::set_heatmap Placement rebuild
 
-# Write a picture about 900 pixels wide
+# Show the routing of a routed design, else the placement density
+if {[info exists ::env(FLOW_PICTURE_ROUTED)] && $::env(FLOW_PICTURE_ROUTED)} {
+  foreach layer {M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX 4
+  gui::set_heatmap Placement GridY 4
+  gui::set_heatmap Placement rebuild
+}
+
+# Write a picture of the given width
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set unit [$block getDefUnits]
 set area [list [expr {double([$die xMin]) / $unit}] [expr {double([$die yMin]) / $unit}] \
   [expr {double([$die xMax]) / $unit}] [expr {double([$die yMax]) / $unit}]]
-set resolution [expr {([lindex $area 2] - [lindex $area 0]) / 800.0}]
+set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 800}]
+set resolution [expr {([lindex $area 2] - [lindex $area 0]) / double($width)}]
 file mkdir [file dirname $picture]
 save_image -area $area -resolution $resolution $picture
 if {![file exists $picture]} {
