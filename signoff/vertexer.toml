@@ -98,3 +98,39 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.376]
+
+# The scan chain that passes from clk to axi_clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the data where a scan chain passes from clk flops to axi_clk flops, so that shift needs no hold margin between the two trees"
+
+# Track word bits that the vertexer does not use
+[[allow]]
+what = "unread_input"
+names = [
+  "lane0_data[76]", "lane0_data[77]", "lane0_data[78]", "lane0_data[79]",
+  "lane0_data[80]", "lane0_data[81]", "lane0_data[82]", "lane0_data[83]",
+  "lane0_data[84]", "lane0_data[85]", "lane0_data[86]", "lane0_data[87]",
+  "lane0_data[88]", "lane0_data[89]", "lane0_data[90]", "lane0_data[91]",
+  "lane0_data[92]", "lane0_data[93]", "lane0_data[94]", "lane0_data[95]",
+  "lane1_data[76]", "lane1_data[77]", "lane1_data[78]", "lane1_data[79]",
+  "lane1_data[80]", "lane1_data[81]", "lane1_data[82]", "lane1_data[83]",
+  "lane1_data[84]", "lane1_data[85]", "lane1_data[86]", "lane1_data[87]",
+  "lane1_data[88]", "lane1_data[89]", "lane1_data[90]", "lane1_data[91]",
+  "lane1_data[92]", "lane1_data[93]", "lane1_data[94]", "lane1_data[95]"
+]
+reason = "bits 95:76 of the track word carry d0 and the hit pattern, which the finder sends for other consumers and the vertexer does not read"
+
+# AXI bits that no register uses
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+  "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+  "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+  "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+  "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+  "s_axi_wstrb[2]", "s_axi_wstrb[3]"
+]
+reason = "address bits 1:0 are ignored, and no register has a field in data bits 31:16, so their byte strobes and data are not read"

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are at SS with
+5% OCV and 10% on the memories, hold figures at FF. Flow figures come from
+the flow's own reports, sign-off figures from ``signoff run``. Each run has
+a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 10 8 10 9 7 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+   * - First synthesis
+     - RTL before d0be49a
+     - synthesis
+     - -54.5 ps ideal clocks
+     -
+     -
+     -
+     -
+     - 4,300 um2
+   * - First placement
+     - RTL before d0be49a
+     - detailed placement
+     - +51.3 ps
+     - 0
+     -
+     - 0
+     -
+     - 4,960 um2
+   * - First route
+     - 89ffe4f
+     - GDS, layout and timing sign-off
+     - +26.1 ps flow, +36.3 ps sign-off
+     - 0
+     - +3.7 ps flow, +10.6 ps sign-off
+     - 0
+     - 0
+     - not recorded
+   * - Whole sign-off
+     - fbcb0b4
+     - GDS, whole sign-off
+     - +25.5 ps flow, +38.7 ps sign-off
+     - 0
+     - +6.6 ps flow, +7.7 ps sign-off
+     - 0
+     - 0
+     - 5,577 um2
+
+``signoff.csv`` holds the main figures of the whole sign-off run, which the
+sign-off command's record check compares later runs with.
