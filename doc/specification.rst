@@ -283,3 +283,82 @@ duplicated per unit, so that no enable drives more than one unit. The
 multiplier operand registers load only for a passing track that is
 associated to some vertex, and each vertex's accumulators load only for its
 own tracks.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist. The cells as scan
+flip-flops take 4,961 um2 and the ten macros 4,869 um2, so 52% utilization
+gives 18,900 um2, which at 1.4:1 is a core of 162.7 x 116.1 um. A margin of
+1.62 um on each side for the supply ring makes the die 165.9 x 119.3 um.
+Taps, port buffers and the cells that the clock tree and repair add bring the
+placed utilization to 54%.
+
+Data flows from west to east through three macro columns, each memory with
+its pins (one M4 edge) facing the logic that uses it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Memories
+     - Orientation
+     - Pins face
+   * - Histogram
+     - ``u_hist_l0_a``, ``u_hist_l0_b``, ``u_hist_l1_a``, ``u_hist_l1_b``, stacked over the core height
+     - R0
+     - west, toward the lane inputs and the histogram loops
+   * - Track buffer a
+     - ``u_trkbuf_a``
+     - MY
+     - east, into the track channel
+   * - Track buffer b
+     - ``u_trkbuf_b``
+     - R0
+     - west, into the track channel
+   * - Jet map, lane 0
+     - ``u_jetmap_l0_a``, ``u_jetmap_l0_b``
+     - MY
+     - east, into the jet channel
+   * - Jet map, lane 1
+     - ``u_jetmap_l1_a``, ``u_jetmap_l1_b``
+     - R0
+     - west, into the jet channel
+
+The free width between the columns is shared by the units' cell estimates:
+29% west of the histogram column (lanes, fills, peak scan), 9% between it and
+the first track buffer (event control and fields), 16.5% in the track
+channel, 17% east of it (association sums), 24% in the jet channel and 4.5%
+at the east edge (record). Each macro keeps a halo of 1.5 um by 1.08 um, and
+each pin edge keeps room for five hold buffers per input. The jet-map
+memories are shifted so that their pins sit midway between M5 tracks,
+because a via dropped on a pin next to the memory's own supply bar breaks the
+M4 spacing rule.
+
+Pins are placed by edge: ``lane0_*`` on the north half and ``lane1_*`` on the
+south half of the west edge, ``rec_*`` on the east edge, the AXI port, the
+clocks and the resets on the north edge, and ``scan_*`` on the south edge,
+each chain's input and output side by side in chain order.
+
+Signals are routed on M2 to M7. A third of the M7 tracks is left to the
+top's buses: routing obstructions of 8 tracks in every 24 run over the whole
+block (108 stripes), which the global router sees too. Supply wires may
+cross them.
+
+The power grid has M1 and M2 followpins on the rails and M9 straps of
+0.36 um, one of each rail every 7.2 um, so that every memory lies under both
+rails. M8 parallel to the rails would block the via stacks to every rail
+below it, so M8 carries only the sides of a ring in the core margin. Via
+stacks join the straps to the rails and to the memories' supply pins.
+
+Clock trees
+-----------
+
+Both trees are built with LVT buffers and a skew bound of 20 ps, and the
+earlier tree gets delay buffers at its root until the two land together.
+The memories' clock pins are taken off before the tree and each is hung on
+its own buffer from a tap of the ungated ``clk`` tree, aimed 60 ps ahead of
+the registers at SS, so that the memories' 55 ps of hold is met with few
+delay cells. The trunk nets take a rule of double spacing. Setup is repaired
+at SS and hold at FF after the tree, with the constraints read again so that
+the port budgets follow the tree.
