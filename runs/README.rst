@@ -56,5 +56,9 @@ a record in this folder.
      - 0
      - 5,577 um2
 
+The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
+power,ir``) moved the IR feed points to the top's bumps and tried a denser
+grid outside the flow. Its figures are in its record.
+
 ``signoff.csv`` holds the main figures of the whole sign-off run, which the
 sign-off command's record check compares later runs with.
