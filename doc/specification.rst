@@ -362,3 +362,12 @@ the registers at SS, so that the memories' 55 ps of hold is met with few
 delay cells. The trunk nets take a rule of double spacing. Setup is repaired
 at SS and hold at FF after the tree, with the constraints read again so that
 the port budgets follow the tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b7d42ed, the RTL of the whole sign-off run. From
+there on, a change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and its commit names that reason. The idle and partial-load
+power ratios, which the power script finds over their limits, are such
+reasons.
