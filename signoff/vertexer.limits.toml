@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling of twice the planned 50,000 cells
-cells = 100000
+# Ceiling of twice the planned 27,000 cells, as corrected from the first synthesis
+cells = 54000
 
 # Functional clocks
 [[timing.clock]]
@@ -81,3 +81,10 @@ max = 340
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 520
+
+# Frozen outline: 1.4:1 at 52% utilization of the frozen netlist,
+# core 162.702 x 116.1 um, die 165.942 x 119.340 um
+[[goal]]
+figure = "die_area_um2"
+min = 19800
+max = 19807
