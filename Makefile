@@ -142,12 +142,13 @@ ci:
 # project's own checks on the final netlist. Each part runs whatever the
 # others give, and the target fails if any part failed.
 FINAL_NETLIST := build/final/vertexer.v
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := scan-sim reset-sim vt-share gated-share clock-report flow-check-floorplan power
 
 .PHONY: signoff
 signoff: gds
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || failed=$$((failed + 1)); \
