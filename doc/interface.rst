@@ -1,121 +1,250 @@
 Vertexer interface
 ==================
 
-The vertexer takes tracks from the track finder on two lanes, returns one
+The vertexer takes tracks from the track finder on two lanes, sends one
 record per event to the trigger output formatter, and is configured over
-AXI4-Lite. This page gives everything that can be seen at the ports and in
-the registers. The processing rules that turn tracks into a record are in the
-specification, section "Processing".
+AXI4-Lite. Everything that you can observe at its ports is given here. The
+rules that turn the tracks of an event into its record are in the
+specification, section "Processing", and the reference model computes them
+bit for bit.
 
 Ports
 -----
 
+The reset column gives the value of an output while the reset of its own
+domain is applied. Inputs have no reset value.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 6 7 10 53
+   :widths: 20 5 6 9 22 38
 
    * - Port
      - Dir
      - Width
      - Clock
+     - In reset
      - Use
    * - ``clk``
      - in
      - 1
+     -
      -
      - Core clock, 941 ps
    * - ``axi_clk``
      - in
      - 1
      -
-     - Register clock, 1882 ps, rising edges aligned with every second ``clk`` edge
+     -
+     - Register clock, 1882 ps, rising edges on every second rising edge of ``clk``
    * - ``rst_n``
      - in
      - 1
      - async
+     -
      - Core reset, active low
    * - ``axi_rst_n``
      - in
      - 1
      - async
+     -
      - Register reset, active low
    * - ``lane0_valid``, ``lane1_valid``
      - in
      - 1
      - clk
+     -
      - A beat is offered
    * - ``lane0_last``, ``lane1_last``
      - in
      - 1
      - clk
+     -
      - The beat is the lane's last of the event
    * - ``lane0_data``, ``lane1_data``
      - in
      - 96
      - clk
+     -
      - Track word
    * - ``lane0_ready``, ``lane1_ready``
      - out
      - 1
      - clk
-     - The block takes the beat
+     - 0, also during the memory clear
+     - The block takes the offered beat
    * - ``rec_valid``
      - out
      - 1
      - clk
+     - 0
      - A record beat is offered
    * - ``rec_last``
      - out
      - 1
      - clk
-     - Beat 3 of the record
+     - 0
+     - The beat is beat 3 of its record
    * - ``rec_data``
      - out
      - 128
      - clk
+     - not reset
      - Record beat
    * - ``rec_ready``
      - in
      - 1
      - clk
+     -
      - The formatter takes the beat
-   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
-     -
-     -
+   * - ``s_axi_awaddr``
+     - in
+     - 12
      - axi_clk
-     - AXI4-Lite slave, 12-bit address, 32-bit data, ``wstrb``, no ``prot``
+     -
+     - Write byte address
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - axi_clk
+     -
+     - Write address offered
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - axi_clk
+     - 0
+     - Write address taken
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - axi_clk
+     -
+     - Write data, bits 15:0 used
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - axi_clk
+     -
+     - Byte strobes, bits 1:0 used
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - axi_clk
+     -
+     - Write data offered
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - axi_clk
+     - 0
+     - Write data taken
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - axi_clk
+     - not reset
+     - Write response, OKAY (0) or SLVERR (2)
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - axi_clk
+     - 0
+     - Write response offered
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - axi_clk
+     -
+     - Write response taken
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - axi_clk
+     -
+     - Read byte address
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - axi_clk
+     -
+     - Read address offered
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - axi_clk
+     - 0
+     - Read address taken
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - axi_clk
+     - not reset
+     - Read data
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - axi_clk
+     - not reset
+     - Read response, OKAY (0) or SLVERR (2)
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - axi_clk
+     - 0
+     - Read response offered
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - axi_clk
+     -
+     - Read response taken
    * - ``scan_en``
      - in
      - 1
      -
-     - Scan shift enable, 0 in functional mode
+     -
+     - Scan shift enable, held at 0 in functional mode
    * - ``scan_in``
      - in
      - 40
      -
-     - Scan chain inputs
+     -
+     - Scan chain inputs, not read in functional mode
    * - ``scan_out``
      - out
      - 40
      -
+     - not reset
      - Scan chain outputs, inserted with the chains
 
+The AXI port has no ``awprot``, ``arprot`` or burst signals. Outputs marked
+"not reset" keep their last value through a reset and are unknown until the
+first transfer after power-up. They carry meaning only while their valid is
+1, and ``rec_last`` also keeps its value of the last beat while
+``rec_valid`` is 0.
+
+Handshakes
+----------
+
 Every transfer is a valid/ready handshake that completes on a rising edge of
-its clock with both signals high. ``lane*_data``, ``lane*_valid``,
-``lane*_last``, ``rec_*`` outputs and every AXI signal but ``bready`` and
-``rready`` are registered at the boundary. The handshake outputs
+its clock with both signals at 1. A sender must hold valid, data and every
+qualifier (``lane*_last`` included) until the transfer completes. The block
+may raise ready before valid, and may lower ready without a transfer. The
+block in turn holds ``rec_valid``, ``rec_last`` and ``rec_data``,
+``bvalid`` and ``bresp``, and ``rvalid``, ``rdata`` and ``rresp`` until
+their transfer, except when the reset of their domain takes effect.
+
+Lane data, valid and last, AXI addresses and write data, and every output
+but ``lane*_ready`` are registered at the boundary. The handshake outputs
 (``rec_valid``, ``awready``, ``wready``, ``arready``, ``bvalid`` and
-``rvalid``) then pass one gate with the synchronized reset of their domain,
-so that they close in the first cycle of a reset.
+``rvalid``) pass one gate with the synchronized reset of their domain, so
+that they close in the first cycle of a reset.
 
-``lane*_ready`` is the one output with a combinational input. It is formed
-in a single gate from two registered permissions and ``lane*_last``, so a
-lane can refuse a last beat while it still takes ordinary beats. The finder
-must not derive ``lane*_last`` from ``lane*_ready``. Once the finder offers a
-beat it holds the beat, valid and last until the beat is taken.
-
-``rec_ready`` drives the load enable of the record output stage directly.
-``rec_valid`` and the beat never change until the beat is taken.
+``lane*_ready`` is formed in one gate from two registered permissions, the
+synchronized core reset and ``lane*_last``. The lane can therefore refuse a
+last beat in a cycle in which it would take an ordinary one, so you must not
+derive ``lane*_last`` from ``lane*_ready``. ``rec_ready``, ``bready`` and
+``rready`` drive the load enables of their output stages directly.
 
 Track word
 ----------
@@ -157,38 +286,54 @@ Track word
 Events on the lanes
 -------------------
 
-An event is one run of beats on each lane, ended by a beat with ``last``
-set. A lane carries 1 to 256 beats of an event. A lane with no track in an
-event sends one null beat with ``last``. If a lane's 256th beat of an event
-does not carry ``last``, the block ends that lane's part of the event there,
-as if ``last`` were set. The two lanes of an event are independent: either
-may run ahead of the other, and the event ends with the later of its two
-last beats.
+An event is one run of beats on each lane, each run ended by a beat with
+``last`` at 1. A lane carries 1 to 256 beats of an event, and a lane with no
+track in an event sends one null beat with ``last``. A lane's 256th beat
+ends its part of the event whether or not it carries ``last``, and the next
+beat belongs to the next event. Beat *i* of lane 0 and beat *i* of lane 1
+form track pair *i* of the event. The lanes of one event are independent, so
+either may run ahead, and the event ends on the edge that takes the later of
+its two last beats (the event end).
 
-Beat *i* of lane 0 and beat *i* of lane 1 form track pair *i* of the event.
-Only the order of beats within a lane matters to the result.
+A last beat, and a lane's 256th beat, is taken only when the block admits
+it. The admission is common to both lanes and holds when all of these are
+true:
 
-The block lowers ``lane*_ready`` in these cases:
+* the edge comes at least 136 ``clk`` edges after the previous event end;
+* the jet search of the event two before has finished, which frees every
+  memory copy that the event will use;
+* the clock edge has the admitted parity. Counting the first rising edge of
+  ``clk`` that samples ``rst_n`` high as edge 1, last beats are taken only
+  on even-numbered edges.
 
-* for 128 ``clk`` cycles after a core reset ends, while the histogram and
-  jet-map memories are cleared, and during the core reset;
-* while the lane has run 8 beats ahead of the other lane in the event;
-* while both copies of the histogram or the track buffer that the event
-  needs are still held by earlier events;
-* on a last beat only, until the last beat may be accepted: at least 136
-  ``clk`` cycles after the previous event ended, and with every copy that
-  the event will need free.
+Ordinary beats are not held to these conditions. The lane lowers
+``lane*_ready`` for every beat in these cases:
 
-With ``rec_ready`` held high, every record ends at most 520 ``clk`` cycles
-after its event ended (the edge that took the later last beat), and events
-of 512 tracks are taken at one every 340 cycles or faster.
+* during a core reset and the memory clear after it (section "Resets");
+* when taking the beat would put the lane more than 8 beats ahead of the
+  other lane, counting the beats whose partner in the same track pair has
+  not been taken;
+* after the lane's own last beat, once it holds two beats of the next event
+  and the current event has not yet passed into the block, which takes a few
+  cycles after the event end and waits while both copies of the histogram
+  or the track buffer are held by earlier events.
+
+A lane whose partner has already taken its last beat is never held for
+being ahead.
+
+With ``rec_ready`` at 1, the record of an event ends at most 520 ``clk``
+cycles after the event end, and events of 512 tracks are taken at one every
+340 cycles or faster. Event ends are at least 136 cycles apart, so the
+records of a stream of short events follow each other at that interval.
 
 Record
 ------
 
-One record of 512 bits leaves for each event, in the order of the events, as
-four beats on ``rec_data``. Beat *b* carries record bits 128 *b* + 127 to
-128 *b*, and ``rec_last`` is set on beat 3.
+One record of 512 bits leaves for each event, in event order, as four beats
+on ``rec_data``. Beat *b* carries record bits 128 *b* + 127 to 128 *b*, and
+``rec_last`` is 1 on beat 3. With ``rec_ready`` at 1 the four beats leave on
+consecutive edges. ``rec_valid`` can fall between two records, so you must
+count beats or use ``rec_last`` to find the record boundary.
 
 .. list-table::
    :header-rows: 1
@@ -250,17 +395,19 @@ four beats on ``rec_data``. Beat *b* carries record bits 128 *b* + 127 to
      - Cell pT
      - unsigned, 0.25 GeV, clamped to 65,535
 
-Slot 0 is the primary vertex, and slots follow in falling order of the peak
-key. Seeds follow in falling order of cell pT. Unused slots and seeds are
-zero. A real seed always has a nonzero pT.
+Slot 0 is the primary vertex, and the slots follow in falling order of the
+peak key. Seeds follow in falling order of cell pT. Unused slots and seeds
+are zero, and a real seed always has a nonzero pT. The saturation flags
+describe only the event of their record. There is no sticky flag in the
+registers.
 
 Registers
 ---------
 
-Byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. Address bits 1:0 are
-ignored. Bits that a register does not list read as zero and are not
-written. The table and cut registers are reset by ``axi_rst_n`` to the
-values given here, and never by ``rst_n``.
+Addresses are byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``, and
+address bits 1:0 are ignored. Bits that a register does not list read as
+zero and are not written. The RW registers are reset by ``axi_rst_n`` to the
+values given here and keep their values through a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +427,7 @@ values given here, and never by ``rst_n``.
      - ``STATUS``
      - RO
      - 0 core ready, 1 busy, 31:16 record count
-     - see below
+     - 0x00000000 in a core reset
    * - 0x008
      - ``CONFIG``
      - RO
@@ -317,11 +464,22 @@ values given here, and never by ``rst_n``.
      - 11:0 quarter-wave cosine, 2^-12
      - table below
 
-``STATUS`` bit 0 is 1 once the core is out of reset and its memories are
-cleared. Bit 1 is 1 from the first beat that the block takes of an event
-until the last beat of the event's record has been taken, and whenever a
-record is waiting on the port. Bits 31:16 count the records fully sent since
-the core reset, wrapping at 2^16.
+Every other address is unlisted, including 0x00C, 0x01C to 0x03C, 0x0BC and
+0x200 to 0xFFC.
+
+``STATUS`` is built in the core and read on the ``axi_clk`` edge that raises
+``rvalid``:
+
+* Bit 0 is 1 once the core is out of reset and its memories are cleared. It
+  rises on the same edge as ``lane*_ready`` after a core reset.
+* Bit 1 (busy) is 1 while a beat of an event has been taken and that event's
+  record has not been fully sent. It rises on the second ``clk`` edge after
+  the edge that takes the first beat of an event, and falls on the third
+  ``clk`` edge after the edge that takes beat 3 of the last record, if no
+  beat of a later event has been taken by then.
+* Bits 31:16 count the records fully sent since the core reset, wrapping at
+  2^16. The count steps on the first ``clk`` edge after the edge that takes
+  beat 3.
 
 Reset values of ``ETA_EDGE[0..14]``, equal to floor(4096 sinh(-2.1 + 0.3 *k*) + 0.5):
 -16474, -12051, -8722, -6183, -4205, -2608, -1247, 0, 1247, 2608, 4205,
@@ -338,23 +496,64 @@ Reset values of ``COS[0..63]``, equal to min(4095, floor(4096 cos((*a* + 0.5) π
 1521, 1427, 1332, 1237, 1141, 1044, 946, 848,
 750, 651, 551, 451, 351, 251, 151, 50.
 
-Responses
-^^^^^^^^^
+Responses and timing
+^^^^^^^^^^^^^^^^^^^^
 
 A read of a listed address returns OKAY. A write to a RW register returns
-OKAY and changes only the bytes whose ``wstrb`` bit is set. A read of an
-address that is not listed returns SLVERR with zero data. A write to a RO
-register or to an address that is not listed returns SLVERR and changes
-nothing.
+OKAY and changes only the bytes whose ``wstrb`` bit is set, so a write with
+``wstrb[1:0]`` at 0 changes nothing. A read of an unlisted address returns
+SLVERR with zero data. A write to a RO register or to an unlisted address
+returns SLVERR and changes nothing.
 
-The slave holds one write and one read at a time. ``awready`` and ``wready``
-are independent, so the address and the data of a write can arrive in either
-order or together. Once both are held, the write takes effect on the edge
-that raises ``bvalid``. Neither ``awready`` nor ``wready`` rises again until
-the response has been taken. A read samples its register on the edge that
-raises ``rvalid``, and ``arready`` stays low until the response has been
-taken. ``bvalid``, ``bresp``, ``rvalid``, ``rdata`` and ``rresp`` hold until
-their handshake.
+The slave holds one write and one read at a time, and the two run
+independently. ``awready``, ``wready`` and ``arready`` are 1 while the slave
+is idle. The address and data of a write can arrive in either order or
+together, and each ready falls on the edge that takes its channel. The write
+takes effect on the first ``axi_clk`` edge after both are held, which is
+also the edge that raises ``bvalid``. ``awready`` and ``wready`` rise again
+on the edge that takes the response. A read samples its register on the
+first ``axi_clk`` edge after the address is taken, which raises ``rvalid``,
+and ``arready`` rises again on the edge that takes the response.
+
+.. list-table:: Shortest sequence, in ``axi_clk`` edges
+   :header-rows: 1
+
+   * - Edge
+     - Write
+     - Read
+   * - E
+     - AW and W taken
+     - AR taken
+   * - E + 1
+     - register written, ``bvalid`` rises
+     - register sampled, ``rvalid`` rises
+   * - E + 2
+     - B taken, ``awready`` and ``wready`` rise
+     - R taken, ``arready`` rises
+   * - E + 3
+     - next AW and W can be taken
+     - next AR can be taken
+
+The core sees a written value from the first ``clk`` edge after the write
+edge.
+
+Configuration and events
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core reads the registers directly, with no copy per event. The quality
+cuts and the eta edges are applied to a beat on the edge at which it enters
+the lane pipeline. That is the edge after the one that took it, or later if
+the beat waited in the lane's two-entry input buffer. ``WINDOW`` and ``COS`` are read
+for each track pair while the event is associated, which begins after the
+peak scan, at the earliest 74 cycles after the event end, and can be later
+while earlier events are still in the block.
+
+The record of an event is therefore defined when no write completes between
+the edge that takes its first beat and the end of its association. The
+simple way to meet this is to write only while ``STATUS`` bit 1 reads 0 and
+no beat is offered. A write inside that interval gives each beat or track
+pair either the old or the new value of each field, and which one is not
+specified.
 
 Where requests meet
 -------------------
@@ -368,55 +567,85 @@ Where requests meet
    * - Write and read of one register, ``bvalid`` and ``rvalid`` rising on the same edge
      - The read returns the value from before the write.
    * - Write and read of one register on different edges
-     - The read returns the value written if its ``rvalid`` rises after the write's ``bvalid``, else the old value.
+     - The read returns the value in force on the edge that raises its ``rvalid``.
+   * - Read and write of different registers at once
+     - Independent, and both complete as if alone.
    * - AW and W offered in different cycles
-     - The write waits for both. Their order is free.
+     - The write waits for both, and their order is free.
+   * - A second AW or W while a write is open
+     - Not taken until the open write's response has been taken.
    * - A configuration write while an event is in the block
-     - Each track of that event uses either the old or the new value of each field, and which is free. Change the cuts and tables only while ``STATUS`` bit 1 is 0 to get a defined record.
-   * - A read and a write of one memory word in one cycle inside the block
-     - Never used. The histogram and jet-map updates forward whole words, so a track that follows another into the same word sees its update.
-   * - Last beats of both lanes in one cycle
-     - Both are taken or refused alike. The event ends on that edge.
-   * - A beat offered while ``lane*_ready`` is low
+     - See section "Configuration and events".
+   * - A read of a cut or table while an event uses it
+     - Returns the register's value and has no effect on the event.
+   * - A write during a core reset
+     - Taken and answered normally. The core uses the new value once it is out of reset.
+   * - An AXI request during a register reset
+     - Not taken. Offer it again once the readies have risen.
+   * - Last beats of both lanes on one edge
+     - The admission is common to both lanes, so both are taken on that edge unless one lane is held for another reason. The event ends on that edge.
+   * - Last beats of the lanes on different edges
+     - The event ends on the edge that takes the later one. Meanwhile the earlier lane can take two beats of the next event, which count against its lead.
+   * - Ordinary beats on one lane while the other offers a refused last beat
+     - The ordinary beats are taken, within the lead of 8 beats.
+   * - A beat offered while ``lane*_ready`` is 0
      - Not taken. The finder holds it.
-   * - ``rec_ready`` low
-     - The beat on the port holds. Later records wait inside the block, and the lanes stall once they are full, so no record is lost.
+   * - ``rec_ready`` at 0 while later events end
+     - The beat on the port holds, and later events are processed behind it. At most four events past the last record sent are held in the block (the one on the port and three behind it). The last beat of a fifth event is refused until the record on the port has left and the jet search of the third has run, so no record is lost.
+   * - Two tracks of one lane in one histogram or map word on consecutive cycles
+     - Forwarded inside the block, with the same result as tracks in separate words.
 
 Resets
 ------
 
 Both resets are asynchronous at their pins and pass through two-stage
-synchronizers in their own clock domain. The logic sees a reset from the
-second rising edge of its clock after the pin falls, and leaves it on the
-second edge after the pin rises. The clock must run during reset.
+synchronizers in their own clock domain, and both clocks must run during
+reset. Below, edge *n* of a reset is the *n*-th rising edge of the domain's
+clock that samples the pin at its new value. A pin change that misses the
+first stage's setup is seen one edge later.
 
-A core reset (``rst_n``) alone discards every event in the block and any
-record not fully sent. ``rec_valid`` falls with the reset, and a record that
-was in the middle of its beats is not finished. ``lane*_ready`` is low during
-the reset and for the 128 cycles after it in which the two-port memories are
-written to zero. The event number restarts at 0 and the record count at 0.
-The registers keep their values, and the AXI port works on as before, so a
-read of ``STATUS`` during a core reset returns 0 in bit 0.
+A domain enters reset after its edge 2. A transfer can still complete on
+edge 2 itself, and from then on every port of the domain is closed. The
+domain's registers clear on edge 3. After the pin rises, the domain leaves
+reset after edge 2, and its ports reopen as the table gives. No port takes a
+transfer while the logic behind it is in reset.
 
-A register reset (``axi_rst_n``) alone returns every RW register to its reset
-value and drops any AXI request or response that was in progress.
-``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low during
-the reset. The core goes on with the reset values from the edge that applied
-the reset, so an event in the block at that moment has an undefined record,
-but its record is still sent.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
 
-No port takes a transfer while the logic behind it is in reset. A request
-offered in the first cycle after a reset ends is taken normally: the first
-lane beat after a core reset waits for the memory clear, and the first AXI
-request after a register reset is taken once ``awready``, ``wready`` or
-``arready`` rises, at most two ``axi_clk`` edges after the reset ends.
+   * - Ports
+     - Core reset (``rst_n``) alone
+     - Register reset (``axi_rst_n``) alone
+   * - ``lane*_ready``
+     - 0 during reset. Rises after ``clk`` edge 132 of the release, once the two-port memories have been written to zero, so the first beat can be taken on edge 133.
+     - Unchanged. The lanes go on.
+   * - ``rec_valid``, ``rec_last``, ``rec_data``
+     - ``rec_valid`` falls after edge 2 and a record in the middle of its beats is not finished. Every event in the block and every record not fully sent is discarded, with any beat taken up to edge 2.
+     - Unchanged. Records go on.
+   * - ``awready``, ``wready``, ``arready``
+     - Unchanged. The AXI port works on.
+     - 0 during reset. Rise after ``axi_clk`` edge 3 of the release, so a request can be taken on edge 4.
+   * - ``bvalid``, ``rvalid``
+     - Unchanged.
+     - Fall after edge 2. Any request or response in progress is dropped. A write whose ``bvalid`` had already risen has taken effect.
+   * - Register contents
+     - Kept.
+     - Every RW register returns to its reset value on edge 3.
+   * - ``STATUS``
+     - Reads 0x00000000 from edge 3 until bit 0 rises. The event number and the record count restart at 0.
+     - Unchanged.
+   * - Events in the core
+     - Discarded.
+     - Go on. From edge 3 the core uses the reset values, so an event in the block then has a record of mixed configuration, which is still sent.
 
 Scan
 ----
 
-With ``scan_en`` at 1, every flip-flop of the block is on one of 40 scan
-chains from ``scan_in[i]`` to ``scan_out[i]``, and both clocks run at 5 ns.
-The chains invert, since the scan flip-flop has only an inverted output, so
-an even number of inversions along a chain is not guaranteed: shift patterns
-are computed from the chain order that the layout reports. In functional
-mode ``scan_en`` must be held at 0 and ``scan_in`` is not read.
+With ``scan_en`` at 1 both clocks run at 5 ns, every flip-flop of the block
+shifts on one of 40 chains from ``scan_in[i]`` to ``scan_out[i]``, and every
+clock gate is open. Each scan flip-flop drives the next from its inverted
+output, so a bit that passes a chain of odd length arrives inverted. Chain
+order, length and inversion come with the hand-off views. In functional
+mode ``scan_en`` must be held at 0, and the block then ignores ``scan_in``.
+The integration notes give the shift timing.
