@@ -1,83 +1,272 @@
 Integration notes
 =================
 
-The vertexer is a flat hard block that sits between the track finder, which
-abuts its west edge, and the trigger output formatter, which is across the
-die to the east. This page lists what the top level must provide and what it
-can rely on. Port and register behaviour is in the interface description.
+The vertexer is a flat hard block of 165.942 x 119.340 um on ASAP7. It sits
+between the track finder, which abuts its west edge, and the trigger output
+formatter, which is across the die to the east, and the chip's AXI4-Lite
+fabric reaches it from the north. This page gives what the top level must
+provide and what it can rely on. The behaviour of the ports and registers is
+in the interface description.
+
+Outline and pins
+----------------
+
+The die has a core of 162.702 x 116.1 um inside a margin of 1.62 um, which
+holds the block's supply ring. Pins on the west and east edges are on M4,
+pins on the north and south edges on M5. Each edge keeps 2 um free at both
+corners, and the spans below are fractions of the rest, from south to north
+on the west and east edges and from west to east on the north and south
+edges. The ports of a span are spread evenly over it, and the LEF gives
+every pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - Span
+   * - West
+     - ``lane1_valid``, ``lane1_last``, ``lane1_ready``, ``lane1_data``
+     - 0.02 to 0.48
+   * - West
+     - ``lane0_valid``, ``lane0_last``, ``lane0_ready``, ``lane0_data``
+     - 0.52 to 0.98
+   * - East
+     - ``rec_valid``, ``rec_last``, ``rec_ready``, ``rec_data``
+     - 0.05 to 0.95
+   * - North
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - 0.20 to 0.48
+   * - North
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - 0.49 to 0.51
+   * - North
+     - ``s_axi_ar*``, ``s_axi_r*``
+     - 0.52 to 0.80
+   * - South
+     - ``scan_in[i]`` and ``scan_out[i]`` side by side, chains 0 to 19
+     - 0.02 to 0.48
+   * - South
+     - ``scan_en``
+     - 0.49 to 0.51
+   * - South
+     - ``scan_in[i]`` and ``scan_out[i]`` side by side, chains 20 to 39
+     - 0.52 to 0.98
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7 and its supply on M8 and M9. A
+third of the M7 tracks is left to the top's buses that cross the block. The
+stripes are 8 tracks wide, one in every 24 tracks from the first M7 track at
+the west edge, and run north to south over the whole height of the block
+(108 stripes). The block has no signal wire in them, but its supply via
+stacks cross M7 under each M9 strap, inside the stripes too. Route your
+buses only in the stripes, around those via stacks. Every other layer over
+the block is taken.
+
+Supply
+------
+
+The block's supply pins are its M9 straps and the M9 sides of its ring, for
+``VDD`` and ``VSS``. The strap widths and pitch are in the specification,
+section "Floorplan". Sign-off measures the static drop of the block from
+these pins, with each rail fed over every one of its M9 straps, so you must
+connect every M9 strap of each rail to the chip's grid. A strap that you
+leave open is fed only through the ring and the rails below it, which the
+block's figure does not include.
+
+The drop of the top's own grid, from its bumps to the block's M9 pins, adds
+to the block's drop. The sum of the two must stay within the chip's IR
+budget, so the top's share is what that budget leaves above the block's
+figure. The block's analysis takes 3 mW for each two-port and 5 mW for each
+single-port memory, and its figure is an estimate for that reason.
 
 Clocks
 ------
 
-``clk`` (941 ps) and ``axi_clk`` (1882 ps) are timed inside the block as one
-synchronous system, with the rising edges of ``axi_clk`` on every second
-rising edge of ``clk``. Paths between the two clocks are ordinary one-period
-paths, so the top must deliver the two clocks with aligned edges.
+``clk`` (941 ps) and ``axi_clk`` (1882 ps) are timed inside the block as
+one synchronous system, so the top must deliver them as one.
 
 .. list-table::
    :header-rows: 1
 
    * - Requirement on the top
      - Limit
-   * - Skew between the arrival at the ``clk`` and ``axi_clk`` pins
+   * - Skew between the arrivals at the ``clk`` and ``axi_clk`` pins
      - at most 15 ps, at every corner
    * - Phase of ``axi_clk``
      - rising edge on every second rising ``clk`` edge
    * - Clocks during reset
      - both running
+   * - Clocks in shift mode
+     - both at 5 ns, rising edges together
 
 The block's constraints add the 15 ps to the setup and hold uncertainty of
-every path between the two clocks. A larger pin skew is not covered by any
-view that the block delivers, because the Liberty model does not contain the
-block's internal paths.
+every path between the two clocks. A larger pin skew is covered by no view
+that the block delivers, because the Liberty models do not contain the
+paths between the two clocks inside the block. The AXI master at the
+boundary must be clocked by ``axi_clk`` or a clock in phase with it.
 
 Port timing
 -----------
 
-All budgets count from the mean clock arrival at the block's registers.
+Port budgets count from the mean arrival of the clock at the block's
+registers, not at its pins, so the block's clock insertion delay lies
+outside them. Time the ports at the top with the Liberty views rather than
+from these budgets. The uncertainty is 28 ps on ``clk`` and 56 ps on
+``axi_clk`` for setup, and 8 ps on both for hold.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget inside the block
-     - Outside share
+     - Outside the block
+     - Inside the block
    * - ``lane*_valid``, ``lane*_last``, ``lane*_data``
-     - 941 - 376 ps, registered at the boundary
      - 376 ps
+     - registered at the boundary
    * - ``lane*_ready``
-     - 941 - 376 ps
      - 376 ps
+     - from registers through one gate
    * - ``lane*_last`` to ``lane*_ready``
-     - 161 ps, one gate
      - 376 ps in, 376 ps out
+     - 161 ps through one gate
    * - ``rec_valid``, ``rec_last``, ``rec_data``
-     - 941 - 470 ps, registered
      - 470 ps
+     - registered
    * - ``rec_ready``
-     - 443 ps to the output stage's load enable
      - 470 ps
+     - 443 ps to the load enable of the output stage
    * - ``s_axi_*``
-     - 1882 - 850 ps
-     - 850 ps
-   * - ``scan_*`` in shift mode
-     - 3 ns
-     - 2 ns
+     - 850 ps each way
+     - the rest of 1882 ps
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - 376 ps
+     - the rest of 941 ps
+   * - Every port in shift mode
+     - 2 ns each way
+     - the rest of 5 ns
+   * - ``rst_n``, ``axi_rst_n``
+     - asynchronous
+     - at most 470 ps to the synchronizer
 
-The finder must not form ``lane*_last`` from ``lane*_ready``, since the block
-forms ``lane*_ready`` from ``lane*_last``.
+The finder must not form ``lane*_last`` from ``lane*_ready``, since the
+block forms ``lane*_ready`` from ``lane*_last``.
+
+The views assume these drivers and loads at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Driver or load
+   * - ``clk``, ``axi_clk``
+     - driven by a ``BUFx8_ASAP7_75t_R``
+   * - Every other input
+     - driven by a ``BUFx4_ASAP7_75t_R``
+   * - ``lane*_ready``
+     - 3 fF, since the finder abuts
+   * - ``rec_valid``, ``rec_last``, ``rec_data``
+     - 6 fF, a buffer of the top within about 30 um of the east edge
+   * - AXI outputs and ``scan_out``
+     - 4 fF
 
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are asynchronous at the pin, and each passes a
-two-stage synchronizer in its own domain. Hold each low for at least three
-cycles of its clock with the clock running. A core reset is followed by 128
-cycles of memory clear before the lanes are ready.
+``rst_n`` resets the core and ``axi_rst_n`` the register file. Both are
+active low and asynchronous at the pin, and each passes a two-stage
+synchronizer in its own domain, so you can assert and release them at any
+time. Hold each low for at least three rising edges of its own clock with
+the clock running. Assert both at power-up.
 
-Routing and power
------------------
+You can reset either domain alone. A core reset keeps the registers and the
+AXI port, discards the events in the block, and is followed by about 130
+cycles in which the block clears its memories before the lanes are ready. A
+register reset returns the cuts and tables to their reset values, drops any
+AXI transaction in progress and leaves the core running, so reset your AXI
+master with it. The interface description, section "Resets", gives each
+port edge by edge.
 
-Signals use M2 to M7. A third of the M7 tracks over the whole block is kept
-free by routing blockages for the top's buses that cross the block. M8 and
-M9 carry the block's power straps, to which the top connects its grid.
+Scan
+----
+
+Every flip-flop is on one of 40 chains from ``scan_in[i]`` to
+``scan_out[i]``, of equal length within one flip-flop and ordered by
+placement. The ``axi_clk`` flip-flops follow the ``clk`` flip-flops in
+chain order, so they fill chains of their own but one, which holds both
+with a lockup latch between them. Each
+scan flip-flop has only an inverted output and drives the next from it, so
+the chains invert, and a chain of odd length delivers every bit inverted.
+
+To shift, hold ``scan_en`` at 1 and run both clocks at 5 ns (200 MHz) with
+their rising edges together. The tester has 2 ns of each period on each
+side of every port. The shift check ran with both resets held low, and you
+should shift the same way. There is no separate capture mode: with
+``scan_en`` at 0 the block is in functional mode, which the functional
+constraints time. In the chip's functional mode, tie ``scan_en`` to 0. The
+``scan_out`` pins then follow the last flip-flop of their chains.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below from the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Contents
+   * - GDS
+     - Final layout. The memories are empty cells, because the kit's memories have no layout.
+   * - LEF
+     - Outline, pins, supply pins and obstructions
+   * - Liberty, SS and FF
+     - Port timing at the slow and fast corners
+   * - Scan netlist and scan description
+     - Final netlist with the chains, and each chain's order, length and inversion
+   * - SPEF
+     - Extracted parasitics at SS, TT and FF
+   * - SDC, functional and shift
+     - The block's constraints of each mode
+   * - Power report
+     - Standard-cell power at TT from the idle, 30% occupancy and full-load runs, with the memories shown apart as estimates
+
+What was checked
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Scope
+   * - Function
+     - The testbench on the RTL and on netlists, with every record compared bit for bit with the reference model, coverage and mutants
+   * - Equivalence
+     - Final netlist against the RTL with ``scan_en`` at 0
+   * - Timing
+     - Setup and hold in both modes at SS, TT and FF, with extracted parasitics, 5% OCV and 10% on the memories, port budgets, and slew, capacitance and fanout
+   * - Layout
+     - Placement, routing, antennas, power grid and static IR drop from the M9 pins
+   * - DRC and LVS
+     - The memories as black boxes from their LEF
+   * - Scan
+     - Shift of walking and random patterns through every chain of the final netlist
+   * - Reset
+     - A four-state simulation of the final netlist in which no control output is unknown after reset
+   * - Power
+     - Standard-cell power at TT from the testbench's activity
+
+Several things were not checked. The memories have only typical Liberty
+views, so their timing at SS and FF rests on a 10% derate, and every figure
+that depends on it (memory paths, hold at the memory inputs, the memories'
+power and their share of the IR drop) is an estimate. DRC and LVS do not see
+inside the memories. No scan patterns were generated, so capture coverage is
+unknown. Dynamic IR drop, electromigration and crosstalk were not analysed.
+The Liberty views were not compared with flat timing of the block inside a
+top. The block is not yet signed off, and its open misses stand, each with
+its figure, among the pending items of its sign-off configuration.
