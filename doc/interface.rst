@@ -302,9 +302,9 @@ true:
 * the edge comes at least 136 ``clk`` edges after the previous event end;
 * the jet search of the event two before has finished, which frees every
   memory copy that the event will use;
-* the clock edge has the admitted parity. Counting the first rising edge of
-  ``clk`` that samples ``rst_n`` high as edge 1, last beats are taken only
-  on even-numbered edges.
+* the edge is even-numbered, counting the first rising edge of ``clk`` that
+  samples ``rst_n`` high as edge 1, so a lane can take a last beat only on
+  every second edge.
 
 Ordinary beats are not held to these conditions. The lane lowers
 ``lane*_ready`` for every beat in these cases:
@@ -543,10 +543,10 @@ Configuration and events
 The core reads the registers directly, with no copy per event. The quality
 cuts and the eta edges are applied to a beat on the edge at which it enters
 the lane pipeline. That is the edge after the one that took it, or later if
-the beat waited in the lane's two-entry input buffer. ``WINDOW`` and ``COS`` are read
-for each track pair while the event is associated, which begins after the
-peak scan, at the earliest 74 cycles after the event end, and can be later
-while earlier events are still in the block.
+the beat waited in the lane's two-entry input buffer. ``WINDOW`` and ``COS``
+are read for each track pair while the event is associated, which begins
+after the peak scan, at the earliest 74 cycles after the event end, and can
+be later while earlier events are still in the block.
 
 The record of an event is therefore defined when no write completes between
 the edge that takes its first beat and the end of its association. The
