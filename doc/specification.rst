@@ -270,8 +270,9 @@ Test and power
 --------------
 
 Every flip-flop is replaced by a scan flip-flop and stitched into one of 40
-chains of equal length, ordered by placement. The ``axi_clk`` flip-flops are
-in chains of their own. In shift mode both clocks run at 5 ns with
+chains of equal length, ordered by placement. The ``axi_clk`` flip-flops
+come last in chain order, so they fill chains of their own except one, which
+holds flip-flops of both clocks with a lockup latch between them. In shift mode both clocks run at 5 ns with
 ``scan_en`` at 1.
 
 Clock gates with a test enable on ``scan_en`` stand in front of every
