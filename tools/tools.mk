@@ -19,6 +19,10 @@ SYNTH_SCRIPTS = tools/synth.tcl
 # Layout: a Tcl script, run to its end
 PNR = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 
+# Layout estimates: sourced by the back-end stages after the wire values
+FLOW_ESTIMATE = tools/estimate.tcl
+export FLOW_ESTIMATE
+
 # Simulation: compile and run at once, in four states
 SIM = $(SIM_EXE) sim
 
