@@ -14,14 +14,16 @@ set corners(cell_groups) {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.g
 
 # Clock tree
 # Buffers are LVT for a shorter insertion delay, which leaves less of the
-# tree to on-chip variation. The leaves are routed on M2 and M3 as signal
-# nets, so their estimate takes those layers, and the trunks are priced by
-# their own layers. The trunk rule doubles the spacing only, as M4 to M7
-# take no width between the minimum and 0.12 um.
+# tree to on-chip variation. The router takes the trunks on M4 to M7 and
+# the leaves on the signal layers, M2 to M7, so a single clock wire value
+# takes the mean of M2 to M7, which lies within a few percent of the routed
+# mix. The router's own estimate, where the tools name one, replaces it.
+# The trunk rule doubles the spacing only, as M4 to M7 take no width
+# between the minimum and 0.12 um.
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(max_skew) 20
-set cts(leaf_layers) {M2 M3}
+set cts(wire_layers) {M2 M3 M4 M5 M6 M7}
 set cts(trunk_rule) clock_trunk
 set cts(trunk_spacing) *2
 # The trees are balanced when their mean register arrivals at SS lie this
@@ -101,6 +103,19 @@ proc flow_open_corners {checkpoint {names ""}} {
   sta::redirect_string_begin
   report_worst_slack -max
   puts -nonewline [sta::redirect_string_end]
+}
+
+# Estimated wire values of the back end, then the tools' own estimate
+# Every stage from the tree on times its estimates as extraction will, so
+# that the trees balanced here stay balanced once routed.
+proc flow_set_estimate {} {
+  global cts
+  flow_set_rc
+  set_wire_rc -clock -layers $cts(wire_layers)
+  if {[info exists ::env(FLOW_ESTIMATE)] && $::env(FLOW_ESTIMATE) ne ""} {
+    source $::env(FLOW_ESTIMATE)
+    puts "flow: estimates from $::env(FLOW_ESTIMATE)"
+  }
 }
 
 # Set sign-off's derates, whether or not the constraints set them

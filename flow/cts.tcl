@@ -4,12 +4,9 @@ source [file join [file dirname [info script]] back_end.tcl]
 flow_open_corners place_detail.odb
 flow_read_sdc
 flow_set_derates
-flow_set_rc
+flow_set_estimate
 flow_set_dont_use
 flow_set_routing_layers
-
-# Estimate the clock leaves on their own layers
-set_wire_rc -clock -layers $cts(leaf_layers)
 
 set block [flow_block]
 set cells_placed [flow_count_cells]

@@ -75,7 +75,7 @@ FLOW_FINAL ?= build/final
 FLOW_BACK_STAGES := cts route_global route_detail finish
 export FLOW_FINAL
 
-flow_inputs_cts := $(call flow_stamp,place_detail) $(FLOW_SDC) flow/back_end.tcl
+flow_inputs_cts := $(call flow_stamp,place_detail) $(FLOW_SDC) flow/back_end.tcl $(FLOW_ESTIMATE)
 flow_inputs_route_global := $(call flow_stamp,cts) flow/back_end.tcl
 flow_inputs_route_detail := $(call flow_stamp,route_global) flow/back_end.tcl
 flow_inputs_finish := $(call flow_stamp,route_detail) flow/back_end.tcl

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] back_end.tcl]
 flow_open_corners route_global.odb
-flow_set_rc
+flow_set_estimate
 flow_read_sdc_after_tree
 flow_set_dont_use
 flow_set_routing_layers
