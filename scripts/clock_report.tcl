@@ -15,9 +15,10 @@ if {![info exists corners($corner)]} {
 # Each corner gets a session of its own, as at sign-off, so that no clock
 # latency mixes two corners.
 flow_open_corners $checkpoint [list $corner]
-flow_set_rc
+flow_set_estimate
 
 # Extract the routed wires, or estimate from placement before routing
+# The estimate needs the clocks, so the constraints are read ahead of it.
 set routed 0
 foreach net [[flow_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -28,11 +29,12 @@ foreach net [[flow_block] getNets] {
 if {$routed} {
   extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
   puts "clocks: parasitics extracted from the routed wires"
+  flow_read_sdc_after_tree
 } else {
+  flow_read_sdc_after_tree
   estimate_parasitics -placement
   puts "clocks: parasitics estimated from the placement"
 }
-flow_read_sdc_after_tree
 
 # Measure each clock's registers
 set rows {}
@@ -73,6 +75,91 @@ if {[llength $macro_times] > 0} {
   puts [format "clocks: %d macro clock pins at %s from %.1f to %.1f ps, %.1f ps from the mean of clk" \
     [llength $macro_times] $corner [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] \
     [expr {[flow_mean $macro_times] - [lindex $rows 0 4]}]]
+}
+
+# Nets of a clock from its port through buffers, inverters and clock gates,
+# as {net kind}, where a leaf drives register or macro clock pins only
+proc clock_tree_nets {port_name} {
+  set found {}
+  set queue [list [[[flow_block] findBTerm $port_name] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
+        set leaf 0
+        foreach output [$inst getITerms] {
+          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    lappend found [list $net [expr {$leaf ? "leaf" : "trunk"}]]
+  }
+  return $found
+}
+
+# Length of a routed net's wires on each layer, in database units
+proc wire_lengths {net} {
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set long [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+    dict incr lengths [[$shape getTechLayer] getName] $long
+  }
+  return $lengths
+}
+
+# Print the layers that the routed clock nets take, trunks and leaves apart
+if {$routed} {
+  foreach clock {clk axi_clk} {
+    array unset lengths
+    foreach kind {trunk leaf} {
+      set net_count($kind) 0
+      set ruled($kind) 0
+    }
+    foreach entry [clock_tree_nets $clock] {
+      lassign $entry net kind
+      incr net_count($kind)
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        incr ruled($kind)
+      }
+      dict for {layer length} [wire_lengths $net] {
+        if {![info exists lengths($kind,$layer)]} {
+          set lengths($kind,$layer) 0
+        }
+        incr lengths($kind,$layer) $length
+      }
+    }
+    foreach kind {trunk leaf} {
+      set total 0
+      foreach key [array names lengths $kind,*] {
+        incr total $lengths($key)
+      }
+      set shares {}
+      foreach key [lsort [array names lengths $kind,*]] {
+        lappend shares [format "%s %.0f%%" [lindex [split $key ,] 1] [expr {100.0 * $lengths($key) / max($total, 1)}]]
+      }
+      puts [format "clocks: %s %s nets %d (%d with a rule), %.0f um routed: %s" $clock $kind \
+        $net_count($kind) $ruled($kind) [flow_um $total] [join $shares ", "]]
+    }
+  }
 }
 
 # Keep this corner's rows beside those of the others
