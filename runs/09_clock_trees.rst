@@ -1,0 +1,264 @@
+Clock trees balanced once routed
+================================
+
+The run "Whole sign-off" left the two trees 1.2 ps apart in mean at SS at
+the tree stage, and 20 ps apart once routed (``clk`` 236.3 ps, ``axi_clk``
+256.3 ps). Skew across both clocks then came to 35.8 ps at SS, against the
+30 ps of the specification. This run found the cause in the wire estimate
+of the back end, fixed it, and took the layout from the placed design
+through ``make cts``, ``make route``, ``make final`` and ``make gds`` (4
+threads), then ``make clock-report`` and ``signoff run
+signoff/vertexer.toml --only timing``.
+
+Cause
+-----
+
+Every step of the tree stage (the tree builder, the macro taps and the
+balance buffers at the root of the earlier tree) times the clock nets on the
+router's estimate. That estimate took the platform's per-layer values from
+``setRC.tcl``, while every figure after routing comes from extraction with
+``rcx_patterns.rules``. The router prices clock trunks by the layers that it
+will route them on and ignores ``set_wire_rc -clock``. The M2 and M3 value
+that the tree stage set for the leaves therefore changed nothing. The old
+``cts.odb`` gave the same latencies, to 0.1 ps, with M2 and M3, with M5 and
+M6, and with the platform's own clock value.
+
+The platform's values price the clock wires about a fifth above
+extraction. Summed over the tree nets of the old layout at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire capacitance
+     - Estimate, platform values
+     - Estimate, extraction rules
+     - Extracted after routing
+   * - ``clk`` trunks
+     - 898 fF
+     - 707 fF
+     - 730 fF
+   * - ``clk`` leaves
+     - 1,535 fF
+     - 1,309 fF
+     - 1,291 fF
+   * - ``axi_clk`` trunks
+     - 134 fF
+     - 125 fF
+     - 132 fF
+   * - ``axi_clk`` leaves
+     - 645 fF
+     - 524 fF
+     - 568 fF
+
+The ``clk`` tree reaches 6,464 registers over the whole die with 14.6 mm of
+wire, and its first level alone arrived 15 to 16 ps late on the estimate. The
+``axi_clk`` tree is compact around the register file, and most of its delay
+lies in cells, among them the four balance buffers at its root. The
+estimate thus put ``clk`` 22 ps late and ``axi_clk`` 4 ps late, and the
+balance buffers made up a gap that routing took away again. With the
+extraction rules read, the estimate of the same old ``cts.odb`` foretells the
+routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Old layout at SS
+     - ``clk`` mean
+     - ``axi_clk`` mean
+     - Skew across both
+   * - Tree stage, platform values
+     - 258.7 ps
+     - 259.9 ps
+     - 26.8 ps
+   * - Tree stage, extraction rules
+     - 236.7 ps
+     - 255.6 ps
+     - 34.7 ps
+   * - Routed and extracted
+     - 236.3 ps
+     - 256.3 ps
+     - 35.8 ps
+
+Since the estimate alone accounts for the drift to within 1 ps, the routed
+layers, the trunk rule, the rehung macro clock pins and the M7 stripes are
+not its cause. The routed clock nets keep to what the estimate assumes. The
+router takes trunks on M4 to M7 (``set_routing_layers -clock``) and leaves
+on the signal layers M2 to M7. In this run the clock report reads:
+
+::
+
+    clocks: clk trunk nets 250 (46 with a rule), 5912 um routed: M2 1%, M3 2%, M4 10%, M5 24%, M6 28%, M7 35%
+    clocks: clk leaf nets 441 (0 with a rule), 9291 um routed: M2 14%, M3 41%, M4 25%, M5 8%, M6 6%, M7 4%
+    clocks: axi_clk trunk nets 188 (20 with a rule), 893 um routed: M2 12%, M3 21%, M4 22%, M5 14%, M6 20%, M7 11%
+    clocks: axi_clk leaf nets 191 (0 with a rule), 3890 um routed: M2 5%, M3 15%, M4 13%, M5 24%, M6 22%, M7 22%
+
+The trunk nets counted here include those behind the clock gates, whose M2
+and M3 wire is mostly pin access. Only the trunks of the ungated tree take
+the double-spacing rule.
+
+Fix
+---
+
+The back-end stages (tree, global and detailed routing) and the clock
+report now set their wire values in one step. It takes the platform's
+values, sets the clock wire value to the mean of M2 to M7 (24.4 ohm/um
+against 24.5 for the routed mix of the old layout), and then sources the
+tools' own estimate, which reads the extraction rules (``tools/``). The
+clock report reads the constraints before it estimates, so that a report on
+``cts.odb`` (``make clock-report CLOCK_CHECKPOINT=cts.odb``) foretells the
+routed skew.
+
+Results
+-------
+
+Register clock arrivals, in ps, as mean (earliest to latest) and skew.
+Before is the layout of "Whole sign-off", its tree stage measured on
+``cts.odb`` with the old estimate. After is this run, its tree stage
+measured by the clock report on ``cts.odb``. Every figure comes from a
+session with one corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Before, tree stage
+     - Before, routed
+     - After, tree stage
+     - After, routed
+   * - SS
+     - ``clk``
+     - 258.7 (253.6 to 280.4), 26.8
+     - 236.3 (226.7 to 254.2), 27.6
+     - 214.4 (207.4 to 225.8), 18.3
+     - 215.0 (207.1 to 228.0), 20.9
+   * - SS
+     - ``axi_clk``
+     - 259.9 (253.9 to 266.8), 13.0
+     - 256.3 (250.3 to 262.4), 12.2
+     - 212.8 (206.5 to 221.6), 15.1
+     - 213.6 (206.6 to 224.4), 17.8
+   * - SS
+     - both
+     - 26.8
+     - 35.8
+     - 19.2
+     - 21.4
+   * - TT
+     - ``clk``
+     - 188.8 (182.6 to 204.8), 22.1
+     - 171.8 (164.4 to 185.5), 21.1
+     - 156.1 (150.9 to 163.5), 12.6
+     - 156.7 (150.3 to 164.6), 14.3
+   * - TT
+     - ``axi_clk``
+     - 188.7 (183.8 to 194.5), 10.7
+     - 186.2 (181.4 to 191.2), 9.9
+     - 155.0 (150.5 to 160.6), 10.1
+     - 155.6 (150.5 to 162.7), 12.2
+   * - TT
+     - both
+     - 22.1
+     - 26.8
+     - 12.9
+     - 14.3
+   * - FF
+     - ``clk``
+     - 150.1 (143.4 to 161.9), 18.5
+     - 136.4 (130.1 to 146.7), 16.6
+     - 124.4 (119.5 to 130.4), 10.9
+     - 125.0 (118.9 to 131.6), 12.7
+   * - FF
+     - ``axi_clk``
+     - 148.1 (143.6 to 152.8), 9.2
+     - 146.1 (141.8 to 150.2), 8.4
+     - 122.5 (118.7 to 126.5), 7.8
+     - 123.1 (118.7 to 128.2), 9.5
+   * - FF
+     - both
+     - 18.5
+     - 20.2
+     - 11.7
+     - 13.0
+
+The trees now stay within 1.4 ps of each other in mean at SS after routing,
+where they were 1.6 ps apart at the tree stage. On the true estimate the
+tree builder also made a shorter tree: 589 buffers and 12.8 mm of wire for
+``clk``, against 696 and 14.6 mm, and 21 ps less routed insertion delay at
+SS.
+Routing still adds 1 to 3 ps to the latest registers of each tree.
+
+The 18 macro clock pins lie 44 ps ahead of the mean ``clk`` register once
+routed at SS (30 ps at TT, 23 ps at FF), against 32.5, 22.0 and 16.5 ps
+before. The tree stage aims at 60 ps, and the best taps left 40 to 60 ps.
+
+The rest of the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Cells
+     - 33,299
+     - 32,747
+   * - Hold buffers at the tree stage and global routing
+     - 1,577 and 823
+     - 1,164 and 863
+   * - Setup at SS, flow
+     - +25.5 ps
+     - +28.9 ps
+   * - Hold at FF, flow
+     - +6.6 ps
+     - +9.2 ps
+   * - Routing violations
+     - 0
+     - 0
+
+Sign-off's timing checks on this layout (``--only timing``, 15 minutes)
+all pass:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    figures: period_ns=0.941 setup_slack_ns=0.035375 hold_slack_ns=0.009349
+    SIGNOFF PARTIAL vertexer (not signed off): 8 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Before
+     - After
+   * - Setup at SS
+     - +38.7 ps
+     - +35.4 ps
+   * - Hold at FF
+     - +7.7 ps
+     - +9.3 ps
+   * - Mean arrival at SS, ``clk`` and ``axi_clk``
+     - 239.3 ps and 255.7 ps
+     - 216.6 ps and 214.7 ps
+   * - Clock skew
+     - 29.1 ps
+     - 20.7 ps
+   * - Port register skew
+     - 10.8 ps
+     - 5.6 ps
+   * - Clock slew
+     - 26.2 ps
+     - 30.1 ps
+
+Setup at SS lost 3.3 ps. The worst path now runs inside the peak scan,
+from ``u_peak_scan.key_current[0][3]`` to ``u_peak_scan.upper_valid``, and
+touches neither a macro nor the other clock.
+
+Not checked
+-----------
+
+This run did not repeat the whole sign-off, the power script or the IR
+analysis on the new layout. The shorter tree and the 373 fewer hold buffers
+should lower the idle and full-load power, which remains to be measured.
