@@ -355,14 +355,25 @@ stacks join the straps to the rails and to the memories' supply pins.
 Clock trees
 -----------
 
-Both trees are built with LVT buffers and a skew bound of 20 ps, and the
-earlier tree gets delay buffers at its root until the two land together.
+Both trees are built from a BUFx16f root with LVT buffers (BUFx4 to
+BUFx16f) and a skew bound of 20 ps, and the earlier tree gets delay buffers
+at its root until the mean register arrivals of the two lie within 6 ps at
+SS. The registers of each clock, and of both clocks together, must lie
+within 30 ps of each other at SS, TT and FF once the layout is extracted.
+
+Every stage from the tree on estimates its wires from the extraction rules,
+so the tree stage times the clock nets as the routed layout is timed. An
+estimate from the platform's default wire values prices clock wire about a
+fifth too high, which made the die-wide ``clk`` tree 22 ps late and the
+compact ``axi_clk`` tree 4 ps late, so the trees drifted apart once routed
+(run "Clock trees"). The trunk nets are routed on M4 to M7 with a rule of
+double spacing, and the leaf nets on the signal layers M2 to M7.
+
 The memories' clock pins are taken off before the tree and each is hung on
 its own buffer from a tap of the ungated ``clk`` tree, aimed 60 ps ahead of
 the registers at SS, so that the memories' 55 ps of hold is met with few
-delay cells. The trunk nets take a rule of double spacing. Setup is repaired
-at SS and hold at FF after the tree, with the constraints read again so that
-the port budgets follow the tree.
+delay cells. Setup is repaired at SS and hold at FF after the tree, with the
+constraints read again so that the port budgets follow the tree.
 
 RTL freeze
 ----------
