@@ -81,6 +81,7 @@ FORCE:
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/handoff.mk
 
 # Bring the placement up to date before checking its netlist or DEF
 ifneq ($(wildcard flow/flow.mk),)

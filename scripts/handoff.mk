@@ -1,0 +1,107 @@
+# Hand-off views of the routed block
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES := func shift
+HANDOFF_CONSTRAINTS := $(HANDOFF_DIR)/work/constraints
+HANDOFF_POWER_REPORT := build/power/vertexer/report.txt
+HANDOFF_BAD := build/handoff_bad
+
+# The power target runs its three simulations side by side, one thread each
+HANDOFF_POWER_THREADS ?= 1
+
+export HANDOFF_DIR
+
+# Run one step into its log: SCRIPT COMMAND LOG, then show its progress lines
+define handoff_step
+$(2) $(1) > $(HANDOFF_DIR)/logs/$(3).log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/logs/$(3).log; echo "handoff: $(3) failed, log in $(HANDOFF_DIR)/logs/$(3).log"; exit 1; }
+@grep '^handoff:' $(HANDOFF_DIR)/logs/$(3).log || true
+endef
+
+.PHONY: handoff handoff-check handoff-bad-inputs
+
+handoff:
+	@for view in vertexer.odb vertexer.v vertexer.gds; do \
+	  test -s $(FLOW_FINAL)/$$view || { echo "handoff: no $(FLOW_FINAL)/$$view, run make gds first"; exit 1; }; \
+	done
+	@test ! $(FLOW_FINAL)/vertexer.gds -ot $(FLOW_FINAL)/vertexer.odb \
+	  || { echo "handoff: $(FLOW_FINAL)/vertexer.gds is older than the database, run make gds"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/work
+
+	@echo "handoff: copying the merged GDS and the scan netlist"
+	cp $(FLOW_FINAL)/vertexer.gds $(FLOW_FINAL)/vertexer.v $(HANDOFF_DIR)/
+
+	@echo "handoff: extracting the parasitics"
+	$(call handoff_step,scripts/handoff_parasitics.tcl,$(PNR),parasitics)
+
+	@echo "handoff: writing the abstract"
+	$(call handoff_step,scripts/handoff_abstract.tcl,$(PNR),abstract)
+
+	@echo "handoff: constraints for the timing models, without the clock ports' driving cell"
+	cp -r constraints $(HANDOFF_CONSTRAINTS)
+	sed -i '/^set_driving_cell .*\[get_ports {clk axi_clk}\]/d' $(HANDOFF_CONSTRAINTS)/common_ports.tcl
+	@! cmp -s constraints/common_ports.tcl $(HANDOFF_CONSTRAINTS)/common_ports.tcl \
+	  || { echo "handoff: found no driving cell on the clock ports to take out"; exit 1; }
+
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: timing model and port arcs at $$corner"; \
+	  export HANDOFF_CORNER=$$corner FLOW_SDC=$(HANDOFF_CONSTRAINTS)/vertexer_func.sdc; \
+	  for step in "timing $(PNR) scripts/handoff_timing.tcl" "arcs_block $(PNR) scripts/handoff_arcs.tcl" \
+	              "arcs_model $(STA) scripts/handoff_arcs.tcl"; do \
+	    set -- $$step; name=$$1; shift; log=$(HANDOFF_DIR)/logs/$${name}_$$corner.log; \
+	    HANDOFF_SIDE=$${name#arcs_} "$$@" > $$log 2>&1 || { tail -20 $$log; echo "handoff: $$name at $$corner failed, log in $$log"; exit 1; }; \
+	    grep '^handoff:' $$log || true; \
+	  done; \
+	done
+
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "handoff: resolved constraints of mode $$mode"; \
+	  log=$(HANDOFF_DIR)/logs/sdc_$$mode.log; \
+	  HANDOFF_MODE=$$mode $(PNR) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; echo "handoff: sdc of $$mode failed, log in $$log"; exit 1; }; \
+	  grep '^handoff:' $$log || true; \
+	done
+
+	@echo "handoff: describing the scan chains"
+	scripts/handoff_scan.py $(HANDOFF_DIR)/vertexer.v --chains $(FLOW_BUILD)/reports/scan_chains.txt \
+	  --shift-sdc $(HANDOFF_DIR)/vertexer_shift.sdc --out $(HANDOFF_DIR)/vertexer_scan.json \
+	  > $(HANDOFF_DIR)/logs/scan.log 2>&1 || { tail -25 $(HANDOFF_DIR)/logs/scan.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/logs/scan.log
+
+	@# The power target fails while the block misses its idle and partial
+	@# limits, so only a missing report stops the hand-off here.
+	@echo "handoff: power at TT, log in $(HANDOFF_DIR)/logs/power.log"
+	rm -f $(HANDOFF_POWER_REPORT)
+	$(MAKE) --no-print-directory power NETLIST=$(FLOW_FINAL)/vertexer.v SPEF=$(HANDOFF_DIR)/vertexer_TT.spef \
+	  THREADS=$(HANDOFF_POWER_THREADS) > $(HANDOFF_DIR)/logs/power.log 2>&1 \
+	  || echo "handoff: the power target failed, see its limits in $(HANDOFF_DIR)/logs/power.log"
+	scripts/handoff_views.py power $(HANDOFF_POWER_REPORT) $(HANDOFF_DIR)/vertexer_power_TT.txt
+
+	@$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	scripts/handoff_views.py check $(HANDOFF_DIR)
+
+# Run the view check on views known to be bad, where it must fail: the
+# abstract as first written, which closes the reserved stripes, and an
+# empty SPEF
+handoff-bad-inputs:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	cp -r $(HANDOFF_DIR)/reports $(HANDOFF_BAD)/
+	for view in vertexer.gds vertexer.v vertexer_SS.lib vertexer_FF.lib vertexer_scan.json vertexer_SS.spef \
+	            vertexer_func.sdc vertexer_shift.sdc vertexer_power_TT.txt; do \
+	  ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/$$view; \
+	done
+	cp $(HANDOFF_DIR)/work/vertexer_abstract.lef $(HANDOFF_BAD)/vertexer.lef
+	touch $(HANDOFF_BAD)/vertexer_FF.spef
+	@if scripts/handoff_views.py check $(HANDOFF_BAD) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/check.log; echo "handoff: the check passed bad views"; exit 1; \
+	fi
+	@grep 'FAIL' $(HANDOFF_BAD)/check.log
+	@grep -q 'vertexer_FF.spef is empty' $(HANDOFF_BAD)/check.log || { echo "handoff: the empty SPEF went unseen"; exit 1; }
+	@echo "handoff: the check failed on the bad views, as it must"
+
+clean::
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_BAD)
