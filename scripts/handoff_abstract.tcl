@@ -88,14 +88,18 @@ foreach name [list $pdn(power_net) $pdn(ground_net)] {
 }
 
 # Block the reserved layer between the stripes, full height
+# Each band stops one spacing short of a stripe, where the block's own
+# wires end, so that the top's wire on a stripe's outer track keeps its
+# spacing to the band.
+set spacing [$reserve_layer getSpacing]
 set blocked {}
 set x [$die xMin]
 foreach stripe $stripes {
   lassign $stripe left right
-  if {$left > $x} {
-    lappend blocked [list $x [$die yMin] $left [$die yMax]]
+  if {$left - $spacing > $x} {
+    lappend blocked [list $x [$die yMin] [expr {$left - $spacing}] [$die yMax]]
   }
-  set x $right
+  set x [expr {$right + $spacing}]
 }
 if {$x < [$die xMax]} {
   lappend blocked [list $x [$die yMin] [$die xMax] [$die yMax]]

@@ -24,6 +24,9 @@ SUPPLY_LAYERS = {"M8", "M9"}
 RESERVED_LAYER = "M7"
 RESERVED_PITCH = 0.064
 RESERVED_OFFSET = 0.016
+# A wire on a track keeps half its width and the spacing from any obstruction
+RESERVED_SPACING = 0.032
+RESERVED_CLEARANCE = 0.016 + RESERVED_SPACING
 # A supply via landing is at most this wide; anything wider inside a
 # stripe is a band that closes tracks
 LANDING_WIDTH = 0.1
@@ -171,12 +174,15 @@ def check_lef(path, stripes_path, faults):
     edges.append(width)
     gaps = [(edges[i], edges[i + 1]) for i in range(0, len(edges), 2) if edges[i + 1] - edges[i] > 1e-6]
     for left, right in gaps:
+        left = left + RESERVED_SPACING if left > 0 else left
+        right = right - RESERVED_SPACING if right < width else right
         if not any(box[0] <= left + 1e-6 and box[2] >= right - 1e-6 and box[1] <= 1e-6 and box[3] >= height - 1e-6
                    for box in bands):
             faults.append(f"{RESERVED_LAYER} between x {left} and {right} is not closed")
             break
     tracks = 0
     open_tracks = 0
+    band_closed = 0
     for left, right in stripes:
         for box in bands:
             if box[0] < right - 1e-6 and box[2] > left + 1e-6:
@@ -189,11 +195,16 @@ def check_lef(path, stripes_path, faults):
             if not left <= x <= right:
                 continue
             tracks += 1
-            if not any(box[0] < x < box[2] for box in boxes):
+            if any(box[0] < x + RESERVED_CLEARANCE - 1e-6 and box[2] > x - RESERVED_CLEARANCE + 1e-6 for box in bands):
+                band_closed += 1
+            if not any(box[0] < x + RESERVED_CLEARANCE - 1e-6 and box[2] > x - RESERVED_CLEARANCE + 1e-6
+                       for box in boxes):
                 open_tracks += 1
     if tracks == 0:
         faults.append(f"no {RESERVED_LAYER} tracks found in the stripes")
         return
+    if band_closed:
+        faults.append(f"{band_closed} {RESERVED_LAYER} tracks in the stripes lie closer to a band than a wire's spacing")
     say(f"LEF: {len(stripes)} {RESERVED_LAYER} stripes, {open_tracks} of {tracks} tracks in them free over the "
         f"whole height")
 
