@@ -21,7 +21,7 @@ foreach corner $corners(names) {
 set ::env(FLOW_SDC) $sdc
 flow_read_sdc_after_tree
 
-# Write them with every sourced file and helper resolved
+# Write them with every sourced file and reference pin resolved
 set resolved [file join $out vertexer_$mode.sdc]
 write_sdc -digits 3 $resolved.part
 
