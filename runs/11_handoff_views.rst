@@ -3,7 +3,7 @@ Hand-off views
 
 ``make handoff THREADS=4`` built the views of the flat block from the routed
 database of the run "Whole sign-off" (commit fbcb0b4 layout) into
-``build/handoff``. It took 6.5 minutes, 5.5 of them in ``make power``, whose
+``build/handoff``. It took 5.3 minutes, 4.4 of them in ``make power``, whose
 three simulations run side by side at one thread each. Nothing in
 ``build/handoff`` is committed. You can rebuild it after ``make gds`` at any
 time, and ``make handoff-check`` checks it again.
@@ -55,7 +55,9 @@ The scan description lists, for each chain, the cells from ``scan_in[i]`` to
 holds ``scan_en`` at 1, and both clocks run at 5000 ps. There are 39 chains
 of 193 flip-flops and one of 192, 7,719 in all. Chain 31 passes from clk to
 axi_clk through the only lockup latch, and every chain of odd length
-inverts, since each flip-flop shifts through QN.
+inverts, since each flip-flop shifts through QN. ``make scan-sim
+NETLIST=build/final/vertexer.v`` shifted every chain of the same netlist
+with these lengths and polarities (40 passed, 0 failed).
 
 Abstract
 --------
@@ -221,7 +223,4 @@ Unchecked
 - The power report has no table by unit and clock tree yet.
 - The abstract was read back by OpenROAD (522 pins, 43,453 obstructions) but
   not yet placed or routed against in a top.
-- The scan description was not shifted in simulation here.
-  ``make scan-sim NETLIST=build/final/vertexer.v`` shifts the same chains in
-  the same netlist.
 - The hand-off views are not held to any sign-off check.
