@@ -1,7 +1,7 @@
 # Fill and final views
 
 source [file join [file dirname [info script]] back_end.tcl]
-flow_open_corners route_detail.odb
+flow_open_corners eco.odb
 flow_set_rc
 flow_read_sdc_after_tree
 

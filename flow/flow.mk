@@ -72,26 +72,38 @@ flow-force:
 # libraries of both corners and the back-end settings, and finish writes
 # the final DEF, database and netlist into FLOW_FINAL.
 FLOW_FINAL ?= build/final
-FLOW_BACK_STAGES := cts route_global route_detail finish
+FLOW_BACK_STAGES := cts route_global route_detail eco finish
 export FLOW_FINAL
+
+# The ECO stage times the routed design on its extracted wires, or on the
+# SS.spef and FF.spef in FLOW_ECO_SPEF, and repairs what fails.
+# FLOW_ECO_SDC replaces the flow's SDC in that stage alone, to try it.
+FLOW_ECO_SDC ?=
+FLOW_ECO_SPEF ?=
+export FLOW_ECO_SDC FLOW_ECO_SPEF
 
 flow_inputs_cts := $(call flow_stamp,place_detail) $(FLOW_SDC) flow/back_end.tcl $(FLOW_ESTIMATE)
 flow_inputs_route_global := $(call flow_stamp,cts) flow/back_end.tcl
 flow_inputs_route_detail := $(call flow_stamp,route_global) flow/back_end.tcl
-flow_inputs_finish := $(call flow_stamp,route_detail) flow/back_end.tcl
+flow_inputs_eco := $(call flow_stamp,route_detail) flow/back_end.tcl $(FLOW_ECO_SDC) \
+  $(if $(FLOW_ECO_SPEF),$(FLOW_ECO_SPEF)/SS.spef $(FLOW_ECO_SPEF)/FF.spef)
+flow_inputs_finish := $(call flow_stamp,eco) flow/back_end.tcl
 
 flow_previous_cts := place_detail
 flow_previous_route_global := cts
 flow_previous_route_detail := route_global
-flow_previous_finish := route_detail
+flow_previous_eco := route_detail
+flow_previous_finish := eco
 
 $(foreach stage,$(FLOW_BACK_STAGES),$(eval $(call flow_stage_rules,$(stage))))
 
-.PHONY: cts route final gds clock-report
+.PHONY: cts route eco final gds clock-report
 
 cts: $(call flow_checkpoint,cts)
 
 route: $(call flow_checkpoint,route_detail)
+
+eco: $(call flow_checkpoint,eco)
 
 final: $(call flow_checkpoint,finish)
 
