@@ -303,6 +303,9 @@ while {$setup < 0 || $hold < 0} {
       lappend touched [[flow_block] findNet $name]
     }
   }
+  if {$changed == 0 && [llength $touched] == 0} {
+    flow_fail [format "round %d changed nothing, setup %.1f ps at SS, hold %.1f ps at FF" $round $setup $hold]
+  }
   set destroyed [destroy_wires $touched]
   puts "flow: round $round touched [llength $touched] nets, $destroyed of them lose their wires"
 
