@@ -23,6 +23,10 @@ PNR = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 FLOW_ESTIMATE = tools/estimate.tcl
 export FLOW_ESTIMATE
 
+# Layout ECO: the router's own repair options, which the ECO stage sources
+FLOW_ECO_HOOK = tools/pnr_eco.tcl
+export FLOW_ECO_HOOK
+
 # Simulation: compile and run at once, in four states
 SIM = $(SIM_EXE) sim
 
