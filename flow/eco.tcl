@@ -23,6 +23,14 @@ set eco(route_tries) 3
 set eco(hold_tries) 3
 set eco(hold_buffer) $macros(hold_buffer)
 set eco(hold_setup_reserve) 30
+set eco(setup_options) {-skip_gate_cloning}
+set eco(hold_options) {}
+
+# Add the router's own repair options, kept with the tool layer
+if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
+  source $::env(FLOW_ECO_HOOK)
+  puts "flow: repair options from $::env(FLOW_ECO_HOOK)"
+}
 set eco(dir) [file join $build eco]
 set eco(spef) [expr {[info exists ::env(FLOW_ECO_SPEF)] ? $::env(FLOW_ECO_SPEF) : ""}]
 file mkdir $eco(dir)
@@ -115,6 +123,14 @@ proc inst_masters {} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   return $masters
+}
+
+proc inst_places {} {
+  set places [dict create]
+  foreach inst [[flow_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
 }
 
 # Nets named in a router message, by net, instance pin or instance
@@ -258,28 +274,25 @@ while {$setup < 0 || $hold < 0} {
   }
   incr round
   set before [net_signatures]
-  set masters [inst_masters]
+  set places [inst_places]
   global_route -start_incremental
 
-  # Repair setup at SS in place
-  # Cells keep their sites, so that only new and resized cells need a place.
+  # Repair setup at SS and hold at FF
   if {$setup < 0} {
-    repair_timing -setup -setup_margin $repair(setup_margin) -skip_cell_moves -skip_placing_again \
-      -skip_remap -skip_gate_cloning
+    repair_timing -setup -setup_margin $repair(setup_margin) {*}$eco(setup_options)
   }
-
-  # Repair hold at FF
   if {[flow_slack ff min] < 0} {
-    repair_timing -hold -hold_margin $repair(routed_hold_margin) -hold_missed_only
+    repair_timing -hold -hold_margin $repair(routed_hold_margin) {*}$eco(hold_options)
   }
   set padded [pad_hold_endpoints]
 
-  # Legalize the new and resized cells alone
+  # Legalize the new, resized and moved cells alone
   set locked {}
   set changed 0
   foreach inst [[flow_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $state} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -293,7 +306,7 @@ while {$setup < 0 || $hold < 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  puts "flow: round $round placed $changed new or resized cells, $padded of them delay buffers"
+  puts "flow: round $round placed $changed new, resized or moved cells, $padded of them delay buffers"
 
   # Remove the wires of every net whose pins changed or moved
   set after [net_signatures]

@@ -76,7 +76,8 @@ FLOW_BACK_STAGES := cts route_global route_detail eco finish
 export FLOW_FINAL
 
 # The ECO stage times the routed design on its extracted wires, or on the
-# SS.spef and FF.spef in FLOW_ECO_SPEF, and repairs what fails.
+# SS.spef and FF.spef in FLOW_ECO_SPEF, and repairs what fails, with the
+# router's own options from FLOW_ECO_HOOK where the tool layer gives one.
 # FLOW_ECO_SDC replaces the flow's SDC in that stage alone, to try it.
 FLOW_ECO_SDC ?=
 FLOW_ECO_SPEF ?=
@@ -85,7 +86,7 @@ export FLOW_ECO_SDC FLOW_ECO_SPEF
 flow_inputs_cts := $(call flow_stamp,place_detail) $(FLOW_SDC) flow/back_end.tcl $(FLOW_ESTIMATE)
 flow_inputs_route_global := $(call flow_stamp,cts) flow/back_end.tcl
 flow_inputs_route_detail := $(call flow_stamp,route_global) flow/back_end.tcl
-flow_inputs_eco := $(call flow_stamp,route_detail) flow/back_end.tcl $(FLOW_ECO_SDC) \
+flow_inputs_eco := $(call flow_stamp,route_detail) flow/back_end.tcl $(FLOW_ECO_HOOK) $(FLOW_ECO_SDC) \
   $(if $(FLOW_ECO_SPEF),$(FLOW_ECO_SPEF)/SS.spef $(FLOW_ECO_SPEF)/FF.spef)
 flow_inputs_finish := $(call flow_stamp,eco) flow/back_end.tcl
 
