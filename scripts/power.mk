@@ -4,6 +4,8 @@ POWER_IDLE_LIMIT := 15
 POWER_PARTIAL_LIMIT := 50
 STA ?= sta -no_splash -exit
 SPEF ?=
+POWER_WORK ?=
+POWER_REUSE ?=
 
 .PHONY: power
 
@@ -12,4 +14,5 @@ power: THREADS = 4
 power:
 	SIM_GATES='$(SIM_GATES)' SIM_DUMP='$(SIM_DUMP)' SIM_ACTIVITY='$(SIM_ACTIVITY)' STA='$(STA)' \
 	  scripts/power_report $(NETLIST) $(if $(SPEF),--spef $(SPEF)) \
+	  $(if $(POWER_WORK),--work $(POWER_WORK)) $(if $(filter 1,$(POWER_REUSE)),--reuse) \
 	  --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT)

@@ -52,4 +52,7 @@ puts "power: activity from $::env(POWER_SAIF)"
 # Report the groups
 report_power -digits 4 > $out.txt
 report_power -format json -digits 6 > $out.json
+
+# Report every instance, for the breakdown by unit and clock level
+report_power -instances [get_cells *] -format json -digits 9 > $out.instances.json
 puts "power: report in $out.txt"
