@@ -34,13 +34,25 @@ module vtx_assoc #(
 
   localparam int NV = NUM_VERTICES;
 
+  // Unit clock
+  // The association runs from its start until its last sums are taken.
+  logic unit_clock;
+  logic unit_busy;
+
+  vtx_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (rst | start | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
   // Vertices of the event
   logic [7:0]  vertex_bin [NV];
   logic        vertex_used [NV];
   logic        vertex_clock;
 
   vtx_clock_gate u_gate_vertex (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | start),
     .test_enable (scan_en),
     .gated_clk   (vertex_clock)
@@ -75,7 +87,7 @@ module vtx_assoc #(
   assign issue_last = start ? (word_count == 9'd1) : ({1'b0, read_addr} + 9'd1 == word_count);
 
   vtx_clock_gate u_gate_address (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | tb_rd_en),
     .test_enable (scan_en),
     .gated_clk   (address_clock)
@@ -118,42 +130,42 @@ module vtx_assoc #(
   logic       control_clock [6];
 
   vtx_clock_gate u_gate_control_read (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | tb_rd_en | read_valid),
     .test_enable (scan_en),
     .gated_clk   (control_clock[0])
   );
 
   vtx_clock_gate u_gate_control_field (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | read_valid | field_valid),
     .test_enable (scan_en),
     .gated_clk   (control_clock[1])
   );
 
   vtx_clock_gate u_gate_control_match (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | field_valid | match_valid),
     .test_enable (scan_en),
     .gated_clk   (control_clock[2])
   );
 
   vtx_clock_gate u_gate_control_operand (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | match_valid | operand_valid),
     .test_enable (scan_en),
     .gated_clk   (control_clock[3])
   );
 
   vtx_clock_gate u_gate_control_product (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | operand_valid | product_valid),
     .test_enable (scan_en),
     .gated_clk   (control_clock[4])
   );
 
   vtx_clock_gate u_gate_control_component (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | product_valid | component_valid),
     .test_enable (scan_en),
     .gated_clk   (control_clock[5])
@@ -271,8 +283,18 @@ module vtx_assoc #(
     end
   end
 
-  // signal the last sums
+  // keep the unit clock until the pipeline is empty
   always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= start | reading | read_valid | field_valid | match_valid | operand_valid | product_valid
+                 | component_valid;
+    end
+  end
+
+  // signal the last sums
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       done <= 1'b0;
     end
@@ -340,7 +362,7 @@ module vtx_assoc #(
     assign window_index = word[37:34];
 
     vtx_clock_gate u_gate_field (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (read_valid),
       .test_enable (scan_en),
       .gated_clk   (field_clock)
@@ -376,7 +398,7 @@ module vtx_assoc #(
     end
 
     vtx_clock_gate u_gate_match (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (field_pass[lane]),
       .test_enable (scan_en),
       .gated_clk   (match_clock)
@@ -395,7 +417,7 @@ module vtx_assoc #(
     assign sin_index = ~cos_index;
 
     vtx_clock_gate u_gate_operand (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (match_any[lane]),
       .test_enable (scan_en),
       .gated_clk   (operand_clock)
@@ -411,7 +433,7 @@ module vtx_assoc #(
     end
 
     vtx_clock_gate u_gate_jet (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (match_vertex[lane][0]),
       .test_enable (scan_en),
       .gated_clk   (jet_clock)
@@ -425,7 +447,7 @@ module vtx_assoc #(
     end
 
     vtx_clock_gate u_gate_product (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (operand_any[lane]),
       .test_enable (scan_en),
       .gated_clk   (product_clock)
@@ -447,7 +469,7 @@ module vtx_assoc #(
     assign sin_rounded = {4'd0, product_sin_low} + {product_sin_high, 5'd0} + 21'd512;
 
     vtx_clock_gate u_gate_component (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (product_any[lane]),
       .test_enable (scan_en),
       .gated_clk   (component_clock)
@@ -511,7 +533,7 @@ module vtx_assoc #(
     assign add_py_l1 = take_l1 ? {{9{lane_sin[1][11]}}, lane_sin[1]} : 21'd0;
 
     vtx_clock_gate u_gate_sum (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (rst | start | component_any[v]),
       .test_enable (scan_en),
       .gated_clk   (sum_clock)

@@ -220,6 +220,18 @@ module vtx_axi_regs #(
     read_word <= s_axi_araddr[11:2];
   end
 
+  // Table clock
+  // The registers below take a clock only in the cycle of a write or
+  // during reset, ahead of their own byte and entry gates.
+  logic table_clock;
+
+  vtx_clock_gate u_gate_table (
+    .clk         (axi_clk),
+    .enable      (axi_rst | write_now),
+    .test_enable (scan_en),
+    .gated_clk   (table_clock)
+  );
+
   // Register file
   logic [15:0] cut_chi2;
   logic [2:0]  cut_stubs;
@@ -234,7 +246,7 @@ module vtx_axi_regs #(
     logic [7:0] entry;
 
     vtx_clock_gate u_gate (
-      .clk         (axi_clk),
+      .clk         (table_clock),
       .enable      (axi_rst | (write_now & write_word == CUT_CHI2_WORD & write_strobe[b])),
       .test_enable (scan_en),
       .gated_clk   (byte_clock)
@@ -250,7 +262,7 @@ module vtx_axi_regs #(
   logic cut_stubs_clock;
 
   vtx_clock_gate u_gate_cut_stubs (
-    .clk         (axi_clk),
+    .clk         (table_clock),
     .enable      (axi_rst | (write_now & write_word == CUT_STUBS_WORD & write_strobe[0])),
     .test_enable (scan_en),
     .gated_clk   (cut_stubs_clock)
@@ -265,7 +277,7 @@ module vtx_axi_regs #(
     logic [7:0] entry;
 
     vtx_clock_gate u_gate (
-      .clk         (axi_clk),
+      .clk         (table_clock),
       .enable      (axi_rst | (write_now & write_word == CUT_PT_WORD & write_strobe[b])),
       .test_enable (scan_en),
       .gated_clk   (byte_clock)
@@ -283,7 +295,7 @@ module vtx_axi_regs #(
     logic [7:0] entry;
 
     vtx_clock_gate u_gate (
-      .clk         (axi_clk),
+      .clk         (table_clock),
       .enable      (axi_rst | (write_now & write_word == WINDOW_WORD + 10'(k) & write_strobe[0])),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
@@ -303,14 +315,14 @@ module vtx_axi_regs #(
     logic       high_clock;
 
     vtx_clock_gate u_gate_low (
-      .clk         (axi_clk),
+      .clk         (table_clock),
       .enable      (axi_rst | (write_now & write_word == ETA_EDGE_WORD + 10'(k) & write_strobe[0])),
       .test_enable (scan_en),
       .gated_clk   (low_clock)
     );
 
     vtx_clock_gate u_gate_high (
-      .clk         (axi_clk),
+      .clk         (table_clock),
       .enable      (axi_rst | (write_now & write_word == ETA_EDGE_WORD + 10'(k) & write_strobe[1])),
       .test_enable (scan_en),
       .gated_clk   (high_clock)
@@ -336,14 +348,14 @@ module vtx_axi_regs #(
     logic       high_clock;
 
     vtx_clock_gate u_gate_low (
-      .clk         (axi_clk),
+      .clk         (table_clock),
       .enable      (axi_rst | (write_now & write_word == COS_WORD + 10'(a) & write_strobe[0])),
       .test_enable (scan_en),
       .gated_clk   (low_clock)
     );
 
     vtx_clock_gate u_gate_high (
-      .clk         (axi_clk),
+      .clk         (table_clock),
       .enable      (axi_rst | (write_now & write_word == COS_WORD + 10'(a) & write_strobe[1])),
       .test_enable (scan_en),
       .gated_clk   (high_clock)

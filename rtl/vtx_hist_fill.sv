@@ -67,8 +67,28 @@ module vtx_hist_fill #(
 
   assign upd_addr = upd_bin[7:2];
 
-  // Pipeline valids
+  // Unit clock
+  // The fill pipeline runs only while an update is in it.
+  logic unit_clock;
+  logic unit_busy;
+
+  vtx_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (rst | upd_valid | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= upd_valid | merge_valid;
+    end
+  end
+
+  // Pipeline valids
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       merge_valid <= 1'b0;
       write_valid <= 1'b0;
@@ -89,7 +109,7 @@ module vtx_hist_fill #(
 
   // Capture the update
   vtx_clock_gate u_gate_merge (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (upd_valid),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
@@ -126,7 +146,7 @@ module vtx_hist_fill #(
 
   // Write stage
   vtx_clock_gate u_gate_write (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (merge_valid),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -141,7 +161,7 @@ module vtx_hist_fill #(
 
   // Word written in the previous cycle
   vtx_clock_gate u_gate_old (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (write_valid),
     .test_enable (scan_en),
     .gated_clk   (old_clk)

@@ -113,8 +113,29 @@ module vtx_jet_search (
   logic [8:0]    cell_one_up [NUM_SEEDS];
   logic [8:0]    cell_two_up [NUM_SEEDS];
 
-  // Read the 128 words in scan order
+  // Unit clock
+  // The search runs from its start until its seeds are listed.
+  logic unit_clock;
+  logic unit_busy;
+
+  vtx_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (rst | start | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= start | feed_active | sum_valid | cell_valid | last_compare | tail_active | final_valid
+                 | candidate_valid | finish;
+    end
+  end
+
+  // Read the 128 words in scan order
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       feed_active <= 1'b0;
       feed_word <= 7'd0;
@@ -132,7 +153,7 @@ module vtx_jet_search (
 
   // Clear each word in the cycle after its read
   vtx_clock_gate u_gate_feed (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (feed_active),
     .test_enable (scan_en),
     .gated_clk   (feed_clk)
@@ -144,7 +165,7 @@ module vtx_jet_search (
   end
 
   // Stage valids
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       wr_en <= 1'b0;
       sum_valid <= 1'b0;
@@ -168,7 +189,7 @@ module vtx_jet_search (
 
   // Add the two lanes
   vtx_clock_gate u_gate_cell (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (sum_valid),
     .test_enable (scan_en),
     .gated_clk   (cell_clk)
@@ -270,7 +291,7 @@ module vtx_jet_search (
   end
 
   vtx_clock_gate u_gate_window (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (cell_valid),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
@@ -304,7 +325,7 @@ module vtx_jet_search (
   assign saved_load = cell_valid && (cell_row == 5'd31 || (cell_word >= 7'd5 && cell_word <= 7'd8));
 
   vtx_clock_gate u_gate_saved (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (saved_load),
     .test_enable (scan_en),
     .gated_clk   (saved_clk)
@@ -338,7 +359,7 @@ module vtx_jet_search (
   assign tail_run = last_compare || tail_active;
   assign tail_end = tail_run && tail_pending == 9'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       tail_active <= 1'b0;
     end else begin
@@ -347,7 +368,7 @@ module vtx_jet_search (
   end
 
   vtx_clock_gate u_gate_tail (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (tail_run),
     .test_enable (scan_en),
     .gated_clk   (tail_clk)
@@ -386,7 +407,7 @@ module vtx_jet_search (
   assign final_load = (cell_valid && cell_word >= 7'd9) || (tail_run && !tail_end);
 
   vtx_clock_gate u_gate_final (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (final_load),
     .test_enable (scan_en),
     .gated_clk   (final_clk)
@@ -415,7 +436,7 @@ module vtx_jet_search (
   end
 
   vtx_clock_gate u_gate_candidate (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (final_valid),
     .test_enable (scan_en),
     .gated_clk   (candidate_clk)
@@ -486,7 +507,7 @@ module vtx_jet_search (
   assign list_load = rst || start || (candidate_valid && upper_valid);
 
   vtx_clock_gate u_gate_list (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (list_load),
     .test_enable (scan_en),
     .gated_clk   (list_clk)

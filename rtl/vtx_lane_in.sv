@@ -70,6 +70,20 @@ module vtx_lane_in (
     boundary_data <= lane_data[75:0];
   end
 
+  // Unit clock
+  // The rest of the lane runs only while a beat is in the boundary
+  // register or in the skid buffer and pipeline behind it.
+  logic unit_clock;
+  logic unit_busy;
+  logic unit_busy_next;
+
+  vtx_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (rst | boundary_valid | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
   // Beat taken at the last edge
   logic       taken;
   logic       at_limit;
@@ -97,7 +111,7 @@ module vtx_lane_in (
   end
 
   vtx_clock_gate u_gate_count (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | taken),
     .test_enable (scan_en),
     .gated_clk   (count_clock)
@@ -139,7 +153,7 @@ module vtx_lane_in (
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     vtx_clock_gate u_gate_skid (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (push & (skid_write_ptr == 1'(entry))),
       .test_enable (scan_en),
       .gated_clk   (skid_clock[entry])
@@ -154,18 +168,26 @@ module vtx_lane_in (
     assign skid_entry[entry] = entry_word;
   end
 
-  // step the skid pointers and hold after the lane's last beat
-  always_ff @(posedge clk) begin
+  // step the skid pointers
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       skid_write_ptr <= 1'b0;
       skid_read_ptr <= 1'b0;
       skid_count <= '0;
-      holding <= 1'b0;
     end
     else begin
       skid_write_ptr <= skid_write_ptr ^ push;
       skid_read_ptr <= skid_read_ptr ^ pop;
       skid_count <= skid_count_next;
+    end
+  end
+
+  // hold after the lane's last beat until the next event opens
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holding <= 1'b0;
+    end
+    else begin
       holding <= (holding & ~open) | issue_last;
     end
   end
@@ -257,7 +279,7 @@ module vtx_lane_in (
   logic        derive_clock;
 
   vtx_clock_gate u_gate_derive (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (issue),
     .test_enable (scan_en),
     .gated_clk   (derive_clock)
@@ -289,7 +311,7 @@ module vtx_lane_in (
   end
 
   vtx_clock_gate u_gate_field (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (derive_valid),
     .test_enable (scan_en),
     .gated_clk   (field_clock)
@@ -301,7 +323,7 @@ module vtx_lane_in (
   end
 
   // step the stage valids
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       derive_valid <= 1'b0;
       field_stage_valid <= 1'b0;
@@ -309,6 +331,18 @@ module vtx_lane_in (
     else begin
       derive_valid <= issue;
       field_stage_valid <= derive_valid;
+    end
+  end
+
+  // keep the unit clock while the skid buffer or a stage holds a beat
+  assign unit_busy_next = (skid_count_next != 2'd0) | issue | derive_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end
+    else begin
+      unit_busy <= unit_busy_next;
     end
   end
 

@@ -81,8 +81,28 @@ module vtx_peak_scan #(
   logic [7:0]           bin_two_up [NUM_VERTICES];
   logic [3:0]           count_sum;
 
-  // Step through the 64 words and a flush group
+  // Unit clock
+  // The scan runs from its start until its last candidate is listed.
+  logic unit_clock;
+  logic unit_busy;
+
+  vtx_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (rst | start | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= start | feed_active | sum_valid | hist_valid | key_valid | candidate_valid;
+    end
+  end
+
+  // Step through the 64 words and a flush group
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       feed_active <= 1'b0;
       feed_group <= 7'd0;
@@ -100,7 +120,7 @@ module vtx_peak_scan #(
 
   // Clear each word in the cycle after its read
   vtx_clock_gate u_gate_feed (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (feed_active),
     .test_enable (scan_en),
     .gated_clk   (feed_clk)
@@ -112,7 +132,7 @@ module vtx_peak_scan #(
   end
 
   // Stage valids
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       wr_en <= 1'b0;
       sum_valid <= 1'b0;
@@ -132,7 +152,7 @@ module vtx_peak_scan #(
 
   // Add the two lanes
   vtx_clock_gate u_gate_hist (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (sum_valid),
     .test_enable (scan_en),
     .gated_clk   (hist_clk)
@@ -176,7 +196,7 @@ module vtx_peak_scan #(
   end
 
   vtx_clock_gate u_gate_key (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (hist_valid),
     .test_enable (scan_en),
     .gated_clk   (key_clk)
@@ -235,7 +255,7 @@ module vtx_peak_scan #(
   assign first_bin = {key_group[5:0], 2'b00} - 8'd3;
 
   vtx_clock_gate u_gate_candidate (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (key_valid),
     .test_enable (scan_en),
     .gated_clk   (candidate_clk)
@@ -302,7 +322,7 @@ module vtx_peak_scan #(
   assign list_load = rst || start || (candidate_valid && upper_valid);
 
   vtx_clock_gate u_gate_list (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (list_load),
     .test_enable (scan_en),
     .gated_clk   (list_clk)

@@ -39,13 +39,21 @@ module vtx_track_store (
   logic signed [9:0] ahead_next;
   logic [1:0]        issued_last;
   logic [1:0]        issued_last_next;
+  logic              skew_clock;
+
+  vtx_clock_gate u_gate_skew (
+    .clk         (clk),
+    .enable      (rst | issue_l0 | issue_l1 | open),
+    .test_enable (scan_en),
+    .gated_clk   (skew_clock)
+  );
 
   // Lane 0 may issue beat i while lane 1 has issued more than i - 8 beats.
   // Both pipelines have the same depth, so no skew buffer holds more than 8.
   assign ahead_next = open ? 10'sd0 : ahead + 10'(issue_l0) - 10'(issue_l1);
   assign issued_last_next = open ? 2'b00 : (issued_last | {issue_last_l1, issue_last_l0});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skew_clock) begin
     if (rst) begin
       ahead <= '0;
       issued_last <= '0;
@@ -59,6 +67,20 @@ module vtx_track_store (
       space_l1 <= issued_last_next[0] | (ahead_next > -10'sd8);
     end
   end
+
+  // Unit clock
+  // The buffers and the word writer run only while a field arrives, a
+  // buffer holds one, a word is in flight or the event waits for its open.
+  logic unit_clock;
+  logic unit_busy;
+  logic unit_busy_next;
+
+  vtx_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (rst | field_valid_l0 | field_valid_l1 | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
 
   // Skew buffers
   logic [1:0]  field_valid;
@@ -89,7 +111,7 @@ module vtx_track_store (
 
     for (genvar entry = 0; entry < 8; entry++) begin : g_entry
       vtx_clock_gate u_gate_entry (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (field_valid[lane] & (write_ptr[lane] == 3'(entry))),
         .test_enable (scan_en),
         .gated_clk   (entry_clock[entry])
@@ -105,7 +127,7 @@ module vtx_track_store (
     end
 
     // step the pointers and mark the lane's end
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
       if (rst) begin
         write_ptr[lane] <= '0;
         read_ptr[lane] <= '0;
@@ -132,7 +154,7 @@ module vtx_track_store (
   logic         copy_clock [2];
 
   vtx_clock_gate u_gate_word (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (write),
     .test_enable (scan_en),
     .gated_clk   (word_clock)
@@ -146,7 +168,7 @@ module vtx_track_store (
   end
 
   vtx_clock_gate u_gate_index (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | write | open),
     .test_enable (scan_en),
     .gated_clk   (index_clock)
@@ -162,7 +184,7 @@ module vtx_track_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       word_valid <= 1'b0;
     end
@@ -174,7 +196,7 @@ module vtx_track_store (
   // keep the word count of each copy for its association
   for (genvar copy = 0; copy < 2; copy++) begin : g_count
     vtx_clock_gate u_gate_copy_count (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (write & (wr_sel == 1'(copy))),
       .test_enable (scan_en),
       .gated_clk   (copy_clock[copy])
@@ -187,6 +209,20 @@ module vtx_track_store (
     end
 
     assign copy_count[copy] = count_word;
+  end
+
+  // keep the unit clock while a buffer holds a field, a word is in
+  // flight or an ended event waits for its open
+  assign unit_busy_next = write | (fill[0] + 4'(field_valid[0]) != 4'd0) | (fill[1] + 4'(field_valid[1]) != 4'd0)
+                        | (ended != 2'b00) | (pop != 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end
+    else begin
+      unit_busy <= unit_busy_next;
+    end
   end
 
   assign store_done = &ended & ~word_valid;
