@@ -361,9 +361,10 @@ module vtx_assoc #(
     assign word = tb_rd_data[64 * lane +: 47];
     assign window_index = word[37:34];
 
+    // load the fields only for a stored track that passed the cuts
     vtx_clock_gate u_gate_field (
       .clk         (unit_clock),
-      .enable      (read_valid),
+      .enable      (read_valid & word[0]),
       .test_enable (scan_en),
       .gated_clk   (field_clock)
     );

@@ -52,9 +52,12 @@ module vtx_lane_in (
 
   // Boundary register
   logic        boundary_clock;
+  logic        boundary_track_clock;
   logic        boundary_valid;
   logic        boundary_last;
   logic [75:0] boundary_data;
+  logic        boundary_track_valid;
+  logic [74:0] boundary_fields;
 
   vtx_clock_gate u_gate_boundary (
     .clk         (clk),
@@ -67,8 +70,23 @@ module vtx_lane_in (
   always_ff @(posedge boundary_clock) begin
     boundary_valid <= lane_valid;
     boundary_last <= lane_last;
-    boundary_data <= lane_data[75:0];
+    boundary_track_valid <= lane_data[0];
   end
+
+  // A null beat leaves the track fields as they were, because nothing
+  // downstream reads them once trk_valid is clear.
+  vtx_clock_gate u_gate_boundary_track (
+    .clk         (clk),
+    .enable      (ready_q & lane_valid & lane_data[0]),
+    .test_enable (scan_en),
+    .gated_clk   (boundary_track_clock)
+  );
+
+  always_ff @(posedge boundary_track_clock) begin
+    boundary_fields <= lane_data[75:1];
+  end
+
+  assign boundary_data = {boundary_fields, boundary_track_valid};
 
   // Unit clock
   // The rest of the lane runs only while a beat is in the boundary
@@ -278,6 +296,8 @@ module vtx_lane_in (
   logic [14:0] derive_above;
   logic        derive_clock;
 
+  logic        derive_track_clock;
+
   vtx_clock_gate u_gate_derive (
     .clk         (unit_clock),
     .enable      (issue),
@@ -288,6 +308,17 @@ module vtx_lane_in (
   always_ff @(posedge derive_clock) begin
     derive_last <= head[76];
     derive_pass <= pass;
+  end
+
+  // load the track fields only for a valid track
+  vtx_clock_gate u_gate_derive_track (
+    .clk         (unit_clock),
+    .enable      (issue & trk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (derive_track_clock)
+  );
+
+  always_ff @(posedge derive_track_clock) begin
     derive_weight <= weight;
     derive_z0 <= z0;
     derive_phi0 <= phi0;
@@ -300,6 +331,8 @@ module vtx_lane_in (
   logic        field_stage_valid;
   logic        field_stage_last;
   logic [46:0] field_stage;
+  logic        field_stage_pass;
+  logic [45:0] field_stage_fields;
   logic        field_clock;
 
   // count the edges at or below tanl
@@ -310,6 +343,8 @@ module vtx_lane_in (
     end
   end
 
+  logic        field_track_clock;
+
   vtx_clock_gate u_gate_field (
     .clk         (unit_clock),
     .enable      (derive_valid),
@@ -319,8 +354,23 @@ module vtx_lane_in (
 
   always_ff @(posedge field_clock) begin
     field_stage_last <= derive_last;
-    field_stage <= {derive_phi0[11:7], eta_bin, derive_window, derive_phi0, derive_weight, derive_z0, derive_pass};
+    field_stage_pass <= derive_pass;
   end
+
+  // A failed or null track is stored with its valid bit clear, and its
+  // other bits are never read, so they keep the last passing track's.
+  vtx_clock_gate u_gate_field_track (
+    .clk         (unit_clock),
+    .enable      (derive_valid & derive_pass),
+    .test_enable (scan_en),
+    .gated_clk   (field_track_clock)
+  );
+
+  always_ff @(posedge field_track_clock) begin
+    field_stage_fields <= {derive_phi0[11:7], eta_bin, derive_window, derive_phi0, derive_weight, derive_z0};
+  end
+
+  assign field_stage = {field_stage_fields, field_stage_pass};
 
   // step the stage valids
   always_ff @(posedge unit_clock) begin

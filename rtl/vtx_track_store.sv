@@ -110,6 +110,10 @@ module vtx_track_store (
     assign fifo_head[lane] = fifo_entry[lane][read_ptr[lane]];
 
     for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+      logic        track_clock;
+      logic [1:0]  entry_marks;
+      logic [45:0] entry_fields;
+
       vtx_clock_gate u_gate_entry (
         .clk         (unit_clock),
         .enable      (field_valid[lane] & (write_ptr[lane] == 3'(entry))),
@@ -117,13 +121,23 @@ module vtx_track_store (
         .gated_clk   (entry_clock[entry])
       );
 
-      logic [47:0] entry_word;
-
       always_ff @(posedge entry_clock[entry]) begin
-        entry_word <= field_in[lane];
+        entry_marks <= {field_in[lane][47], field_in[lane][0]};
       end
 
-      assign fifo_entry[lane][entry] = entry_word;
+      // keep the fields of an invalid track out of the buffer
+      vtx_clock_gate u_gate_track (
+        .clk         (unit_clock),
+        .enable      (field_valid[lane] & field_in[lane][0] & (write_ptr[lane] == 3'(entry))),
+        .test_enable (scan_en),
+        .gated_clk   (track_clock)
+      );
+
+      always_ff @(posedge track_clock) begin
+        entry_fields <= field_in[lane][46:1];
+      end
+
+      assign fifo_entry[lane][entry] = {entry_marks[1], entry_fields, entry_marks[0]};
     end
 
     // step the pointers and mark the lane's end
@@ -153,6 +167,10 @@ module vtx_track_store (
   logic [8:0]   copy_count [2];
   logic         copy_clock [2];
 
+  logic [1:0]   half_clock;
+  logic [1:0]   word_track_valid;
+  logic [45:0]  word_fields [2];
+
   vtx_clock_gate u_gate_word (
     .clk         (unit_clock),
     .enable      (write),
@@ -162,10 +180,31 @@ module vtx_track_store (
 
   // register the word so that the macro pins see flops
   always_ff @(posedge word_clock) begin
-    word[63:0] <= ended[0] ? 64'd0 : {17'd0, fifo_head[0][46:0]};
-    word[127:64] <= ended[1] ? 64'd0 : {17'd0, fifo_head[1][46:0]};
+    word_track_valid[0] <= ~ended[0] & fifo_head[0][0];
+    word_track_valid[1] <= ~ended[1] & fifo_head[1][0];
     word_addr <= word_index[7:0];
   end
+
+  // An invalid half is written with its valid bit clear and the fields of
+  // the half before, which are never read.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_half
+    logic [45:0] half_fields;
+
+    vtx_clock_gate u_gate_half (
+      .clk         (unit_clock),
+      .enable      (write & ~ended[lane] & fifo_head[lane][0]),
+      .test_enable (scan_en),
+      .gated_clk   (half_clock[lane])
+    );
+
+    always_ff @(posedge half_clock[lane]) begin
+      half_fields <= fifo_head[lane][46:1];
+    end
+
+    assign word_fields[lane] = half_fields;
+  end
+
+  assign word = {17'd0, word_fields[1], word_track_valid[1], 17'd0, word_fields[0], word_track_valid[0]};
 
   vtx_clock_gate u_gate_index (
     .clk         (unit_clock),
