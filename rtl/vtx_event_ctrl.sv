@@ -108,7 +108,16 @@ module vtx_event_ctrl (
   assign clear_addr = clear_count;
 
   // free the lanes once the clear is over
-  always_ff @(posedge clk) begin
+  logic ready_clock;
+
+  vtx_clock_gate u_gate_ready (
+    .clk         (clk),
+    .enable      (rst | clearing | ~core_ready | ~status_core_ready),
+    .test_enable (scan_en),
+    .gated_clk   (ready_clock)
+  );
+
+  always_ff @(posedge ready_clock) begin
     if (rst) begin
       core_ready <= 1'b0;
       lane_enable_l0 <= 1'b0;
@@ -165,16 +174,34 @@ module vtx_event_ctrl (
   assign last_permit_l0 = admit & ~pending_next[0] & ~phase;
   assign last_permit_l1 = admit & ~pending_next[1] & ~phase;
 
+  // The phase runs on every edge, and the rest moves only with a last beat
+  // or while the gap counts.
+  logic admission_clock;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end
+    else begin
+      phase <= ~phase;
+    end
+  end
+
+  vtx_clock_gate u_gate_admission (
+    .clk         (clk),
+    .enable      (rst | last_taken_l0 | last_taken_l1 | (gap != 8'd134)),
+    .test_enable (scan_en),
+    .gated_clk   (admission_clock)
+  );
+
+  always_ff @(posedge admission_clock) begin
     if (rst) begin
       pending <= '0;
       gap <= 8'd134;
-      phase <= 1'b0;
       port_count <= '0;
     end
     else begin
       pending <= pending_next;
-      phase <= ~phase;
       port_count <= port_count + 3'(event_end);
       if (event_end) begin
         gap <= 8'd1;
@@ -243,7 +270,17 @@ module vtx_event_ctrl (
   assign lead_permit_l0 = (ahead[0] + 5'(port_ready_l0)) <= 5'd7;
   assign lead_permit_l1 = (ahead[1] + 5'(port_ready_l1)) <= 5'd7;
 
-  always_ff @(posedge clk) begin
+  // Every change of the lead comes with a beat taken.
+  logic beat_clock;
+
+  vtx_clock_gate u_gate_lead (
+    .clk         (clk),
+    .enable      (rst | beat_taken_l0 | beat_taken_l1),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     if (rst) begin
       lead <= '0;
       next_beats[0] <= '0;
@@ -274,7 +311,16 @@ module vtx_event_ctrl (
   assign open_l1 = open_go;
   assign store_open = open_go;
 
-  always_ff @(posedge clk) begin
+  logic in_clock;
+
+  vtx_clock_gate u_gate_in (
+    .clk         (clk),
+    .enable      (rst | in_flag | in_detect),
+    .test_enable (scan_en),
+    .gated_clk   (in_clock)
+  );
+
+  always_ff @(posedge in_clock) begin
     if (rst) begin
       in_flag <= 1'b0;
       in_count <= '0;
@@ -304,7 +350,16 @@ module vtx_event_ctrl (
   assign peak_ready = peak_pending | peak_done;
   assign peak_sat_now = peak_done ? (hist_sat_l0[peak_sel] | hist_sat_l1[peak_sel]) : peak_sat;
 
-  always_ff @(posedge clk) begin
+  logic peak_clock;
+
+  vtx_clock_gate u_gate_peak (
+    .clk         (clk),
+    .enable      (rst | peak_busy | peak_pending | peak_start | peak_go | (|hist_sat_clear_l0)),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clock)
+  );
+
+  always_ff @(posedge peak_clock) begin
     if (rst) begin
       peak_busy <= 1'b0;
       peak_pending <= 1'b0;
@@ -354,7 +409,16 @@ module vtx_event_ctrl (
   assign assoc_go = ~assoc_busy & peak_ready & (assoc_lead <= 3'd1) & ~bank_full[assoc_count[0]];
   assign drain_ready = assoc_drain & jet_idle_l0 & jet_idle_l1;
 
-  always_ff @(posedge clk) begin
+  logic assoc_clock;
+
+  vtx_clock_gate u_gate_assoc (
+    .clk         (clk),
+    .enable      (rst | assoc_busy | assoc_start | (|bank_load) | assoc_go | form_go),
+    .test_enable (scan_en),
+    .gated_clk   (assoc_clock)
+  );
+
+  always_ff @(posedge assoc_clock) begin
     if (rst) begin
       assoc_busy <= 1'b0;
       assoc_drain <= 1'b0;
@@ -412,7 +476,16 @@ module vtx_event_ctrl (
   assign search_go = ~search_busy & ~seed_pending & ((written_count + 3'(drain_ready)) != search_count);
   assign seed_ready = seed_pending | search_done;
 
-  always_ff @(posedge clk) begin
+  logic search_clock;
+
+  vtx_clock_gate u_gate_search (
+    .clk         (clk),
+    .enable      (rst | search_busy | seed_pending | search_start | search_go | (|jet_sat_clear_l0)),
+    .test_enable (scan_en),
+    .gated_clk   (search_clock)
+  );
+
+  always_ff @(posedge search_clock) begin
     if (rst) begin
       search_busy <= 1'b0;
       seed_pending <= 1'b0;
@@ -453,7 +526,16 @@ module vtx_event_ctrl (
   assign form_go = seed_ready & record_free & ~form;
   assign form_jet_sat = search_sat;
 
-  always_ff @(posedge clk) begin
+  logic form_clock;
+
+  vtx_clock_gate u_gate_form (
+    .clk         (clk),
+    .enable      (rst | form | form_go),
+    .test_enable (scan_en),
+    .gated_clk   (form_clock)
+  );
+
+  always_ff @(posedge form_clock) begin
     if (rst) begin
       form <= 1'b0;
       form_count <= '0;
@@ -473,7 +555,7 @@ module vtx_event_ctrl (
   logic        busy_last;
 
   // A beat that a lane takes after its own last belongs to the next event.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clock) begin
     if (rst) begin
       active <= 1'b0;
       next_active <= 1'b0;
@@ -509,14 +591,30 @@ module vtx_event_ctrl (
 
   // The register file samples on every second edge, so busy falls only
   // after two idle cycles and never shows a one-cycle gap.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ready_clock) begin
     if (rst) begin
       status_core_ready <= 1'b0;
+    end
+    else begin
+      status_core_ready <= core_ready;
+    end
+  end
+
+  logic status_clock;
+
+  vtx_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (rst | busy_next | busy_last | status_busy),
+    .test_enable (scan_en),
+    .gated_clk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    if (rst) begin
       status_busy <= 1'b0;
       busy_last <= 1'b0;
     end
     else begin
-      status_core_ready <= core_ready;
       status_busy <= busy_next | busy_last;
       busy_last <= busy_next;
     end
