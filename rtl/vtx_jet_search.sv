@@ -188,15 +188,38 @@ module vtx_jet_search (
   end
 
   // Add the two lanes
+  // A word that is zero in both lanes, read over a zero word, leaves the
+  // value registers alone, which spares most of a sparse map's clocks.
+  logic read_zero;
+  logic cell_zero;
+  logic cell_value_clk;
+
+  assign read_zero = (rd_data_l0 | rd_data_l1) == 64'd0;
+
   vtx_clock_gate u_gate_cell (
     .clk         (unit_clock),
-    .enable      (sum_valid),
+    .enable      (rst | sum_valid),
     .test_enable (scan_en),
     .gated_clk   (cell_clk)
   );
 
   always_ff @(posedge cell_clk) begin
+    if (rst) begin
+      cell_zero <= 1'b0;
+    end else begin
+      cell_zero <= read_zero;
+    end
     cell_word <= sum_word;
+  end
+
+  vtx_clock_gate u_gate_cell_value (
+    .clk         (unit_clock),
+    .enable      (sum_valid & ~(read_zero & cell_zero)),
+    .test_enable (scan_en),
+    .gated_clk   (cell_value_clk)
+  );
+
+  always_ff @(posedge cell_value_clk) begin
     for (int place = 0; place < 4; place++) begin
       cell_value[place] <= {1'b0, rd_data_l0[16*place +: 16]} + {1'b0, rd_data_l1[16*place +: 16]};
     end
@@ -290,19 +313,52 @@ module vtx_jet_search (
     leaving_seed[3] = window_seed[4][3] && above_keep[0];
   end
 
+  // Each word of the window keeps a flag that it is zero, and shifts its
+  // values only when it or the word before it is not.
+  logic [4:0] window_zero;
+  logic [4:0] window_zero_in;
+  logic [4:0] window_value_clk;
+
+  assign window_zero_in = {window_zero[3:0], cell_zero};
+
   vtx_clock_gate u_gate_window (
     .clk         (unit_clock),
-    .enable      (cell_valid),
+    .enable      (rst | cell_valid),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
 
   always_ff @(posedge window_clk) begin
-    window_value[0] <= cell_value;
-    for (int word = 1; word < 5; word++) begin
-      window_value[word] <= window_value[word-1];
+    if (rst) begin
+      window_zero <= '0;
+    end else begin
+      window_zero <= window_zero_in;
     end
     window_seed <= window_seed_next;
+  end
+
+  for (genvar word = 0; word < 5; word++) begin : g_window
+    logic [16:0] word_in [4];
+    logic [16:0] word_value [4];
+
+    if (word == 0) begin : g_first
+      assign word_in = cell_value;
+    end else begin : g_next
+      assign word_in = window_value[word-1];
+    end
+
+    vtx_clock_gate u_gate_value (
+      .clk         (unit_clock),
+      .enable      (cell_valid & ~(window_zero_in[word] & window_zero[word])),
+      .test_enable (scan_en),
+      .gated_clk   (window_value_clk[word])
+    );
+
+    always_ff @(posedge window_value_clk[word]) begin
+      word_value <= word_in;
+    end
+
+    assign window_value[word] = word_value;
   end
 
   // Widen the wrap results to a power of two, so every index is in range
