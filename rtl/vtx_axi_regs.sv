@@ -117,7 +117,7 @@ module vtx_axi_regs #(
 
   vtx_clock_gate u_gate_write_address (
     .clk         (axi_clk),
-    .enable      (awready_q),
+    .enable      (awready_q & s_axi_awvalid),
     .test_enable (scan_en),
     .gated_clk   (write_address_clock)
   );
@@ -144,7 +144,7 @@ module vtx_axi_regs #(
 
   vtx_clock_gate u_gate_write_data (
     .clk         (axi_clk),
-    .enable      (wready_q),
+    .enable      (wready_q & s_axi_wvalid),
     .test_enable (scan_en),
     .gated_clk   (write_data_clock)
   );
@@ -211,7 +211,7 @@ module vtx_axi_regs #(
 
   vtx_clock_gate u_gate_read_address (
     .clk         (axi_clk),
-    .enable      (arready_q),
+    .enable      (arready_q & s_axi_arvalid),
     .test_enable (scan_en),
     .gated_clk   (read_address_clock)
   );

@@ -76,6 +76,20 @@ module vtx_event_ctrl (
   output logic [15:0] status_record_count
 );
 
+  // Unit clock
+  // The controller's groups take a clock only while the memories are
+  // cleared, a lane takes a beat or an event is anywhere in the block.
+  // The phase bit alone stays on clk.
+  logic unit_clock;
+  logic unit_enable;
+
+  vtx_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
   // Memory clear after reset
   logic       clearing;
   logic [6:0] clear_count;
@@ -83,7 +97,7 @@ module vtx_event_ctrl (
   logic       core_ready;
 
   vtx_clock_gate u_gate_clear (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | clearing),
     .test_enable (scan_en),
     .gated_clk   (clear_clock)
@@ -111,7 +125,7 @@ module vtx_event_ctrl (
   logic ready_clock;
 
   vtx_clock_gate u_gate_ready (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | clearing | ~core_ready | ~status_core_ready),
     .test_enable (scan_en),
     .gated_clk   (ready_clock)
@@ -188,7 +202,7 @@ module vtx_event_ctrl (
   end
 
   vtx_clock_gate u_gate_admission (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | last_taken_l0 | last_taken_l1 | (gap != 8'd134)),
     .test_enable (scan_en),
     .gated_clk   (admission_clock)
@@ -274,7 +288,7 @@ module vtx_event_ctrl (
   logic beat_clock;
 
   vtx_clock_gate u_gate_lead (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | beat_taken_l0 | beat_taken_l1),
     .test_enable (scan_en),
     .gated_clk   (beat_clock)
@@ -314,7 +328,7 @@ module vtx_event_ctrl (
   logic in_clock;
 
   vtx_clock_gate u_gate_in (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | in_flag | in_detect),
     .test_enable (scan_en),
     .gated_clk   (in_clock)
@@ -353,7 +367,7 @@ module vtx_event_ctrl (
   logic peak_clock;
 
   vtx_clock_gate u_gate_peak (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | peak_busy | peak_pending | peak_start | peak_go | (|hist_sat_clear_l0)),
     .test_enable (scan_en),
     .gated_clk   (peak_clock)
@@ -383,7 +397,7 @@ module vtx_event_ctrl (
   end
 
   vtx_clock_gate u_gate_peak_sat (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (peak_done),
     .test_enable (scan_en),
     .gated_clk   (peak_sat_clock)
@@ -412,7 +426,7 @@ module vtx_event_ctrl (
   logic assoc_clock;
 
   vtx_clock_gate u_gate_assoc (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | assoc_busy | assoc_start | (|bank_load) | assoc_go | form_go),
     .test_enable (scan_en),
     .gated_clk   (assoc_clock)
@@ -453,7 +467,7 @@ module vtx_event_ctrl (
   end
 
   vtx_clock_gate u_gate_candidate (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (assoc_go),
     .test_enable (scan_en),
     .gated_clk   (candidate_clock)
@@ -479,7 +493,7 @@ module vtx_event_ctrl (
   logic search_clock;
 
   vtx_clock_gate u_gate_search (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | search_busy | seed_pending | search_start | search_go | (|jet_sat_clear_l0)),
     .test_enable (scan_en),
     .gated_clk   (search_clock)
@@ -511,7 +525,7 @@ module vtx_event_ctrl (
   end
 
   vtx_clock_gate u_gate_search_sat (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (search_go),
     .test_enable (scan_en),
     .gated_clk   (search_sat_clock)
@@ -529,7 +543,7 @@ module vtx_event_ctrl (
   logic form_clock;
 
   vtx_clock_gate u_gate_form (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | form | form_go),
     .test_enable (scan_en),
     .gated_clk   (form_clock)
@@ -571,7 +585,7 @@ module vtx_event_ctrl (
   end
 
   vtx_clock_gate u_gate_sent (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | record_sent),
     .test_enable (scan_en),
     .gated_clk   (sent_clock)
@@ -589,6 +603,12 @@ module vtx_event_ctrl (
   assign busy_next = active | next_active | (port_count != sent_count[2:0]);
   assign status_record_count = sent_count;
 
+  assign unit_enable = rst | clearing | ~status_core_ready | beat_taken_l0 | beat_taken_l1
+                     | busy_next | busy_last | status_busy | (gap != 8'd134) | in_flag
+                     | peak_busy | peak_pending | peak_start | (|hist_sat_clear_l0)
+                     | assoc_busy | assoc_start | (|bank_load)
+                     | search_busy | seed_pending | search_start | (|jet_sat_clear_l0) | form;
+
   // The register file samples on every second edge, so busy falls only
   // after two idle cycles and never shows a one-cycle gap.
   always_ff @(posedge ready_clock) begin
@@ -603,7 +623,7 @@ module vtx_event_ctrl (
   logic status_clock;
 
   vtx_clock_gate u_gate_status (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | busy_next | busy_last | status_busy),
     .test_enable (scan_en),
     .gated_clk   (status_clock)

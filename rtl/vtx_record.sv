@@ -23,6 +23,20 @@ module vtx_record (
   input  logic         rec_ready
 );
 
+  // Unit clock
+  // The unit runs from a bank load or a record formed until the last beat
+  // has left and its sent pulse is over.
+  logic unit_clock;
+  logic record_full;
+  logic beat_valid;
+
+  vtx_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (rst | (|bank_load) | form | record_full | beat_valid | record_sent),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
   // Vertex results by copy parity
   logic [284:0] bank [2];
   logic         bank_clock [2];
@@ -31,7 +45,7 @@ module vtx_record (
   // it, so each parity keeps its own results until its record is formed.
   for (genvar copy = 0; copy < 2; copy++) begin : g_bank
     vtx_clock_gate u_gate_bank (
-      .clk         (clk),
+      .clk         (unit_clock),
       .enable      (bank_load[copy]),
       .test_enable (scan_en),
       .gated_clk   (bank_clock[copy])
@@ -57,7 +71,7 @@ module vtx_record (
   assign form_bank = bank[form_sel];
 
   vtx_clock_gate u_gate_record (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (form),
     .test_enable (scan_en),
     .gated_clk   (record_clock)
@@ -76,7 +90,7 @@ module vtx_record (
   end
 
   vtx_clock_gate u_gate_number (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (rst | form),
     .test_enable (scan_en),
     .gated_clk   (number_clock)
@@ -95,9 +109,7 @@ module vtx_record (
   end
 
   // Output stage
-  logic       record_full;
   logic [1:0] next_beat;
-  logic       beat_valid;
   logic       output_load;
   logic       data_load;
   logic       data_clock;
@@ -107,7 +119,7 @@ module vtx_record (
   assign data_load = output_load & record_full;
 
   vtx_clock_gate u_gate_data (
-    .clk         (clk),
+    .clk         (unit_clock),
     .enable      (data_load),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
@@ -118,7 +130,7 @@ module vtx_record (
   end
 
   // step the beats and free the record register after beat 3
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       beat_valid <= 1'b0;
       rec_last <= 1'b0;
