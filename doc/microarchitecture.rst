@@ -487,3 +487,139 @@ the cycle after. ``status_core_ready`` follows one cycle later.
 ``status_busy`` is 1 while a beat of an unfinished event has been taken or
 an ended event's record has not been sent. ``status_record_count`` counts the
 records whose beat 3 has been taken.
+
+Clock gating
+------------
+
+The clocks are gated at two levels, both through ``vtx_clock_gate`` with
+``scan_en`` on the test enable, so that every register shifts in scan mode.
+Each unit that waits for work has a unit gate (``u_gate_unit``, or
+``u_gate_table`` in the register file), which stops the unit's whole
+subtree. The fine gates of the unit's register groups stand behind it, so a
+register that has both sees its clock only when both enables are 1.
+
+A unit gate may stop the clock only in a cycle in which no register behind
+it would change. Each pipeline unit therefore keeps a register
+``unit_busy`` on the ungated clock, loaded with what the unit will hold in
+the next cycle (a stage valid, a buffer fill, a word in flight). Its gate's
+enable is the OR of ``rst``, that register and the one or two registers of
+the unit's input that can bring new work (a start or a valid). Every term is
+a register output of the unit itself or of the unit that feeds it, so the
+enable has nearly the whole cycle to reach the gate's latch, and no enable
+drives more than one unit's gate. The clock runs from the first cycle in
+which work is seen until the pipeline behind it is empty. The record unit
+and the register file decode their enables from their own registers, and
+the event controller adds the lanes' taken beats, which are a few gates
+from the lanes' registers.
+
+.. list-table:: Unit gates
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Unit
+     - Enable besides ``rst``
+     - Left on the ungated clock
+   * - ``vtx_lane_in``
+     - ``boundary_valid``, or a beat in the skid buffer, the derive stage or the field stage
+     - The boundary register behind its own gates, ``ready_q``, ``last_ok_q`` and their delayed copies, ``holding``
+   * - ``vtx_hist_fill``, ``vtx_jet_fill``
+     - ``upd_valid``, or an update in the merge or write stage
+     - The saturation flags and the scan select
+   * - ``vtx_track_store``
+     - ``field_valid`` of either lane, a field in a skew buffer, a word in flight, or an ended event that waits for its open
+     - The lane skew at issue, behind its own gate on ``issue_l*`` and ``open``
+   * - ``vtx_peak_scan``, ``vtx_assoc``, ``vtx_jet_search``
+     - ``start``, or a valid in any stage of the pipeline
+     - Nothing but ``unit_busy``
+   * - ``vtx_axi_regs`` (``u_gate_table``, on ``axi_clk``)
+     - ``write_now``
+     - The AXI channel registers
+   * - ``vtx_record``
+     - A bank load, ``form``, a full record register, a beat on the port or ``record_sent``
+     - Nothing
+   * - ``vtx_event_ctrl``
+     - ``clearing``, a ready flag still 0, a beat taken on either lane, an event anywhere in the block (``busy_next`` and the status flags), ``gap`` below 134, or any start, busy or pending flag of the steps behind the lanes
+     - The phase bit, which the admission of last beats needs to alternate on every edge
+
+The event controller's enable is wider than any of its groups needs, and
+its register groups sit behind fine gates of their own that open only when
+the group can change:
+
+.. list-table:: Event controller gates
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Enable besides ``rst``
+   * - ``core_ready``, ``lane_enable_l*``, ``status_core_ready``
+     - ``clearing``, or either ready flag still 0
+   * - ``pending``, ``gap``, ``port_count``
+     - A last beat taken on either lane, or ``gap`` below 134
+   * - Lead, beats of the next event, ``active``, ``next_active``
+     - A beat taken on either lane
+   * - ``in_flag``, ``in_count``, the fill and store selects
+     - ``in_flag`` or ``in_detect``
+   * - Peak scan start, count, select and flag clears
+     - The scan is busy or pending, starts, or has just started or ended
+   * - Association start, counts, selects and record banks
+     - The association is busy, starts or has just started or ended, or a record is formed
+   * - Jet search start, counts, select and flag clears
+     - The search is busy or its seeds wait, it starts, or has just started
+   * - ``form``, ``form_count``
+     - ``form`` or ``form_go``
+   * - ``status_busy`` and its delayed copy
+     - Either of them, or ``busy_next``
+
+These enables are decoded from the controller's registers and the lanes'
+taken beats in the same cycle, as the fine gates elsewhere are. The
+register file's address and data registers load only in a cycle in which
+their channel is ready and its valid is 1.
+
+The memories' clock pins stay on the ungated ``clk``. The flow takes them
+off before the tree is built and hangs each on its own buffer from a tap of
+the ungated tree, so that their hold is met with few delay cells, and a
+memory reads and writes only when its enables say so. Their power is not
+part of the standard-cell figure.
+
+Isolation
+---------
+
+A null beat (``trk_valid`` = 0) is treated as a track that failed the cuts
+by every enable, write and isolation control. Only its valid and last bits
+travel through the lane and the track store. The other bits of a field
+whose valid bit is 0 are not defined, because each register that holds
+them loads only for a valid track and keeps the last one's otherwise.
+Nothing reads them.
+
+.. list-table:: Registers that load only for a valid track
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Load condition
+   * - Lane boundary, bits 75:1
+     - ``ready_q``, ``lane_valid`` and ``trk_valid`` at the pins
+   * - Lane derive stage, track fields
+     - The beat is issued and ``trk_valid`` is 1
+   * - Lane field stage, bits 46:1
+     - The beat passed the cuts
+   * - Skew buffer entry, bits 46:1
+     - The field is written and its valid bit is 1
+   * - Word register, bits 46:1 of each half
+     - The word is written and the half's field is valid
+   * - Association field stage, per lane
+     - The word was read and the lane's valid bit is 1
+   * - Association match stage, per lane
+     - The track passed the cuts
+   * - Multiplier operands, per lane
+     - The track is associated to some vertex
+   * - Vertex accumulators
+     - A track of the lane is associated to this vertex
+   * - Histogram and jet fill pipelines
+     - An update of a passing track, or of a primary-vertex track
+
+The jet search reads every word of its map whatever the event held. Its
+cell stage and each of the five words of its window keep a flag that their
+value is zero, and a zero word that would replace a zero word leaves the
+value registers without a clock. The flags are cleared by reset, so a flag
+is 1 only over a value that is zero.
