@@ -36,19 +36,24 @@ foreach inst [$block getInsts] {
 }
 puts [format "flow: cells %.1f um2 (%d flops as scan flops), macros %.1f um2" $cell_area $swapped $macro_area]
 
-# Size the core at the target share, on whole sites and rows
+# Take the frozen outline, and report the share the cells take of it
 set site [flow_find_site $design(site)]
 set site_width [flow_um [$site getWidth]]
 set row_height [flow_um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_height [expr {sqrt($core_area / $floorplan(aspect))}]
-set core_width [expr {$core_height * $floorplan(aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+lassign $floorplan(core_size) core_width core_height
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    flow_fail "core size $size is not a whole number of $step um steps"
+  }
+}
 set margin $floorplan(core_margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "flow: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "flow: core %.3f x %.3f um (%d sites, %d rows), die %.3f x %.3f um" $core_width $core_height \
+  [expr {round($core_width / $site_width)}] [expr {round($core_height / $row_height)}] $die_width $die_height]
+puts [format "flow: cells and macros take %.1f%% of the core, target %.0f%%" [expr {100 * $utilization}] \
+  [expr {100 * $floorplan(utilization)}]]
 
 # Make the outline and rows
 initialize_floorplan -site $design(site) \

@@ -7,10 +7,12 @@ set design(vt_suffixes) {R L SL}
 set design(rc_file) setRC.tcl
 
 # Floorplan
-# The core is sized so that the cells, as scan flops, and the macros take
-# this share of it. Aspect is width over height.
+# The outline is frozen: 3013 sites by 430 rows, sized once from the frozen
+# netlist at the target share and aspect (width over height). The share
+# that a later netlist takes of it is reported, not used.
 set floorplan(utilization) 0.52
 set floorplan(aspect) 1.4
+set floorplan(core_size) {162.702 116.1}
 set floorplan(core_margin) 1.62
 set floorplan(tap_master) TAPCELL_ASAP7_75t_R
 set floorplan(tap_distance) 25

@@ -7,10 +7,13 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 # Targets of the plan, and the tolerances of this check
 set target_utilization 0.52
 set target_aspect 1.4
+set target_core {162.702 116.1}
+set target_margin 1.62
+set target_die {165.942 119.340}
 set target_chains 40
 set target_top_layer M7
 set target_reserve [expr {1.0 / 3}]
-set utilization_tolerance 0.02
+set utilization_tolerance 0.03
 set aspect_tolerance 0.01
 set reserve_tolerance 0.01
 
@@ -30,6 +33,10 @@ foreach {name setting target} [list \
   if {abs($setting - $target) > 1e-6} {
     fault "the $name setting $setting differs from the plan's $target"
   }
+}
+
+if {$floorplan(core_size) ne $target_core || $floorplan(core_margin) != $target_margin} {
+  fault "the outline settings $floorplan(core_size) with margin $floorplan(core_margin) differ from the frozen outline"
 }
 
 # Read the kit's views and the placed design
@@ -77,10 +84,12 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-puts [format "check: utilization %.1f%%, target %.0f%% within %.0f points" \
+# The outline is frozen at the target share of the frozen netlist, so only
+# growth is a fault. Taps and scan buffers add about two points.
+puts [format "check: utilization %.1f%%, target %.0f%% plus at most %.0f points" \
   [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fault "utilization is off its target"
+if {$utilization - $target_utilization > $utilization_tolerance} {
+  fault "utilization is over its target"
 }
 
 # Aspect of the core, width over height
@@ -89,6 +98,24 @@ puts [format "check: core %.2f x %.2f um, aspect %.3f, target %.2f" \
   [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $aspect $target_aspect]
 if {abs($aspect - $target_aspect) > $aspect_tolerance} {
   fault "aspect is off its target"
+}
+
+# Outline: the frozen core and die, to the database unit
+lassign $target_core core_width core_height
+lassign $target_die die_width die_height
+set frozen [list \
+  die [list 0 0 $die_width $die_height] \
+  core [list $target_margin $target_margin [expr {$target_margin + $core_width}] [expr {$target_margin + $core_height}]]]
+foreach {name box} [list die $die core $core] {
+  set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set wanted {}
+  foreach value [dict get $frozen $name] {
+    lappend wanted [expr {round($value * $unit)}]
+  }
+  puts [format "check: %s %.3f %.3f %.3f %.3f um" $name {*}[lmap value $found {um $value}]]
+  if {$found ne $wanted} {
+    fault [format "the %s is not the frozen %.3f %.3f %.3f %.3f um" $name {*}[dict get $frozen $name]]
+  }
 }
 
 # Macros: column, orientation, pin edge and keep-outs
