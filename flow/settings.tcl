@@ -102,17 +102,25 @@ set pdn(ground_pins) {^VSS$}
 set pdn(rail_width) 0.018
 set pdn(pin_layer) M9
 
-# M8 runs parallel to the rails, and a strap there blocks the via stacks
-# to every rail near it, so M8 carries the horizontal sides of a ring in
-# the core margin and M9 carries the straps over the core.
 # Ring: widths, spacings and core offsets for M8 and M9
 set pdn(ring) {{0.48 0.48} {0.24 0.24} {0.12 0.12}}
+
 # Straps: layer, width, spacing, pitch, offset from the core's corner.
-# The pitch keeps a strap of each net over every macro, whatever its place,
-# as the narrowest macro is 8.36 um wide.
+# Over any 7.4 um of a bar (the narrowest macro's bars, less the stack
+# lost at its pin edge) lie at least two M9 straps of each net, and each
+# strap fits two cuts across at the stack pitch.
 set pdn(straps) {
-  M9 0.36 3.24 7.2 1.8
+  M9 0.72 1.08 3.6 1.8
 }
+
+# M8 straps over the macros' supply bars: layer and width. M8 runs along
+# the rails, where a strap blocks the stacks to the rails beside it, so it
+# is laid only over the bars, 0.23 um clear of the other net's stacks on the
+# closest bar pitch (0.384 um).
+set pdn(macro_mesh) {M8 0.2}
+
+# Stacks to the rails take one cut a level, to keep M3 to M7 open
+set pdn(rail_stack_columns) 1
 set pdn(cut_pitch_stack) {0.34 0.08}
 set pdn(cut_pitch_top) {0.114 0.114}
 # Sheet values for the upper straps, which the kit's layer data leaves at zero
