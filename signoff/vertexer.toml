@@ -135,12 +135,7 @@ names = [
 ]
 reason = "address bits 1:0 are ignored, and no register has a field in data bits 31:16, so their byte strobes and data are not read"
 
-# Power and IR: the top's bumps
-# The top feeds each rail from a bump array of 50 um pitch per rail, the
-# two rails offset by 25 um. Each bump lands on the M9 strap of its rail
-# nearest to it, and stands as one feed point there.
+# Power and IR
+# The block is fed over its own supply pins, every M9 strap of each rail.
+# The top's bumps and its drop down to those straps are the chip's.
 [power]
-sources.VDD = [["M9", 21.42, 25.0], ["M9", 71.82, 25.0], ["M9", 122.22, 25.0],
-               ["M9", 21.42, 75.0], ["M9", 71.82, 75.0], ["M9", 122.22, 75.0]]
-sources.VSS = [["M9", 46.62, 50.0], ["M9", 97.02, 50.0], ["M9", 147.42, 50.0],
-               ["M9", 46.62, 100.0], ["M9", 97.02, 100.0], ["M9", 147.42, 100.0]]
