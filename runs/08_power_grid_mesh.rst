@@ -1,0 +1,169 @@
+Power grid mesh
+===============
+
+The grid was redesigned from the current that sign-off finds, on the frozen
+outline (core 162.702 x 116.1 um), with the block fed over its own supply
+pins: every M9 strap of each rail, as the top will connect them. The
+``[power]`` sources that stood for the top's bumps were removed, so the
+figures below are the block's own drop. The bump-fed figures of the run
+"Power grid at the bumps" stay in its record.
+
+Cause
+-----
+
+Sign-off's power run gives 94.4 mW at full load. Of this, 86.8 mW is in the
+memories, because their Liberty internal power at the clock (5.9 mW for each
+register file, 3.0 mW for each track buffer) comes on top of the 3 mW and
+5 mW that the specification gives them. A register file then draws 12.7 mA
+of each rail and a track buffer 11.4 mA, while the standard cells draw
+10.9 mA in all, spread over the core. The memories set the grid.
+
+Since every M9 strap is a supply pin, a memory's drop is almost all in the
+via stacks from the M9 straps down to its M4 supply bars. At sign-off's cut
+resistances (6.3 ohm on V8, 8.2 on V7 and V6, 11.8 on V5 and V4) a stack of
+single cuts has 46.3 ohm. The histogram memory (``fakeregfile_64x64``) has
+19 VDD and 20 VSS bars of 8.17 um, and the old 0.36 um straps at 7.2 um gave
+each bar one such stack a net: 46.3 / 19 = 2.4 ohm, which at 12.7 mA is
+31 mV or 4.4% of 0.7 V. Sign-off read 4.65%.
+
+Grid as built
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch a net
+     - Joined by
+   * - M1, M2
+     - rails on the rows
+     - 0.018 um
+     - 0.54 um
+     - M1 to M2 arrays along the rails
+   * - M9
+     - vertical straps, the block's supply pins
+     - 0.72 um
+     - 3.6 um, VDD 1.8 um from VSS
+     - one-cut stacks to every rail they cross, stacks of 2 to 3 cuts a level to each macro bar
+   * - M8
+     - horizontal straps over each macro bar, on the bar's own net
+     - 0.2 um
+     - bar pitch (1.536 um or 0.768 um)
+     - the pads of the M9 stacks that land on the bar
+   * - M8, M9
+     - ring in the core margin
+     - 0.48 um
+     -
+     - M8 to M9 arrays
+
+A stack to a macro bar now has three cuts on V8, two on V7, V6 and V4 and
+one on V5, about 28 ohm, and two straps of each net cross every bar of the
+narrowest memory wherever it lies (a 0.72 um strap every 3.6 um covers at
+least 1.44 um of any 7.4 um of bar). Each bar then has about 14 ohm to the
+M9 pins, and the 19 bars of a histogram memory 0.74 ohm, or 9.4 mV (1.3%) at
+12.7 mA. The stack at the memory's pin edge is removed by the grid generator
+(70 stacks, all on the histogram memories), which leaves VSS one full and
+one partial strap over each histogram memory.
+
+The standard cells need little. A rail stack feeds 3.6 um of rail, about
+2 uA, which drops 0.15 mV in its 81 ohm.
+
+The M8 straps tie the M9 straps together across each memory, so that current
+from a strap that the top feeds well reaches the bars under the others. They
+lie over the bars of their own net, where only that net's stacks land, and
+so clear the other net's stacks by at least 0.23 um. They are drawn after
+the grid generator, which shifts M8 straps in a macro grid off the bars, and
+each covers the pads of the stacks at its ends, because a strap that stopped
+28 nm short of a pad broke the M8 minimum step (218 router markers on the
+first try). No M8 strap runs over the standard cells: one there blocks the
+stacks to the rails beside it, and the grid generator then left channels of
+rails unconnected.
+
+Signals keep M2 to M7, and the 108 reserved M7 stripes stay as they were.
+The grid has 6,063 rail stacks a net (3,301 before) and 1,477 macro stacks
+a net (793 before).
+
+Results
+-------
+
+Flow, with the netlist of the frozen RTL (``make gds``, 4 threads):
+
+::
+
+    flow: 4 gcells over the adjusted capacity, 0 over the full capacity
+    flow: 0 routing violations, listed in build/place/reports/route_drc.rpt
+    flow: final setup WNS 9.4 ps, TNS 0.0 ps at SS, hold WNS 11.8 ps, TNS 0.0 ps at FF
+    flow: 33523 cells, 5718.3 um2 of cells and taps, 238064 fill cells
+
+Sign-off on the same layout (``signoff run signoff/vertexer.toml --only
+power,ir``, 18 minutes, and ``--only grid,routing,macros,placement`` and
+``--only placement,slack,goals`` beside it):
+
+::
+
+    PASS  power        4 of 4 items, 94.3 mW
+    PASS  ir           drop/VDD: 1.8746 % (at most 3), 13.1 mV at u_hist_l0_a
+                       drop/VSS: 1.8874 % (at most 3), 13.2 mV at u_hist_l0_b
+                       static, with ideal supplies: VDD over its 50 pin shapes on M9;
+                       VSS over its 47 pin shapes on M9
+    PASS  routing      5 of 5 items
+    PASS  grid         7 of 7 items
+    PASS  slack        36 of 36 items, setup +36.8 ps, hold +11.2 ps
+    PASS  goals        die_area_um2 19,804 (19,800 to 19,807)
+
+The drop still peaks at the histogram memories, now at 13.1 mV against the
+9.4 mV that the stack count alone gives, so a third of it lies in the bars
+and in the partial straps at the memories' edges. The jet-map memories drop
+5.4 mV and the track buffers 1.3 mV. The IR rows are off
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Router markers
+     - Setup, hold (flow)
+   * - First pass, fed over every M9 strap (run "Whole sign-off")
+     - 4.65%
+     - 3.43%
+     - 0
+     - +25.5 ps, +6.6 ps
+   * - First pass, fed at six bumps a rail (run "Power grid at the bumps")
+     - 134.9%
+     - 143.7%
+     - 0
+     - +25.5 ps, +6.6 ps
+   * - Trial with 1.6 um M9 and M8 across the memories, at the bumps
+     - 8.3%
+     - 10.4%
+     - 633
+     - +23.1 ps, +9.9 ps
+   * - Mesh, fed over every M9 strap
+     - 1.87%
+     - 1.89%
+     - 0
+     - +9.4 ps, +11.8 ps
+
+.. figure:: ../doc/ir_map_VDD.png
+
+   Worst VDD drop in each 1 um tile, from blue (none) through green and
+   yellow to red at 21 mV (3%). Each memory is drawn in the colour of its own
+   node, and grey marks halos and tiles without a node. Drawn by
+   ``scripts/ir_map.py build/so_ir/ir/VDD.voltage.csv doc/ir_map_VDD.png
+   --def build/final/vertexer.def --lef`` with the three memory LEFs.
+
+Open points
+-----------
+
+Setup in the flow's final report fell from +25.5 ps to +9.4 ps, while
+sign-off's setup moved only from +38.7 ps to +36.8 ps. The denser rail
+stacks take tracks on M3 to M7, and global routing found 4 gcells over the
+adjusted capacity, none over the full one. DRC, LVS, antenna and the
+function checks were not run on this layout, and the power ratios and clock
+report were not repeated. Current density is not judged. The drop of the
+top's own grid, from its bumps to the M9 straps, adds to these figures, so
+the block's share of the 3% must be agreed with the top.
