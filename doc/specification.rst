@@ -285,15 +285,36 @@ multiplier operand registers load only for a passing track that is
 associated to some vertex, and each vertex's accumulators load only for its
 own tracks.
 
+The clocks are gated at two levels. A unit gate near the root of each
+unit's subtree stops the whole unit while it has no work, and the fine gates
+of its register groups stand behind it. A unit gate opens on reset, on the
+valid or start that brings work, or on the unit's own busy register, so its
+enable comes from registers and has nearly a whole cycle to reach the gate.
+A null beat counts as an invalid track everywhere: field registers load only
+for a valid track, and a null beat carries only its valid and last bits. The
+memories' clock pins stay on the ungated clock, because their power is not
+part of the standard-cell figure and the tree hangs them ahead of the
+registers to meet their hold. The microarchitecture description lists the
+gates and their enables.
+
+Standard-cell power is measured at TT on the routed netlist with its
+extracted wires, using the activity of the testbench runs ``idle``,
+``partial`` (30% of beats carry a track) and ``workload``. Idle must be at
+most 15% and 30% occupancy at most 50% of full load.
+
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist. The cells as scan
-flip-flops take 4,961 um2 and the ten macros 4,869 um2, so 52% utilization
-gives 18,900 um2, which at 1.4:1 is a core of 162.7 x 116.1 um. A margin of
-1.62 um on each side for the supply ring makes the die 165.9 x 119.3 um.
-Taps, port buffers and the cells that the clock tree and repair add bring the
-placed utilization to 54%.
+The outline is frozen from the netlist of the frozen RTL (commit b7d42ed).
+Its cells, as scan flip-flops, take 4,966 um2 and the ten macros 4,869 um2,
+so 52% utilization needs 18,914 um2, which at 1.4:1 is 162.72 x 116.23 um.
+Rounded to whole sites of 0.054 um and whole rows of 0.27 um, the core is
+3,013 sites by 430 rows, 162.702 x 116.1 um (18,890 um2, aspect 1.401). A
+margin of 1.62 um (six rows) on each side holds the M8 and M9 supply ring,
+so the die is 165.942 x 119.340 um (19,803.5 um2). The floorplan stage
+takes this outline as a setting, and the floorplan check fails on any
+other. A later netlist's share of the core is reported and never resizes
+it.
 
 Data flows from west to east through three macro columns, each memory with
 its pins (one M4 edge) facing the logic that uses it:
@@ -346,11 +367,26 @@ top's buses: routing obstructions of 8 tracks in every 24 run over the whole
 block (108 stripes), which the global router sees too. Supply wires may
 cross them.
 
-The power grid has M1 and M2 followpins on the rails and M9 straps of
-0.36 um, one of each rail every 7.2 um, so that every memory lies under both
-rails. M8 parallel to the rails would block the via stacks to every rail
-below it, so M8 carries only the sides of a ring in the core margin. Via
-stacks join the straps to the rails and to the memories' supply pins.
+The power grid is designed from the memories' current. Sign-off's power
+run finds 94 mW at full load, 87 mW of it in the memories, so a register
+file draws 12.7 mA and a track buffer 11.4 mA of each rail, against 10.9 mA
+for all the standard cells spread over the core. The block is fed over its
+own M9 straps, so a memory's drop lies almost all in the via stacks from the
+M9 straps down to its M4 supply bars. A stack with one cut a level has
+46.3 ohm, which gave the 19 bars of a histogram memory 31 mV (4.4% of
+0.7 V) with the first grid.
+
+The grid therefore has M9 straps of 0.72 um, one of each rail every 3.6 um,
+which puts two straps of each net over every bar of the narrowest memory
+(8.36 um). Each stack to a memory bar has three cuts on V8, two on V7, V6
+and V4 and one on V5, about 28 ohm, which gives 0.74 ohm a memory or about
+9 mV. M8 straps of 0.2 um lie over each memory bar, on the bar's own net,
+and tie the M9 straps together across each memory. M8 does not run over the
+standard cells, because it would lie parallel to the rails and block their
+stacks. The stacks to the cell rails (M1 and M2 followpins) take one cut a
+level, so that M3 to M7 stay open for signals. A ring of 0.48 um on M8 and
+M9 runs in the core margin. Sign-off measured 1.87% on VDD and 1.89% on VSS
+with this grid (run "Power grid mesh").
 
 Clock trees
 -----------
