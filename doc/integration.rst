@@ -70,8 +70,10 @@ Supply
 ------
 
 The block's supply pins are its M9 straps and the M9 sides of its ring, for
-``VDD`` and ``VSS``. The strap widths and pitch are in the specification,
-section "Floorplan". Sign-off measures the static drop of the block from
+``VDD`` and ``VSS``. The straps are 0.72 um wide and run over the full core
+height, one of each rail every 3.6 um, with the first ``VSS`` strap centred
+3.42 um and the first ``VDD`` strap 5.22 um from the die's west edge. Their
+derivation is in the specification, section "Floorplan". Sign-off measures the static drop of the block from
 these pins, with each rail fed over every one of its M9 straps, so you must
 connect every M9 strap of each rail to the chip's grid. A strap that you
 leave open is fed only through the ring and the rails below it, which the
@@ -80,7 +82,8 @@ block's figure does not include.
 The drop of the top's own grid, from its bumps to the block's M9 pins, adds
 to the block's drop. The sum of the two must stay within the chip's IR
 budget, so the top's share is what that budget leaves above the block's
-figure. The block's analysis takes 3 mW for each two-port and 5 mW for each
+figure. The block's own drop is 1.9% of each rail (run "Power grid mesh"),
+which leaves the top 1.1% of the 3% budget. The block's analysis takes 3 mW for each two-port and 5 mW for each
 single-port memory, and its figure is an estimate for that reason.
 
 Clocks
