@@ -13,26 +13,26 @@ below comes from the routed netlist of the run named with it.
 Changes and their causes
 ------------------------
 
-Unit gates (commit 1281861). The breakdown put 1.50 of the 2.29 mW idle in
+Unit gates (commit 9ee2b14). The breakdown put 1.50 of the 2.29 mW idle in
 the ungated trunk. Each pipeline unit now has a gate near the root of its
 subtree, open from the valid or start that brings work until its own busy
 register says the pipeline is empty. The register file's tables take a gate
 that opens only for a write.
 
-Fields of valid tracks only (commit 05d4e30). The lanes, the track store
+Fields of valid tracks only (commit 7ef9cae). The lanes, the track store
 and the association ran at 69% to 87% of full load at 30% occupancy,
 because a null beat clocked every field register. Their field registers now
 load only for a valid track.
 
-Event controller groups (commit 65ddac9). After the first two changes idle
+Event controller groups (commit ef43ec5). After the first two changes idle
 stood at 15.2%, and the controller's 90 ungated flip-flops took 0.12 mW.
 Each of its register groups now has a gate on its own load condition.
 
-Jet search zero words (commit f8b350f). The jet search took the same
+Jet search zero words (commit 2fb20f9). The jet search took the same
 0.74 mW at both loads. Its cell stage and window skip the clock when a zero
 word would replace a zero word.
 
-Controller and record unit gates, AXI requests on valid (commit cc5ef46).
+Controller and record unit gates, AXI requests on valid (commit a9e8c14).
 With the controller's gates in, idle rose to 15.4%. The trunk had grown to
 0.99 mW and 169 buffers, of which 108 drove a single sink: the tree builder
 gave each of the 108 gates and flip-flops left on the trunk a delay chain of
@@ -63,7 +63,7 @@ Results
      - 82.3%
      - 1.504
      - 97.1%
-   * - Unit gates, valid fields (05d4e30)
+   * - Unit gates, valid fields (7ef9cae)
      - 1.158
      - 5.017
      - 7.633
@@ -71,7 +71,7 @@ Results
      - 65.7%
      - 0.853
      - 98.2%
-   * - Controller groups, jet zero words (f8b350f)
+   * - Controller groups, jet zero words (2fb20f9)
      - 1.182
      - 5.054
      - 7.665
@@ -79,7 +79,7 @@ Results
      - 65.9%
      - 0.988
      - 99.4%
-   * - Controller and record unit gates (cc5ef46)
+   * - Controller and record unit gates (a9e8c14)
      - 0.877
      - 5.055
      - 7.748
@@ -94,7 +94,7 @@ of 50%::
     idle / full load: 11.3% (limit 15%): pass
     partial / full load: 65.2% (limit 50%): FAIL
 
-The netlist of the run at 05d4e30 was synthesized before the word
+The netlist of the run at 7ef9cae was synthesized before the word
 register's halves were renamed in that commit, which changed no logic.
 
 .. list-table:: Timing of the three layout runs
@@ -105,17 +105,17 @@ register's halves were renamed in that commit, which changed no logic.
      - Flow setup at SS
      - Flow hold at FF
      - Sign-off setup and hold
-   * - 05d4e30
+   * - 7ef9cae
      - 33,888
      - +14.2 ps
      - +4.5 ps
      - not run
-   * - f8b350f
+   * - 2fb20f9
      - 33,782
      - +10.5 ps
      - +8.2 ps
      - +59.3 ps, +9.3 ps, clocks pass
-   * - cc5ef46
+   * - a9e8c14
      - 34,302
      - +9.8 ps
      - +2.8 ps
@@ -145,4 +145,4 @@ that tree.
 Not checked on these layouts: equivalence, the clock report's skew between
 the two trees, static IR drop and the rest of the whole sign-off. The
 sign-off testbench, coverage and mutants (``make signoff-bench``) pass on
-the RTL of commit 05d4e30 and of commit cc5ef46.
+the RTL of commit 7ef9cae and of commit a9e8c14.
