@@ -55,6 +55,69 @@ a record in this folder.
      - 0
      - 0
      - 5,577 um2
+   * - Power breakdown
+     - fbcb0b4 layout
+     - TT power of the routed netlist, by unit and clock level
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Power RTL, unit gates and valid fields
+     - 7ef9cae
+     - final netlist, no GDS
+     - +14.2 ps flow
+     - 0
+     - +4.5 ps flow
+     - 0
+     - not run
+     - not recorded
+   * - Power RTL, controller and record gates
+     - a9e8c14
+     - final netlist, timing sign-off
+     - +9.8 ps flow, +35.2 ps sign-off
+     - 0
+     - +2.8 ps flow, +10.9 ps sign-off
+     - 0
+     - not run
+     - not recorded
+   * - Clock trees
+     - c715428
+     - GDS, timing sign-off
+     - +28.9 ps flow, +35.4 ps sign-off
+     - 0
+     - +9.2 ps flow, +9.3 ps sign-off
+     - 0
+     - not run
+     - not recorded
+   * - Power grid mesh
+     - d7f3565
+     - GDS, layout, power and IR sign-off
+     - +9.4 ps flow, +36.8 ps sign-off
+     - 0
+     - +11.8 ps flow, +11.2 ps sign-off
+     - 0
+     - 0 markers, deck not run
+     - 5,718 um2 with taps
+   * - Routed ECO, forced miss
+     - f8ed4f9 on the fbcb0b4 layout
+     - ECO stage, timing and routing sign-off
+     - -2.2 ps before, +10.4 ps after (scratch SDC)
+     - 
+     - -1.4 ps before, +3.1 ps after
+     - 0
+     - 0 markers
+     -
+   * - Hand-off views
+     - 55ba025 on the fbcb0b4 layout
+     - LEF, Liberty, SPEF, SDC, scan description, power report
+     -
+     -
+     -
+     -
+     -
+     -
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
