@@ -189,6 +189,24 @@ def case_partial():
     return case
 
 
+def case_partial_skew():
+    case = Case("partial_skew", 1015)
+    rng = case.rng
+    for _ in range(20):
+        lengths = [rng.choice((256, rng.randint(60, 255))) for _ in range(2)]
+        count0 = clamp(round(rng.gauss(0.3 * lengths[0], 6)), 1, lengths[0])
+        count1 = clamp(round(rng.gauss(0.3 * lengths[1], 6)), 1, lengths[1])
+        lane0, lane1 = physics_event(rng, count0, count1)
+        lanes = []
+        for tracks, length in ((lane0, lengths[0]), (lane1, lengths[1])):
+            beats = [garbage_null(rng) if rng.random() < 0.7 else 0 for _ in range(length)]
+            for position, item in zip(sorted(rng.sample(range(length), len(tracks))), tracks):
+                beats[position] = item
+            lanes.append(beats)
+        case.add_event(lanes[0], lanes[1])
+    return case
+
+
 def case_skew():
     case = Case("skew", 1004)
     rng = case.rng
@@ -631,6 +649,7 @@ CASES = {
     "workload": case_workload,
     "idle": case_idle,
     "partial": case_partial,
+    "partial_skew": case_partial_skew,
     "skew": case_skew,
     "short_after_full": case_short_after_full,
     "reset_core_pre": case_reset_core_pre,

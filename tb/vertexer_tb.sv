@@ -1361,6 +1361,25 @@ module vertexer_tb;
     check_status_idle(event_total - epoch_start_event);
   endtask
 
+
+  task automatic test_partial_skew();
+    check_latency = 1'b0;
+    rec_mode = 1;
+    rec_low_percent = 30;
+    lane_gap_percent = 10;
+    read_case("partial_skew");
+    @(negedge clk);
+    append_case();
+    skew_events(epoch_start_event, LEAD_LIMIT);
+    wait_idle();
+    rec_mode = 0;
+    lane_gap_percent = 0;
+    $display("most beats held ahead of the other lane: %0d", most_ahead);
+    if (most_ahead < LEAD_LIMIT)
+      fail($sformatf("lanes were never %0d beats apart", LEAD_LIMIT));
+    check_status_idle(event_total - epoch_start_event);
+  endtask
+
   task automatic test_short_after_full();
     check_latency = 1'b1;
     run_case("short_after_full");
@@ -1703,6 +1722,7 @@ module vertexer_tb;
       "corner_cases": test_corner_cases();
       "registers": test_registers();
       "random": test_random();
+      "partial_skew": test_partial_skew();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
