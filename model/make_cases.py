@@ -479,6 +479,48 @@ def case_peaks():
     return case
 
 
+# Place nonzero map words after zero words at row starts and in the wrap rows
+def case_jet_wrap():
+    case = Case("jet_wrap", 1016)
+    rng = case.rng
+    maps = [
+        {(0, 0): 40},
+        {(0, 4): 40},
+        {(31, 0): 48},
+        {(31, 12): 56},
+        {(31, 15): 40, (0, 0): 24},
+        {(0, 1): 32, (31, 14): 32, (1, 5): 16},
+        {(1, 0): 40, (30, 0): 40, (31, 8): 24},
+        {(0, 3): 40, (0, 8): 40, (31, 4): 48},
+        {(31, 3): 40, (31, 4): 40, (0, 3): 8},
+        {(phi, 0): 8 * (phi % 5 + 1) for phi in range(0, 32, 3)},
+        {(phi, 12): 16 + phi for phi in (0, 1, 15, 16, 30, 31)},
+        {(0, 15): 40, (31, 0): 40},
+        {(30, 13): 40, (0, 12): 32},
+        {(5, 8): 40},
+        {(31, 15): 64},
+        {(0, 0): 64},
+        {},
+        {(0, 0): 16, (0, 4): 16, (0, 8): 16, (0, 12): 16},
+        {(31, 0): 16, (31, 4): 16, (31, 8): 16, (31, 12): 16},
+        {(16, 0): 24, (16, 13): 24},
+    ]
+    for cells in maps:
+        if cells:
+            case.add_event(*map_event(rng, cells))
+        else:
+            case.add_event([], [])
+
+    # Follow each map by one whose first word is zero or not
+    for _ in range(6):
+        cells = {}
+        for _ in range(rng.randint(1, 4)):
+            phi_bin = rng.choice((0, 1, 30, 31, rng.randrange(32)))
+            cells[phi_bin, rng.choice((0, 3, 4, 12, 15, rng.randrange(16)))] = rng.choice((8, 24, 40))
+        case.add_event(*map_event(rng, cells))
+    return case
+
+
 # Build memory word sequences
 
 # Adjust weights until the two groups of tracks have equal sums
@@ -659,6 +701,7 @@ CASES = {
     "saturation": case_saturation,
     "peaks": case_peaks,
     "same_word": case_same_word,
+    "jet_wrap": case_jet_wrap,
     "config": case_config,
     "random": case_random,
 }

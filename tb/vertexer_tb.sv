@@ -1380,6 +1380,13 @@ module vertexer_tb;
     check_status_idle(event_total - epoch_start_event);
   endtask
 
+  task automatic test_jet_wrap();
+    check_latency = 1'b1;
+    run_case("jet_wrap");
+    report_latency();
+    check_status_idle(event_total - epoch_start_event);
+  endtask
+
   task automatic test_short_after_full();
     check_latency = 1'b1;
     run_case("short_after_full");
@@ -1723,6 +1730,7 @@ module vertexer_tb;
       "registers": test_registers();
       "random": test_random();
       "partial_skew": test_partial_skew();
+      "jet_wrap": test_jet_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
