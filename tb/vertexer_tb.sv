@@ -1073,6 +1073,69 @@ module vertexer_tb;
     end
   endtask
 
+  // write with address and data offered apart, and noise on every bus whose valid is low
+  task automatic write_apart(input logic [11:0] address, input logic [31:0] data, input bit address_first,
+                             input int delay, input int gap);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    int edges;
+    logic [1:0] response;
+    logic [31:0] enable;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    edges = 0;
+    response = 2'bxx;
+    @(posedge axi_clk);
+    while (!b_done) begin
+      @(negedge clk);
+      write_random = xorshift(write_random);
+      s_axi_awvalid = !aw_done && edges >= (address_first ? 0 : delay);
+      s_axi_wvalid = !w_done && edges >= (address_first ? delay : 0);
+      s_axi_awaddr = s_axi_awvalid ? address : write_random[11:0];
+      s_axi_wdata = s_axi_wvalid ? data : xorshift(write_random);
+      s_axi_wstrb = s_axi_wvalid ? 4'hf : write_random[15:12];
+      s_axi_bready = edges > delay;
+      @(posedge axi_clk);
+      edges++;
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        w_done = 1'b1;
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        b_done = 1'b1;
+        response = s_axi_bresp;
+      end
+      if (edges > 200) begin
+        fail($sformatf("AXI write to %03h with address and data apart timed out", address));
+        finish_run();
+      end
+    end
+
+    // drop every valid and keep the buses noisy until the next request
+    repeat (gap) begin
+      @(negedge clk);
+      write_random = xorshift(write_random);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_awaddr = write_random[11:0];
+      s_axi_wdata = xorshift(write_random);
+      s_axi_wstrb = write_random[15:12];
+      @(posedge axi_clk);
+    end
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+
+    if (response !== OKAY)
+      fail($sformatf("write to %03h with address and data %0d cycles apart answered %b", address, delay, response));
+    enable = field_mask(address);
+    shadow[address[11:2]] = (shadow[address[11:2]] & ~enable) | (data & enable);
+  endtask
+
   // write and read of one register, the read offered offset cycles after the write
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data, input int offset,
                                 output bit met);
@@ -1384,6 +1447,51 @@ module vertexer_tb;
     check_latency = 1'b1;
     run_case("jet_wrap");
     report_latency();
+    check_status_idle(event_total - epoch_start_event);
+  endtask
+
+  task automatic test_axi_apart();
+    logic [11:0] address;
+    int address_first;
+    int data_first;
+    check_latency = 1'b1;
+
+    // configure with address and data apart in both orders
+    read_case("config");
+    $display("axi_apart: %0d writes with address and data 2 to 6 cycles apart", case_writes);
+    address_first = 0;
+    data_first = 0;
+    for (int i = 0; i < case_writes; i++) begin
+      main_random = xorshift(main_random);
+      write_apart(case_config[i][43:32], case_config[i][31:0], main_random[0], 2 + int'(main_random[10:8] % 5),
+                  1 + int'(main_random[13:12]));
+      if (main_random[0])
+        address_first++;
+      else
+        data_first++;
+    end
+    $display("axi_apart: %0d with the address first, %0d with the data first", address_first, data_first);
+    if (address_first == 0 || data_first == 0)
+      fail("the writes did not cover both orders");
+    check_all_registers();
+
+    // run the case on that configuration
+    @(negedge clk);
+    append_case();
+    wait_idle();
+    report_latency();
+
+    // back to the reset values the same way
+    $display("axi_apart: reset values written back");
+    for (int i = 0; i < RW_COUNT; i++) begin
+      address = rw_address(i);
+      if (shadow[address >> 2] != reset_value(address)) begin
+        main_random = xorshift(main_random);
+        write_apart(address, reset_value(address), main_random[0], 2 + int'(main_random[10:8] % 5),
+                    1 + int'(main_random[13:12]));
+      end
+    end
+    check_all_registers();
     check_status_idle(event_total - epoch_start_event);
   endtask
 
@@ -1731,6 +1839,7 @@ module vertexer_tb;
       "random": test_random();
       "partial_skew": test_partial_skew();
       "jet_wrap": test_jet_wrap();
+      "axi_apart": test_axi_apart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
