@@ -1495,6 +1495,48 @@ module vertexer_tb;
     check_status_idle(event_total - epoch_start_event);
   endtask
 
+  task automatic test_reset_idle();
+    logic [31:0] status;
+    int release_cycle;
+    check_latency = 1'b1;
+    run_case("idle");
+    check_status_idle(event_total - epoch_start_event);
+
+    // let every unit fall quiet, then reset the core
+    wait_cycles(300);
+    if (lane_ready !== 2'b11 || rec_valid !== 1'b0)
+      fail("block not idle before the core reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("cycle %0d: rst_n asserted with the block idle", cycle);
+    wait_cycles(12);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS reads %h during the core reset, expected 0", status));
+
+    // queue the next case behind the closed lanes
+    lane_hold = 1'b1;
+    read_case("reset_core_post");
+    @(negedge clk);
+    new_epoch();
+    append_case();
+
+    // offer its first beat in the first cycle after the release
+    @(negedge clk);
+    rst_n = 1'b1;
+    lane_hold = 1'b0;
+    release_cycle = cycle;
+    wait_records(200000);
+    if (lane_next[0] != lane_total[0] || lane_next[1] != lane_total[1])
+      fail("lanes hold beats after the last record");
+    $display("first beat after the core reset taken on edge %0d after rst_n rose",
+             event_first_cycle[epoch_start_event] - release_cycle + 1);
+    if (event_first_cycle[epoch_start_event] - release_cycle + 1 != 133)
+      fail("first beat after the core reset not taken on edge 133");
+    report_latency();
+    check_status_idle(event_total - epoch_start_event);
+  endtask
+
   task automatic test_short_after_full();
     check_latency = 1'b1;
     run_case("short_after_full");
@@ -1840,6 +1882,7 @@ module vertexer_tb;
       "partial_skew": test_partial_skew();
       "jet_wrap": test_jet_wrap();
       "axi_apart": test_axi_apart();
+      "reset_idle": test_reset_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
