@@ -92,7 +92,7 @@ endif
 
 # Simulation of one testbench run in four states
 TEST ?= workload
-SIM_FILES = sim/macros/*.v sim/cells/*.v $(RTL_FILES) tb/vertexer_tb.sv
+SIM_FILES = sim/macros/*.v sim/cells/*.v $(RTL_FILES) tb/vertexer_tb.sv tb/vertexer_gating.sv
 
 .PHONY: sim model-test tool-check signoff-bench ci
 sim:
