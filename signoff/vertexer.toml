@@ -44,6 +44,14 @@ modes = ["func"]
 reason = "both resets are asynchronous at the pin and pass a two-stage synchronizer in their own domain"
 
 
+# Runs beyond the twelve that design.json may list: null fields under skew,
+# zero-word skipping in the jet search, AXI writes apart, reset while idle
+[[extra_bench]]
+top = "vertexer_tb"
+files = ["sim/macros/fakeregfile_64x64.v", "sim/macros/fakeregfile_128x64.v", "sim/macros/fakeram_256x128.v",
+         "tb/vertexer_tb.sv"]
+plusargs = ["+test=partial_skew", "+test=jet_wrap", "+test=axi_apart", "+test=reset_idle"]
+
 # Port drivers and loads, as the constraints set them
 [[timing.port]]
 name = "*clk"
