@@ -38,7 +38,7 @@ flow_previous_place_global := scan_swap
 flow_previous_scan_stitch := place_global
 flow_previous_place_detail := scan_stitch
 
-.PHONY: place gpl flow-check-gpl flow-check-floorplan flow-picture flow-clean flow-force
+.PHONY: place gpl flow-check-gpl flow-check-floorplan flow-picture routed-picture flow-clean flow-force
 
 place: $(call flow_checkpoint,place_detail)
 
@@ -168,6 +168,13 @@ flow-check-floorplan: $(call flow_checkpoint,place_detail)
 
 flow-picture: $(call flow_checkpoint,place_detail)
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_PICTURE) $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
+
+# Picture of the routed block for the README, from the final DEF
+ROUTED_PICTURE ?= doc/layout_routed.png
+
+routed-picture: $(FLOW_FINAL)/vertexer.def
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(ROUTED_PICTURE) FLOW_PICTURE_DEF=$(FLOW_FINAL)/vertexer.def \
+	  FLOW_PICTURE_ROUTED=1 FLOW_PICTURE_WIDTH=640 $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD) $(FLOW_FINAL)

@@ -30,6 +30,7 @@ gui::set_display_controls "Instances/StdCells/*" visible false
 
 # Show the routing of a routed design, else the placement density
 if {[info exists ::env(FLOW_PICTURE_ROUTED)] && $::env(FLOW_PICTURE_ROUTED)} {
+  gui::set_display_controls "Layers/M4" visible false
   foreach layer {M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }
