@@ -144,6 +144,8 @@ ci:
 # others give, and the target fails if any part failed.
 FINAL_NETLIST := build/final/vertexer.v
 SIGNOFF_FLAGS ?= --record
+# The power check takes its wires from sign-off's typical extraction
+SIGNOFF_TT_SPEF := build/signoff/vertexer/parasitics/TT.spef
 OWN_CHECKS := scan-sim reset-sim vt-share gated-share clock-report flow-check-floorplan power
 
 .PHONY: signoff
@@ -152,7 +154,7 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_TT_SPEF) || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff: $$failed part(s) failed"; \
 	test $$failed -eq 0
