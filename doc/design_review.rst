@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before any design work by readers who had no part in
 it and had only the requirements and the plan. Each finding below was shown
 with a failing case, and the plan was fixed before the RTL was written. A
-second reading of the plan added S1 to S3. No requirement was eased. The last
-column names the testbench run (``+test=NAME``) or flow step that covers the
-finding.
+second reading of the plan added S1 to S3. The later clock-gating change,
+with its unit gates, its loads only for valid tracks and the jet search's
+zero-word skip, was reviewed the same way and gave no finding. No requirement
+was eased. The last column names the testbench run (``+test=NAME``) or flow
+step that covers the finding.
 
 .. list-table::
    :header-rows: 1
