@@ -280,7 +280,14 @@ register group that has an enable: pipeline stages by their valid, the
 vertex accumulators by their association bit, line buffers, and table
 registers by their write strobe. At least 92% of flip-flops sit behind a
 gate. Enables and isolation controls are registered one stage ahead and
-duplicated per unit, so that no enable drives more than one unit. The
+duplicated per unit where they reach the paths named as risks. Three kinds
+of fine gate take their enable straight from an input instead, each with
+more than half a cycle to spare at SS: the lane boundary's field registers
+(``lane*_valid`` and the beat's ``trk_valid`` bit, 565 ps after the input
+delay), the AXI channel registers (the ``s_axi_*valid`` pins), and the jet
+search's zero-word skip (the map memory's read data, about 500 ps). The
+register ``field_stage_valid`` of each lane opens both the track store's and
+the histogram fill's unit gates, and the core reset opens every gate. The
 multiplier operand registers load only for a passing track that is
 associated to some vertex, and each vertex's accumulators load only for its
 own tracks.
