@@ -97,8 +97,11 @@ proc first_load {net} {
 # Tree nets with a pin within reach of a point, as {error net x y}, the
 # nearest pin's place and the error that a buffer of the given delay
 # leaves against the target, best first
-proc taps_near {candidates x y delay target} {
+proc taps_near {candidates x y delay target {reach ""}} {
   global cts
+  if {$reach eq ""} {
+    set reach $cts(macro_reach)
+  }
   set found {}
   foreach entry $candidates {
     lassign $entry net arrival points
@@ -110,7 +113,7 @@ proc taps_near {candidates x y delay target} {
         set nearest [list $tap_x $tap_y]
       }
     }
-    if {$distance <= [flow_dbu_of $cts(macro_reach)]} {
+    if {$distance <= [flow_dbu_of $reach]} {
       lappend found [list [expr {abs($arrival + $delay - $target)}] $net {*}$nearest]
     }
   }
@@ -215,6 +218,252 @@ foreach inst [flow_macros] {
 }
 detailed_placement
 puts "flow: $macro_buffers macro clock buffers"
+
+# Registers on port paths, as {clock pin} by clock pin name
+# Scan ports are left out, as the functional mode holds them.
+proc port_registers {} {
+  global macros scan
+  set ends {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {clk axi_clk} && ![string match scan_* $name]} {
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        dict set ends [get_full_name $pin] 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        dict set ends [get_full_name $pin] 1
+      }
+    }
+  }
+  set cells {}
+  foreach name [dict keys $ends] {
+    dict set cells [string range $name 0 [expr {[string last / $name] - 1}]] 1
+  }
+  set found {}
+  foreach clock {clk axi_clk} {
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[dict exists $cells [get_full_name $cell]] && ![string match $scan(clock_gates) $master]
+          && $master ni $macros(masters)} {
+        dict set found [get_full_name $pin] [list $clock $pin]
+      }
+    }
+  }
+  return $found
+}
+
+# Arrival of each port register at SS against its clock's register mean,
+# with a line on the worst of each clock
+proc port_register_offsets {registers stage} {
+  set means {}
+  foreach clock {clk axi_clk} {
+    dict set means $clock [flow_mean [dict values [flow_register_latencies $clock ss]]]
+  }
+  set offsets {}
+  foreach clock {clk axi_clk} {
+    set worst {0 ""}
+    set count 0
+    dict for {name entry} $registers {
+      lassign $entry pin_clock pin
+      if {$pin_clock ne $clock} {
+        continue
+      }
+      set arrival [rise_arrival $pin]
+      set offset [expr {$arrival - [dict get $means $clock]}]
+      dict set offsets $name [list $clock $arrival $offset]
+      incr count
+      if {abs($offset) > abs([lindex $worst 0])} {
+        set worst [list $offset $name]
+      }
+    }
+    puts [format "flow: %s %d port registers of %s, mean %.1f ps at SS, worst %+.1f ps at %s" $stage $count \
+      $clock [dict get $means $clock] {*}$worst]
+  }
+  return $offsets
+}
+
+proc mean_of_pins {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [rise_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  return [flow_mean $arrivals]
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc registers_below {net} {
+  global macros scan
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in $macros(masters)} {
+        return ""
+      }
+      if {[string match BUF* $master] || [string match $scan(clock_gates) $master]} {
+        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK" || [string match BUF* $master]} {
+          foreach output [$inst getITerms] {
+            if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      } elseif {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+        lappend pins [get_pins "[$inst getName]/[$mterm getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+# Leaf nets of a clock's ungated trunk that clock at most a given number
+# of registers, directly or through clock gates, as {net driver pins}
+proc trunk_leaves {clock most} {
+  set found {}
+  foreach entry [tree_nets $clock] {
+    lassign $entry net leaf
+    set driver [driver_inst $net]
+    if {!$leaf || $driver eq ""} {
+      continue
+    }
+    set pins [registers_below $net]
+    if {[llength $pins] > 0 && [llength $pins] <= $most} {
+      lappend found [list $net $driver $pins]
+    }
+  }
+  return $found
+}
+
+# Nets of a clock's ungated trunk that drive buffers, as {net arrival
+# points}, with the arrival at SS and the places of their pins
+proc trunk_nets {clock} {
+  set found {}
+  foreach entry [tree_nets $clock] {
+    lassign $entry net leaf
+    set load [first_load $net]
+    if {$leaf || [driver_inst $net] eq "" || $load eq ""} {
+      continue
+    }
+    set arrival [rise_arrival $load]
+    if {$arrival eq ""} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points {*}[centre_of [$iterm getBBox]]
+    }
+    lappend found [list $net $arrival $points]
+  }
+  return $found
+}
+
+# Take out tree buffers that drive nothing, from a net up its chain
+proc remove_idle_chain {net} {
+  set removed 0
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [driver_inst $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  return $removed
+}
+
+# Feed the trunk registers from the net that fits the mean
+# The tree builder gives registers left on the ungated trunk delay chains
+# of their own, to meet the registers behind the unit clock gates. The
+# macro buffers are tapped from those chains, as no other ungated net
+# arrives late enough, and their load delays every later stage, which
+# left the reset synchronizer 45 ps behind the mean at SS. Each trunk leaf
+# buffer whose registers miss the mean by more than the tolerance (ps) is
+# therefore fed again from the trunk net within reach (um) whose timed
+# arrival brings them nearest, and the chain stages left idle are removed.
+set trunk_tolerance 5
+set trunk_reach 50
+set trunk_tries 8
+set trunk_registers 64
+set port_clock_pins [port_registers]
+estimate_parasitics -placement
+set port_before [port_register_offsets $port_clock_pins trunk_built]
+set moved_leaves 0
+set idle_buffers 0
+foreach clock {clk axi_clk} {
+  set target [flow_mean [dict values [flow_register_latencies $clock ss]]]
+  foreach entry [trunk_leaves $clock $trunk_registers] {
+    lassign $entry leaf_net driver clock_pins
+    set arrival [mean_of_pins $clock_pins]
+    if {abs($arrival - $target) <= $trunk_tolerance} {
+      continue
+    }
+    set input [$driver findITerm A]
+    set feed [$input getNet]
+    set delay [expr {$arrival - [rise_arrival [get_pins "[$driver getName]/A"]]}]
+    lassign [centre_of [$driver getBBox]] x y
+    set candidates [trunk_nets $clock]
+    set best [list [expr {abs($arrival - $target)}] $feed $arrival]
+    foreach tap [lrange [taps_near $candidates $x $y $delay $target $trunk_reach] 0 [expr {$trunk_tries - 1}]] {
+      set net [lindex $tap 1]
+      if {$net eq $feed} {
+        continue
+      }
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set here [mean_of_pins $clock_pins]
+      if {abs($here - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($here - $target)}] $net $here]
+      }
+    }
+    lassign $best error net here
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+    if {$net ne $feed} {
+      incr idle_buffers [remove_idle_chain $feed]
+      incr moved_leaves
+    }
+    estimate_parasitics -placement
+    puts [format "flow: %s trunk leaf %s, %d registers from %.1f to %.1f ps at SS (mean %.1f), fed from %s" \
+      $clock [$leaf_net getName] [llength $clock_pins] $arrival $here $target [$net getName]]
+  }
+}
+puts "flow: $moved_leaves trunk leaves fed again, $idle_buffers idle chain buffers removed"
+set port_after [port_register_offsets $port_clock_pins trunk_fed]
+
+# Write each port register's arrival before and after
+set file [open [file join $build reports port_registers.rpt] w]
+puts $file [format "%-60s %-8s %10s %10s %10s %10s" register clock "before ps" offset "after ps" offset]
+dict for {name entry} $port_before {
+  lassign $entry clock before offset_before
+  lassign [dict get $port_after $name] clock after offset_after
+  puts $file [format "%-60s %-8s %10.1f %+10.1f %10.1f %+10.1f" $name $clock $before $offset_before $after $offset_after]
+}
+close $file
 
 # Balance the trees to each other at SS
 # Registers of clk and axi_clk exchange data every cycle, so delay buffers
