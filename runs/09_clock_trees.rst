@@ -262,3 +262,158 @@ Not checked
 This run did not repeat the whole sign-off, the power script or the IR
 analysis on the new layout. The shorter tree and the 373 fewer hold buffers
 should lower the idle and full-load power, which remains to be measured.
+
+Trunk registers fed at the mean
+===============================
+
+With unit clock gates near the root of each unit's subtree, about 43 clk
+registers stay on the ungated trunk: the phase bit, the reset
+synchronizers and a few ready and busy flags. The tree builder meets the
+later registers behind the gates by giving these trunk registers delay
+chains of their own, up to eight ``BUFx4`` stages deep. The whole sign-off
+of the integration layout then failed one item:
+
+::
+
+    FAIL clocks: port_skew/func/SS/clk: 0.049505 ns (at most 0.04705), u_sync_rst.q$_DFF_P_/CLK at 0.3194, mean 0.2699; 1 of 356 port registers over
+
+This run took the same placed design through ``make cts`` and ``make
+final`` (4 threads), then ``make clock-report`` and ``signoff run
+signoff/vertexer.toml --only clocks,slack``.
+
+Cause
+-----
+
+The macros are hung on the register tree 60 ps ahead of the mean, and the
+only ungated nets that arrive that late are the trunk registers' delay
+chains. Every macro buffer therefore taps one of them, and six of the ten
+sit on nets driven by a ``BUFx4`` (four on ``clknet_3_2_0_clk`` alone),
+with the wire to the buffer in front of the macro on the tap net. That
+load slows every later stage of the chain. Timed on the integration
+``cts.odb`` at SS, with the macro buffers in place and with their inputs
+taken off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - With the macro taps
+     - Taps taken off
+   * - ``u_sync_rst.meta``
+     - 314.2 ps
+     - 272.6 ps
+   * - ``u_jet_fill_l0.unit_busy``
+     - 313.3 ps
+     - 271.8 ps
+   * - ``u_jet_search.unit_busy``
+     - 302.7 ps
+     - 280.5 ps
+   * - ``u_track_store.unit_busy``
+     - 300.1 ps
+     - 280.0 ps
+   * - ``u_lane_in_l0.unit_busy``
+     - 294.5 ps
+     - 274.3 ps
+   * - ``u_event_ctrl.phase``
+     - 272.0 ps
+     - 272.0 ps
+   * - Mean of the clk registers
+     - 268.2 ps
+     - 267.6 ps
+
+The tree builder itself left the trunk registers within 13 ps of the mean.
+The reset synchronizer's two flops share one leaf with the busy flags of
+the jet fill, at the end of the chain below ``clknet_3_2_0_clk``.
+
+Fix
+---
+
+The tree stage now feeds the trunk registers again once the macros are
+hung. Each ungated leaf buffer that clocks at most 64 registers, directly
+or through a clock gate, and whose registers miss the clock's mean by
+more than 5 ps, is connected to the trunk net within 50 um whose timed
+arrival brings its registers nearest the mean (the best eight by estimate
+are timed). Chain buffers left without a load are removed. The stage
+writes every port register's arrival at SS before and after this step to
+``reports/port_registers.rpt`` (296 port registers of ``clk`` and 84 of
+``axi_clk``). The tree build, the macro taps, the balance of the two
+trees and the trunk rule are unchanged. From the stage's log:
+
+::
+
+    flow: trunk_built 296 port registers of clk, mean 268.5 ps at SS, worst +46.1 ps at u_sync_rst.meta$_DFF_P_/CLK
+    flow: clk trunk leaf clknet_leaf_21_clk, 7 registers from 313.7 to 266.4 ps at SS (mean 268.5), fed from clknet_5_5_0_clk
+    flow: clk trunk leaf clknet_leaf_22_clk, 4 registers from 303.5 to 267.7 ps at SS (mean 268.5), fed from clknet_5_5_0_clk
+    flow: 11 trunk leaves fed again, 14 idle chain buffers removed
+    flow: trunk_fed 296 port registers of clk, mean 268.3 ps at SS, worst +33.9 ps at u_lane_in_l0.boundary_fields[31]$_DFF_P_/CLK
+
+Results
+-------
+
+Before is the integration layout with its sign-off. After is this run.
+Offsets are from sign-off's reference register at the mean of each clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Latest clk register from the mean, SS
+     - +49.5 ps (``u_sync_rst.q``)
+     - +37.0 ps (``u_lane_in_l0.boundary_fields[29]``)
+   * - Latest clk register from the mean, TT
+     - +36.2 ps (``u_sync_rst.q``)
+     - +29.0 ps
+   * - Latest clk register from the mean, FF
+     - +27.3 ps (``u_sync_rst.q``)
+     - +23.7 ps
+   * - Worst ``axi_clk`` register from the mean, SS
+     - +6.2 ps
+     - +6.1 ps
+   * - Setup at SS, sign-off
+     - +33.2 ps
+     - +26.3 ps
+   * - Hold at FF, sign-off
+     - +8.1 ps
+     - +9.2 ps
+   * - Setup at SS and hold at FF, flow
+     - not kept
+     - +3.3 ps and +9.4 ps
+   * - Cells
+     - 32,444 after the tree stage
+     - 33,209 final (32,451 after the tree stage)
+
+Sign-off's timing checks on this layout pass:
+
+::
+
+    PASS  slack        36 of 36 items passed, 254 s
+    PASS  clocks       16 of 16 items passed, 804 s
+    figures: period_ns=0.941 setup_slack_ns=0.026285 hold_slack_ns=0.00915
+
+The project's clock report still fails its own 30 ps limit at every
+corner:
+
+::
+
+    SS     clk           6446     257.0     268.7     306.2      49.1
+    SS     both          7701     257.0     268.6     306.2      49.1
+    TT     both          7701     186.1     194.6     224.0      37.9
+    FF     both          7701     147.0     154.2     178.3      31.4
+
+Open
+----
+
+The latest registers are now the 75 ``boundary_fields`` flops of
+``u_lane_in_l0``, behind their own clock gate, which hangs from a trunk
+delay chain below a tapped net. They were already 33.8 ps late before
+this step. The step did not catch them. A trial that let it feed leaves
+of up to 256 registers and took them twice left those flops where they
+were, moved others by up to 16 ps through the load on their new nets,
+and was dropped. Setup at SS lost 6.9 ps against the integration layout.
+The new worst path was not examined. Tapping the macros off the trunk
+chains, from buffers of their own at the root, would remove the cause
+rather than correct its effect, and remains to be tried. The rest of
+sign-off, the power script and the IR analysis were not run on this
+layout.
