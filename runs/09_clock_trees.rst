@@ -405,10 +405,11 @@ corner:
 Open
 ----
 
-The latest registers are now the 75 ``boundary_fields`` flops of
-``u_lane_in_l0``, behind their own clock gate, which hangs from a trunk
-delay chain below a tapped net. They were already 33.8 ps late before
-this step. The step did not catch them. A trial that let it feed leaves
+The latest registers are now the ``boundary_fields`` flops of
+``u_lane_in_l0``, behind their own clock gate (``u_gate_boundary``), whose
+clock pin is the only load of a trunk leaf. They were already 33.8 ps late
+before this step, and the step did not catch them. Why their leaf was not
+counted with its registers behind the gate is not yet understood. A trial that let it feed leaves
 of up to 256 registers and took them twice left those flops where they
 were, moved others by up to 16 ps through the load on their new nets,
 and was dropped. Setup at SS lost 6.9 ps against the integration layout.
