@@ -118,6 +118,15 @@ a record in this folder.
      -
      -
      -
+   * - First closure
+     - d7f3565
+     - GDS, whole sign-off and own checks
+     - +1.0 ps flow, +33.2 ps sign-off
+     - 0
+     - +8.7 ps flow, +8.1 ps sign-off
+     - 0
+     - 0
+     - 5,713 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
