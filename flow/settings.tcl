@@ -105,13 +105,17 @@ set pdn(pin_layer) M9
 # Ring: widths, spacings and core offsets for M8 and M9
 set pdn(ring) {{0.48 0.48} {0.24 0.24} {0.12 0.12}}
 
-# Straps: layer, width, spacing, pitch, offset from the core's corner.
-# Over any 7.4 um of a bar (the narrowest macro's bars, less the stack
-# lost at its pin edge) lie at least two M9 straps of each net, and each
-# strap fits two cuts across at the stack pitch.
-set pdn(straps) {
-  M9 0.72 1.08 3.6 1.8
-}
+# Straps: layer, width, and reserved M7 stripe periods from one strap of a
+# net to the next. Each strap is centred in the gap between two reserved
+# stripes, VSS and VDD in turn, so that the via stacks under it stay out of
+# the stripes. Two periods give 3.072 um a net, so any 7.4 um of a bar (the
+# narrowest macro's bars, less the stack lost at its pin edge) lies under two
+# whole straps of each net, and each strap fits two cuts across at the stack
+# pitch.
+set pdn(straps) {M9 0.72 2}
+# Keep the outermost straps this far from the M9 ring, the spacing of wide
+# wires that run side by side over the core height
+set pdn(strap_ring_spacing) 0.5
 
 # M8 straps over the macros' supply bars: layer and width. M8 runs along
 # the rails, where a strap blocks the stacks to the rails beside it, so it
