@@ -167,3 +167,100 @@ function checks were not run on this layout, and the power ratios and clock
 report were not repeated. Current density is not judged. The drop of the
 top's own grid, from its bumps to the M9 straps, adds to these figures, so
 the block's share of the 3% must be agreed with the top.
+
+Straps between the reserved stripes
+-----------------------------------
+
+The M9 strap pitch (3.6 um) did not follow the period of the reserved M7
+stripes (24 tracks of 0.064 um, 1.536 um), so the via stacks under the
+straps crossed M7 inside the stripes wherever a strap lay over one. The
+hand-off check of the integration run found 17 stripes covered by the
+0.372 um M7 landings of the memory stacks, and only 747 of the 864 stripe
+tracks free over the whole height. Counted in the grid itself, 17,783 of the
+44,701 supply shapes on M7 reached into a stripe.
+
+The straps now follow the stripes. Stripe k covers the M7 tracks 24k to
+24k + 7, and the first M7 track lies 0.016 um from the die's west edge, so
+the 16 free tracks between stripes k and k + 1 are centred at
+1.536 k + 1.008 um from that edge. Each strap is centred on one of these
+gaps, VSS and VDD in turn, which gives 3.072 um a net with VSS and VDD
+1.536 um apart. A 0.72 um strap and the 0.372 um landings under it then keep
+at least 0.2 um from the spacing edge of either stripe. The first gap whose
+strap keeps 0.5 um (the M9 spacing of wide parallel wires) from the ring is
+k = 1, and the last is k = 105, so the grid has 53 VSS straps from x =
+2.544 um to 162.288 um and 52 VDD straps from 4.080 um to 160.752 um. The
+pdn stage places them from the M7 track grid and the reserve settings, and
+fails when a strap over the core height is off a gap centre or when any
+supply shape on M7 reaches into a stripe or the spacing beside it. The check
+failed on the grid before the change (17,783 shapes) and passes on the new
+one.
+
+::
+
+    flow: 105 M9 straps centred in the gaps between M7 stripes, 3.072 um a net, first at x 2.544 um
+    flow: short VDD strap at x 163.556 um from y 66.65 to 102.91 um
+    flow: short VDD strap at x 163.556 um from y 16.43 to 52.69 um
+    flow: 52905 supply shapes on M7, none in the 108 reserved stripes
+
+The two short VDD straps are added by the grid generator itself, over the
+rails east of the lane 1 jet-map memories, which reach no VDD strap because
+the strap at 160.752 um lies in the memories' halo. They are 0.268 um west of
+the gap centre, and their landings still clear the stripe by 0.042 um. The
+VDD strap at 151.536 um crosses the pin edge of the same memories, where the
+grid generator removes 88 stacks. The histogram memories now keep all their
+stacks, with three straps of each net over each of them.
+
+Hand-off (``make handoff``) and sign-off (``signoff run signoff/vertexer.toml
+--only power,ir,grid,routing,slack``) on the new layout:
+
+::
+
+    handoff: wrote build/handoff/vertexer.lef with 108 blocked bands and 0 via landings on M7
+    handoff: LEF: 108 M7 stripes, 864 of 864 tracks in them free over the whole height
+    handoff: 0 faults in build/handoff
+
+    PASS  ir           drop/VDD: 1.5197 % (at most 3), 10.6 mV at u_hist_l0_a
+                       drop/VSS: 1.351 % (at most 3), 9.46 mV at u_hist_l0_b
+                       static, with ideal supplies: VDD over its 58 pin shapes on M9;
+                       VSS over its 55 pin shapes on M9
+    PASS  routing      5 of 5 items, 0 violations, 0 shorts
+    PASS  grid         7 of 7 items
+    PASS  slack        36 of 36 items, setup +34.0 ps, hold +9.2 ps
+    PASS  power        4 of 4 items, 93.6 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Free stripe tracks
+     - VDD
+     - VSS
+     - Router markers
+     - Gcells over adjusted capacity
+     - Setup, hold (flow)
+     - Setup, hold (sign-off)
+   * - Mesh, 3.6 um a net
+     - 747 of 864
+     - 1.87%
+     - 1.89%
+     - 0
+     - 4
+     - +9.4 ps, +11.8 ps
+     - +36.8 ps, +11.2 ps
+   * - Mesh, 3.072 um a net in the stripe gaps
+     - 864 of 864
+     - 1.52%
+     - 1.35%
+     - 0
+     - 8
+     - +3.2 ps, +4.2 ps
+     - +34.0 ps, +9.2 ps
+
+The denser straps give 17% more stacks, which lowers the drop and costs some
+routing room below M7. Global routing found 8 gcells over the adjusted
+capacity and none over the full one, and the flow's final setup fell to
++3.2 ps at SS, while sign-off's setup moved only from +36.8 ps to +34.0 ps.
+The flow ended with 33,225 cells. The drop map above is redrawn from this
+run (``build/so_grid/ir/VDD.voltage.csv``). DRC, LVS, antenna, the clock
+report and the power ratios were not rerun on this layout, and the top must
+now take the new strap positions.
