@@ -184,8 +184,9 @@ The straps now follow the stripes. Stripe k covers the M7 tracks 24k to
 the 16 free tracks between stripes k and k + 1 are centred at
 1.536 k + 1.008 um from that edge. Each strap is centred on one of these
 gaps, VSS and VDD in turn, which gives 3.072 um a net with VSS and VDD
-1.536 um apart. A 0.72 um strap and the 0.372 um landings under it then keep
-at least 0.2 um from the spacing edge of either stripe. The first gap whose
+1.536 um apart. The M7 landings under the straps (0.032 um wide on the
+rails, 0.372 um on the memory bars) then keep at least 0.171 um from the
+spacing edge of either stripe. The first gap whose
 strap keeps 0.5 um (the M9 spacing of wide parallel wires) from the ring is
 k = 1, and the last is k = 105, so the grid has 53 VSS straps from x =
 2.544 um to 162.288 um and 52 VDD straps from 4.080 um to 160.752 um. The
@@ -205,7 +206,7 @@ one.
 The two short VDD straps are added by the grid generator itself, over the
 rails east of the lane 1 jet-map memories, which reach no VDD strap because
 the strap at 160.752 um lies in the memories' halo. They are 0.268 um west of
-the gap centre, and their landings still clear the stripe by 0.042 um. The
+the gap centre, and their landings still lie in the gap. The
 VDD strap at 151.536 um crosses the pin edge of the same memories, where the
 grid generator removes 88 stacks. The histogram memories now keep all their
 stacks, with three straps of each net over each of them.
