@@ -257,8 +257,8 @@ Hand-off (``make handoff``) and sign-off (``signoff run signoff/vertexer.toml
      - +3.2 ps, +4.2 ps
      - +34.0 ps, +9.2 ps
 
-The denser straps give 17% more stacks, which lowers the drop and costs some
-routing room below M7. Global routing found 8 gcells over the adjusted
+The denser straps add 18% to the supply shapes on M7 (52,905 against
+44,701), which lowers the drop and costs some routing room below M7. Global routing found 8 gcells over the adjusted
 capacity and none over the full one, and the flow's final setup fell to
 +3.2 ps at SS, while sign-off's setup moved only from +36.8 ps to +34.0 ps.
 The flow ended with 33,225 cells. The drop map above is redrawn from this
