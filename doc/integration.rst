@@ -61,20 +61,23 @@ The block routes its signals on M2 to M7 and its supply on M8 and M9. A
 third of the M7 tracks is left to the top's buses that cross the block. The
 stripes are 8 tracks wide, one in every 24 tracks from the first M7 track at
 the west edge, and run north to south over the whole height of the block
-(108 stripes). The block has no signal wire in them, but its supply via
-stacks cross M7 under each M9 strap, inside the stripes too. Route your
-buses only in the stripes, around those via stacks. Every other layer over
-the block is taken.
+(108 stripes). The block has no signal wire and no supply shape in them, so
+all 864 of their tracks are free over the whole height. Route your buses
+only in the stripes. Every other layer over the block is taken.
 
 Supply
 ------
 
 The block's supply pins are its M9 straps and the M9 sides of its ring, for
 ``VDD`` and ``VSS``. The straps are 0.72 um wide and run over the full core
-height, one of each rail every 3.6 um, with the first ``VSS`` strap centred
-3.42 um and the first ``VDD`` strap 5.22 um from the die's west edge. Their
-derivation is in the specification, section "Floorplan". Sign-off measures the static drop of the block from
-these pins, with each rail fed over every one of its M9 straps, so you must
+height. The 53 ``VSS`` straps are centred from 2.544 um to 162.288 um from
+the die's west edge and the 52 ``VDD`` straps from 4.080 um to 160.752 um,
+each net every 3.072 um. Two short ``VDD`` straps are centred at 163.556 um,
+from y = 16.43 to 52.69 um and from 66.65 to 102.91 um, and are supply pins
+too. Every strap is centred between two reserved M7 stripes, so no supply
+via stack crosses M7 inside a stripe. Their derivation is in the
+specification, section "Floorplan". Sign-off measures the static drop of the
+block from these pins, with each rail fed over every one of its M9 straps, so you must
 connect every M9 strap of each rail to the chip's grid. A strap that you
 leave open is fed only through the ring and the rails below it, which the
 block's figure does not include.
@@ -82,9 +85,10 @@ block's figure does not include.
 The drop of the top's own grid, from its bumps to the block's M9 pins, adds
 to the block's drop. The sum of the two must stay within the chip's IR
 budget, so the top's share is what that budget leaves above the block's
-figure. The block's own drop is 1.9% of each rail (run "Power grid mesh"),
-which leaves the top 1.1% of the 3% budget. The block's analysis takes 3 mW for each two-port and 5 mW for each
-single-port memory, and its figure is an estimate for that reason.
+figure. The block's own drop is 1.52% on ``VDD`` and 1.35% on ``VSS`` (run
+"Power grid mesh"), which leaves the top about 1.5% of the 3% budget. The
+block's analysis takes 3 mW for each two-port and 5 mW for each single-port
+memory, and its figure is an estimate for that reason.
 
 Clocks
 ------

@@ -383,17 +383,27 @@ M9 straps down to its M4 supply bars. A stack with one cut a level has
 46.3 ohm, which gave the 19 bars of a histogram memory 31 mV (4.4% of
 0.7 V) with the first grid.
 
-The grid therefore has M9 straps of 0.72 um, one of each rail every 3.6 um,
-which puts two straps of each net over every bar of the narrowest memory
-(8.36 um). Each stack to a memory bar has three cuts on V8, two on V7, V6
-and V4 and one on V5, about 28 ohm, which gives 0.74 ohm a memory or about
-9 mV. M8 straps of 0.2 um lie over each memory bar, on the bar's own net,
-and tie the M9 straps together across each memory. M8 does not run over the
+The grid therefore has M9 straps of 0.72 um, which follow the reserved M7
+stripes so that no supply via stack lands inside a stripe. Stripe *k* covers
+M7 tracks 24 *k* to 24 *k* + 7, and the first M7 track lies 0.016 um from
+the die's west edge, so the 16 free tracks between stripes *k* and *k* + 1
+are centred 1.536 *k* + 1.008 um from that edge. Each strap is centred on
+one of these gaps, ``VSS`` and ``VDD`` in turn, so each net repeats every
+3.072 um (two stripe periods) with the two nets 1.536 um apart. Only gaps
+whose strap keeps 0.5 um from the ring are used (*k* = 1 to 105). Any
+7.4 um of a memory bar then lies under two whole straps of each net, which
+covers the narrowest memory (8.36 um).
+
+Each stack to a memory bar has three cuts on V8, two on V7, V6 and V4 and
+one on V5, about 28 ohm, which gives 0.74 ohm a memory or about 9 mV. M8
+straps of 0.2 um lie over each memory bar, on the bar's own net, and tie
+the M9 straps together across each memory. M8 does not run over the
 standard cells, because it would lie parallel to the rails and block their
 stacks. The stacks to the cell rails (M1 and M2 followpins) take one cut a
 level, so that M3 to M7 stay open for signals. A ring of 0.48 um on M8 and
-M9 runs in the core margin. Sign-off measured 1.87% on VDD and 1.89% on VSS
-with this grid (run "Power grid mesh").
+M9 runs in the core margin. The power-grid stage fails when a supply shape
+on M7 reaches into a stripe. Sign-off measured 1.52% on VDD and 1.35% on
+VSS with this grid (run "Power grid mesh", section on the stripe gaps).
 
 Clock trees
 -----------
