@@ -13,7 +13,7 @@ set cells_placed [flow_count_cells]
 
 # Take the macros' clock pins off the clocks
 # The tree builder would give them a tree of their own, which clocks them far
-# from the registers. They are hung on the register tree once it stands.
+# from the registers. They get a branch of their own once the tree stands.
 set macro_clock_pins {}
 foreach inst [flow_macros] {
   foreach iterm [$inst getITerms] {
@@ -97,11 +97,7 @@ proc first_load {net} {
 # Tree nets with a pin within reach of a point, as {error net x y}, the
 # nearest pin's place and the error that a buffer of the given delay
 # leaves against the target, best first
-proc taps_near {candidates x y delay target {reach ""}} {
-  global cts
-  if {$reach eq ""} {
-    set reach $cts(macro_reach)
-  }
+proc taps_near {candidates x y delay target reach} {
   set found {}
   foreach entry $candidates {
     lassign $entry net arrival points
@@ -120,104 +116,170 @@ proc taps_near {candidates x y delay target {reach ""}} {
   return [lsort -real -index 0 $found]
 }
 
-# Hang each macro on the register tree through a buffer of its own
+# Hang the macros on a branch of their own
 # The macros are clocked ahead of the registers by a set advance, which
-# gives their inputs hold time and their read data more of the cycle. The
-# tap is the net of the core tree near the macro whose arrival fits best.
-# The buffer stands at the tap and drives the wire to the macro, which
-# keeps that wire's load off the registers on the tap.
+# gives their inputs hold time and their read data more of the cycle. Tapped
+# from the register tree, they could only use the trunk registers' delay
+# chains, and the wire to them made those registers late. The branch starts
+# with one buffer on the clock port's net beside the root buffer, so only
+# that input loads the register tree.
 estimate_parasitics -placement
 set register_mean [flow_mean [dict values [flow_register_latencies clk ss]]]
 set target [expr {$register_mean - $cts(macro_advance)}]
-set candidates {}
-foreach entry [tree_nets clk] {
-  set net [lindex $entry 0]
-  set load [first_load $net]
-  if {[driver_inst $net] eq "" || $load eq ""} {
-    continue
+set root_net [[$block findBTerm clk] getNet]
+foreach iterm [$root_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    set root_buffer [$iterm getInst]
   }
-  set arrival [rise_arrival $load]
-  if {$arrival eq ""} {
-    continue
-  }
-  set points {}
-  foreach iterm [$net getITerms] {
-    lappend points {*}[centre_of [$iterm getBBox]]
-  }
-  lappend candidates [list $net $arrival $points]
 }
-puts [format "flow: registers of clk at %.1f ps at SS, macros aimed at %.1f ps, %d tree nets to tap" \
-  $register_mean $target [llength $candidates]]
+lassign [centre_of [$root_buffer getBBox]] root_x root_y
 
-# Try the taps that fit best for each macro, and keep the one whose
-# timed arrival comes nearest to the target
+# Branch repeaters, their spacing (um) and the most delay buffers a chain
+set cts(macro_repeater) BUFx12f_ASAP7_75t_L
+set cts(macro_repeater_distance) 40
+set cts(macro_delay_limit) 24
+puts [format "flow: registers of clk at %.1f ps at SS, macros aimed at %.1f ps, branch from %s" \
+  $register_mean $target [$root_net getName]]
+
+# Put a buffer of a master in front of load pins at x and y (dbu), and
+# return its input pin. The tool may add a number to the name asked for.
+proc branch_buffer {master loads x y name} {
+  if {[llength $loads] == 0} {
+    flow_fail "no loads for the clock buffer $name"
+  }
+  set buffer [insert_buffer -buffer_cell $master -load_pins $loads \
+    -location [list [flow_um $x] [flow_um $y]] -buffer_name $name -net_name $name]
+  return [get_pins "[$buffer getName]/A"]
+}
+
+# Put a buffer in front of each macro's pin edge
+set groups {}
+set macro_pins {}
 set macro_buffers 0
 foreach inst [flow_macros] {
-  set clock_iterms {}
+  set pin_names {}
   foreach entry $macro_clock_pins {
     lassign $entry iterm net_name
     if {[$iterm getInst] eq $inst} {
-      lappend clock_iterms $iterm
+      $iterm connect $root_net
+      lappend pin_names "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
-  if {[llength $clock_iterms] == 0} {
+  if {[llength $pin_names] == 0} {
     continue
   }
-  lassign [centre_of [[lindex $clock_iterms 0] getBBox]] pin_x pin_y
-  set taps [lrange [taps_near $candidates $pin_x $pin_y $cts(macro_buffer_delay) $target] 0 [expr {$cts(macro_tries) - 1}]]
-  if {[llength $taps] == 0} {
-    flow_fail "no clock net within $cts(macro_reach) um of [$inst getName]"
-  }
-  lassign [lindex $taps 0] error tap tap_x tap_y
-  set pin_names {}
-  foreach iterm $clock_iterms {
-    $iterm connect $tap
-    lappend pin_names "[$inst getName]/[[$iterm getMTerm] getName]"
-  }
-  set name macro_clock_$macro_buffers
-  insert_buffer -buffer_cell $cts(macro_buffer) -load_pins [get_pins $pin_names] \
-    -location [list [flow_um $tap_x] [flow_um $tap_y]] -buffer_name $name -net_name $name
-  set buffer [[[flow_block] findITerm [lindex $pin_names 0]] getNet]
-  foreach iterm [$buffer getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      set buffer [$iterm getInst]
-      break
-    }
-  }
-  set input [$buffer findITerm A]
-
-  # Try the buffer at the tap and in front of the macro's pin edge
+  lassign [centre_of [[[flow_block] findITerm [lindex $pin_names 0]] getBBox]] pin_x pin_y
   set box [$inst getBBox]
   set offset [flow_dbu_of [expr {[lindex $macros(halo) 0] + 1.0}]]
   set front_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset : [$box xMax] + $offset}]
-  set choices {}
-  foreach tap_entry $taps {
-    lassign $tap_entry error tap tap_x tap_y
-    lappend choices [list $tap $tap_x $tap_y] [list $tap $front_x $pin_y]
-  }
-  set best ""
-  foreach choice [concat $choices [list ""]] {
-    if {$choice eq ""} {
-      set choice [lrange $best 1 end]
-    }
-    lassign $choice tap buffer_x buffer_y
-    if {[$input getNet] ne $tap} {
-      $input disconnect
-      $input connect $tap
-    }
-    $buffer setLocation $buffer_x $buffer_y
-    estimate_parasitics -placement
-    set arrival [rise_arrival [get_pins [lindex $pin_names 0]]]
-    set error [expr {abs($arrival - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error {*}$choice]
-    }
-  }
-  puts [format "flow: %s clocked at %.1f ps at SS from %s" [$inst getName] $arrival [[lindex $best 1] getName]]
+  set input [branch_buffer $cts(macro_buffer) [get_pins $pin_names] $front_x $pin_y macro_clock_$macro_buffers]
+  dict lappend groups $front_x [list $input $pin_y]
+  lappend macro_pins {*}$pin_names
   incr macro_buffers
 }
+puts "flow: $macro_buffers macro clock buffers in [dict size $groups] columns"
+
+# Run repeaters from the root to each column
+# They stand evenly along the way, so that no stage drives more than the
+# repeater distance of wire.
+set heads {}
+set group_pins {}
+set column 0
+dict for {front_x entries} $groups {
+  set column_loads {}
+  set pin_names {}
+  set ys {}
+  foreach entry $entries {
+    lassign $entry input pin_y
+    lappend column_loads $input
+    lappend ys $pin_y
+    set buffer [[flow_block] findInst [get_full_name [get_cells -of_objects $input]]]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend pin_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  dict set group_pins $column $pin_names
+  set end_y [flow_mean $ys]
+  set distance [flow_um [expr {abs($front_x - $root_x) + abs($end_y - $root_y)}]]
+  set stages [expr {max(1, int(ceil($distance / $cts(macro_repeater_distance))))}]
+  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set x [expr {$root_x + ($front_x - $root_x) * $stage / double($stages)}]
+    set y [expr {$root_y + ($end_y - $root_y) * $stage / double($stages)}]
+    set column_loads [branch_buffer $cts(macro_repeater) $column_loads $x $y macro_branch_${column}_$stage]
+  }
+  dict set heads $column $column_loads
+  puts [format "flow: macro column %d, %d macros %.0f um from the root, %d repeaters" \
+    $column [llength $entries] $distance $stages]
+  incr column
+}
+
+# Delay the branch at the root
+# A shared chain brings the latest column to the target, then each column
+# that is still early gets delay buffers of its own.
+proc mean_of_pin_names {names} {
+  return [flow_mean [lmap name $names {rise_arrival [get_pins $name]}]]
+}
+
+proc delay_until {head pin_names target prefix} {
+  global cts root_x root_y
+  set count 0
+  set step 0.0
+  estimate_parasitics -placement
+  set gap [expr {$target - [mean_of_pin_names $pin_names]}]
+  set start $gap
+  while {$gap > $cts(balance_tolerance) / 2.0 && $gap > $step / 2.0} {
+    if {$count >= $cts(macro_delay_limit)} {
+      flow_fail [format "%s still %.1f ps early after %d delay buffers, from %.1f ps" $prefix $gap $count $start]
+    }
+    set head [branch_buffer $cts(balance_buffer) $head $root_x $root_y ${prefix}_$count]
+    estimate_parasitics -placement
+    incr count
+    set next [expr {$target - [mean_of_pin_names $pin_names]}]
+    set step [expr {$gap - $next}]
+    set gap $next
+  }
+
+  # Size the last delay buffer to what remains
+  if {$count > 0} {
+    set last [[flow_block] findInst [get_full_name [get_cells -of_objects $head]]]
+    set best [list [expr {abs($gap)}] [[$last getMaster] getName]]
+    foreach master [concat $cts(balance_sizes) [list ""]] {
+      if {$master eq ""} {
+        set master [lindex $best 1]
+      }
+      $last swapMaster [flow_find_master $master]
+      estimate_parasitics -placement
+      set gap [expr {$target - [mean_of_pin_names $pin_names]}]
+      if {abs($gap) < [lindex $best 0]} {
+        set best [list [expr {abs($gap)}] $master]
+      }
+    }
+  }
+  return [list $count $gap]
+}
+
+estimate_parasitics -placement
+set latest ""
+dict for {column pin_names} $group_pins {
+  set arrival [mean_of_pin_names $pin_names]
+  if {$latest eq "" || $arrival > [lindex $latest 1]} {
+    set latest [list $column $arrival]
+  }
+}
+set head [branch_buffer $cts(balance_buffer) [dict values $heads] $root_x $root_y macro_branch_root]
+lassign [delay_until $head [dict get $group_pins [lindex $latest 0]] $target macro_delay] count gap
+puts [format "flow: %d shared delay buffers, macro column %d %.1f ps from the target at SS" $count [lindex $latest 0] $gap]
+dict for {column head} $heads {
+  lassign [delay_until $head [dict get $group_pins $column] $target macro_delay_$column] count gap
+  puts [format "flow: macro column %d, %d delay buffers, %.1f ps from the target at SS" $column $count $gap]
+}
 detailed_placement
-puts "flow: $macro_buffers macro clock buffers"
+estimate_parasitics -placement
+set macro_arrivals [lmap name $macro_pins {rise_arrival [get_pins $name]}]
+puts [format "flow: %d macro clock pins from %.1f to %.1f ps at SS, target %.1f ps" [llength $macro_pins] \
+  [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $target]
 
 # Registers on port paths, as {clock pin} by clock pin name
 # Scan ports are left out, as the functional mode holds them.
@@ -357,7 +419,7 @@ proc trunk_nets {clock} {
   foreach entry [tree_nets $clock] {
     lassign $entry net leaf
     set load [first_load $net]
-    if {$leaf || [driver_inst $net] eq "" || $load eq ""} {
+    if {$leaf || [driver_inst $net] eq "" || $load eq "" || [string match macro_* [$net getName]]} {
       continue
     }
     set arrival [rise_arrival $load]
@@ -395,13 +457,11 @@ proc remove_idle_chain {net} {
 
 # Feed the trunk registers from the net that fits the mean
 # The tree builder gives registers left on the ungated trunk delay chains
-# of their own, to meet the registers behind the unit clock gates. The
-# macro buffers are tapped from those chains, as no other ungated net
-# arrives late enough, and their load delays every later stage, which
-# left the reset synchronizer 45 ps behind the mean at SS. Each trunk leaf
-# buffer whose registers miss the mean by more than the tolerance (ps) is
-# therefore fed again from the trunk net within reach (um) whose timed
-# arrival brings them nearest, and the chain stages left idle are removed.
+# of their own, to meet the registers behind the unit clock gates, and
+# some of them miss the mean. Each trunk leaf buffer whose registers miss
+# it by more than the tolerance (ps) is fed again from the trunk net within
+# reach (um) whose timed arrival brings them nearest, and the chain stages
+# left idle are removed.
 set trunk_tolerance 5
 set trunk_reach 50
 set trunk_tries 8
