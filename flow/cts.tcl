@@ -395,8 +395,10 @@ proc registers_below {net} {
 }
 
 # Leaf nets of a clock's ungated trunk that clock at most a given number
-# of registers, directly or through clock gates, as {net driver pins}
+# of registers, directly or through clock gates, or whose only load is one
+# clock gate, as {net driver pins}
 proc trunk_leaves {clock most} {
+  global scan
   set found {}
   foreach entry [tree_nets $clock] {
     lassign $entry net leaf
@@ -404,8 +406,10 @@ proc trunk_leaves {clock most} {
     if {!$leaf || $driver eq ""} {
       continue
     }
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm getInst}] $driver]
+    set gate_only [expr {[llength $loads] == 1 && [string match $scan(clock_gates) [[[lindex $loads 0] getMaster] getName]]}]
     set pins [registers_below $net]
-    if {[llength $pins] > 0 && [llength $pins] <= $most} {
+    if {[llength $pins] > 0 && ([llength $pins] <= $most || $gate_only)} {
       lappend found [list $net $driver $pins]
     }
   }
@@ -461,7 +465,8 @@ proc remove_idle_chain {net} {
 # some of them miss the mean. Each trunk leaf buffer whose registers miss
 # it by more than the tolerance (ps) is fed again from the trunk net within
 # reach (um) whose timed arrival brings them nearest, and the chain stages
-# left idle are removed.
+# left idle are removed. A leaf buffer that drives one clock gate alone
+# counts whatever the registers behind the gate.
 set trunk_tolerance 5
 set trunk_reach 50
 set trunk_tries 8
@@ -471,9 +476,34 @@ estimate_parasitics -placement
 set port_before [port_register_offsets $port_clock_pins trunk_built]
 set moved_leaves 0
 set idle_buffers 0
+
+# Every few registers of a list, evenly spread
+proc sample_pins {pins most} {
+  set step [expr {max(1, [llength $pins] / $most)}]
+  set found {}
+  for {set index 0} {$index < [llength $pins] && [llength $found] < $most} {incr index $step} {
+    lappend found [lindex $pins $index]
+  }
+  return $found
+}
+
+# Sum over trunk leaves of what their registers miss the target by,
+# beyond the tolerance
+# A move is judged by every trunk leaf of the clock, since the leaf
+# buffer's input and wire also load the other leaves on its new net.
+proc leaf_excess {samples target tolerance} {
+  set total 0.0
+  foreach pins $samples {
+    set total [expr {$total + max(0.0, abs([mean_of_pins $pins] - $target) - $tolerance)}]
+  }
+  return $total
+}
+
 foreach clock {clk axi_clk} {
   set target [flow_mean [dict values [flow_register_latencies $clock ss]]]
-  foreach entry [trunk_leaves $clock $trunk_registers] {
+  set leaves [trunk_leaves $clock $trunk_registers]
+  set samples [lmap entry $leaves {sample_pins [lindex $entry 2] 8}]
+  foreach entry $leaves {
     lassign $entry leaf_net driver clock_pins
     set arrival [mean_of_pins $clock_pins]
     if {abs($arrival - $target) <= $trunk_tolerance} {
@@ -484,7 +514,7 @@ foreach clock {clk axi_clk} {
     set delay [expr {$arrival - [rise_arrival [get_pins "[$driver getName]/A"]]}]
     lassign [centre_of [$driver getBBox]] x y
     set candidates [trunk_nets $clock]
-    set best [list [expr {abs($arrival - $target)}] $feed $arrival]
+    set best [list [leaf_excess $samples $target $trunk_tolerance] $feed $arrival]
     foreach tap [lrange [taps_near $candidates $x $y $delay $target $trunk_reach] 0 [expr {$trunk_tries - 1}]] {
       set net [lindex $tap 1]
       if {$net eq $feed} {
@@ -493,9 +523,9 @@ foreach clock {clk axi_clk} {
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
-      set here [mean_of_pins $clock_pins]
-      if {abs($here - $target) < [lindex $best 0]} {
-        set best [list [expr {abs($here - $target)}] $net $here]
+      set error [leaf_excess $samples $target $trunk_tolerance]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $net [mean_of_pins $clock_pins]]
       }
     }
     lassign $best error net here
