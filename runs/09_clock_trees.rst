@@ -418,3 +418,212 @@ chains, from buffers of their own at the root, would remove the cause
 rather than correct its effect, and remains to be tried. The rest of
 sign-off, the power script and the IR analysis were not run on this
 layout.
+
+Macros on a branch of their own
+===============================
+
+The run "Trunk registers fed at the mean" passed sign-off's port skew, but
+the clock report still read 49.1 ps across both trees at SS. This run took
+the same placed design through ``make cts`` and ``make final`` (4
+threads), then ``make clock-report`` and ``signoff run
+signoff/vertexer.toml --only clocks,slack``.
+
+Cause
+-----
+
+The late ``boundary_fields`` flops of ``u_lane_in_l0`` sit behind
+``u_gate_boundary_track``, whose clock pin shared the leaf
+``clknet_leaf_10_clk`` with the buffer of ``u_hist_l0_b``. Timed on the
+``cts.odb`` of that run at SS:
+
+::
+
+    u_lane_in_l0.boundary_fields[29]$_DFF_P_/CLK     302.6 ps  clknet_leaf_0__08748_, fanout 39, BUFx8
+    clkbuf_leaf_0__08748_/A                         252.7 ps  gate output
+    u_lane_in_l0.u_gate_boundary_track.u_icg/CLK    209.1 ps  clknet_leaf_10_clk, BUFx4
+    clkbuf_leaf_10_clk/A                            160.1 ps  clknet_3_0__f_clk
+
+The ``BUFx4`` leaf buffer, which also drove the wire to the macro's
+buffer, took 49 ps. The trunk step passed this leaf over, because the search for its
+registers stops at a macro and returned none. The cause is the same as
+that of the late reset synchronizer: a macro tapped from a net that
+clocks registers.
+
+Fix
+---
+
+The macros no longer tap the register tree. Once the tree is built, each
+macro gets a ``BUFx12f`` in front of its pin edge, and each of the five
+macro columns a line of ``BUFx12f`` repeaters from the root buffer, at most
+40 um apart. A ``BUFx4`` beside the root buffer, on the ``clk`` port's
+net, drives the five lines, and delay buffers go in before it until the
+latest column reaches the target, 60 ps ahead of the register mean at SS.
+Each earlier column then gets delay buffers of its own, and the last
+buffer of every chain is sized to what remains. The branch takes 31
+buffers. Only the input of one ``BUFx4`` loads the register tree, and the
+trunk step never taps a branch net. From the stage's log:
+
+::
+
+    flow: registers of clk at 267.8 ps at SS, macros aimed at 207.8 ps, branch from clk
+    flow: macro column 2, 2 macros 107 um from the root, 3 repeaters
+    flow: 1 shared delay buffers, macro column 0 2.8 ps from the target at SS
+    flow: macro column 4, 2 delay buffers, 7.9 ps from the target at SS
+    flow: 18 macro clock pins from 194.9 to 210.4 ps at SS, target 207.8 ps
+
+The trunk step also changed in two ways. A leaf buffer whose only load is
+one clock gate now counts, whatever the registers behind the gate (the
+unit gates and ``u_gate_boundary_track``, with 75 registers, among them).
+Each candidate feed is also judged by how far all trunk leaves of the
+clock miss the mean, not by the moved leaf alone. In a trial without
+that, the moves loaded the nets of other leaves and left the worst port
+register at +16.2 ps (the reset synchronizer), against +5.9 ps before the
+step. In this run every gate-only leaf lay
+within the 5 ps tolerance after the branch, so none was moved, and the
+step moved 3 small leaves and removed 4 idle chain buffers.
+
+Results
+-------
+
+Register clock arrivals from the clock report on the routed layout, in
+ps, as earliest, mean and latest, and skew. Before is the layout of the
+run "Trunk registers fed at the mean".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Before
+     - Skew before
+     - After
+     - Skew after
+   * - SS
+     - ``clk``
+     - 257.0, 268.7, 306.2
+     - 49.1
+     - 260.2, 271.7, 283.9
+     - 23.7
+   * - SS
+     - ``axi_clk``
+     - 262.7, 268.6, 274.7
+     - 12.0
+     - 264.6, 270.0, 275.7
+     - 11.1
+   * - SS
+     - both
+     - 257.0, 268.6, 306.2
+     - 49.1
+     - 260.2, 271.4, 283.9
+     - 23.7
+   * - TT
+     - ``clk``
+     - 186.1, 194.8, 224.0
+     - 37.9
+     - 188.6, 197.7, 210.9
+     - 22.3
+   * - TT
+     - ``axi_clk``
+     - 188.9, 193.6, 198.2
+     - 9.3
+     - 190.6, 194.7, 198.9
+     - 8.3
+   * - TT
+     - both
+     - 186.1, 194.6, 224.0
+     - 37.9
+     - 188.6, 197.2, 210.9
+     - 22.3
+   * - FF
+     - ``clk``
+     - 147.4, 154.7, 178.3
+     - 31.0
+     - 149.5, 157.6, 169.8
+     - 20.4
+   * - FF
+     - ``axi_clk``
+     - 147.0, 151.6, 155.5
+     - 8.5
+     - 148.5, 152.4, 156.1
+     - 7.6
+   * - FF
+     - both
+     - 147.0, 154.2, 178.3
+     - 31.4
+     - 148.5, 156.7, 169.8
+     - 21.4
+
+The trees lie 1.7 ps apart in mean at SS. The latest ``clk`` registers
+are now ``u_hist_fill_l0.fill_idle`` at SS and ``u_hist_fill_l0.unit_busy``
+at TT and FF. The 18 macro clock pins lie 68.4 ps ahead of the mean
+``clk`` register at SS (195.4 to 209.5 ps), 47.7 ps at TT and 37.5 ps at
+FF, against 38.9, 24.3 and 16.8 ps before, where they spread over 46 ps.
+
+The rest of the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Cells, final
+     - 33,209
+     - 32,840
+   * - Hold buffers at the tree stage
+     - 1,790
+     - 1,433
+   * - Trunk nets with the double-spacing rule
+     - 44
+     - 74, the branch included
+   * - Setup at SS and hold at FF, flow
+     - +3.3 ps and +9.4 ps
+     - +10.4 ps and +0.8 ps
+   * - Routing violations
+     - 0
+     - 0
+
+Sign-off's timing checks on this layout pass:
+
+::
+
+    PASS  slack        36 of 36 items passed, 218 s
+    PASS  clocks       16 of 16 items passed, 721 s
+    figures: period_ns=0.941 setup_slack_ns=0.038427 hold_slack_ns=0.009888
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Before
+     - After
+   * - Setup at SS
+     - +26.3 ps
+     - +38.4 ps
+   * - Hold at FF
+     - +9.2 ps
+     - +9.9 ps
+   * - Mean arrival at SS, ``clk`` and ``axi_clk``
+     - 268.6 ps and 267.6 ps
+     - 271.2 ps and 268.4 ps
+   * - Clock skew
+     - 48.9 ps
+     - 24.0 ps
+   * - Latest port register from the mean, SS, TT and FF
+     - +37.0, +29.0 and +23.7 ps
+     - +9.9, +11.9 and +11.2 ps
+   * - Clock slew
+     - 36.8 ps
+     - 37.7 ps
+
+Open
+----
+
+The macros now lie 68 ps ahead of the registers at SS once routed, 8 ps
+more than aimed at, since the routed register mean came out 4 ps later
+than the tree stage's and the shared chain stops at the latest column.
+Their input hold and output setup both pass in sign-off. The whole
+sign-off, the power script, the IR analysis and ``make gds`` were not run
+on this layout. The branch adds 31 clock buffers that toggle when the
+units are idle, while the tree stage placed 357 fewer hold buffers, so
+the idle and full-load power remain to be measured.
