@@ -620,9 +620,11 @@ Open
 ----
 
 The macros now lie 68 ps ahead of the registers at SS once routed, 8 ps
-more than aimed at, since the routed register mean came out 4 ps later
-than the tree stage's and the shared chain stops at the latest column.
-Their input hold and output setup both pass in sign-off. The whole
+more than aimed at. Their mean came out 5 ps ahead of the target at the
+tree stage, as the delay buffers come in whole steps, and the register
+mean moved 4 ps later between the branch and routing. Their input hold
+and output setup both pass in sign-off. The flow's own hold margin at FF
+after routing fell to +0.8 ps, against sign-off's +9.9 ps. The whole
 sign-off, the power script, the IR analysis and ``make gds`` were not run
 on this layout. The branch adds 31 clock buffers that toggle when the
 units are idle, while the tree stage placed 357 fewer hold buffers, so
