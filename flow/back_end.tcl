@@ -32,16 +32,11 @@ set cts(balance_tolerance) 6
 set cts(balance_buffer) BUFx4_ASAP7_75t_L
 set cts(balance_sizes) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 set cts(balance_limit) 12
-# Each macro gets its own clock buffer, tapped from the core tree within
-# the reach (um) where the arrival fits. The macros are clocked this much
-# (ps at SS) ahead of the registers, about 35 ps at FF, which covers most
-# of their 55 ps of hold. The buffer's delay is a first guess, which ranks
-# the taps, and the best few are timed.
+# Each macro gets its own clock buffer on a branch of its own from the clock
+# root. The macros are clocked this much (ps at SS) ahead of the registers,
+# about 35 ps at FF, which covers most of their 55 ps of hold.
 set cts(macro_buffer) BUFx12f_ASAP7_75t_L
-set cts(macro_buffer_delay) 25
 set cts(macro_advance) 60
-set cts(macro_reach) 80
-set cts(macro_tries) 8
 
 # Repair
 set repair(setup_margin) 10
