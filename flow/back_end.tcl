@@ -37,6 +37,10 @@ set cts(balance_limit) 12
 # about 35 ps at FF, which covers most of their 55 ps of hold.
 set cts(macro_buffer) BUFx12f_ASAP7_75t_L
 set cts(macro_advance) 60
+# Branch repeaters, their spacing (um) and the most delay buffers a chain
+set cts(macro_repeater) BUFx12f_ASAP7_75t_L
+set cts(macro_repeater_distance) 40
+set cts(macro_delay_limit) 24
 
 # Repair
 set repair(setup_margin) 10

@@ -134,10 +134,6 @@ foreach iterm [$root_net getITerms] {
 }
 lassign [centre_of [$root_buffer getBBox]] root_x root_y
 
-# Branch repeaters, their spacing (um) and the most delay buffers a chain
-set cts(macro_repeater) BUFx12f_ASAP7_75t_L
-set cts(macro_repeater_distance) 40
-set cts(macro_delay_limit) 24
 puts [format "flow: registers of clk at %.1f ps at SS, macros aimed at %.1f ps, branch from %s" \
   $register_mean $target [$root_net getName]]
 
