@@ -422,11 +422,23 @@ compact ``axi_clk`` tree 4 ps late, so the trees drifted apart once routed
 (run "Clock trees"). The trunk nets are routed on M4 to M7 with a rule of
 double spacing, and the leaf nets on the signal layers M2 to M7.
 
-The memories' clock pins are taken off before the tree and each is hung on
-its own buffer from a tap of the ungated ``clk`` tree, aimed 60 ps ahead of
-the registers at SS, so that the memories' 55 ps of hold is met with few
-delay cells. Setup is repaired at SS and hold at FF after the tree, with the
-constraints read again so that the port budgets follow the tree.
+The memories' clock pins are taken off before the tree and hung on a branch
+of their own from the ``clk`` root: a BUFx12f in front of each memory, a line
+of BUFx12f repeaters at most 40 um apart for each of the five memory
+columns, and delay buffers at the root that bring each column 60 ps ahead of
+the registers' mean at SS, so that the memories' 55 ps of hold is met with
+few delay cells. The branch loads the register tree with one buffer input
+only. Tapping the memories from the register tree instead loaded the few
+ungated trunk chains and put their registers up to 50 ps late (run "Clock
+trees").
+
+With the unit gates, only about 43 registers stay on the ungated trunk, and
+the tree builder gives each of them a delay chain of its own. After the
+tree, each ungated leaf buffer whose registers miss the clock's mean by more
+than 5 ps is moved to the trunk net nearest the mean, and a leaf whose only
+load is one clock gate counts as such a leaf. Setup is repaired at SS and
+hold at FF after the tree, with the constraints read again so that the port
+budgets follow the tree.
 
 RTL freeze
 ----------
