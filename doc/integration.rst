@@ -242,6 +242,23 @@ Hand-off views
    * - Power report
      - Standard-cell power at TT from the idle, 30% occupancy and full-load runs, with the memories shown apart as estimates
 
+The views are in ``build/handoff/`` as ``vertexer.gds``, ``vertexer.lef``,
+``vertexer_SS.lib``, ``vertexer_FF.lib``, ``vertexer.v``,
+``vertexer_scan.json``, ``vertexer_{SS,TT,FF}.spef``,
+``vertexer_func.sdc``, ``vertexer_shift.sdc`` and ``vertexer_power_TT.txt``.
+Each timing model is written in a session of its own corner, from the
+constraints without a driving cell on the clock pins. Time the block with
+propagated clocks, because the models' arcs include the block's clock tree,
+and give it the same 5% cell and net derates as your other cells, because
+its clock-to-output arcs are written without them. So read, the models
+agree with the block's own timing within 0.6 ps (run "Release 1.0").
+
+The lane inputs need hold after the clock reaches the block's pin: about
+151 ps at SS and 104 ps at FF for ``lane0_data`` and ``lane1_valid``, and
+the AXI inputs about 172 ps at SS and 103 ps at FF. The finder's and the
+fabric's clock-to-output must cover this, or you must add delay on those
+nets.
+
 What was checked
 ----------------
 

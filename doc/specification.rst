@@ -446,5 +446,7 @@ RTL freeze
 The RTL is frozen at commit b7d42ed, the RTL of the whole sign-off run. From
 there on, a change to ``rtl/`` needs a reason from a report, a review or a
 failing test, and its commit names that reason. The idle and partial-load
-power ratios, which the power script finds over their limits, are such
-reasons.
+power ratios, which the power script found over their limits, were such
+reasons: commits 9ee2b14 to a9e8c14 added the unit gates and the gating of
+null beats, each naming the figure of the power report that called for it.
+Release 1.0 (commit 81dc137) holds that RTL.

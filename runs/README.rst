@@ -127,6 +127,24 @@ a record in this folder.
      - 0
      - 0
      - 5,713 um2 with taps
+   * - Second closure, first SIGNOFF PASS
+     - 2ec0018
+     - GDS, whole sign-off and own checks
+     - +8.2 ps flow, +39.6 ps sign-off
+     - 0
+     - +2.1 ps flow, +9.2 ps sign-off
+     - 0
+     - 0
+     - 5,687 um2 with taps
+   * - Release 1.0
+     - 81dc137
+     - GDS, whole sign-off, own checks, hand-off views, release bars
+     - +6.7 ps flow, +22.1 ps sign-off
+     - 0
+     - +1.0 ps flow, +8.9 ps sign-off
+     - 0
+     - 0
+     - 5,671 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
