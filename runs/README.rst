@@ -145,6 +145,15 @@ a record in this folder.
      - 0
      - 0
      - 5,671 um2 with taps
+   * - Power breakdown of release 1.0 and budget
+     - 81dc137 layout
+     - TT power of the routed netlist, unit gates apart from fine gates
+     -
+     -
+     -
+     -
+     -
+     -
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
