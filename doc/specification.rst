@@ -3,8 +3,8 @@ Vertexer specification
 
 The vertexer finds the primary vertex of each Level-1 trigger event from the
 z0 of its tracks. Tracks arrive from the track finder on two lanes, one track
-per lane per cycle. Each lane fills its own z0 histogram and every beat is
-stored. When an event has ended, a scan adds the two histograms and picks up
+per lane per cycle. Each lane fills its own z0 histogram, and every pair of
+beats that holds a passing track is stored. When an event has ended, a scan adds the two histograms and picks up
 to ``NUM_VERTICES`` candidate vertices. The stored tracks are then read once
 and associated to each candidate, which gives each vertex its track count,
 scalar pT and missing px and py. Tracks of the primary vertex also fill a
@@ -204,8 +204,9 @@ when every unit is free and lanes run at one beat a cycle:
      - 4
      - 475
 
-The association reads only the track pairs that the event holds, so a short
-event is associated in a few cycles.
+The association takes one cycle for each track pair of the event, so a short
+event is associated in a few cycles. It reads only the stored pairs
+(section "Work that follows the tracks").
 
 Each histogram, track buffer and jet map exists twice (copies a and b), and
 event *n* uses copy *n* mod 2 of each. A copy is held from the first write of
@@ -235,8 +236,8 @@ cycle in which it takes ordinary beats.
 Backpressure
 ^^^^^^^^^^^^
 
-The track buffer has no write mask, so word *i* is written when track *i* of
-both lanes is known. A per-lane buffer of 8 fields absorbs skew between the
+The track buffer has no write mask, so the word of pair *i* is written when
+track *i* of both lanes is known. A per-lane buffer of 8 fields absorbs skew between the
 lanes, and a lane that runs 8 beats ahead of the other is held off. A lane
 that has sent its last beat contributes invalid halves for the remaining
 words.
@@ -299,15 +300,100 @@ valid or start that brings work, or on the unit's own busy register, so its
 enable comes from registers and has nearly a whole cycle to reach the gate.
 A null beat counts as an invalid track everywhere: field registers load only
 for a valid track, and a null beat carries only its valid and last bits. The
-memories' clock pins stay on the ungated clock, because their power is not
-part of the standard-cell figure and the tree hangs them ahead of the
-registers to meet their hold. The microarchitecture description lists the
+memories' clock pins stand behind gates of their own (below), which the
+tree hangs ahead of the registers to meet the memories' hold. The
+microarchitecture description lists the
 gates and their enables.
 
 Standard-cell power is measured at TT on the routed netlist with its
 extracted wires, using the activity of the testbench runs ``idle``,
 ``partial`` (30% of beats carry a track) and ``workload``. Idle must be at
 most 15% and 30% occupancy at most 50% of full load.
+
+Work that follows the tracks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 1.1 the block's work follows the tracks rather than the beats
+or the events. Both loads are compared at one event rate, so a sparse event
+is never taken faster than a full one. The peak scan and the association,
+which lie on the loop that opens the next event, keep their released
+durations in cycles and skip only reads, writes and clocks.
+
+* A pair of beats with no passing track in either half is not written to
+  the track buffer. The stored pairs keep their order, so word *i* holds the
+  *i*-th stored pair. The pair that holds the event's later last beat is
+  always stored, so every event has at least one stored word and its
+  association ends.
+* The association takes one cycle per pair of the event, as before, but
+  reads only the stored words and stops its clocks for the other cycles.
+* In the lanes, the track store and the association, a small control
+  subtree (valid, last, pointers, counts) steps on every beat, and every
+  subtree that holds track fields opens only for a valid or passing track.
+* Occupancy flags, set by the fills when they write a memory word and
+  cleared by the scans, let the peak scan and the jet search skip the read
+  and the clear of a word whose neighbourhood is empty. A skipped word loads
+  zero into every window register it passes. Rows 0 and 31 of the jet map
+  are neighbours across the phi wrap, and a word read twice clears its flag
+  only at its last read. Every core reset sets all flags, so the first scan
+  after a reset reads and clears every word of each copy.
+* Each memory has a clock gate in front of its clock pins, opened by its
+  own access or by the core reset, so a memory without an access in a cycle
+  takes no clock edge. The gate stays open through the reset and through
+  every write of the clear that follows it.
+
+Power budget
+^^^^^^^^^^^^
+
+The budget below splits the limits by unit for all three loads. It starts
+from release 1.0's routed figures (run record "Power breakdown of release
+1.0 and budget"), in which 30% occupancy costs 65.7% of full load. Full load
+must stay above idle divided by 0.15, so savings that are equal at both
+loads are bounded by the idle limit, and those of the trunk, which also
+lower idle, come first. The track units carry most of the change: at 30%
+occupancy they must run at about a third of their full-load power.
+
+.. list-table:: Standard-cell power budget at TT (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0 idle / 30% / full
+     - Budget idle / 30% / full
+   * - Lanes (both)
+     - 0.057 / 0.806 / 1.674
+     - 0.05 / 0.45 / 1.60
+   * - Track store
+     - 0.003 / 0.769 / 1.252
+     - 0.003 / 0.40 / 1.20
+   * - Association
+     - 0.010 / 0.817 / 1.381
+     - 0.01 / 0.45 / 1.33
+   * - Histogram fills (both)
+     - 0.013 / 0.338 / 0.890
+     - 0.013 / 0.32 / 0.89
+   * - Jet-map fills (both)
+     - 0.014 / 0.167 / 0.160
+     - 0.014 / 0.17 / 0.16
+   * - Peak scan
+     - 0.007 / 0.284 / 0.335
+     - 0.007 / 0.15 / 0.22
+   * - Jet search
+     - 0.008 / 0.563 / 0.569
+     - 0.008 / 0.15 / 0.16
+   * - Event controller
+     - 0.006 / 0.221 / 0.223
+     - 0.006 / 0.12 / 0.12
+   * - Record, register file, resets, top
+     - 0.025 / 0.057 / 0.063
+     - 0.025 / 0.057 / 0.063
+   * - Clock trunk, with the memories' branch
+     - 0.809 / 0.809 / 0.809
+     - 0.55 / 0.60 / 0.65
+   * - Total
+     - 0.952 / 4.831 / 7.357
+     - 0.69 / 2.87 / 6.39
+   * - Ratio to full load
+     - 12.9% / 65.7%
+     - 10.7% / 44.8%
 
 Floorplan
 ---------
