@@ -38,7 +38,7 @@ flow_previous_place_global := scan_swap
 flow_previous_scan_stitch := place_global
 flow_previous_place_detail := scan_stitch
 
-.PHONY: place gpl flow-check-gpl flow-check-floorplan flow-picture routed-picture flow-clean flow-force
+.PHONY: place gpl flow-check-gpl flow-check-floorplan flow-picture routed-picture unit-picture flow-clean flow-force
 
 place: $(call flow_checkpoint,place_detail)
 
@@ -175,6 +175,13 @@ ROUTED_PICTURE ?= doc/layout_routed.png
 routed-picture: $(FLOW_FINAL)/vertexer.def
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(ROUTED_PICTURE) FLOW_PICTURE_DEF=$(FLOW_FINAL)/vertexer.def \
 	  FLOW_PICTURE_ROUTED=1 FLOW_PICTURE_WIDTH=640 $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
+
+# Placement picture with the units coloured and the memories named
+UNIT_PICTURE ?= doc/layout_units.png
+
+unit-picture: $(call flow_checkpoint,place_detail)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(UNIT_PICTURE) FLOW_PICTURE_WIDTH=1000 \
+	  $(OPENROAD) -gui -exit -no_splash scripts/unit_picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD) $(FLOW_FINAL)
