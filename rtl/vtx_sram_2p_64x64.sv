@@ -1,6 +1,8 @@
 // Two-port 64x64 register file
 module vtx_sram_2p_64x64 (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [5:0]  rd_addr,
   output logic [63:0] rd_data,
@@ -9,12 +11,23 @@ module vtx_sram_2p_64x64 (
   input  logic [63:0] wr_data
 );
 
+  logic macro_clk;
+
+  // One gate serves both ports. It takes the access pins of the same cycle,
+  // and stays open in reset so that the first write of the clear is clocked.
+  vtx_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (rd_en | wr_en | rst),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (macro_clk),
     .ren_in    (rd_en),
     .raddr_in  (rd_addr),
     .rdata_out (rd_data),
-    .wclk      (clk),
+    .wclk      (macro_clk),
     .wen_in    (wr_en),
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),
