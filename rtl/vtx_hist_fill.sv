@@ -214,6 +214,8 @@ module vtx_hist_fill #(
   if (LANE == 0) begin : g_lane0
     vtx_sram_2p_64x64 u_hist_l0_a (
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
       .rd_en   (mem_rd_en[0]),
       .rd_addr (mem_rd_addr[0]),
       .rd_data (mem_rd_data[0]),
@@ -224,6 +226,8 @@ module vtx_hist_fill #(
 
     vtx_sram_2p_64x64 u_hist_l0_b (
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
       .rd_en   (mem_rd_en[1]),
       .rd_addr (mem_rd_addr[1]),
       .rd_data (mem_rd_data[1]),
@@ -234,6 +238,8 @@ module vtx_hist_fill #(
   end else begin : g_lane1
     vtx_sram_2p_64x64 u_hist_l1_a (
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
       .rd_en   (mem_rd_en[0]),
       .rd_addr (mem_rd_addr[0]),
       .rd_data (mem_rd_data[0]),
@@ -244,6 +250,8 @@ module vtx_hist_fill #(
 
     vtx_sram_2p_64x64 u_hist_l1_b (
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
       .rd_en   (mem_rd_en[1]),
       .rd_addr (mem_rd_addr[1]),
       .rd_data (mem_rd_data[1]),

@@ -213,6 +213,8 @@ module vtx_jet_fill #(
   if (LANE == 0) begin : g_lane0
     vtx_sram_2p_128x64 u_jetmap_l0_a (
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
       .rd_en   (mem_rd_en[0]),
       .rd_addr (mem_rd_addr[0]),
       .rd_data (mem_rd_data[0]),
@@ -223,6 +225,8 @@ module vtx_jet_fill #(
 
     vtx_sram_2p_128x64 u_jetmap_l0_b (
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
       .rd_en   (mem_rd_en[1]),
       .rd_addr (mem_rd_addr[1]),
       .rd_data (mem_rd_data[1]),
@@ -233,6 +237,8 @@ module vtx_jet_fill #(
   end else begin : g_lane1
     vtx_sram_2p_128x64 u_jetmap_l1_a (
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
       .rd_en   (mem_rd_en[0]),
       .rd_addr (mem_rd_addr[0]),
       .rd_data (mem_rd_data[0]),
@@ -243,6 +249,8 @@ module vtx_jet_fill #(
 
     vtx_sram_2p_128x64 u_jetmap_l1_b (
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
       .rd_en   (mem_rd_en[1]),
       .rd_addr (mem_rd_addr[1]),
       .rd_data (mem_rd_data[1]),

@@ -279,6 +279,8 @@ module vtx_track_store (
 
   vtx_sram_1p_256x128 u_trkbuf_a (
     .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
     .en      (write_a | (tb_rd_en & ~rd_sel)),
     .wr_en   (write_a),
     .addr    (wr_sel ? tb_rd_addr : word_addr),
@@ -288,6 +290,8 @@ module vtx_track_store (
 
   vtx_sram_1p_256x128 u_trkbuf_b (
     .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
     .en      (write_b | (tb_rd_en & rd_sel)),
     .wr_en   (write_b),
     .addr    (wr_sel ? word_addr : tb_rd_addr),
