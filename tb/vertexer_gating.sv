@@ -134,6 +134,40 @@ module vtx_axi_regs_gating (
   end
 endmodule
 
+// A memory clock pulses in every cycle with an access or reset, and in no other
+module vtx_sram_gating (
+  input logic clk,
+  input logic rst,
+  input logic macro_clk,
+  input logic access
+);
+  int edges = 0;
+  bit access_at_edge;
+  bit reset_at_edge;
+  bit armed = 1'b0;
+
+  always @(posedge macro_clk)
+    edges++;
+
+  // take the pins as the edge found them
+  always @(posedge clk) begin
+    access_at_edge <= access === 1'b1;
+    reset_at_edge <= rst === 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (armed && access_at_edge && edges == 0)
+      vtx_gating_report::fail($sformatf("%m: memory access without a clock"));
+    if (armed && !access_at_edge && !reset_at_edge && edges > 0)
+      vtx_gating_report::fail($sformatf("%m: memory clock ran without an access"));
+    edges = 0;
+
+    // judge nothing before the reset has acted
+    if (rst === 1'b1)
+      armed = 1'b1;
+  end
+endmodule
+
 // No unit clock runs once the block has been idle for 200 cycles
 module vertexer_gating (
   input logic clk,
@@ -182,6 +216,9 @@ endmodule
 bind vtx_event_ctrl vtx_event_ctrl_gating u_gating (.*);
 bind vtx_lane_in vtx_lane_in_gating u_gating (.*);
 bind vtx_axi_regs vtx_axi_regs_gating u_gating (.*);
+bind vtx_sram_1p_256x128 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (en));
+bind vtx_sram_2p_128x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
+bind vtx_sram_2p_64x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
 bind vertexer vertexer_gating u_gating (
   .clk         (clk),
   .rst         (rst),
