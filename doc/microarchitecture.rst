@@ -391,9 +391,9 @@ Wrappers
    * - Wrapper
      - Ports
    * - ``vtx_sram_2p_64x64``, ``vtx_sram_2p_128x64``
-     - ``clk``, ``rd_en``, ``rd_addr``, ``rd_data[63:0]``, ``wr_en``, ``wr_addr``, ``wr_data[63:0]``. Whole-word writes
+     - ``clk``, ``rst``, ``scan_en``, ``rd_en``, ``rd_addr``, ``rd_data[63:0]``, ``wr_en``, ``wr_addr``, ``wr_data[63:0]``. Whole-word writes
    * - ``vtx_sram_1p_256x128``
-     - ``clk``, ``en``, ``wr_en``, ``addr[7:0]``, ``wr_data[127:0]``, ``rd_data[127:0]``
+     - ``clk``, ``rst``, ``scan_en``, ``en``, ``wr_en``, ``addr[7:0]``, ``wr_data[127:0]``, ``rd_data[127:0]``
    * - ``vtx_clock_gate``
      - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
    * - ``vtx_sync``
@@ -575,11 +575,17 @@ taken beats in the same cycle, as the fine gates elsewhere are. The
 register file's address and data registers load only in a cycle in which
 their channel is ready and its valid is 1.
 
-The memories' clock pins stay on the ungated ``clk``. The flow takes them
-off before the tree is built and hangs each on its own buffer from a tap of
-the ungated tree, so that their hold is met with few delay cells, and a
-memory reads and writes only when its enables say so. Their power is not
-part of the standard-cell figure.
+Each memory wrapper has one gate (``u_clock_gate``) in front of the
+macro's clock pins, shared by both ports of a register file. Its enable is
+the OR of ``rst`` and the wrapper's own access pins in the same cycle
+(``rd_en`` or ``wr_en``, or ``en`` of the track buffers), so the macro sees
+an edge exactly when it reads or writes. No term of the enable is registered
+a cycle ahead, because such a gate would still be closed on the first edge
+of the clear after a core reset and would leave word 0 uncleared. The gate
+is therefore open for the whole reset and for every write of the clear. The
+enable has the timing of the macro's enable pins, but it must
+reach the gate before the memory clock, which the tree brings early for the
+macros' hold. The macros' own power is not part of the standard-cell figure.
 
 Isolation
 ---------
