@@ -687,6 +687,129 @@ def case_random():
     return case
 
 
+# Build the cases of the power release
+
+# Put null lanes and events with no passing track between full events
+def case_empty_events():
+    case = Case("empty_events", 1017)
+    rng = case.rng
+    case.write(vm.ADDRESS_CUT_PT, 96)
+
+    # Stream empty events after a full one
+    case.add_event(*physics_event(rng, 256, 256))
+    for _ in range(40):
+        case.add_event([], [])
+    case.add_event(*physics_event(rng, 256, 256))
+
+    # Send lanes of several null beats, zero or with bits above trk_valid
+    for length0, length1 in ((5, 1), (1, 7), (12, 12), (3, 60)):
+        lane0 = [0 if rng.random() < 0.5 else garbage_null(rng) for _ in range(length0)]
+        lane1 = [0 if rng.random() < 0.5 else garbage_null(rng) for _ in range(length1)]
+        case.add_event(lane0, lane1)
+        case.add_event(*physics_event(rng, 256, 256))
+    case.add_event([0] * 256, [0], close=(False, True))
+    case.add_event([0], [garbage_null(rng) for _ in range(256)])
+
+    # Fail every track on the cuts
+    for count0, count1 in ((256, 256), (30, 1), (1, 90), (256, 0)):
+        lane0, lane1 = physics_event(rng, count0, count1)
+        case.add_event([fail_cuts(rng, item) for item in lane0], [fail_cuts(rng, item) for item in lane1])
+        case.add_event(*physics_event(rng, 256, 256))
+
+    # End each event on a null pair after passing tracks
+    lane0, lane1 = physics_event(rng, 20, 20)
+    case.add_event(lane0 + [0] * 30, lane1)
+    lane0, lane1 = physics_event(rng, 8, 3)
+    case.add_event(lane0, lane1 + [fail_cuts(rng, item) for item in physics_tracks(rng, 40)])
+    for _ in range(6):
+        case.add_event([], [])
+    case.add_event(*physics_event(rng, 256, 256))
+    return case
+
+
+# Put heavy tracks in map row 0 and histogram word 0
+def wrap_row_tracks(rng, count):
+    tracks = []
+    for _ in range(count):
+        z0 = bin_z0(1, rng.randint(6, 10)) if rng.random() < 0.8 else bin_z0(rng.randrange(4), rng.randrange(16))
+        eta_bin = rng.choice((0, 3, 7, 12, 15))
+        tracks.append(good_track(rng, z0, 508, phi0_for_bin(rng, 0), tanl_for_eta(rng, eta_bin)))
+    return tracks
+
+
+def case_reset_flags_pre():
+    case = Case("reset_flags_pre", 1018)
+    rng = case.rng
+    case.add_event(*physics_event(rng, 30, 30))
+    for _ in range(4):
+        case.add_event(wrap_row_tracks(rng, 256), wrap_row_tracks(rng, 256))
+    return case
+
+
+# Follow with light tracks beside the rows and bins that the reset cut off
+def case_reset_flags_post():
+    case = Case("reset_flags_post", 1019)
+    rng = case.rng
+    maps = [
+        {(1, 0): 24, (31, 3): 16, (1, 7): 8},
+        {(31, 12): 40, (1, 15): 24},
+        {(1, 3): 8},
+        {(31, 0): 8, (31, 15): 16},
+        {(1, 7): 16, (31, 7): 16, (2, 12): 32},
+    ]
+    for z_bin, cells in zip((4, 5, 4, 6, 4), maps):
+        case.add_event(*map_event(rng, cells, z_bin))
+    for bins in ({4: 24, 8: 16}, {5: 8}, {4: 8, 250: 40}):
+        case.add_event(*histogram_event(rng, bins))
+    case.add_event([], [])
+    case.add_event(*physics_event(rng, 256, 256))
+    return case
+
+
+# Alternate seeds across the phi wrap and peaks at the histogram edges
+def case_wrap_edges():
+    case = Case("wrap_edges", 1020)
+    rng = case.rng
+    maps = []
+    for eta_bin in (5, 0, 15, 9):
+        maps += [{(0, eta_bin): 60}, {(31, eta_bin): 30}, {(0, eta_bin): 60}, {(31, eta_bin): 30}, {(31, eta_bin): 30}]
+        maps += [{(31, eta_bin): 60}, {(0, eta_bin): 30}]
+    maps += [
+        {(0, 6): 40, (31, 6): 40},
+        {(0, 6): 40, (31, 7): 40},
+        {(31, 6): 40, (0, 7): 40},
+        {(31, 0): 40, (0, 1): 40, (0, 14): 24, (31, 15): 24},
+        {(16, 6): 40},
+        {(0, 6): 40, (31, 6): 40, (1, 6): 40, (30, 6): 40},
+    ]
+    for cells in maps:
+        case.add_event(*map_event(rng, cells))
+
+    histograms = [
+        {100: 80, 200: 40},
+        {0: 64},
+        {150: 48, 3: 24},
+        {255: 64},
+        {0: 8},
+        {254: 40, 255: 40},
+        {0: 40, 1: 40},
+        {253: 40, 254: 40, 255: 40},
+        {0: 40, 1: 40, 2: 40},
+        {0: 64, 255: 64},
+        {3: 40, 4: 40},
+        {251: 40, 252: 40},
+        {1: 8},
+        {254: 8},
+        {0: 16, 1: 16, 2: 16, 3: 16, 4: 16},
+        {252: 24, 253: 24, 254: 24, 255: 24},
+        {60: 48},
+        {255: 8},
+    ]
+    for bins in histograms:
+        case.add_event(*histogram_event(rng, bins))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -704,6 +827,10 @@ CASES = {
     "jet_wrap": case_jet_wrap,
     "config": case_config,
     "random": case_random,
+    "empty_events": case_empty_events,
+    "reset_flags_pre": case_reset_flags_pre,
+    "reset_flags_post": case_reset_flags_post,
+    "wrap_edges": case_wrap_edges,
 }
 
 
