@@ -428,6 +428,40 @@ module vertexer_case_tb;
     s_axi_bready = 1'b0;
   endtask
 
+  // read one register, answered OKAY
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    bit address_done;
+    bit response_done;
+    int edges;
+    address_done = 1'b0;
+    response_done = 1'b0;
+    edges = 0;
+    data = 'x;
+    @(negedge clk);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    while (!response_done) begin
+      @(posedge axi_clk);
+      edges++;
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        address_done = 1'b1;
+      if (s_axi_rvalid === 1'b1) begin
+        response_done = 1'b1;
+        data = s_axi_rdata;
+        if (s_axi_rresp !== 2'b00)
+          fail($sformatf("read of %03h answered %b", address, s_axi_rresp));
+      end
+      if (edges > 100) begin
+        fail($sformatf("read of %03h not answered", address));
+        finish_run();
+      end
+      @(negedge clk);
+      s_axi_arvalid = !address_done;
+    end
+    s_axi_rready = 1'b0;
+  endtask
+
   // apply config.hex
   task automatic configure();
     for (int i = 0; i < write_total; i++)
@@ -504,6 +538,7 @@ module vertexer_case_tb;
     int reset_after;
     int reset_again;
     int seed;
+    logic [31:0] status;
     lane_data[0] = '0;
     lane_data[1] = '0;
     foreach (event_end_cycle[i])
@@ -554,6 +589,11 @@ module vertexer_case_tb;
     repeat (600) @(negedge clk);
     if (records_done != record_total || rec_valid !== 1'b0)
       fail("a record beat follows the last record of the case");
+
+    // check STATUS: ready, not busy, records since the core reset
+    axi_read(12'h004, status);
+    if (status !== {16'(record_total), 16'h0001})
+      fail($sformatf("STATUS reads %h after the case, expected %h", status, {16'(record_total), 16'h0001}));
     if (!ready_random)
       $display("FIGURE record_latency_cycles %0d", worst_latency);
     finish_run();
