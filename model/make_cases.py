@@ -687,7 +687,7 @@ def case_random():
     return case
 
 
-# Build the cases of the power release
+# Build empty, reset and wrap events
 
 # Put null lanes and events with no passing track between full events
 def case_empty_events():
@@ -716,7 +716,7 @@ def case_empty_events():
         case.add_event([fail_cuts(rng, item) for item in lane0], [fail_cuts(rng, item) for item in lane1])
         case.add_event(*physics_event(rng, 256, 256))
 
-    # End each event on a null pair after passing tracks
+    # End events on pairs without a passing track
     lane0, lane1 = physics_event(rng, 20, 20)
     case.add_event(lane0 + [0] * 30, lane1)
     lane0, lane1 = physics_event(rng, 8, 3)
