@@ -7,8 +7,13 @@ with a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan added S1 to S3. The later clock-gating change,
 with its unit gates, its loads only for valid tracks and the jet search's
 zero-word skip, was reviewed the same way and gave no finding. No requirement
-was eased. The last column names the testbench run (``+test=NAME``) or flow
-step that covers the finding.
+was eased. The last column names the testbench run (``+test=NAME``, or
+``+case=NAME`` of the case testbench) or flow step that covers the finding.
+
+The power changes of release 1.1 (work that follows the tracks) changed the
+plan again and were reviewed the same way, by a reader who had the
+requirements, the amended plan, the findings above and the released
+documents. That review found R10 to R14.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +84,28 @@ step that covers the finding.
      - medium
      - px and py are summed in 21-bit signed accumulators and clamped only when the record is formed. The model does the same.
      - ``corner_cases`` (case ``saturation``, balanced event) and the model's own test
+   * - R10
+     - A unit on the loop that opens the next event, ending sooner for a sparse event, raises power at 30% occupancy. A peak scan that skips 20 of 64 words shortens each interval by 10 cycles and adds more power than it saves.
+     - high
+     - The peak scan and the association keep their released durations in cycles and skip only reads, writes and clocks. The association runs one cycle per pair of the event and reads only the stored pairs.
+     - Power report windows of ``partial`` and ``workload`` equal, in the record of each layout run. Bench event interval and latencies as released.
+   * - R11
+     - The idle limit bounds how far full load may fall, so savings that are equal at both loads cannot close the gap alone.
+     - high
+     - A budget by unit for all three loads, with full load above idle divided by 0.15 and the trunk savings first.
+     - Specification, section "Power budget", and the release run's three figures
+   * - R12
+     - An event with no passing track stores no pair, so its association never ends and the lanes stop.
+     - high
+     - The pair of the event's later last beat is always stored.
+     - ``+case=empty_events``: forty empty events in a row, lanes of null beats, events whose tracks all fail the cuts, with latency at most 520
+   * - R13
+     - A memory clock gate enabled a cycle ahead loses the first clear write after a core reset, so an old jet-map word stays and a false seed appears.
+     - high
+     - Each memory's gate takes the access of the same cycle and is open through the reset and the clear. The occupancy flags come out of reset set, so the first scan reads and clears every word.
+     - ``+case=reset_flags``: core resets after heavy tracks at phi 0 and in bins 0 to 3, at three points and once again inside the memory clear. Gate-level simulation from random and all-ones starts.
+   * - R14
+     - Skipping map rows without the phi wrap compares row 31 against a stale row 0, and refuses a seed that the model gives. The peak scan has the same hazard at bins 0 and 255.
+     - medium
+     - Rows 0 and 31 are neighbours. A skipped word loads zero into every register it passes, and a word read twice clears its flag only at its last read.
+     - ``+case=wrap_edges``: seeds in rows 31 and 0 in turn, equal seeds across the wrap, peaks at bins 0 and 255 after events with others
