@@ -77,9 +77,8 @@ module vtx_event_ctrl (
 );
 
   // Unit clock
-  // The controller's groups take a clock only while the memories are
-  // cleared, a lane takes a beat or an event is anywhere in the block.
-  // The phase bit alone stays on clk.
+  // The controller's groups take a clock only in a cycle in which one of
+  // them changes. The phase bit and the gap counter stay off this gate.
   logic unit_clock;
   logic unit_enable;
 
@@ -123,10 +122,13 @@ module vtx_event_ctrl (
 
   // free the lanes once the clear is over
   logic ready_clock;
+  logic ready_enable;
+
+  assign ready_enable = rst | clearing | ~core_ready | ~status_core_ready;
 
   vtx_clock_gate u_gate_ready (
     .clk         (unit_clock),
-    .enable      (rst | clearing | ~core_ready | ~status_core_ready),
+    .enable      (ready_enable),
     .test_enable (scan_en),
     .gated_clk   (ready_clock)
   );
@@ -188,9 +190,11 @@ module vtx_event_ctrl (
   assign last_permit_l0 = admit & ~pending_next[0] & ~phase;
   assign last_permit_l1 = admit & ~pending_next[1] & ~phase;
 
-  // The phase runs on every edge, and the rest moves only with a last beat
-  // or while the gap counts.
+  // The phase runs on every edge, the gap only while it counts, and the
+  // rest moves only with a last beat.
   logic admission_clock;
+  logic admission_enable;
+  logic gap_clock;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -201,9 +205,11 @@ module vtx_event_ctrl (
     end
   end
 
+  assign admission_enable = rst | last_taken_l0 | last_taken_l1;
+
   vtx_clock_gate u_gate_admission (
     .clk         (unit_clock),
-    .enable      (rst | last_taken_l0 | last_taken_l1 | (gap != 8'd134)),
+    .enable      (admission_enable),
     .test_enable (scan_en),
     .gated_clk   (admission_clock)
   );
@@ -211,18 +217,32 @@ module vtx_event_ctrl (
   always_ff @(posedge admission_clock) begin
     if (rst) begin
       pending <= '0;
-      gap <= 8'd134;
       port_count <= '0;
     end
     else begin
       pending <= pending_next;
       port_count <= port_count + 3'(event_end);
-      if (event_end) begin
-        gap <= 8'd1;
-      end
-      else if (gap != 8'd134) begin
-        gap <= gap + 8'd1;
-      end
+    end
+  end
+
+  // The gap counts on every edge for 134 cycles after each event, so its
+  // gate sits on clk to keep the unit clock still meanwhile.
+  vtx_clock_gate u_gate_gap (
+    .clk         (clk),
+    .enable      (rst | last_taken_l0 | last_taken_l1 | (gap != 8'd134)),
+    .test_enable (scan_en),
+    .gated_clk   (gap_clock)
+  );
+
+  always_ff @(posedge gap_clock) begin
+    if (rst) begin
+      gap <= 8'd134;
+    end
+    else if (event_end) begin
+      gap <= 8'd1;
+    end
+    else if (gap != 8'd134) begin
+      gap <= gap + 8'd1;
     end
   end
 
@@ -235,6 +255,7 @@ module vtx_event_ctrl (
   logic [4:0]        ahead [2];
   logic [1:0]        taken_now;
   logic [1:0]        taken_next;
+  logic              active;
 
   // Beats that a lane takes after its own last belong to the next event.
   // They count fully against the lane, while the beats of the current event
@@ -284,12 +305,20 @@ module vtx_event_ctrl (
   assign lead_permit_l0 = (ahead[0] + 5'(port_ready_l0)) <= 5'd7;
   assign lead_permit_l1 = (ahead[1] + 5'(port_ready_l1)) <= 5'd7;
 
-  // Every change of the lead comes with a beat taken.
+  // The lead changes only while the lanes take beats out of step and it
+  // is off its limit, at an event's end, or with a beat of the next event.
   logic beat_clock;
+  logic lead_enable;
+  logic lead_up;
+  logic lead_down;
+
+  assign lead_up = taken_now[0] & ~taken_now[1] & (lead != 6'sd15);
+  assign lead_down = taken_now[1] & ~taken_now[0] & (lead != -6'sd15);
+  assign lead_enable = rst | event_end | lead_up | lead_down | (|taken_next) | (~active & (|taken_now));
 
   vtx_clock_gate u_gate_lead (
     .clk         (unit_clock),
-    .enable      (rst | beat_taken_l0 | beat_taken_l1),
+    .enable      (lead_enable),
     .test_enable (scan_en),
     .gated_clk   (beat_clock)
   );
@@ -326,10 +355,13 @@ module vtx_event_ctrl (
   assign store_open = open_go;
 
   logic in_clock;
+  logic in_enable;
+
+  assign in_enable = rst | in_detect | open_go;
 
   vtx_clock_gate u_gate_in (
     .clk         (unit_clock),
-    .enable      (rst | in_flag | in_detect),
+    .enable      (in_enable),
     .test_enable (scan_en),
     .gated_clk   (in_clock)
   );
@@ -364,11 +396,16 @@ module vtx_event_ctrl (
   assign peak_ready = peak_pending | peak_done;
   assign peak_sat_now = peak_done ? (hist_sat_l0[peak_sel] | hist_sat_l1[peak_sel]) : peak_sat;
 
+  // The scan's flags change only as it starts or ends and as the
+  // association takes its vertices.
   logic peak_clock;
+  logic peak_enable;
+
+  assign peak_enable = rst | peak_go | peak_start | peak_done | assoc_go | (|hist_sat_clear_l0);
 
   vtx_clock_gate u_gate_peak (
     .clk         (unit_clock),
-    .enable      (rst | peak_busy | peak_pending | peak_start | peak_go | (|hist_sat_clear_l0)),
+    .enable      (peak_enable),
     .test_enable (scan_en),
     .gated_clk   (peak_clock)
   );
@@ -423,11 +460,16 @@ module vtx_event_ctrl (
   assign assoc_go = ~assoc_busy & peak_ready & (assoc_lead <= 3'd1) & ~bank_full[assoc_count[0]];
   assign drain_ready = assoc_drain & jet_idle_l0 & jet_idle_l1;
 
+  // The association's flags change only as it starts, ends or drains, and
+  // the banks as they load or a record is formed.
   logic assoc_clock;
+  logic assoc_enable;
+
+  assign assoc_enable = rst | assoc_go | assoc_start | assoc_done | drain_ready | (|bank_load) | form_go;
 
   vtx_clock_gate u_gate_assoc (
     .clk         (unit_clock),
-    .enable      (rst | assoc_busy | assoc_start | (|bank_load) | assoc_go | form_go),
+    .enable      (assoc_enable),
     .test_enable (scan_en),
     .gated_clk   (assoc_clock)
   );
@@ -490,11 +532,16 @@ module vtx_event_ctrl (
   assign search_go = ~search_busy & ~seed_pending & ((written_count + 3'(drain_ready)) != search_count);
   assign seed_ready = seed_pending | search_done;
 
+  // The search's flags change only as it starts or ends and as the record
+  // takes its seeds.
   logic search_clock;
+  logic search_enable;
+
+  assign search_enable = rst | search_go | search_start | search_done | form_go | (|jet_sat_clear_l0);
 
   vtx_clock_gate u_gate_search (
     .clk         (unit_clock),
-    .enable      (rst | search_busy | seed_pending | search_start | search_go | (|jet_sat_clear_l0)),
+    .enable      (search_enable),
     .test_enable (scan_en),
     .gated_clk   (search_clock)
   );
@@ -541,10 +588,13 @@ module vtx_event_ctrl (
   assign form_jet_sat = search_sat;
 
   logic form_clock;
+  logic form_enable;
+
+  assign form_enable = rst | form | form_go;
 
   vtx_clock_gate u_gate_form (
     .clk         (unit_clock),
-    .enable      (rst | form | form_go),
+    .enable      (form_enable),
     .test_enable (scan_en),
     .gated_clk   (form_clock)
   );
@@ -561,14 +611,17 @@ module vtx_event_ctrl (
   end
 
   // Status
-  logic        active;
   logic        next_active;
   logic [15:0] sent_count;
   logic        sent_clock;
+  logic        sent_enable;
   logic        busy_next;
   logic        busy_last;
+  logic        status_enable;
 
   // A beat that a lane takes after its own last belongs to the next event.
+  assign sent_enable = rst | record_sent;
+
   always_ff @(posedge beat_clock) begin
     if (rst) begin
       active <= 1'b0;
@@ -586,7 +639,7 @@ module vtx_event_ctrl (
 
   vtx_clock_gate u_gate_sent (
     .clk         (unit_clock),
-    .enable      (rst | record_sent),
+    .enable      (sent_enable),
     .test_enable (scan_en),
     .gated_clk   (sent_clock)
   );
@@ -603,11 +656,8 @@ module vtx_event_ctrl (
   assign busy_next = active | next_active | (port_count != sent_count[2:0]);
   assign status_record_count = sent_count;
 
-  assign unit_enable = rst | clearing | ~status_core_ready | beat_taken_l0 | beat_taken_l1
-                     | busy_next | busy_last | status_busy | (gap != 8'd134) | in_flag
-                     | peak_busy | peak_pending | peak_start | (|hist_sat_clear_l0)
-                     | assoc_busy | assoc_start | (|bank_load)
-                     | search_busy | seed_pending | search_start | (|jet_sat_clear_l0) | form;
+  assign unit_enable = ready_enable | admission_enable | lead_enable | in_enable | peak_enable | peak_done
+                     | assoc_enable | search_enable | form_enable | sent_enable | status_enable;
 
   // The register file samples on every second edge, so busy falls only
   // after two idle cycles and never shows a one-cycle gap.
@@ -622,9 +672,12 @@ module vtx_event_ctrl (
 
   logic status_clock;
 
+  // clock the busy flags only when one of them changes
+  assign status_enable = rst | (busy_next ^ busy_last) | (busy_last ^ status_busy);
+
   vtx_clock_gate u_gate_status (
     .clk         (unit_clock),
-    .enable      (rst | busy_next | busy_last | status_busy),
+    .enable      (status_enable),
     .test_enable (scan_en),
     .gated_clk   (status_clock)
   );
