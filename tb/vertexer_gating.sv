@@ -47,34 +47,139 @@ module vtx_gated_rule #(
   end
 endmodule
 
+// A gated clock runs only in cycles in which a register behind it changes
+module vtx_gated_change #(
+  parameter string NAME = "clock",
+  parameter int WIDTH = 1
+) (
+  input logic clk,
+  input logic rst,
+  input logic gated_clk,
+  input logic [WIDTH-1:0] state
+);
+  int edges = 0;
+  logic [WIDTH-1:0] state_before;
+  bit reset_before = 1'b1;
+  bit armed = 1'b0;
+
+  always @(posedge gated_clk)
+    edges++;
+
+  always @(negedge clk) begin
+    if (armed && edges > 0 && !reset_before && state === state_before)
+      vtx_gating_report::fail($sformatf("%m: %s ran and no register behind it changed", NAME));
+    edges = 0;
+    state_before = state;
+    reset_before = rst !== 1'b0;
+
+    // judge nothing before the reset has acted
+    if (rst === 1'b1)
+      armed = 1'b1;
+  end
+endmodule
+
 // Event controller groups
 module vtx_event_ctrl_gating (
   input logic clk,
   input logic rst,
+  input logic unit_clock,
   input logic beat_clock,
-  input logic beat_taken_l0,
-  input logic beat_taken_l1,
+  input logic event_end,
+  input logic [1:0] taken_now,
+  input logic [1:0] taken_next,
+  input logic active,
+  input logic signed [5:0] lead,
+  input logic gap_clock,
+  input logic last_taken_l0,
+  input logic last_taken_l1,
+  input logic [7:0] gap,
   input logic peak_clock,
-  input logic peak_busy,
-  input logic peak_pending,
   input logic peak_go,
   input logic peak_start,
-  input logic [1:0] hist_sat_clear_l0
+  input logic peak_done,
+  input logic [1:0] hist_sat_clear_l0,
+  input logic assoc_clock,
+  input logic assoc_go,
+  input logic assoc_start,
+  input logic assoc_done,
+  input logic drain_ready,
+  input logic [1:0] bank_load,
+  input logic form_go,
+  input logic search_clock,
+  input logic search_go,
+  input logic search_start,
+  input logic search_done,
+  input logic [1:0] jet_sat_clear_l0,
+  input logic status_clock,
+  input logic busy_next,
+  input logic busy_last,
+  input logic status_busy,
+  input logic [255:0] unit_state
 );
-  // lead and next-event beats change only with a beat taken
+
+  // lead and next-event beats change only with lanes out of step, an event's end or a first beat
   vtx_gated_rule #(.NAME("lead clock")) u_lead (
     .clk       (clk),
     .rst       (rst),
     .gated_clk (beat_clock),
-    .allowed   (rst | beat_taken_l0 | beat_taken_l1)
+    .allowed   (rst | event_end | (taken_now[0] ^ taken_now[1]) | (|taken_next) | (~active & (|taken_now)))
   );
 
-  // peak scan group only while the scan is pending, busy, starting, or just started or ended
+  // a lead at its limit takes no clock while the lane ahead runs on alone
+  vtx_gated_rule #(.NAME("lead clock at the limit")) u_lead_limit (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (beat_clock),
+    .allowed   (rst | event_end | (|taken_next) | ~active
+                | ~((taken_now == 2'b01 && lead == 6'sd15) || (taken_now == 2'b10 && lead == -6'sd15)))
+  );
+
+  // the gap counts only after a last beat, up to 134
+  vtx_gated_rule #(.NAME("gap clock")) u_gap (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (gap_clock),
+    .allowed   (rst | last_taken_l0 | last_taken_l1 | (gap != 8'd134))
+  );
+
+  // peak scan group only as the scan starts or ends, or its vertices are taken
   vtx_gated_rule #(.NAME("peak scan group clock")) u_peak (
     .clk       (clk),
     .rst       (rst),
     .gated_clk (peak_clock),
-    .allowed   (rst | peak_busy | peak_pending | peak_go | peak_start | (|hist_sat_clear_l0))
+    .allowed   (rst | peak_go | peak_start | peak_done | assoc_go | (|hist_sat_clear_l0))
+  );
+
+  // association group only as it starts, ends or drains, or a bank loads or empties
+  vtx_gated_rule #(.NAME("association group clock")) u_assoc (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (assoc_clock),
+    .allowed   (rst | assoc_go | assoc_start | assoc_done | drain_ready | (|bank_load) | form_go)
+  );
+
+  // jet search group only as the search starts or ends, or a record takes its seeds
+  vtx_gated_rule #(.NAME("jet search group clock")) u_search (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (search_clock),
+    .allowed   (rst | search_go | search_start | search_done | form_go | (|jet_sat_clear_l0))
+  );
+
+  // busy flags only when one of them changes
+  vtx_gated_rule #(.NAME("status clock")) u_status (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (status_clock),
+    .allowed   (rst | (busy_next != busy_last) | (busy_last != status_busy))
+  );
+
+  // the unit clock never runs for nothing
+  vtx_gated_change #(.NAME("event controller unit clock"), .WIDTH(256)) u_unit (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (unit_clock),
+    .state     (unit_state)
   );
 endmodule
 
@@ -213,7 +318,17 @@ module vertexer_gating (
 
 endmodule
 
-bind vtx_event_ctrl vtx_event_ctrl_gating u_gating (.*);
+bind vtx_event_ctrl vtx_event_ctrl_gating u_gating (
+  .*,
+  .unit_state ({clearing, clear_count, core_ready, lane_enable_l0, lane_enable_l1, status_core_ready,
+                  pending, port_count, lead, next_beats[0], next_beats[1], active, next_active,
+                  in_flag, in_count, hist_sel_l0, hist_sel_l1, store_wr_sel,
+                  peak_busy, peak_pending, peak_count, peak_start, peak_sel, hist_sat_clear_l0, hist_sat_clear_l1, peak_sat,
+                  assoc_busy, assoc_drain, assoc_count, assoc_done_count, written_count, assoc_start, assoc_sel,
+                  store_rd_sel, jet_sel_l0, jet_sel_l1, bank_load, bank_full, cand_vtx_count, cand_vtx_bins, cand_hist_sat,
+                  search_busy, seed_pending, search_count, search_done_count, search_start, search_sel,
+                  jet_sat_clear_l0, jet_sat_clear_l1, search_sat, form, form_count, sent_count, status_busy, busy_last})
+);
 bind vtx_lane_in vtx_lane_in_gating u_gating (.*);
 bind vtx_axi_regs vtx_axi_regs_gating u_gating (.*);
 bind vtx_sram_1p_256x128 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (en));
