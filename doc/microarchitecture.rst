@@ -538,12 +538,13 @@ from the lanes' registers.
      - A bank load, ``form``, a full record register, a beat on the port or ``record_sent``
      - Nothing
    * - ``vtx_event_ctrl``
-     - ``clearing``, a ready flag still 0, a beat taken on either lane, an event anywhere in the block (``busy_next`` and the status flags), ``gap`` below 134, or any start, busy or pending flag of the steps behind the lanes
-     - The phase bit, which the admission of last beats needs to alternate on every edge
+     - The enable of any of its register groups (table below)
+     - The phase bit, which the admission of last beats needs to alternate on every edge, and ``gap`` behind its own gate
 
-The event controller's enable is wider than any of its groups needs, and
-its register groups sit behind fine gates of their own that open only when
-the group can change:
+The event controller's unit gate opens only in a cycle in which one of its
+register groups can change. Each group sits behind a fine gate of its own
+that opens only then, so the controller takes no clock while an event merely
+waits or a unit behind it is busy:
 
 .. list-table:: Event controller gates
    :header-rows: 1
@@ -553,25 +554,30 @@ the group can change:
      - Enable besides ``rst``
    * - ``core_ready``, ``lane_enable_l*``, ``status_core_ready``
      - ``clearing``, or either ready flag still 0
-   * - ``pending``, ``gap``, ``port_count``
+   * - ``pending``, ``port_count``
+     - A last beat taken on either lane
+   * - ``gap`` (gate on ``clk``)
      - A last beat taken on either lane, or ``gap`` below 134
    * - Lead, beats of the next event, ``active``, ``next_active``
-     - A beat taken on either lane
+     - Beats taken out of step while the lead is off its limit of 15, a beat of the next event, the first beat of an event, or ``event_end``
    * - ``in_flag``, ``in_count``, the fill and store selects
-     - ``in_flag`` or ``in_detect``
+     - ``in_detect`` or ``open_go``
    * - Peak scan start, count, select and flag clears
-     - The scan is busy or pending, starts, or has just started or ended
+     - ``peak_go``, ``peak_start``, the scan's ``done``, ``assoc_go``, or a flag clear
    * - Association start, counts, selects and record banks
-     - The association is busy, starts or has just started or ended, or a record is formed
+     - ``assoc_go``, ``assoc_start``, the association's ``done``, the end of its drain, a bank load, or ``form_go``
    * - Jet search start, counts, select and flag clears
-     - The search is busy or its seeds wait, it starts, or has just started
+     - ``search_go``, ``search_start``, the search's ``done``, ``form_go``, or a flag clear
    * - ``form``, ``form_count``
      - ``form`` or ``form_go``
    * - ``status_busy`` and its delayed copy
-     - Either of them, or ``busy_next``
+     - ``busy_next`` differs from the delayed copy, or the delayed copy from ``status_busy``
 
-These enables are decoded from the controller's registers and the lanes'
-taken beats in the same cycle, as the fine gates elsewhere are. The
+These enables are decoded from the controller's registers, the units'
+``done`` registers and the lanes' taken beats in the same cycle, as the fine
+gates elsewhere are. The gap counts on every edge for 134 cycles after each
+event, so its gate hangs on ``clk`` to keep the unit clock still in that
+time. The
 register file's address and data registers load only in a cycle in which
 their channel is ready and its valid is 1.
 
