@@ -226,7 +226,12 @@ module vtx_event_ctrl (
   end
 
   // The gap counts on every edge for 134 cycles after each event, so its
-  // gate sits on clk to keep the unit clock still meanwhile.
+  // gate sits on clk to keep the unit clock still meanwhile. Its upper
+  // bits take a clock only as the lower two wrap.
+  logic [1:0] gap_low;
+  logic [5:0] gap_high;
+  logic       gap_high_clock;
+
   vtx_clock_gate u_gate_gap (
     .clk         (clk),
     .enable      (rst | last_taken_l0 | last_taken_l1 | (gap != 8'd134)),
@@ -236,15 +241,36 @@ module vtx_event_ctrl (
 
   always_ff @(posedge gap_clock) begin
     if (rst) begin
-      gap <= 8'd134;
+      gap_low <= 2'd2;
     end
     else if (event_end) begin
-      gap <= 8'd1;
+      gap_low <= 2'd1;
     end
     else if (gap != 8'd134) begin
-      gap <= gap + 8'd1;
+      gap_low <= gap_low + 2'd1;
     end
   end
+
+  vtx_clock_gate u_gate_gap_high (
+    .clk         (gap_clock),
+    .enable      (rst | event_end | (gap_low == 2'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (gap_high_clock)
+  );
+
+  always_ff @(posedge gap_high_clock) begin
+    if (rst) begin
+      gap_high <= 6'd33;
+    end
+    else if (event_end) begin
+      gap_high <= '0;
+    end
+    else begin
+      gap_high <= gap_high + 6'd1;
+    end
+  end
+
+  assign gap = {gap_high, gap_low};
 
   // Lead of one lane over the other at the port
   logic signed [5:0] lead;
