@@ -93,6 +93,7 @@ module vtx_event_ctrl_gating (
   input logic last_taken_l0,
   input logic last_taken_l1,
   input logic [7:0] gap,
+  input logic gap_high_clock,
   input logic peak_clock,
   input logic peak_go,
   input logic peak_start,
@@ -140,6 +141,14 @@ module vtx_event_ctrl_gating (
     .rst       (rst),
     .gated_clk (gap_clock),
     .allowed   (rst | last_taken_l0 | last_taken_l1 | (gap != 8'd134))
+  );
+
+  // the gap's upper bits only as the lower two wrap, or at an event's end
+  vtx_gated_rule #(.NAME("gap upper clock")) u_gap_high (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (gap_high_clock),
+    .allowed   (rst | event_end | (gap[1:0] == 2'd3))
   );
 
   // peak scan group only as the scan starts or ends, or its vertices are taken
