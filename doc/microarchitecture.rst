@@ -577,7 +577,8 @@ These enables are decoded from the controller's registers, the units'
 ``done`` registers and the lanes' taken beats in the same cycle, as the fine
 gates elsewhere are. The gap counts on every edge for 134 cycles after each
 event, so its gate hangs on ``clk`` to keep the unit clock still in that
-time. The
+time. Its upper six bits stand behind a second gate that opens only as the
+lower two wrap or an event ends. The
 register file's address and data registers load only in a cycle in which
 their channel is ready and its valid is 1.
 
