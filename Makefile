@@ -99,7 +99,9 @@ sim:
 	@echo "sim: +test=$(TEST) in four states"
 	$(SIM) $(SIM_FILES) --top vertexer_tb +test=$(TEST)
 
-# Simulation of one case of the case testbench in four states, passed on its last line
+# Simulation of one case of the case testbench in four states. The gating
+# checks may print their totals after the bench's verdict, so the verdict is
+# looked for anywhere in the log.
 CASE ?= wrap_edges
 CASE_ARGS ?=
 CASE_SIM_FILES = sim/macros/*.v sim/cells/*.v $(RTL_FILES) tb/vertexer_case_tb.sv tb/vertexer_gating.sv
@@ -110,7 +112,7 @@ sim-case:
 	@echo "sim-case: +case=$(CASE) $(CASE_ARGS) in four states"
 	@mkdir -p $(dir $(CASE_LOG))
 	$(SIM) $(CASE_SIM_FILES) --top vertexer_case_tb +case=$(CASE) $(CASE_ARGS) 2>&1 | tee $(CASE_LOG)
-	@tail -n 1 $(CASE_LOG) | grep -qx "BENCH PASS"
+	@grep -qx "BENCH PASS" $(CASE_LOG) && ! grep -q "^BENCH FAIL\|^ERROR" $(CASE_LOG)
 
 # Self-test of the reference model
 model-test:
