@@ -91,8 +91,11 @@ Stored field
    * - 63:47
      - zero
 
-Word *i* of a track buffer holds track *i* of lane 0 in bits 63:0 and of lane
-1 in bits 127:64.
+A word of a track buffer holds one pair of beats, the beat of lane 0 in bits
+63:0 and the beat of lane 1 with the same arrival index in bits 127:64. A
+pair is stored only when either half passed the cuts, or when it holds the
+later of the two lanes' last beats, so every event keeps at least one word.
+The stored pairs keep their arrival order from address 0.
 
 Memory words
 ^^^^^^^^^^^^
@@ -201,9 +204,12 @@ format) and ``seed_sat`` (held, a seed's pT was clamped).
    * - ``start``
      - in
      - Pulse. The inputs below hold until ``done``
-   * - ``word_count[8:0]``
+   * - ``pair_count[8:0]``
      - in
-     - Number of track pairs of the event, 1 to 256
+     - Number of beat pairs of the event, 1 to 256, which sets the duration
+   * - ``stored_count[8:0]``
+     - in
+     - Number of stored words of the event, 1 to ``pair_count``, which are read
    * - ``vtx_count[2:0]``, ``vtx_bins[31:0]``
      - in
      - From the peak scan
@@ -308,9 +314,9 @@ each lane with the suffix ``_l0`` or ``_l1``, and serves the association's
    * - ``rd_sel``
      - in
      - Copy that the association reads
-   * - ``word_count[8:0]``
+   * - ``pair_count[8:0]``, ``stored_count[8:0]``
      - out
-     - Words of the event held in copy ``rd_sel``
+     - Beat pairs and stored words of the event held in copy ``rd_sel``
 
 ``vtx_record`` drives the record port of the interface description
 (``rec_valid``, ``rec_last``, ``rec_data[127:0]``, ``rec_ready``).
@@ -528,9 +534,12 @@ from the lanes' registers.
    * - ``vtx_track_store``
      - ``field_valid`` of either lane, a field in a skew buffer, a word in flight, or an ended event that waits for its open
      - The lane skew at issue, behind its own gate on ``issue_l*`` and ``open``
-   * - ``vtx_peak_scan``, ``vtx_assoc``, ``vtx_jet_search``
+   * - ``vtx_peak_scan``, ``vtx_jet_search``
      - ``start``, or a valid in any stage of the pipeline
      - Nothing but ``unit_busy``
+   * - ``vtx_assoc``
+     - ``start``, a stored word still to be read, or a valid in any stage of the pipeline
+     - ``unit_busy``, and the address, the end count and ``done`` behind ``u_gate_pace``
    * - ``vtx_axi_regs`` (``u_gate_table``, on ``axi_clk``)
      - ``write_now``
      - The AXI channel registers
@@ -540,6 +549,13 @@ from the lanes' registers.
    * - ``vtx_event_ctrl``
      - The enable of any of its register groups (table below)
      - The phase bit, which the admission of last beats needs to alternate on every edge, and ``gap`` behind its own gate
+
+The association takes one cycle for each beat pair of the event, stored or
+not, because a sparse event must not open the next event sooner. Its address steps through ``pair_count`` slots
+behind ``u_gate_pace``, which runs from ``start`` until ``done``, and
+``done`` follows the last slot by 7 cycles. Reads are issued for the first
+``stored_count`` slots only, and the datapath's unit gate closes once the
+last stored word has left the pipeline.
 
 The event controller's unit gate opens only in a cycle in which one of its
 register groups can change. Each group sits behind a fine gate of its own

@@ -339,7 +339,8 @@ module vertexer #(
   logic         tb_rd_en;
   logic [7:0]   tb_rd_addr;
   logic [127:0] tb_rd_data;
-  logic [8:0]   word_count;
+  logic [8:0]   pair_count;
+  logic [8:0]   stored_count;
 
   vtx_track_store u_track_store (
     .clk            (clk),
@@ -361,7 +362,8 @@ module vertexer #(
     .wr_sel         (store_wr_sel),
     .store_done     (store_done),
     .rd_sel         (store_rd_sel),
-    .word_count     (word_count),
+    .pair_count     (pair_count),
+    .stored_count   (stored_count),
     .tb_rd_en       (tb_rd_en),
     .tb_rd_addr     (tb_rd_addr),
     .tb_rd_data     (tb_rd_data)
@@ -386,7 +388,8 @@ module vertexer #(
     .rst          (rst),
     .scan_en      (scan_en),
     .start        (assoc_start),
-    .word_count   (word_count),
+    .pair_count   (pair_count),
+    .stored_count (stored_count),
     .vtx_count    (cand_vtx_count),
     .vtx_bins     (cand_vtx_bins),
     .tb_rd_en     (tb_rd_en),

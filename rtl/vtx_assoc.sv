@@ -7,7 +7,8 @@ module vtx_assoc #(
   input  logic         scan_en,
 
   input  logic         start,
-  input  logic [8:0]   word_count,
+  input  logic [8:0]   pair_count,
+  input  logic [8:0]   stored_count,
   input  logic [2:0]   vtx_count,
   input  logic [31:0]  vtx_bins,
 
@@ -35,7 +36,8 @@ module vtx_assoc #(
   localparam int NV = NUM_VERTICES;
 
   // Unit clock
-  // The association runs from its start until its last sums are taken.
+  // The datapath runs from the start until the last stored word has left
+  // the pipeline.
   logic unit_clock;
   logic unit_busy;
 
@@ -72,54 +74,93 @@ module vtx_assoc #(
     end
   end
 
-  // Read of the track buffer
-  logic       reading;
+  // Pace of the event
+  // The association takes one cycle for each pair of the event, stored or
+  // not, so that a sparse event does not open the next one sooner. Only the
+  // address, the end count and done run on this clock after the stored
+  // words are read.
+  logic       pace_clock;
+  logic       pacing;
   logic [7:0] read_addr;
-  logic       read_last;
+  logic       pace_last;
+  logic [2:0] tail;
+  logic [2:0] tail_next;
+
+  vtx_clock_gate u_gate_pace (
+    .clk         (clk),
+    .enable      (rst | start | pacing | (tail != 3'd0) | done),
+    .test_enable (scan_en),
+    .gated_clk   (pace_clock)
+  );
+
+  assign pace_last = start ? (pair_count == 9'd1) : ({1'b0, read_addr} + 9'd1 == pair_count);
+
+  // step the address until the event's last pair
+  always_ff @(posedge pace_clock) begin
+    if (rst || ((start || pacing) && pace_last)) begin
+      pacing <= 1'b0;
+      read_addr <= '0;
+    end
+    else if (start || pacing) begin
+      pacing <= 1'b1;
+      read_addr <= read_addr + 8'd1;
+    end
+  end
+
+  // count the pipeline depth behind the last pair
+  always_comb begin
+    tail_next = '0;
+    if ((start || pacing) && pace_last) begin
+      tail_next = 3'd1;
+    end
+    else if (tail != 3'd0 && tail != 3'd6) begin
+      tail_next = tail + 3'd1;
+    end
+  end
+
+  // signal the last sums
+  always_ff @(posedge pace_clock) begin
+    if (rst) begin
+      tail <= '0;
+      done <= 1'b0;
+    end
+    else begin
+      tail <= tail_next;
+      done <= tail == 3'd6;
+    end
+  end
+
+  // Read of the track buffer
+  logic       fetching;
+  logic       fetch_last;
   logic       read_valid;
-  logic       issue_last;
-  logic       address_clock;
 
   // The first read leaves in the cycle of start, which saves a cycle of the
   // association budget. The enable is one gate from the start register.
-  assign tb_rd_en = start | reading;
+  assign tb_rd_en = start | fetching;
   assign tb_rd_addr = read_addr;
-  assign issue_last = start ? (word_count == 9'd1) : ({1'b0, read_addr} + 9'd1 == word_count);
+  assign fetch_last = start ? (stored_count == 9'd1) : ({1'b0, read_addr} + 9'd1 == stored_count);
 
-  vtx_clock_gate u_gate_address (
-    .clk         (unit_clock),
-    .enable      (rst | tb_rd_en),
-    .test_enable (scan_en),
-    .gated_clk   (address_clock)
-  );
-
-  // step the address until the last word
-  always_ff @(posedge address_clock) begin
-    if (rst || issue_last) begin
-      reading <= 1'b0;
-      read_addr <= '0;
+  // read the stored words only
+  always_ff @(posedge pace_clock) begin
+    if (rst) begin
+      fetching <= 1'b0;
     end
     else begin
-      reading <= 1'b1;
-      read_addr <= read_addr + 8'd1;
+      fetching <= tb_rd_en & ~fetch_last;
     end
   end
 
   // Pipeline control, one gate per stage
   logic       field_valid;
-  logic       field_last;
   logic [1:0] field_pass;
   logic       match_valid;
-  logic       match_last;
   logic [1:0] match_any;
   logic       operand_valid;
-  logic       operand_last;
   logic [1:0] operand_any;
   logic       product_valid;
-  logic       product_last;
   logic [1:0] product_any;
   logic       component_valid;
-  logic       component_last;
   logic       component_any [NV];
   logic       match_vertex [2][NV];
   logic       operand_vertex [2][NV];
@@ -175,11 +216,9 @@ module vtx_assoc #(
   always_ff @(posedge control_clock[0]) begin
     if (rst) begin
       read_valid <= 1'b0;
-      read_last <= 1'b0;
     end
     else begin
       read_valid <= tb_rd_en;
-      read_last <= tb_rd_en & issue_last;
     end
   end
 
@@ -187,12 +226,10 @@ module vtx_assoc #(
   always_ff @(posedge control_clock[1]) begin
     if (rst) begin
       field_valid <= 1'b0;
-      field_last <= 1'b0;
       field_pass <= '0;
     end
     else begin
       field_valid <= read_valid;
-      field_last <= read_last;
       field_pass[0] <= read_valid & tb_rd_data[0];
       field_pass[1] <= read_valid & tb_rd_data[64];
     end
@@ -202,7 +239,6 @@ module vtx_assoc #(
   always_ff @(posedge control_clock[2]) begin
     if (rst) begin
       match_valid <= 1'b0;
-      match_last <= 1'b0;
       match_any <= '0;
       for (int lane = 0; lane < 2; lane++) begin
         for (int v = 0; v < NV; v++) begin
@@ -212,7 +248,6 @@ module vtx_assoc #(
     end
     else begin
       match_valid <= field_valid;
-      match_last <= field_last;
       match_any <= hit_any;
       match_vertex <= hit_vertex;
     end
@@ -222,7 +257,6 @@ module vtx_assoc #(
   always_ff @(posedge control_clock[3]) begin
     if (rst) begin
       operand_valid <= 1'b0;
-      operand_last <= 1'b0;
       operand_any <= '0;
       jf_valid_l0 <= 1'b0;
       jf_valid_l1 <= 1'b0;
@@ -234,7 +268,6 @@ module vtx_assoc #(
     end
     else begin
       operand_valid <= match_valid;
-      operand_last <= match_last;
       operand_any <= match_any;
       jf_valid_l0 <= match_vertex[0][0];
       jf_valid_l1 <= match_vertex[1][0];
@@ -246,7 +279,6 @@ module vtx_assoc #(
   always_ff @(posedge control_clock[4]) begin
     if (rst) begin
       product_valid <= 1'b0;
-      product_last <= 1'b0;
       product_any <= '0;
       for (int lane = 0; lane < 2; lane++) begin
         for (int v = 0; v < NV; v++) begin
@@ -256,7 +288,6 @@ module vtx_assoc #(
     end
     else begin
       product_valid <= operand_valid;
-      product_last <= operand_last;
       product_any <= operand_any;
       product_vertex <= operand_vertex;
     end
@@ -266,7 +297,6 @@ module vtx_assoc #(
   always_ff @(posedge control_clock[5]) begin
     if (rst) begin
       component_valid <= 1'b0;
-      component_last <= 1'b0;
       for (int v = 0; v < NV; v++) begin
         component_any[v] <= 1'b0;
         component_vertex[0][v] <= 1'b0;
@@ -275,7 +305,6 @@ module vtx_assoc #(
     end
     else begin
       component_valid <= product_valid;
-      component_last <= product_last;
       for (int v = 0; v < NV; v++) begin
         component_any[v] <= product_vertex[0][v] | product_vertex[1][v];
       end
@@ -288,18 +317,8 @@ module vtx_assoc #(
     if (rst) begin
       unit_busy <= 1'b0;
     end else begin
-      unit_busy <= start | reading | read_valid | field_valid | match_valid | operand_valid | product_valid
+      unit_busy <= start | fetching | read_valid | field_valid | match_valid | operand_valid | product_valid
                  | component_valid;
-    end
-  end
-
-  // signal the last sums
-  always_ff @(posedge unit_clock) begin
-    if (rst) begin
-      done <= 1'b0;
-    end
-    else begin
-      done <= component_valid & component_last;
     end
   end
 

@@ -28,7 +28,8 @@ module vtx_track_store (
   output logic         store_done,
 
   input  logic         rd_sel,
-  output logic [8:0]   word_count,
+  output logic [8:0]   pair_count,
+  output logic [8:0]   stored_count,
   input  logic         tb_rd_en,
   input  logic [7:0]   tb_rd_addr,
   output logic [127:0] tb_rd_data
@@ -94,6 +95,10 @@ module vtx_track_store (
   logic [1:0]  have;
   logic [1:0]  pop;
   logic        write;
+  logic [1:0]  half_valid;
+  logic [1:0]  ending;
+  logic        final_pair;
+  logic        store;
 
   assign field_valid = {field_valid_l1, field_valid_l0};
   assign field_in[0] = {field_last_l0, field_l0[46:0]};
@@ -103,6 +108,13 @@ module vtx_track_store (
   assign have = {(fill[1] != 4'd0) | ended[1], (fill[0] != 4'd0) | ended[0]};
   assign write = &have & ~&ended;
   assign pop = {2{write}} & ~ended;
+
+  // Store a pair only when a half passed the cuts, or when the pair ends the
+  // event, so that every event keeps at least one word for its association.
+  assign half_valid = {~ended[1] & fifo_head[1][0], ~ended[0] & fifo_head[0][0]};
+  assign ending = ended | (pop & {fifo_head[1][47], fifo_head[0][47]});
+  assign final_pair = write & (&ending);
+  assign store = write & ((|half_valid) | final_pair);
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic entry_clock [8];
@@ -160,11 +172,14 @@ module vtx_track_store (
   // Word writer
   logic [127:0] word;
   logic [7:0]   word_addr;
-  logic [8:0]   word_index;
+  logic [8:0]   pair_index;
+  logic [8:0]   stored_index;
   logic         word_valid;
   logic         word_clock;
-  logic         index_clock;
-  logic [8:0]   copy_count [2];
+  logic         pair_clock;
+  logic         stored_clock;
+  logic [8:0]   copy_pairs [2];
+  logic [8:0]   copy_stored [2];
   logic         copy_clock [2];
 
   logic [1:0]   half_clock;
@@ -173,16 +188,15 @@ module vtx_track_store (
 
   vtx_clock_gate u_gate_word (
     .clk         (unit_clock),
-    .enable      (write),
+    .enable      (store),
     .test_enable (scan_en),
     .gated_clk   (word_clock)
   );
 
   // register the word so that the macro pins see flops
   always_ff @(posedge word_clock) begin
-    word_track_valid[0] <= ~ended[0] & fifo_head[0][0];
-    word_track_valid[1] <= ~ended[1] & fifo_head[1][0];
-    word_addr <= word_index[7:0];
+    word_track_valid <= half_valid;
+    word_addr <= stored_index[7:0];
   end
 
   // An invalid half is written with its valid bit clear and the fields of
@@ -192,7 +206,7 @@ module vtx_track_store (
 
     vtx_clock_gate u_gate_half (
       .clk         (unit_clock),
-      .enable      (write & ~ended[lane] & fifo_head[lane][0]),
+      .enable      (write & half_valid[lane]),
       .test_enable (scan_en),
       .gated_clk   (half_clock[lane])
     );
@@ -206,20 +220,37 @@ module vtx_track_store (
 
   assign word = {17'd0, word_fields[1], word_track_valid[1], 17'd0, word_fields[0], word_track_valid[0]};
 
-  vtx_clock_gate u_gate_index (
+  vtx_clock_gate u_gate_pair (
     .clk         (unit_clock),
     .enable      (rst | write | open),
     .test_enable (scan_en),
-    .gated_clk   (index_clock)
+    .gated_clk   (pair_clock)
   );
 
-  // count the words of the event
-  always_ff @(posedge index_clock) begin
+  // count the pairs of the event
+  always_ff @(posedge pair_clock) begin
     if (rst || open) begin
-      word_index <= '0;
+      pair_index <= '0;
     end
     else begin
-      word_index <= word_index + 9'd1;
+      pair_index <= pair_index + 9'd1;
+    end
+  end
+
+  vtx_clock_gate u_gate_stored (
+    .clk         (unit_clock),
+    .enable      (rst | store | open),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clock)
+  );
+
+  // count the stored words of the event
+  always_ff @(posedge stored_clock) begin
+    if (rst || open) begin
+      stored_index <= '0;
+    end
+    else begin
+      stored_index <= stored_index + 9'd1;
     end
   end
 
@@ -228,26 +259,29 @@ module vtx_track_store (
       word_valid <= 1'b0;
     end
     else begin
-      word_valid <= write;
+      word_valid <= store;
     end
   end
 
-  // keep the word count of each copy for its association
+  // keep both counts of each copy for its association
   for (genvar copy = 0; copy < 2; copy++) begin : g_count
     vtx_clock_gate u_gate_copy_count (
       .clk         (unit_clock),
-      .enable      (write & (wr_sel == 1'(copy))),
+      .enable      (final_pair & (wr_sel == 1'(copy))),
       .test_enable (scan_en),
       .gated_clk   (copy_clock[copy])
     );
 
-    logic [8:0] count_word;
+    logic [8:0] count_pairs;
+    logic [8:0] count_stored;
 
     always_ff @(posedge copy_clock[copy]) begin
-      count_word <= word_index + 9'd1;
+      count_pairs <= pair_index + 9'd1;
+      count_stored <= stored_index + 9'd1;
     end
 
-    assign copy_count[copy] = count_word;
+    assign copy_pairs[copy] = count_pairs;
+    assign copy_stored[copy] = count_stored;
   end
 
   // keep the unit clock while a buffer holds a field, a word is in
@@ -265,7 +299,8 @@ module vtx_track_store (
   end
 
   assign store_done = &ended & ~word_valid;
-  assign word_count = rd_sel ? copy_count[1] : copy_count[0];
+  assign pair_count = rd_sel ? copy_pairs[1] : copy_pairs[0];
+  assign stored_count = rd_sel ? copy_stored[1] : copy_stored[0];
 
   // Track buffer copies
   logic         write_a;

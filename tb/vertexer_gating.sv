@@ -210,6 +210,65 @@ module vtx_lane_in_gating (
   end
 endmodule
 
+// Track store words hold a passing track or end the event
+module vtx_track_store_gating (
+  input logic clk,
+  input logic rst,
+  input logic word_valid,
+  input logic [1:0] word_track_valid,
+  input logic [1:0] ended
+);
+  always @(negedge clk) begin
+    if (rst === 1'b0 && word_valid === 1'b1 && word_track_valid === 2'b00 && ended !== 2'b11)
+      vtx_gating_report::fail($sformatf("%m: a word without a passing track was stored before the event's last pair"));
+  end
+endmodule
+
+// Association reads only stored words and keeps its duration
+// Done comes 6 cycles after the slot of the event's last pair, and the
+// datapath clock stops once the last stored word has left the pipeline.
+module vtx_assoc_gating (
+  input logic clk,
+  input logic rst,
+  input logic unit_clock,
+  input logic start,
+  input logic done,
+  input logic [8:0] pair_count,
+  input logic [8:0] stored_count,
+  input logic tb_rd_en,
+  input logic [7:0] tb_rd_addr
+);
+  localparam int DRAIN_EDGES = 8;
+  int cycles = -1;
+  int edges = 0;
+
+  always @(posedge unit_clock)
+    edges++;
+
+  always @(negedge clk) begin
+    if (rst === 1'b1) begin
+      cycles = -1;
+    end
+    else begin
+      if (tb_rd_en === 1'b1 && {1'b0, tb_rd_addr} >= stored_count)
+        vtx_gating_report::fail($sformatf("%m: read of word %0d beyond the %0d stored words", tb_rd_addr, stored_count));
+      if (start === 1'b1) begin
+        cycles = 0;
+        edges = 0;
+      end
+      if (done === 1'b1 && cycles >= 0) begin
+        if (cycles != pair_count + 6)
+          vtx_gating_report::fail($sformatf("%m: done after %0d cycles for %0d pairs", cycles, pair_count));
+        if (edges > stored_count + DRAIN_EDGES)
+          vtx_gating_report::fail($sformatf("%m: datapath clock ran %0d edges for %0d stored words", edges, stored_count));
+        cycles = -1;
+      end
+      if (cycles >= 0)
+        cycles++;
+    end
+  end
+endmodule
+
 // AXI address and data registers load only with their valid
 module vtx_axi_regs_gating (
   input logic axi_clk,
@@ -343,6 +402,8 @@ bind vtx_axi_regs vtx_axi_regs_gating u_gating (.*);
 bind vtx_sram_1p_256x128 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (en));
 bind vtx_sram_2p_128x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
 bind vtx_sram_2p_64x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
+bind vtx_track_store vtx_track_store_gating u_gating (.*);
+bind vtx_assoc vtx_assoc_gating u_gating (.*);
 bind vertexer vertexer_gating u_gating (
   .clk         (clk),
   .rst         (rst),
