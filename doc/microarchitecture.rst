@@ -288,7 +288,10 @@ cut and eta-edge configuration.
 
 ``vtx_track_store`` takes ``field_valid``, ``field_last`` and ``field`` of
 each lane with the suffix ``_l0`` or ``_l1``, and serves the association's
-``tb_rd_en``, ``tb_rd_addr[7:0]`` and ``tb_rd_data[127:0]``.
+``tb_rd_en``, ``tb_rd_addr[7:0]`` and ``tb_rd_data[127:0]``. Each lane's
+skew buffer keeps the valid and last marks of every field in one ring of 8,
+and bits 46:1 of valid fields only in a second ring of 8 with its own
+pointers, so that a null or failed beat moves only the marks.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +536,7 @@ from the lanes' registers.
      - The saturation flags and the scan select
    * - ``vtx_track_store``
      - ``field_valid`` of either lane, a field in a skew buffer, a word in flight, or an ended event that waits for its open
-     - The lane skew at issue, behind its own gate on ``issue_l*`` and ``open``
+     - The lane skew at issue, behind its own gate on ``issue_l*`` and ``open``, and each lane's track ring, behind its own gate on a valid field
    * - ``vtx_peak_scan``, ``vtx_jet_search``
      - ``start``, or a valid in any stage of the pipeline
      - Nothing but ``unit_busy``
@@ -632,7 +635,7 @@ Nothing reads them.
      - The beat is issued and ``trk_valid`` is 1
    * - Lane field stage, bits 46:1
      - The beat passed the cuts
-   * - Skew buffer entry, bits 46:1
+   * - Skew buffer track ring, bits 46:1
      - The field is written and its valid bit is 1
    * - Word register, bits 46:1 of each half
      - The word is written and the half's field is valid

@@ -85,12 +85,17 @@ module vtx_track_store (
 
   // Skew buffers
   logic [1:0]  field_valid;
+  logic [1:0]  track_write;
   logic [47:0] field_in [2];
-  logic [47:0] fifo_entry [2][8];
+  logic [1:0]  fifo_marks [2][8];
+  logic [45:0] fifo_fields [2][8];
   logic [2:0]  write_ptr [2];
   logic [2:0]  read_ptr [2];
+  logic [2:0]  track_write_ptr [2];
+  logic [2:0]  track_read_ptr [2];
   logic [3:0]  fill [2];
   logic [47:0] fifo_head [2];
+  logic [1:0]  half_clock;
   logic [1:0]  ended;
   logic [1:0]  have;
   logic [1:0]  pop;
@@ -103,6 +108,7 @@ module vtx_track_store (
   assign field_valid = {field_valid_l1, field_valid_l0};
   assign field_in[0] = {field_last_l0, field_l0[46:0]};
   assign field_in[1] = {field_last_l1, field_l1[46:0]};
+  assign track_write = field_valid & {field_in[1][0], field_in[0][0]};
 
   // A lane that has ended gives invalid halves until the other ends too.
   assign have = {(fill[1] != 4'd0) | ended[1], (fill[0] != 4'd0) | ended[0]};
@@ -116,15 +122,18 @@ module vtx_track_store (
   assign final_pair = write & (&ending);
   assign store = write & ((|half_valid) | final_pair);
 
+  // Each buffer keeps the valid and last marks of every field, and the
+  // track fields of valid ones only, in a second ring with its own pointers.
+  // The head's fields then change only when a valid field is taken.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic entry_clock [8];
+    logic track_clock;
 
-    assign fifo_head[lane] = fifo_entry[lane][read_ptr[lane]];
+    assign fifo_head[lane] = {fifo_marks[lane][read_ptr[lane]][1], fifo_fields[lane][track_read_ptr[lane]],
+                              fifo_marks[lane][read_ptr[lane]][0]};
 
     for (genvar entry = 0; entry < 8; entry++) begin : g_entry
-      logic        track_clock;
-      logic [1:0]  entry_marks;
-      logic [45:0] entry_fields;
+      logic [1:0] entry_marks;
 
       vtx_clock_gate u_gate_entry (
         .clk         (unit_clock),
@@ -137,19 +146,52 @@ module vtx_track_store (
         entry_marks <= {field_in[lane][47], field_in[lane][0]};
       end
 
-      // keep the fields of an invalid track out of the buffer
-      vtx_clock_gate u_gate_track (
-        .clk         (unit_clock),
-        .enable      (field_valid[lane] & field_in[lane][0] & (write_ptr[lane] == 3'(entry))),
+      assign fifo_marks[lane][entry] = entry_marks;
+    end
+
+    // open the track ring only for a valid field
+    vtx_clock_gate u_gate_track (
+      .clk         (clk),
+      .enable      (rst | track_write[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (track_clock)
+    );
+
+    always_ff @(posedge track_clock) begin
+      if (rst) begin
+        track_write_ptr[lane] <= '0;
+      end
+      else begin
+        track_write_ptr[lane] <= track_write_ptr[lane] + 3'd1;
+      end
+    end
+
+    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+      logic        slot_clock;
+      logic [45:0] slot_fields;
+
+      vtx_clock_gate u_gate_slot (
+        .clk         (track_clock),
+        .enable      (track_write[lane] & (track_write_ptr[lane] == 3'(slot))),
         .test_enable (scan_en),
-        .gated_clk   (track_clock)
+        .gated_clk   (slot_clock)
       );
 
-      always_ff @(posedge track_clock) begin
-        entry_fields <= field_in[lane][46:1];
+      always_ff @(posedge slot_clock) begin
+        slot_fields <= field_in[lane][46:1];
       end
 
-      assign fifo_entry[lane][entry] = {entry_marks[1], entry_fields, entry_marks[0]};
+      assign fifo_fields[lane][slot] = slot_fields;
+    end
+
+    // step the track ring's read pointer with each valid field taken
+    always_ff @(posedge half_clock[lane]) begin
+      if (rst) begin
+        track_read_ptr[lane] <= '0;
+      end
+      else begin
+        track_read_ptr[lane] <= track_read_ptr[lane] + 3'd1;
+      end
     end
 
     // step the pointers and mark the lane's end
@@ -182,7 +224,6 @@ module vtx_track_store (
   logic [8:0]   copy_stored [2];
   logic         copy_clock [2];
 
-  logic [1:0]   half_clock;
   logic [1:0]   word_track_valid;
   logic [45:0]  word_fields [2];
 
@@ -206,7 +247,7 @@ module vtx_track_store (
 
     vtx_clock_gate u_gate_half (
       .clk         (unit_clock),
-      .enable      (write & half_valid[lane]),
+      .enable      (rst | (write & half_valid[lane])),
       .test_enable (scan_en),
       .gated_clk   (half_clock[lane])
     );

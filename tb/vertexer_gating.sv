@@ -403,6 +403,18 @@ bind vtx_sram_1p_256x128 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .acce
 bind vtx_sram_2p_128x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
 bind vtx_sram_2p_64x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
 bind vtx_track_store vtx_track_store_gating u_gating (.*);
+bind vtx_track_store vtx_gated_rule #(.NAME("lane 0 track ring clock")) u_gating_track_l0 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_lane[0].track_clock),
+  .allowed   (rst | track_write[0])
+);
+bind vtx_track_store vtx_gated_rule #(.NAME("lane 1 track ring clock")) u_gating_track_l1 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_lane[1].track_clock),
+  .allowed   (rst | track_write[1])
+);
 bind vtx_assoc vtx_assoc_gating u_gating (.*);
 bind vertexer vertexer_gating u_gating (
   .clk         (clk),
