@@ -529,13 +529,13 @@ from the lanes' registers.
      - Enable besides ``rst``
      - Left on the ungated clock
    * - ``vtx_lane_in``
-     - ``boundary_valid``, or a beat in the skid buffer, the derive stage or the field stage
+     - A beat captured in the last cycle (``boundary_valid`` and ``ready_d``), a beat in the derive stage or the field stage, or a beat in the skid buffer that may issue. Beats that wait for the next event's open do not hold it
      - The boundary register behind its own gates, ``ready_q``, ``last_ok_q`` and their delayed copies, ``holding``
    * - ``vtx_hist_fill``, ``vtx_jet_fill``
      - ``upd_valid``, or an update in the merge or write stage
      - The saturation flags and the scan select
    * - ``vtx_track_store``
-     - ``field_valid`` of either lane, a field in a skew buffer, a word in flight, or an ended event that waits for its open
+     - ``field_valid`` of either lane, a field in a skew buffer, a word in flight, or ``open``
      - The lane skew at issue, behind its own gate on ``issue_l*`` and ``open``, and each lane's track ring, behind its own gate on a valid field
    * - ``vtx_peak_scan``, ``vtx_jet_search``
      - ``start``, or a valid in any stage of the pipeline

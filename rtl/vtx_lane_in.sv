@@ -89,15 +89,15 @@ module vtx_lane_in (
   assign boundary_data = {boundary_fields, boundary_track_valid};
 
   // Unit clock
-  // The rest of the lane runs only while a beat is in the boundary
-  // register or in the skid buffer and pipeline behind it.
+  // The rest of the lane runs only while a new beat is in the boundary
+  // register, or a beat in the skid buffer or pipeline can move.
   logic unit_clock;
   logic unit_busy;
   logic unit_busy_next;
 
   vtx_clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (rst | boundary_valid | unit_busy),
+    .enable      (rst | (boundary_valid & ready_d) | unit_busy),
     .test_enable (scan_en),
     .gated_clk   (unit_clock)
   );
@@ -201,12 +201,16 @@ module vtx_lane_in (
   end
 
   // hold after the lane's last beat until the next event opens
+  logic holding_next;
+
+  assign holding_next = (holding & ~open) | issue_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       holding <= 1'b0;
     end
     else begin
-      holding <= (holding & ~open) | issue_last;
+      holding <= holding_next;
     end
   end
 
@@ -384,8 +388,10 @@ module vtx_lane_in (
     end
   end
 
-  // keep the unit clock while the skid buffer or a stage holds a beat
-  assign unit_busy_next = (skid_count_next != 2'd0) | issue | derive_valid;
+  // Keep the unit clock while a stage holds a beat, or the skid buffer
+  // holds one that may issue. Beats that wait in the skid buffer for the
+  // next event's open leave the clock stopped.
+  assign unit_busy_next = ((skid_count_next != 2'd0) & ~holding_next) | issue | derive_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

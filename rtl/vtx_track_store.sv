@@ -71,14 +71,15 @@ module vtx_track_store (
 
   // Unit clock
   // The buffers and the word writer run only while a field arrives, a
-  // buffer holds one, a word is in flight or the event waits for its open.
+  // buffer holds one or a word is in flight, and for the open that clears
+  // the ended event.
   logic unit_clock;
   logic unit_busy;
   logic unit_busy_next;
 
   vtx_clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (rst | field_valid_l0 | field_valid_l1 | unit_busy),
+    .enable      (rst | field_valid_l0 | field_valid_l1 | unit_busy | open),
     .test_enable (scan_en),
     .gated_clk   (unit_clock)
   );
@@ -325,10 +326,9 @@ module vtx_track_store (
     assign copy_stored[copy] = count_stored;
   end
 
-  // keep the unit clock while a buffer holds a field, a word is in
-  // flight or an ended event waits for its open
+  // keep the unit clock while a buffer holds a field or a word is in flight
   assign unit_busy_next = write | (fill[0] + 4'(field_valid[0]) != 4'd0) | (fill[1] + 4'(field_valid[1]) != 4'd0)
-                        | (ended != 2'b00) | (pop != 2'b00);
+                        | (pop != 2'b00);
 
   always_ff @(posedge clk) begin
     if (rst) begin

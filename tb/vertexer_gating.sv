@@ -398,11 +398,23 @@ bind vtx_event_ctrl vtx_event_ctrl_gating u_gating (
                   jet_sat_clear_l0, jet_sat_clear_l1, search_sat, form, form_count, sent_count, status_busy, busy_last})
 );
 bind vtx_lane_in vtx_lane_in_gating u_gating (.*);
+bind vtx_lane_in vtx_gated_rule #(.NAME("lane unit clock while holding")) u_gating_holding (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (unit_clock),
+  .allowed   (rst | ~holding | (boundary_valid & ready_d) | derive_valid | field_stage_valid)
+);
 bind vtx_axi_regs vtx_axi_regs_gating u_gating (.*);
 bind vtx_sram_1p_256x128 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (en));
 bind vtx_sram_2p_128x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
 bind vtx_sram_2p_64x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
 bind vtx_track_store vtx_track_store_gating u_gating (.*);
+bind vtx_track_store vtx_gated_rule #(.NAME("unit clock after the event's end")) u_gating_ended (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (unit_clock),
+  .allowed   (rst | (ended != 2'b11) | word_valid | open | field_valid_l0 | field_valid_l1)
+);
 bind vtx_track_store vtx_gated_rule #(.NAME("lane 0 track ring clock")) u_gating_track_l0 (
   .clk       (clk),
   .rst       (rst),
