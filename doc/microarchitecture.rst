@@ -536,7 +536,7 @@ from the lanes' registers.
      - The saturation flags and the scan select
    * - ``vtx_track_store``
      - ``field_valid`` of either lane, a field in a skew buffer, a word in flight, or ``open``
-     - The lane skew at issue, behind its own gate on ``issue_l*`` and ``open``, and each lane's track ring, behind its own gate on a valid field
+     - The lane skew at issue, behind its own gate on an issue of one lane alone, an ``issue_last_l*`` or ``open``, and each lane's track ring, behind its own gate on a valid field
    * - ``vtx_peak_scan``, ``vtx_jet_search``
      - ``start``, or a valid in any stage of the pipeline
      - Nothing but ``unit_busy``

@@ -42,9 +42,11 @@ module vtx_track_store (
   logic [1:0]        issued_last_next;
   logic              skew_clock;
 
+  // Beats issued on both lanes at once leave the skew as it was, so only a
+  // lone issue, a last beat or the open steps it.
   vtx_clock_gate u_gate_skew (
     .clk         (clk),
-    .enable      (rst | issue_l0 | issue_l1 | open),
+    .enable      (rst | (issue_l0 ^ issue_l1) | issue_last_l0 | issue_last_l1 | open),
     .test_enable (scan_en),
     .gated_clk   (skew_clock)
   );

@@ -415,6 +415,12 @@ bind vtx_track_store vtx_gated_rule #(.NAME("unit clock after the event's end"))
   .gated_clk (unit_clock),
   .allowed   (rst | (ended != 2'b11) | word_valid | open | field_valid_l0 | field_valid_l1)
 );
+bind vtx_track_store vtx_gated_rule #(.NAME("skew clock")) u_gating_skew (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (skew_clock),
+  .allowed   (rst | (issue_l0 ^ issue_l1) | issue_last_l0 | issue_last_l1 | open)
+);
 bind vtx_track_store vtx_gated_rule #(.NAME("lane 0 track ring clock")) u_gating_track_l0 (
   .clk       (clk),
   .rst       (rst),
