@@ -542,7 +542,7 @@ from the lanes' registers.
      - Nothing but ``unit_busy``
    * - ``vtx_assoc``
      - ``start``, a stored word still to be read, or a valid in any stage of the pipeline
-     - ``unit_busy``, and the address, the end count and ``done`` behind ``u_gate_pace``
+     - ``unit_busy``, the address behind ``u_gate_pace``, and the end count and ``done`` behind ``u_gate_tail``
    * - ``vtx_axi_regs`` (``u_gate_table``, on ``axi_clk``)
      - ``write_now``
      - The AXI channel registers
@@ -555,8 +555,9 @@ from the lanes' registers.
 
 The association takes one cycle for each beat pair of the event, stored or
 not, because a sparse event must not open the next event sooner. Its address steps through ``pair_count`` slots
-behind ``u_gate_pace``, which runs from ``start`` until ``done``, and
-``done`` follows the last slot by 7 cycles. Reads are issued for the first
+behind ``u_gate_pace``, which runs from ``start`` to the last slot. A 3-bit
+end count behind ``u_gate_tail`` then gives ``done`` 7 cycles after the last
+slot. Reads are issued for the first
 ``stored_count`` slots only, and the datapath's unit gate closes once the
 last stored word has left the pipeline.
 

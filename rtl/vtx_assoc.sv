@@ -80,6 +80,7 @@ module vtx_assoc #(
   // address, the end count and done run on this clock after the stored
   // words are read.
   logic       pace_clock;
+  logic       tail_clock;
   logic       pacing;
   logic [7:0] read_addr;
   logic       pace_last;
@@ -88,7 +89,7 @@ module vtx_assoc #(
 
   vtx_clock_gate u_gate_pace (
     .clk         (clk),
-    .enable      (rst | start | pacing | (tail != 3'd0) | done),
+    .enable      (rst | start | pacing),
     .test_enable (scan_en),
     .gated_clk   (pace_clock)
   );
@@ -118,8 +119,15 @@ module vtx_assoc #(
     end
   end
 
+  vtx_clock_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (rst | ((start | pacing) & pace_last) | (tail != 3'd0) | done),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clock)
+  );
+
   // signal the last sums
-  always_ff @(posedge pace_clock) begin
+  always_ff @(posedge tail_clock) begin
     if (rst) begin
       tail <= '0;
       done <= 1'b0;

@@ -434,6 +434,12 @@ bind vtx_track_store vtx_gated_rule #(.NAME("lane 1 track ring clock")) u_gating
   .allowed   (rst | track_write[1])
 );
 bind vtx_assoc vtx_assoc_gating u_gating (.*);
+bind vtx_assoc vtx_gated_rule #(.NAME("end count clock")) u_gating_tail (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (tail_clock),
+  .allowed   (rst | ((start | pacing) & pace_last) | (tail != 3'd0) | done)
+);
 bind vertexer vertexer_gating u_gating (
   .clk         (clk),
   .rst         (rst),
