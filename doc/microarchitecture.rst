@@ -535,7 +535,7 @@ from the lanes' registers.
      - ``upd_valid``, or an update in the merge or write stage
      - The saturation flags and the scan select
    * - ``vtx_track_store``
-     - ``field_valid`` of either lane, a field in a skew buffer, a word in flight, or ``open``
+     - ``field_valid`` of either lane, a field in a skew buffer, a word in flight, or ``open``, which is decided in the same cycle by the event controller, as for the skew gate
      - The lane skew at issue, behind its own gate on an issue of one lane alone, an ``issue_last_l*`` or ``open``, and each lane's track ring, behind its own gate on a valid field
    * - ``vtx_peak_scan``, ``vtx_jet_search``
      - ``start``, or a valid in any stage of the pipeline
