@@ -161,8 +161,17 @@ Unit interfaces
 The event controller never lets the fill and the scan use one copy at once.
 A scan never reads and writes one address in the same cycle.
 
-``vtx_peak_scan`` (parameter ``NUM_VERTICES``) drives both histogram fills'
-scan ports with one set of signals.
+The histogram fill keeps an occupancy flag for each group of four words of
+each copy. A fill write to a group whose flag is clear sets the flag, and
+the scan reads a word only while its group's flag is set. A word that is not
+read returns zero on ``scan_rd_data`` and takes no clear write, because it
+already holds zero. All flags of the copy are cleared as the scan reads word
+63, since the scan reads each word once. Core reset sets every flag, so the
+first scan of each copy after a reset reads and clears every word whatever
+the memories held before.
+
+``vtx_peak_scan`` (parameter ``NUM_VERTICES``) drives the scan ports of both
+histogram fills.
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +182,12 @@ scan ports with one set of signals.
    * - ``start``, ``sel``
      - in
      - Pulse to scan copy ``sel``, which holds until ``done``
-   * - ``rd_en``, ``rd_addr[5:0]``, ``wr_en``, ``wr_addr[5:0]``
+   * - ``rd_en_l0``, ``rd_en_l1``
      - out
-     - To ``scan_rd_*`` and ``scan_wr_*`` of both fills
+     - To ``scan_rd_en`` of each fill, a register for each so that the fills' clock gates have enables of their own
+   * - ``rd_addr[5:0]``, ``wr_en``, ``wr_addr[5:0]``
+     - out
+     - To ``scan_rd_addr`` and ``scan_wr_*`` of both fills
    * - ``rd_data_l0[63:0]``, ``rd_data_l1[63:0]``
      - in
      - The fills' ``scan_rd_data``
@@ -189,7 +201,8 @@ scan ports with one set of signals.
      - out
      - Held, slot *k* in bits 8 *k* + 7 to 8 *k*, zero where unused
 
-``vtx_jet_search`` has the same ports with 7-bit addresses, and returns
+``vtx_jet_search`` has the same ports with 7-bit addresses and a single
+``rd_en`` for both fills, and returns
 ``seeds[199:0]`` (held, seed *j* in bits 25 *j* + 24 to 25 *j*, in the record's
 format) and ``seed_sat`` (held, a seed's pT was clamped).
 
@@ -531,7 +544,10 @@ from the lanes' registers.
    * - ``vtx_lane_in``
      - A beat captured in the last cycle (``boundary_valid`` and ``ready_d``), a beat in the derive stage or the field stage, or a beat in the skid buffer that may issue. Beats that wait for the next event's open do not hold it
      - The boundary register behind its own gates, ``ready_q``, ``last_ok_q`` and their delayed copies, ``holding``
-   * - ``vtx_hist_fill``, ``vtx_jet_fill``
+   * - ``vtx_hist_fill``
+     - ``upd_valid``, an update in the merge or write stage, a scan read or the cycle after it, or ``sat_clear``
+     - Nothing but ``unit_busy``
+   * - ``vtx_jet_fill``
      - ``upd_valid``, or an update in the merge or write stage
      - The saturation flags and the scan select
    * - ``vtx_track_store``
@@ -650,6 +666,17 @@ Nothing reads them.
      - A track of the lane is associated to this vertex
    * - Histogram and jet fill pipelines
      - An update of a passing track, or of a primary-vertex track
+
+The peak scan takes 70 cycles from ``start`` to ``done`` whatever the
+histogram holds, so a sparse event is never taken sooner than a full one.
+Only its reads and register clocks follow the data. The sums of the current
+word, the two bins kept from the word before, the current keys and the
+previous keys each keep a flag that their value is zero, and a group whose
+flag is 1 takes no clock for a zero value. A word is known to be empty from
+its read data, which the fills return as zero for a word that they did not
+read. The candidate keys and bins load only while the key window holds a
+count, because no bin can be a peak otherwise. The zero flags are cleared
+by reset.
 
 The jet search reads every word of its map whatever the event held. Its
 cell stage and each of the five words of its window keep a flag that their

@@ -263,7 +263,8 @@ module vertexer #(
   );
 
   // Histograms and peak scan
-  logic        peak_rd_en;
+  logic        peak_rd_en_l0;
+  logic        peak_rd_en_l1;
   logic [5:0]  peak_rd_addr;
   logic        peak_wr_en;
   logic [5:0]  peak_wr_addr;
@@ -284,7 +285,7 @@ module vertexer #(
     .sat          (hist_sat_l0),
     .sat_clear    (hist_sat_clear_l0),
     .scan_sel     (peak_sel),
-    .scan_rd_en   (peak_rd_en),
+    .scan_rd_en   (peak_rd_en_l0),
     .scan_rd_addr (peak_rd_addr),
     .scan_rd_data (hist_rd_data_l0),
     .scan_wr_en   (peak_wr_en),
@@ -307,7 +308,7 @@ module vertexer #(
     .sat          (hist_sat_l1),
     .sat_clear    (hist_sat_clear_l1),
     .scan_sel     (peak_sel),
-    .scan_rd_en   (peak_rd_en),
+    .scan_rd_en   (peak_rd_en_l1),
     .scan_rd_addr (peak_rd_addr),
     .scan_rd_data (hist_rd_data_l1),
     .scan_wr_en   (peak_wr_en),
@@ -324,7 +325,8 @@ module vertexer #(
     .scan_en    (scan_en),
     .start      (peak_start),
     .sel        (peak_sel),
-    .rd_en      (peak_rd_en),
+    .rd_en_l0   (peak_rd_en_l0),
+    .rd_en_l1   (peak_rd_en_l1),
     .rd_addr    (peak_rd_addr),
     .wr_en      (peak_wr_en),
     .wr_addr    (peak_wr_addr),

@@ -56,7 +56,10 @@ module vtx_hist_fill #(
   logic [63:0] old_data;
 
   logic [1:0]  sat_set;
-  logic        scan_sel_last;
+
+  logic [1:0]  scan_read;
+  logic [1:0]  scan_taken;
+  logic        scan_clk;
 
   logic [1:0]  mem_rd_en;
   logic [5:0]  mem_rd_addr [2];
@@ -68,13 +71,14 @@ module vtx_hist_fill #(
   assign upd_addr = upd_bin[7:2];
 
   // Unit clock
-  // The fill pipeline runs only while an update is in it.
+  // The fill pipeline runs only while an update is in it, the scan reads a
+  // copy or a saturation flag is cleared.
   logic unit_clock;
   logic unit_busy;
 
   vtx_clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (rst | upd_valid | unit_busy),
+    .enable      (rst | upd_valid | unit_busy | scan_rd_en | (|scan_taken) | (|sat_clear)),
     .test_enable (scan_en),
     .gated_clk   (unit_clock)
   );
@@ -175,7 +179,7 @@ module vtx_hist_fill #(
   assign sat_set[0] = write_valid && write_sat && !write_sel;
   assign sat_set[1] = write_valid && write_sat && write_sel;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       sat <= 2'b00;
     end else begin
@@ -185,30 +189,69 @@ module vtx_hist_fill #(
 
   // Memory ports of both copies
   for (genvar copy = 0; copy < 2; copy++) begin : g_port
+    logic [15:0] occupied;
     logic fill_read;
     logic fill_write;
-    logic scan_read;
     logic scan_write;
+    logic flag_set;
+    logic flag_clear;
+    logic flag_clk;
 
     assign fill_read = upd_valid && upd_sel == 1'(copy);
-    assign scan_read = scan_rd_en && scan_sel == 1'(copy);
+    assign scan_read[copy] = scan_rd_en && scan_sel == 1'(copy) && occupied[scan_rd_addr[5:2]];
     assign fill_write = write_valid && write_sel == 1'(copy);
-    assign scan_write = scan_wr_en && scan_sel == 1'(copy);
+    assign scan_write = scan_wr_en && scan_taken[copy];
 
-    assign mem_rd_en[copy] = fill_read || scan_read;
+    assign mem_rd_en[copy] = fill_read || scan_read[copy];
     assign mem_rd_addr[copy] = fill_read ? upd_addr : scan_rd_addr;
 
     assign mem_wr_en[copy] = mem_clear || fill_write || scan_write;
     assign mem_wr_addr[copy] = mem_clear ? clear_addr[5:0] : fill_write ? write_addr : scan_wr_addr;
     assign mem_wr_data[copy] = fill_write && !mem_clear ? write_data : 64'd0;
+
+    // Occupancy flags, one for each four words
+    // Reset sets every flag, so that the first scan of the copy reads and
+    // clears every word whatever the memory held. The scan reads each word
+    // once, so all flags are cleared together as it reads the last word.
+    assign flag_set = fill_write && !occupied[write_addr[5:2]];
+    assign flag_clear = scan_rd_en && scan_sel == 1'(copy) && scan_rd_addr == 6'd63;
+
+    vtx_clock_gate u_gate_flag (
+      .clk         (unit_clock),
+      .enable      (rst | flag_set | flag_clear),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      if (rst) begin
+        occupied <= '1;
+      end else if (flag_clear) begin
+        occupied <= '0;
+      end else begin
+        occupied[write_addr[5:2]] <= 1'b1;
+      end
+    end
   end
 
-  // Scan read data
-  always_ff @(posedge clk) begin
-    scan_sel_last <= scan_sel;
+  // Scan reads taken
+  vtx_clock_gate u_gate_scan (
+    .clk         (unit_clock),
+    .enable      (rst | scan_rd_en | (|scan_taken)),
+    .test_enable (scan_en),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    if (rst) begin
+      scan_taken <= 2'b00;
+    end else begin
+      scan_taken <= scan_read;
+    end
   end
 
-  assign scan_rd_data = mem_rd_data[scan_sel_last];
+  // Return zero for a word that was not read
+  assign scan_rd_data = ({64{scan_taken[0]}} & mem_rd_data[0]) | ({64{scan_taken[1]}} & mem_rd_data[1]);
 
   // Histogram copies of the lane
   if (LANE == 0) begin : g_lane0

@@ -11,7 +11,8 @@ module vtx_peak_scan #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        sel,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        rd_en,
+  output logic        rd_en_l0,
+  output logic        rd_en_l1,
   output logic [5:0]  rd_addr,
   output logic        wr_en,
   output logic [5:0]  wr_addr,
@@ -27,20 +28,28 @@ module vtx_peak_scan #(
 
   logic                 feed_active;
   logic [6:0]           feed_group;
-  logic                 feed_clk;
 
   logic                 sum_valid;
   logic [6:0]           sum_group;
+  logic                 word_present;
 
   logic                 hist_valid;
   logic                 hist_clk;
+  logic                 previous_clk;
   logic [6:0]           hist_group;
   logic [16:0]          hist_current [4];
   logic [16:0]          hist_previous [2];
+  logic                 hist_zero;
+  logic                 previous_zero;
+  logic                 previous_cleared;
 
   logic                 key_valid;
   logic                 key_clk;
+  logic                 key_previous_clk;
   logic [6:0]           key_group;
+  logic                 key_zero;
+  logic                 key_previous_zero;
+  logic                 key_previous_cleared;
   logic [KEY_WIDTH-1:0] key_current [4];
   logic [KEY_WIDTH-1:0] key_previous [4];
   logic [KEY_WIDTH-1:0] key_next [4];
@@ -56,6 +65,7 @@ module vtx_peak_scan #(
 
   logic                 candidate_valid;
   logic                 candidate_clk;
+  logic                 candidate_key_clk;
   logic                 candidate_last;
   logic                 upper_valid;
   logic [KEY_WIDTH-1:0] upper_key;
@@ -115,21 +125,30 @@ module vtx_peak_scan #(
     end
   end
 
-  assign rd_en = feed_active && !feed_group[6];
   assign rd_addr = feed_group[5:0];
 
-  // Clear each word in the cycle after its read
-  vtx_clock_gate u_gate_feed (
-    .clk         (unit_clock),
-    .enable      (feed_active),
-    .test_enable (scan_en),
-    .gated_clk   (feed_clk)
-  );
-
-  always_ff @(posedge feed_clk) begin
-    wr_addr <= rd_addr;
-    sum_group <= feed_group;
+  // Read enables, one for each fill
+  // Each fill gates its clocks with its own copy, so that no enable net
+  // reaches two units.
+  always_ff @(posedge unit_clock) begin
+    if (rst) begin
+      rd_en_l0 <= 1'b0;
+      rd_en_l1 <= 1'b0;
+    end else begin
+      rd_en_l0 <= start || (rd_en_l0 && rd_addr != 6'd63);
+      rd_en_l1 <= start || (rd_en_l1 && rd_addr != 6'd63);
+    end
   end
+
+  // Follow the group down the pipeline
+  always_ff @(posedge unit_clock) begin
+    sum_group <= feed_group;
+    hist_group <= sum_group;
+    key_group <= hist_group;
+  end
+
+  // Clear each word in the cycle after its read
+  assign wr_addr = sum_group[5:0];
 
   // Stage valids
   always_ff @(posedge unit_clock) begin
@@ -141,7 +160,7 @@ module vtx_peak_scan #(
       candidate_valid <= 1'b0;
       done <= 1'b0;
     end else begin
-      wr_en <= rd_en;
+      wr_en <= rd_en_l0;
       sum_valid <= feed_active;
       hist_valid <= sum_valid;
       key_valid <= hist_valid;
@@ -150,25 +169,57 @@ module vtx_peak_scan #(
     end
   end
 
+  // Zero flags of the window registers
+  // A flag is 1 only while its registers hold zero, and a register group
+  // whose flag is 1 takes no clock for a zero value. The flags follow their
+  // registers' loads, and reset clears them.
+  assign word_present = (|rd_data_l0) | (|rd_data_l1);
+  assign previous_cleared = sum_group == 7'd0 || hist_zero;
+  assign key_previous_cleared = hist_group == 7'd0 || key_zero;
+
+  always_ff @(posedge unit_clock) begin
+    if (rst) begin
+      hist_zero <= 1'b0;
+      previous_zero <= 1'b0;
+      key_zero <= 1'b0;
+      key_previous_zero <= 1'b0;
+    end else begin
+      if (sum_valid) begin
+        hist_zero <= !word_present;
+        previous_zero <= previous_cleared;
+      end
+      if (hist_valid) begin
+        key_zero <= hist_zero && previous_zero;
+        key_previous_zero <= key_previous_cleared;
+      end
+    end
+  end
+
   // Add the two lanes
+  // The fills return zero for a word that they did not read, the flush
+  // group's included.
   vtx_clock_gate u_gate_hist (
     .clk         (unit_clock),
-    .enable      (sum_valid),
+    .enable      (sum_valid & (word_present | ~hist_zero)),
     .test_enable (scan_en),
     .gated_clk   (hist_clk)
   );
 
   always_ff @(posedge hist_clk) begin
-    hist_group <= sum_group;
     for (int bin = 0; bin < 4; bin++) begin
-      if (sum_group[6]) begin
-        hist_current[bin] <= 17'd0;
-      end else begin
-        hist_current[bin] <= {1'b0, rd_data_l0[16*bin +: 16]} + {1'b0, rd_data_l1[16*bin +: 16]};
-      end
+      hist_current[bin] <= {1'b0, rd_data_l0[16*bin +: 16]} + {1'b0, rd_data_l1[16*bin +: 16]};
     end
+  end
 
-    // Keep the last two bins of the group before
+  // Keep the last two bins of the group before
+  vtx_clock_gate u_gate_previous (
+    .clk         (unit_clock),
+    .enable      (sum_valid & ~(previous_zero & previous_cleared)),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
     if (sum_group == 7'd0) begin
       hist_previous[0] <= 17'd0;
       hist_previous[1] <= 17'd0;
@@ -197,16 +248,24 @@ module vtx_peak_scan #(
 
   vtx_clock_gate u_gate_key (
     .clk         (unit_clock),
-    .enable      (hist_valid),
+    .enable      (hist_valid & ~(key_zero & hist_zero & previous_zero)),
     .test_enable (scan_en),
     .gated_clk   (key_clk)
   );
 
   always_ff @(posedge key_clk) begin
-    key_group <= hist_group;
     key_current <= key_next;
+  end
 
-    // Zero the keys below bin -1
+  // Zero the keys below bin -1
+  vtx_clock_gate u_gate_key_previous (
+    .clk         (unit_clock),
+    .enable      (hist_valid & ~(key_previous_zero & key_previous_cleared)),
+    .test_enable (scan_en),
+    .gated_clk   (key_previous_clk)
+  );
+
+  always_ff @(posedge key_previous_clk) begin
     if (hist_group == 7'd0) begin
       key_previous <= '{default: '0};
     end else begin
@@ -264,9 +323,20 @@ module vtx_peak_scan #(
   always_ff @(posedge candidate_clk) begin
     candidate_last <= key_group[6];
     upper_valid <= |peak;
+    lower_valid <= peak[0] && peak[3];
+  end
+
+  // Load the candidates only over a window that holds a count
+  vtx_clock_gate u_gate_candidate_key (
+    .clk         (unit_clock),
+    .enable      (key_valid & ~(key_zero & key_previous_zero)),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_key_clk)
+  );
+
+  always_ff @(posedge candidate_key_clk) begin
     upper_key <= key_window[upper_place+2];
     upper_bin <= first_bin + 8'(upper_place);
-    lower_valid <= peak[0] && peak[3];
     lower_key <= key_window[lower_place+2];
     lower_bin <= first_bin + 8'(lower_place);
   end

@@ -341,6 +341,156 @@ module vtx_sram_gating (
   end
 endmodule
 
+// Peak scan window registers match an ungated pipeline
+// The reference registers load in every cycle of their stage, and each gated
+// register must equal its reference.
+module vtx_peak_scan_gating #(
+  parameter int KEY_WIDTH = 36
+) (
+  input logic clk,
+  input logic rst,
+  input logic start,
+  input logic done,
+  input logic sum_valid,
+  input logic hist_valid,
+  input logic key_valid,
+  input logic [6:0] sum_group,
+  input logic [6:0] hist_group,
+  input logic [63:0] rd_data_l0,
+  input logic [63:0] rd_data_l1,
+  input logic [16:0] hist_current [4],
+  input logic [16:0] hist_previous [2],
+  input logic [KEY_WIDTH-1:0] key_next [4],
+  input logic [KEY_WIDTH-1:0] key_current [4],
+  input logic [KEY_WIDTH-1:0] key_previous [4],
+  input logic [KEY_WIDTH-1:0] key_window [8],
+  input logic [1:0] upper_place,
+  input logic [1:0] lower_place,
+  input logic upper_valid,
+  input logic lower_valid,
+  input logic [KEY_WIDTH-1:0] upper_key,
+  input logic [KEY_WIDTH-1:0] lower_key
+);
+  localparam int SCAN_CYCLES = 70;
+
+  logic [16:0] hist_reference [4];
+  logic [16:0] previous_reference [2];
+  logic [KEY_WIDTH-1:0] key_reference [4];
+  logic [KEY_WIDTH-1:0] key_previous_reference [4];
+  logic [KEY_WIDTH-1:0] upper_reference;
+  logic [KEY_WIDTH-1:0] lower_reference;
+  bit hist_known = 1'b0;
+  bit key_known = 1'b0;
+  int cycles = -1;
+  int scans = 0;
+
+  // load the references in every cycle of their stage
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      hist_known <= 1'b0;
+      key_known <= 1'b0;
+    end
+    if (rst !== 1'b1 && sum_valid === 1'b1) begin
+      for (int bin = 0; bin < 4; bin++)
+        hist_reference[bin] <= sum_group[6] ? 17'd0 : {1'b0, rd_data_l0[16*bin +: 16]} + {1'b0, rd_data_l1[16*bin +: 16]};
+      previous_reference[0] <= sum_group == 7'd0 ? 17'd0 : hist_reference[2];
+      previous_reference[1] <= sum_group == 7'd0 ? 17'd0 : hist_reference[3];
+      hist_known <= 1'b1;
+    end
+    if (rst !== 1'b1 && hist_valid === 1'b1) begin
+      key_reference <= key_next;
+      for (int place = 0; place < 4; place++)
+        key_previous_reference[place] <= hist_group == 7'd0 ? '0 : key_reference[place];
+      key_known <= hist_known;
+    end
+    if (rst !== 1'b1 && key_valid === 1'b1) begin
+      upper_reference <= key_window[upper_place+2];
+      lower_reference <= key_window[lower_place+2];
+    end
+  end
+
+  // compare once the registers have settled
+  always @(negedge clk) begin
+    if (rst !== 1'b1 && hist_known) begin
+      if (hist_current != hist_reference)
+        vtx_gating_report::fail($sformatf("%m: bin sums differ from the ungated pipeline"));
+      if (hist_previous != previous_reference)
+        vtx_gating_report::fail($sformatf("%m: previous bins differ from the ungated pipeline"));
+    end
+    if (rst !== 1'b1 && key_known) begin
+      if (key_current != key_reference)
+        vtx_gating_report::fail($sformatf("%m: keys differ from the ungated pipeline"));
+      if (key_previous != key_previous_reference)
+        vtx_gating_report::fail($sformatf("%m: previous keys differ from the ungated pipeline"));
+      if (upper_valid === 1'b1 && upper_key != upper_reference)
+        vtx_gating_report::fail($sformatf("%m: upper candidate differs from the ungated pipeline"));
+      if (lower_valid === 1'b1 && lower_key != lower_reference)
+        vtx_gating_report::fail($sformatf("%m: lower candidate differs from the ungated pipeline"));
+    end
+  end
+
+  // time every scan from start to done
+  always @(negedge clk) begin
+    if (rst === 1'b1) begin
+      cycles = -1;
+    end else begin
+      if (cycles >= 0)
+        cycles++;
+      if (done === 1'b1) begin
+        if (cycles != SCAN_CYCLES)
+          vtx_gating_report::fail($sformatf("%m: scan took %0d cycles, not %0d", cycles, SCAN_CYCLES));
+        scans++;
+        if (scans == 1)
+          $display("gating: first peak scan took %0d cycles", cycles);
+        cycles = -1;
+      end
+      if (start === 1'b1)
+        cycles = 0;
+    end
+  end
+endmodule
+
+// A histogram word without its flag holds zero when a scan starts
+module vtx_hist_flags_gating (
+  input logic clk,
+  input logic rst,
+  input logic start,
+  input logic sel,
+  input logic [63:0] memory_l0_a [64],
+  input logic [63:0] memory_l0_b [64],
+  input logic [63:0] memory_l1_a [64],
+  input logic [63:0] memory_l1_b [64],
+  input logic [15:0] occupied_l0_a,
+  input logic [15:0] occupied_l0_b,
+  input logic [15:0] occupied_l1_a,
+  input logic [15:0] occupied_l1_b
+);
+  localparam int FLAG_WORDS = 4;
+
+  int scans = 0;
+  int skipped = 0;
+
+  always @(negedge clk) begin
+    if (rst !== 1'b1 && start === 1'b1) begin
+      for (int word = 0; word < 64; word++) begin
+        if (sel === 1'b0 && occupied_l0_a[word / FLAG_WORDS] !== 1'b1 && memory_l0_a[word] !== 64'd0)
+          vtx_gating_report::fail($sformatf("%m: lane 0 copy a word %0d holds a count without its flag", word));
+        if (sel === 1'b1 && occupied_l0_b[word / FLAG_WORDS] !== 1'b1 && memory_l0_b[word] !== 64'd0)
+          vtx_gating_report::fail($sformatf("%m: lane 0 copy b word %0d holds a count without its flag", word));
+        if (sel === 1'b0 && occupied_l1_a[word / FLAG_WORDS] !== 1'b1 && memory_l1_a[word] !== 64'd0)
+          vtx_gating_report::fail($sformatf("%m: lane 1 copy a word %0d holds a count without its flag", word));
+        if (sel === 1'b1 && occupied_l1_b[word / FLAG_WORDS] !== 1'b1 && memory_l1_b[word] !== 64'd0)
+          vtx_gating_report::fail($sformatf("%m: lane 1 copy b word %0d holds a count without its flag", word));
+      end
+      skipped += FLAG_WORDS * $countones(sel ? ~(occupied_l0_b | occupied_l1_b) : ~(occupied_l0_a | occupied_l1_a));
+      scans++;
+    end
+  end
+
+  final
+    $display("gating: %0d peak scans checked against the histogram flags, %0d words skipped", scans, skipped);
+endmodule
+
 // No unit clock runs once the block has been idle for 200 cycles
 module vertexer_gating (
   input logic clk,
@@ -439,6 +589,21 @@ bind vtx_assoc vtx_gated_rule #(.NAME("end count clock")) u_gating_tail (
   .rst       (rst),
   .gated_clk (tail_clock),
   .allowed   (rst | ((start | pacing) & pace_last) | (tail != 3'd0) | done)
+);
+bind vtx_peak_scan vtx_peak_scan_gating u_gating (.*);
+bind vertexer vtx_hist_flags_gating u_flags_gating (
+  .clk           (clk),
+  .rst           (rst),
+  .start         (peak_start),
+  .sel           (peak_sel),
+  .memory_l0_a   (u_hist_fill_l0.g_lane0.u_hist_l0_a.u_macro.memory),
+  .memory_l0_b   (u_hist_fill_l0.g_lane0.u_hist_l0_b.u_macro.memory),
+  .memory_l1_a   (u_hist_fill_l1.g_lane1.u_hist_l1_a.u_macro.memory),
+  .memory_l1_b   (u_hist_fill_l1.g_lane1.u_hist_l1_b.u_macro.memory),
+  .occupied_l0_a (u_hist_fill_l0.g_port[0].occupied),
+  .occupied_l0_b (u_hist_fill_l0.g_port[1].occupied),
+  .occupied_l1_a (u_hist_fill_l1.g_port[0].occupied),
+  .occupied_l1_b (u_hist_fill_l1.g_port[1].occupied)
 );
 bind vertexer vertexer_gating u_gating (
   .clk         (clk),
