@@ -676,7 +676,9 @@ flag is 1 takes no clock for a zero value. A word is known to be empty from
 its read data, which the fills return as zero for a word that they did not
 read. The candidate keys and bins load only while the key window holds a
 count, because no bin can be a peak otherwise. The zero flags are cleared
-by reset.
+by reset. In the histogram fill, the word register of the previous write
+loads only when an update follows the write, the only case in which the
+word can be forwarded from it.
 
 The jet search reads every word of its map whatever the event held. Its
 cell stage and each of the five words of its window keep a flag that their

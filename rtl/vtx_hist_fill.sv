@@ -164,9 +164,10 @@ module vtx_hist_fill #(
   end
 
   // Word written in the previous cycle
+  // Only an update right behind the write can take the word from here.
   vtx_clock_gate u_gate_old (
     .clk         (unit_clock),
-    .enable      (write_valid),
+    .enable      (write_valid & upd_valid),
     .test_enable (scan_en),
     .gated_clk   (old_clk)
   );

@@ -450,6 +450,32 @@ module vtx_peak_scan_gating #(
   end
 endmodule
 
+// The histogram fill forwards the word that an ungated register would hold
+module vtx_hist_fill_gating (
+  input logic clk,
+  input logic rst,
+  input logic write_valid,
+  input logic [63:0] write_data,
+  input logic merge_valid,
+  input logic merge_from_old,
+  input logic [63:0] old_data
+);
+  logic [63:0] old_reference;
+  bit known = 1'b0;
+
+  always @(posedge clk) begin
+    if (write_valid === 1'b1) begin
+      old_reference <= write_data;
+      known <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst !== 1'b1 && known && merge_valid === 1'b1 && merge_from_old === 1'b1 && old_data !== old_reference)
+      vtx_gating_report::fail($sformatf("%m: forwarded word differs from the last written word"));
+  end
+endmodule
+
 // A histogram word without its flag holds zero when a scan starts
 module vtx_hist_flags_gating (
   input logic clk,
@@ -591,6 +617,7 @@ bind vtx_assoc vtx_gated_rule #(.NAME("end count clock")) u_gating_tail (
   .allowed   (rst | ((start | pacing) & pace_last) | (tail != 3'd0) | done)
 );
 bind vtx_peak_scan vtx_peak_scan_gating u_gating (.*);
+bind vtx_hist_fill vtx_hist_fill_gating u_gating (.*);
 bind vertexer vtx_hist_flags_gating u_flags_gating (
   .clk           (clk),
   .rst           (rst),
