@@ -151,6 +151,9 @@ Unit interfaces
    * - ``scan_wr_en``, ``scan_wr_addr``
      - in
      - Write of zero to the scanned copy
+   * - ``row_write[1:0]``, ``row_phi[4:0]`` (jet)
+     - out
+     - Per copy, a fill write in this cycle, and its phi row
    * - ``mem_clear``
      - in
      - Level: write zero to both copies at ``clear_addr``
@@ -201,9 +204,9 @@ histogram fills.
      - out
      - Held, slot *k* in bits 8 *k* + 7 to 8 *k*, zero where unused
 
-``vtx_jet_search`` has the same ports with 7-bit addresses and a single
-``rd_en`` for both fills, and returns
-``seeds[199:0]`` (held, seed *j* in bits 25 *j* + 24 to 25 *j*, in the record's
+``vtx_jet_search`` has the same ports with 7-bit addresses, takes both jet
+fills' ``row_write`` and ``row_phi`` with the suffix ``_l0`` or ``_l1``, and
+returns ``seeds[199:0]`` (held, seed *j* in bits 25 *j* + 24 to 25 *j*, in the record's
 format) and ``seed_sat`` (held, a seed's pT was clamped).
 
 ``vtx_assoc`` (parameter ``NUM_VERTICES``):
@@ -555,7 +558,7 @@ from the lanes' registers.
      - The lane skew at issue, behind its own gate on an issue of one lane alone, an ``issue_last_l*`` or ``open``, and each lane's track ring, behind its own gate on a valid field
    * - ``vtx_peak_scan``, ``vtx_jet_search``
      - ``start``, or a valid in any stage of the pipeline
-     - Nothing but ``unit_busy``
+     - Nothing but ``unit_busy``, and in the jet search the row flags behind a gate of their own per copy
    * - ``vtx_assoc``
      - ``start``, a stored word still to be read, or a valid in any stage of the pipeline
      - ``unit_busy``, the address behind ``u_gate_pace``, and the end count and ``done`` behind ``u_gate_tail``
@@ -680,8 +683,29 @@ by reset. In the histogram fill, the word register of the previous write
 loads only when an update follows the write, the only case in which the
 word can be forwarded from it.
 
-The jet search reads every word of its map whatever the event held. Its
-cell stage and each of the five words of its window keep a flag that their
-value is zero, and a zero word that would replace a zero word leaves the
-value registers without a clock. The flags are cleared by reset, so a flag
-is 1 only over a value that is zero.
+Jet map row flags
+-----------------
+
+The jet search keeps a flag for every phi row of each map copy, set when
+a fill of either lane writes the row and cleared when the search clears
+the row's last word (eta bits 3:2 = 3). A flag that is already set is not
+written again. Core reset sets every flag, so the first search of each
+copy after a reset reads and clears all 128 words, whatever the memory
+clear left. The flags of a copy sit behind a gate of their own on ``clk``,
+open only for a write or clear of that copy, because the fills write while
+the search's unit clock is stopped.
+
+The search still steps through all 128 words in scan order, so it takes
+the same number of cycles for every event. It reads and clears the four
+words of a row only when the row's flag is set, and looks the flag up one
+word ahead, as the row's last word is stepped past. A word that was not
+read is taken as zero, because the memories hold their last read word.
+Every window, line buffer and wrap register that it passes therefore loads
+zero, exactly as from a read. Row 0 is read once and kept for row 31, so
+its flag is cleared by its only read, and a row 0 left from the previous
+event never stays in the wrap register.
+
+The cell stage and each of the five words of the window keep a flag that
+their value is zero, and a zero word that would replace a zero word leaves
+the value registers without a clock. These flags are cleared by reset, so
+a flag is 1 only over a value that is zero.

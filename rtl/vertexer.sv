@@ -419,6 +419,10 @@ module vertexer #(
   logic [6:0]  search_wr_addr;
   logic [63:0] jet_rd_data_l0;
   logic [63:0] jet_rd_data_l1;
+  logic [1:0]  jet_row_write_l0;
+  logic [1:0]  jet_row_write_l1;
+  logic [4:0]  jet_row_phi_l0;
+  logic [4:0]  jet_row_phi_l1;
   logic [199:0] seeds;
   logic        seed_sat;
 
@@ -442,6 +446,8 @@ module vertexer #(
     .scan_rd_data (jet_rd_data_l0),
     .scan_wr_en   (search_wr_en),
     .scan_wr_addr (search_wr_addr),
+    .row_write    (jet_row_write_l0),
+    .row_phi      (jet_row_phi_l0),
     .mem_clear    (jet_clear_l0),
     .clear_addr   (clear_addr)
   );
@@ -466,25 +472,31 @@ module vertexer #(
     .scan_rd_data (jet_rd_data_l1),
     .scan_wr_en   (search_wr_en),
     .scan_wr_addr (search_wr_addr),
+    .row_write    (jet_row_write_l1),
+    .row_phi      (jet_row_phi_l1),
     .mem_clear    (jet_clear_l1),
     .clear_addr   (clear_addr)
   );
 
   vtx_jet_search u_jet_search (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .start      (search_start),
-    .sel        (search_sel),
-    .rd_en      (search_rd_en),
-    .rd_addr    (search_rd_addr),
-    .wr_en      (search_wr_en),
-    .wr_addr    (search_wr_addr),
-    .rd_data_l0 (jet_rd_data_l0),
-    .rd_data_l1 (jet_rd_data_l1),
-    .done       (search_done),
-    .seeds      (seeds),
-    .seed_sat   (seed_sat)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .start        (search_start),
+    .sel          (search_sel),
+    .rd_en        (search_rd_en),
+    .rd_addr      (search_rd_addr),
+    .wr_en        (search_wr_en),
+    .wr_addr      (search_wr_addr),
+    .rd_data_l0   (jet_rd_data_l0),
+    .rd_data_l1   (jet_rd_data_l1),
+    .row_write_l0 (jet_row_write_l0),
+    .row_phi_l0   (jet_row_phi_l0),
+    .row_write_l1 (jet_row_write_l1),
+    .row_phi_l1   (jet_row_phi_l1),
+    .done         (search_done),
+    .seeds        (seeds),
+    .seed_sat     (seed_sat)
   );
 
   // Event control

@@ -22,6 +22,8 @@ module vtx_jet_fill #(
   output logic [63:0] scan_rd_data,
   input  logic        scan_wr_en,
   input  logic [6:0]  scan_wr_addr,
+  output logic [1:0]  row_write,
+  output logic [4:0]  row_phi,
 
   input  logic        mem_clear,
   input  logic [6:0]  clear_addr
@@ -169,6 +171,11 @@ module vtx_jet_fill #(
   always_ff @(posedge old_clk) begin
     old_data <= write_data;
   end
+
+  // Row of each write, for the search's row flags
+  assign row_write[0] = write_valid && !write_sel;
+  assign row_write[1] = write_valid && write_sel;
+  assign row_phi = write_addr[6:2];
 
   // Saturation flags
   assign sat_set[0] = write_valid && write_sat && !write_sel;

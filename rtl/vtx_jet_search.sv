@@ -6,15 +6,17 @@ module vtx_jet_search (
   input  logic         scan_en,
 
   input  logic         start,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         sel,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic         rd_en,
   output logic [6:0]   rd_addr,
   output logic         wr_en,
   output logic [6:0]   wr_addr,
   input  logic [63:0]  rd_data_l0,
   input  logic [63:0]  rd_data_l1,
+  input  logic [1:0]   row_write_l0,
+  input  logic [4:0]   row_phi_l0,
+  input  logic [1:0]   row_write_l1,
+  input  logic [4:0]   row_phi_l1,
   output logic         done,
   output logic [199:0] seeds,
   output logic         seed_sat
@@ -24,6 +26,10 @@ module vtx_jet_search (
 
   logic          feed_active;
   logic [6:0]    feed_word;
+  logic          feed_read;
+  logic [31:0]   row_used [2];
+  logic [31:0]   rows_used;
+  logic [4:0]    next_row;
   logic          feed_clk;
 
   logic          sum_valid;
@@ -134,7 +140,51 @@ module vtx_jet_search (
     end
   end
 
-  // Read the 128 words in scan order
+  // Row flags of both copies
+  // A fill write sets the flag of its row, and the clear of the row's last
+  // word resets it. Reset sets every flag, so the first search of each copy
+  // after a reset reads and clears all its words. The gates stand on clk,
+  // because the fills write while the unit clock is stopped.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_rows
+    logic row_set_l0;
+    logic row_set_l1;
+    logic row_clear;
+    logic row_clk;
+    logic [31:0] flags;
+
+    assign row_set_l0 = row_write_l0[copy] && !row_used[copy][row_phi_l0];
+    assign row_set_l1 = row_write_l1[copy] && !row_used[copy][row_phi_l1];
+    assign row_clear = wr_en && sel == 1'(copy) && wr_addr[1:0] == 2'd3;
+
+    vtx_clock_gate u_gate_rows (
+      .clk         (clk),
+      .enable      (rst | row_set_l0 | row_set_l1 | row_clear),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (rst) begin
+        flags <= '1;
+      end else begin
+        for (int row = 0; row < 32; row++) begin
+          if ((row_set_l0 && row_phi_l0 == 5'(row)) || (row_set_l1 && row_phi_l1 == 5'(row))) begin
+            flags[row] <= 1'b1;
+          end else if (row_clear && wr_addr[6:2] == 5'(row)) begin
+            flags[row] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    assign row_used[copy] = flags;
+  end
+
+  assign rows_used = row_used[sel];
+
+  // Step through the 128 words in scan order
+  // Only the words of rows with their flag set are read and cleared. The
+  // search takes the same number of cycles for every event.
   always_ff @(posedge unit_clock) begin
     if (rst) begin
       feed_active <= 1'b0;
@@ -148,7 +198,18 @@ module vtx_jet_search (
     end
   end
 
-  assign rd_en = feed_active;
+  // Look up each row's flag one word ahead
+  assign next_row = start ? 5'd0 : feed_word[6:2] + 5'd1;
+
+  always_ff @(posedge unit_clock) begin
+    if (rst) begin
+      feed_read <= 1'b0;
+    end else if (start || (feed_active && feed_word[1:0] == 2'd3)) begin
+      feed_read <= rows_used[next_row];
+    end
+  end
+
+  assign rd_en = feed_active && feed_read;
   assign rd_addr = feed_word;
 
   // Clear each word in the cycle after its read
@@ -190,11 +251,18 @@ module vtx_jet_search (
   // Add the two lanes
   // A word that is zero in both lanes, read over a zero word, leaves the
   // value registers alone, which spares most of a sparse map's clocks.
+  // A skipped word is taken as zero, since the memories hold their last
+  // read word, so it loads zero into every register that it passes, the
+  // line buffers and the kept row 0 included.
+  logic [63:0] read_l0;
+  logic [63:0] read_l1;
   logic read_zero;
   logic cell_zero;
   logic cell_value_clk;
 
-  assign read_zero = (rd_data_l0 | rd_data_l1) == 64'd0;
+  assign read_l0 = {64{wr_en}} & rd_data_l0;
+  assign read_l1 = {64{wr_en}} & rd_data_l1;
+  assign read_zero = (read_l0 | read_l1) == 64'd0;
 
   vtx_clock_gate u_gate_cell (
     .clk         (unit_clock),
@@ -221,7 +289,7 @@ module vtx_jet_search (
 
   always_ff @(posedge cell_value_clk) begin
     for (int place = 0; place < 4; place++) begin
-      cell_value[place] <= {1'b0, rd_data_l0[16*place +: 16]} + {1'b0, rd_data_l1[16*place +: 16]};
+      cell_value[place] <= {1'b0, read_l0[16*place +: 16]} + {1'b0, read_l1[16*place +: 16]};
     end
   end
 

@@ -517,6 +517,45 @@ module vtx_hist_flags_gating (
     $display("gating: %0d peak scans checked against the histogram flags, %0d words skipped", scans, skipped);
 endmodule
 
+// Jet map row flags
+module vertexer_jet_gating (
+  input logic clk,
+  input logic rst,
+  input logic search_done,
+  input logic search_sel,
+  input logic search_skip,
+  input logic [6:0] search_word,
+  input logic [63:0] skipped_l0,
+  input logic [63:0] skipped_l1,
+  input logic [31:0] rows_a,
+  input logic [31:0] rows_b
+);
+  bit rst_before = 1'b0;
+  int skips = 0;
+
+  always @(negedge clk) begin
+    // every flag set as a core reset ends
+    if (rst_before && rst === 1'b0 && (rows_a !== '1 || rows_b !== '1))
+      vtx_gating_report::fail($sformatf("%m: jet map row flags not all set after a core reset"));
+
+    // a skipped word holds zero in both lanes' copies
+    if (rst === 1'b0 && search_skip === 1'b1) begin
+      skips++;
+      if (skipped_l0 !== 64'd0 || skipped_l1 !== 64'd0)
+        vtx_gating_report::fail($sformatf("%m: jet search skipped word %0d of copy %0d, which holds %h and %h",
+                                          search_word, search_sel, skipped_l0, skipped_l1));
+    end
+
+    // every flag of the searched copy clear once the search is done
+    if (rst === 1'b0 && search_done === 1'b1 && (search_sel ? rows_b : rows_a) !== 32'd0)
+      vtx_gating_report::fail($sformatf("%m: jet map row flags of copy %0d still set after the search", search_sel));
+    rst_before = rst === 1'b1;
+  end
+
+  final
+    $display("gating: jet search skipped %0d words", skips);
+endmodule
+
 // No unit clock runs once the block has been idle for 200 cycles
 module vertexer_gating (
   input logic clk,
@@ -631,6 +670,35 @@ bind vertexer vtx_hist_flags_gating u_flags_gating (
   .occupied_l0_b (u_hist_fill_l0.g_port[1].occupied),
   .occupied_l1_a (u_hist_fill_l1.g_port[0].occupied),
   .occupied_l1_b (u_hist_fill_l1.g_port[1].occupied)
+);
+
+// row flags of each jet map copy change only with a fill write or a search clear
+bind vtx_jet_search vtx_gated_rule #(.NAME("row flag clock of copy a")) u_gating_rows_a (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_rows[0].row_clk),
+  .allowed   (rst | row_write_l0[0] | row_write_l1[0] | g_rows[0].row_clear)
+);
+bind vtx_jet_search vtx_gated_rule #(.NAME("row flag clock of copy b")) u_gating_rows_b (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_rows[1].row_clk),
+  .allowed   (rst | row_write_l0[1] | row_write_l1[1] | g_rows[1].row_clear)
+);
+
+bind vertexer vertexer_jet_gating u_jet_gating (
+  .clk         (clk),
+  .rst         (rst),
+  .search_done (u_jet_search.done),
+  .search_sel  (u_jet_search.sel),
+  .search_skip (u_jet_search.feed_active & ~u_jet_search.feed_read),
+  .search_word (u_jet_search.feed_word),
+  .skipped_l0  (u_jet_search.sel ? u_jet_fill_l0.g_lane0.u_jetmap_l0_b.u_macro.memory[u_jet_search.feed_word]
+                                 : u_jet_fill_l0.g_lane0.u_jetmap_l0_a.u_macro.memory[u_jet_search.feed_word]),
+  .skipped_l1  (u_jet_search.sel ? u_jet_fill_l1.g_lane1.u_jetmap_l1_b.u_macro.memory[u_jet_search.feed_word]
+                                 : u_jet_fill_l1.g_lane1.u_jetmap_l1_a.u_macro.memory[u_jet_search.feed_word]),
+  .rows_a      (u_jet_search.row_used[0]),
+  .rows_b      (u_jet_search.row_used[1])
 );
 bind vertexer vertexer_gating u_gating (
   .clk         (clk),
