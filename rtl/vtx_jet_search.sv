@@ -382,7 +382,9 @@ module vtx_jet_search (
   end
 
   // Each word of the window keeps a flag that it is zero, and shifts its
-  // values only when it or the word before it is not.
+  // values only when it or the word before it is not. A zero word holds no
+  // candidate, so the flags and candidates stand still while the window and
+  // the new word are all zero.
   logic [4:0] window_zero;
   logic [4:0] window_zero_in;
   logic [4:0] window_value_clk;
@@ -391,7 +393,7 @@ module vtx_jet_search (
 
   vtx_clock_gate u_gate_window (
     .clk         (unit_clock),
-    .enable      (rst | cell_valid),
+    .enable      (rst | (cell_valid & ~(cell_zero & (&window_zero)))),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -528,7 +530,8 @@ module vtx_jet_search (
     end
   end
 
-  assign final_load = (cell_valid && cell_word >= 7'd9) || (tail_run && !tail_end);
+  // Pass on only the groups that still hold a candidate
+  assign final_load = (cell_valid && cell_word >= 7'd9 && window_seed[4] != 4'd0) || (tail_run && !tail_end);
 
   vtx_clock_gate u_gate_final (
     .clk         (unit_clock),
