@@ -697,13 +697,15 @@ the search's unit clock is stopped.
 
 The search still steps through all 128 words in scan order, so it takes
 the same number of cycles for every event. It reads and clears the four
-words of a row only when the row's flag is set, and looks the flag up one
-word ahead, as the row's last word is stepped past. A word that was not
-read is taken as zero, because the memories hold their last read word.
-Every window, line buffer and wrap register that it passes therefore loads
-zero, exactly as from a read. Row 0 is read once and kept for row 31, so
-its flag is cleared by its only read, and a row 0 left from the previous
-event never stays in the wrap register.
+words of a row only when the row's flag is set, and it looks up the flag
+of the next row while it steps past a row's last word. The word count runs
+on for one word after the last, and the clear address and the cell stage's
+word are taken from it, one and two words behind. A word that was not read
+is taken as zero, because the memories hold their last read word. Every
+window, line buffer and wrap register that it passes therefore loads zero,
+exactly as from a read. Row 0 is read once and kept for row 31, so its flag
+is cleared by its only read, and a row 0 left from the previous event never
+stays in the wrap register.
 
 The cell stage and each of the five words of the window keep a flag that
 their value is zero, and a zero word that would replace a zero word leaves

@@ -30,13 +30,10 @@ module vtx_jet_search (
   logic [31:0]   row_used [2];
   logic [31:0]   rows_used;
   logic [4:0]    next_row;
-  logic          feed_clk;
 
   logic          sum_valid;
-  logic [6:0]    sum_word;
 
   logic          cell_valid;
-  logic          cell_clk;
   logic [6:0]    cell_word;
   logic [16:0]   cell_value [4];
   logic [4:0]    cell_row;
@@ -192,8 +189,8 @@ module vtx_jet_search (
     end else if (start) begin
       feed_active <= 1'b1;
       feed_word <= 7'd0;
-    end else if (feed_active) begin
-      feed_active <= feed_word != 7'd127;
+    end else if (feed_active || sum_valid) begin
+      feed_active <= feed_active && feed_word != 7'd127;
       feed_word <= feed_word + 7'd1;
     end
   end
@@ -213,17 +210,10 @@ module vtx_jet_search (
   assign rd_addr = feed_word;
 
   // Clear each word in the cycle after its read
-  vtx_clock_gate u_gate_feed (
-    .clk         (unit_clock),
-    .enable      (feed_active),
-    .test_enable (scan_en),
-    .gated_clk   (feed_clk)
-  );
-
-  always_ff @(posedge feed_clk) begin
-    wr_addr <= rd_addr;
-    sum_word <= feed_word;
-  end
+  // The count runs on for one word after the feed, so the clear and the
+  // cell stage take their words from it instead of from copies.
+  assign wr_addr = feed_word - 7'd1;
+  assign cell_word = feed_word - 7'd2;
 
   // Stage valids
   always_ff @(posedge unit_clock) begin
@@ -264,20 +254,12 @@ module vtx_jet_search (
   assign read_l1 = {64{wr_en}} & rd_data_l1;
   assign read_zero = (read_l0 | read_l1) == 64'd0;
 
-  vtx_clock_gate u_gate_cell (
-    .clk         (unit_clock),
-    .enable      (rst | sum_valid),
-    .test_enable (scan_en),
-    .gated_clk   (cell_clk)
-  );
-
-  always_ff @(posedge cell_clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       cell_zero <= 1'b0;
-    end else begin
+    end else if (sum_valid) begin
       cell_zero <= read_zero;
     end
-    cell_word <= sum_word;
   end
 
   vtx_clock_gate u_gate_cell_value (
