@@ -711,7 +711,8 @@ The cell stage and each of the five words of the window keep a flag that
 their word is zero. A zero word sets the flag and leaves the value
 registers without a clock, and every reader sees the values through the
 flag, as zero, so a nonzero word is loaded once at each stage and a run of
-zero words loads nothing. A zero word holds no candidate,
+zero words loads nothing. The four words of row 0 that are kept for row 31
+have flags of the same kind. A zero word holds no candidate,
 so while the new word and the whole window are zero, the zero flags and
 candidate bits keep their clock stopped too. A group that leaves the
 window goes on to the final stage and the seed pick only when it still

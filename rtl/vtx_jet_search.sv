@@ -49,6 +49,10 @@ module vtx_jet_search (
 
   logic          saved_load;
   logic          saved_clk;
+  logic          saved_value_load;
+  logic          saved_value_clk;
+  logic [16:0]   saved_word [4][4];
+  logic [3:0]    saved_zero;
   logic [16:0]   saved_value [4][4];
   logic [3:0]    saved_seed [4];
   logic [3:0]    saved_seed_next [4];
@@ -451,8 +455,28 @@ module vtx_jet_search (
       saved_seed <= saved_seed_next;
     end else begin
       // Word w of row 0 leaves the window as word w + 5 arrives
-      saved_value[cell_quad - 2'd1] <= window_value[4];
+      saved_zero[cell_quad - 2'd1] <= window_zero[4];
       saved_seed[cell_quad - 2'd1] <= leaving_seed;
+    end
+  end
+
+  // Keep the values of the nonzero words only, and read them through their flags
+  assign saved_value_load = cell_valid && cell_word >= 7'd5 && cell_word <= 7'd8 && !window_zero[4];
+
+  vtx_clock_gate u_gate_saved_value (
+    .clk         (unit_clock),
+    .enable      (saved_value_load),
+    .test_enable (scan_en),
+    .gated_clk   (saved_value_clk)
+  );
+
+  always_ff @(posedge saved_value_clk) begin
+    saved_word[cell_quad - 2'd1] <= window_value[4];
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_saved
+    for (genvar place = 0; place < 4; place++) begin : g_place
+      assign saved_value[word][place] = saved_zero[word] ? 17'd0 : saved_word[word][place];
     end
   end
 

@@ -523,6 +523,8 @@ module vtx_jet_search_gating (
   input logic rst,
   input logic [4:0] window_zero,
   input logic [3:0] window_seed [5],
+  input logic [3:0] saved_zero,
+  input logic [3:0] saved_seed [4],
   input logic cell_valid,
   input logic [6:0] cell_word,
   input logic [3:0] leaving_seed,
@@ -536,6 +538,9 @@ module vtx_jet_search_gating (
       for (int word = 0; word < 5; word++)
         if (window_zero[word] === 1'b1 && window_seed[word] !== 4'd0)
           vtx_gating_report::fail($sformatf("%m: window word %0d flagged zero holds a candidate", word));
+      for (int word = 0; word < 4; word++)
+        if (saved_zero[word] === 1'b1 && saved_seed[word] !== 4'd0)
+          vtx_gating_report::fail($sformatf("%m: kept row 0 word %0d flagged zero holds a candidate", word));
 
       // every group that leaves the window with a candidate reaches the final stage
       if (cell_valid === 1'b1 && cell_word >= 7'd9 && leaving_seed !== 4'd0 && final_load !== 1'b1)
