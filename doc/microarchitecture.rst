@@ -700,21 +700,23 @@ the same number of cycles for every event. It reads and clears the four
 words of a row only when the row's flag is set, and it looks up the flag
 of the next row while it steps past a row's last word. The word count runs
 on for one word after the last, and the clear address and the cell stage's
-word are taken from it, one and two words behind. A word that was not read
-is taken as zero, because the memories hold their last read word. Every
-window, line buffer and wrap register that it passes therefore loads zero,
-exactly as from a read. Row 0 is read once and kept for row 31, so its flag
-is cleared by its only read, and a row 0 left from the previous event never
-stays in the wrap register.
+word are taken from it, one and two words behind. The fills pass the
+search's addresses to a copy only with the search's own read or write, so
+the address pins hold while it steps past empty rows.
+
+A word that was not read is taken as zero, because the memories hold
+their last read word. Every window, line buffer and wrap register that it
+passes therefore loads zero, exactly as from a read. Row 0 is read once
+and kept for row 31, so its flag is cleared by its only read, and a row 0
+left from the previous event never stays in the wrap register.
 
 The cell stage and each of the five words of the window keep a flag that
 their word is zero. A zero word sets the flag and leaves the value
 registers without a clock, and every reader sees the values through the
 flag, as zero, so a nonzero word is loaded once at each stage and a run of
 zero words loads nothing. The four words of row 0 that are kept for row 31
-have flags of the same kind. A zero word holds no candidate,
-so while the new word and the whole window are zero, the zero flags and
-candidate bits keep their clock stopped too. A group that leaves the
-window goes on to the final stage and the seed pick only when it still
-holds a candidate, and the groups left after the last word are handed on
-in the same way.
+have flags of the same kind. A zero word holds no candidate, so while the
+new word and the whole window are zero, the zero flags and candidate bits
+keep their clock stopped too. A group that leaves the window goes on to the
+final stage and the seed pick only when it still holds a candidate, and the
+groups left after the last word are handed on in the same way.

@@ -201,11 +201,13 @@ module vtx_jet_fill #(
     assign fill_write = write_valid && write_sel == 1'(copy);
     assign scan_write = scan_wr_en && scan_sel == 1'(copy);
 
+    // Pass the search's addresses only with its own accesses, so that the
+    // address pins of both copies hold while it steps past empty rows
     assign mem_rd_en[copy] = fill_read || scan_read;
-    assign mem_rd_addr[copy] = fill_read ? upd_addr : scan_rd_addr;
+    assign mem_rd_addr[copy] = scan_read ? scan_rd_addr : upd_addr;
 
     assign mem_wr_en[copy] = mem_clear || fill_write || scan_write;
-    assign mem_wr_addr[copy] = mem_clear ? clear_addr : fill_write ? write_addr : scan_wr_addr;
+    assign mem_wr_addr[copy] = mem_clear ? clear_addr : scan_write ? scan_wr_addr : write_addr;
     assign mem_wr_data[copy] = fill_write && !mem_clear ? write_data : 64'd0;
   end
 

@@ -67,6 +67,7 @@ module vtx_jet_search (
   logic [16:0]   wrap_value [6];
   logic [5:0]    wrap_exists;
   logic [2:0]    wrap_at_least [4];
+  logic [1:0]    wrap_quad;
   logic [5:0]    above_keep;
   logic [5:0]    wrap_keep;
   logic [7:0]    wrap_keep_wide;
@@ -287,6 +288,10 @@ module vtx_jet_search (
   assign cell_row = cell_word[6:2];
   assign cell_quad = cell_word[1:0];
 
+  // Move the kept row 0 under the new word only in row 31, which alone
+  // compares with it, so that the wide selects hold for the other rows
+  assign wrap_quad = cell_row == 5'd31 ? cell_quad : 2'd0;
+
   // Gather the earlier neighbours: the cell to the left, the row above and, in
   // row 31, the kept row 0
   always_comb begin
@@ -311,7 +316,7 @@ module vtx_jet_search (
       end
     end
     for (int position = 0; position < 6; position++) begin
-      wrap_value[position] = wrap_row[4*cell_quad+position];
+      wrap_value[position] = wrap_row[4*wrap_quad+position];
     end
     wrap_exists = {cell_quad != 2'd3, 4'b1111, cell_quad != 2'd0} & {6{cell_row == 5'd31}};
   end
