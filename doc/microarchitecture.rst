@@ -719,4 +719,6 @@ have flags of the same kind. A zero word holds no candidate, so while the
 new word and the whole window are zero, the zero flags and candidate bits
 keep their clock stopped too. A group that leaves the window goes on to the
 final stage and the seed pick only when it still holds a candidate, and the
-groups left after the last word are handed on in the same way.
+groups left after the last word are handed on in the same way. Each half of
+the seed list is clocked only when the higher candidate of a group enters
+it, which the sorted list shows at the half's last slot.

@@ -106,8 +106,8 @@ module vtx_jet_search (
   logic [16:0]   lower_value;
   logic [8:0]    lower_cell;
 
-  logic          list_load;
-  logic          list_clk;
+  logic [1:0]    list_load;
+  logic [1:0]    list_clk;
   logic [16:0]   list_value [NUM_SEEDS];
   logic [8:0]    list_cell [NUM_SEEDS];
   logic [16:0]   list_value_next [NUM_SEEDS];
@@ -649,22 +649,40 @@ module vtx_jet_search (
     end
   end
 
-  assign list_load = rst || start || (candidate_valid && upper_valid);
+  // Clock each half of the list only when the upper candidate enters it.
+  // The list is sorted, so a candidate that is not above a half's last slot
+  // changes nothing in that half.
+  assign list_load[0] = rst || start || (candidate_valid && upper_above[NUM_SEEDS/2-1]);
+  assign list_load[1] = rst || start || (candidate_valid && upper_above[NUM_SEEDS-1]);
 
-  vtx_clock_gate u_gate_list (
-    .clk         (unit_clock),
-    .enable      (list_load),
-    .test_enable (scan_en),
-    .gated_clk   (list_clk)
-  );
+  for (genvar half = 0; half < 2; half++) begin : g_list
+    localparam int FIRST = NUM_SEEDS / 2 * half;
 
-  always_ff @(posedge list_clk) begin
-    if (rst || start) begin
-      list_value <= '{default: '0};
-      list_cell <= '{default: '0};
-    end else begin
-      list_value <= list_value_next;
-      list_cell <= list_cell_next;
+    logic [16:0] half_value [NUM_SEEDS/2];
+    logic [8:0]  half_cell [NUM_SEEDS/2];
+
+    vtx_clock_gate u_gate_list (
+      .clk         (unit_clock),
+      .enable      (list_load[half]),
+      .test_enable (scan_en),
+      .gated_clk   (list_clk[half])
+    );
+
+    always_ff @(posedge list_clk[half]) begin
+      for (int slot = 0; slot < NUM_SEEDS / 2; slot++) begin
+        if (rst || start) begin
+          half_value[slot] <= '0;
+          half_cell[slot] <= '0;
+        end else begin
+          half_value[slot] <= list_value_next[FIRST+slot];
+          half_cell[slot] <= list_cell_next[FIRST+slot];
+        end
+      end
+    end
+
+    for (genvar slot = 0; slot < NUM_SEEDS / 2; slot++) begin : g_slot
+      assign list_value[FIRST+slot] = half_value[slot];
+      assign list_cell[FIRST+slot] = half_cell[slot];
     end
   end
 

@@ -709,6 +709,20 @@ bind vertexer vtx_hist_flags_gating u_flags_gating (
 
 bind vtx_jet_search vtx_jet_search_gating u_gating (.*);
 
+// each half of the seed list loads only at a start or when the upper candidate enters it
+bind vtx_jet_search vtx_gated_rule #(.NAME("seed list clock of slots 0 to 3")) u_gating_list_first (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (list_clk[0]),
+  .allowed   (rst | start | (candidate_valid & upper_above[3]))
+);
+bind vtx_jet_search vtx_gated_rule #(.NAME("seed list clock of slots 4 to 7")) u_gating_list_second (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (list_clk[1]),
+  .allowed   (rst | start | (candidate_valid & upper_above[7]))
+);
+
 // row flags of each jet map copy change only with a fill write or a search clear
 bind vtx_jet_search vtx_gated_rule #(.NAME("row flag clock of copy a")) u_gating_rows_a (
   .clk       (clk),
