@@ -287,6 +287,9 @@ more than half a cycle to spare at SS: the lane boundary's field registers
 (``lane*_valid`` and the beat's ``trk_valid`` bit, 565 ps after the input
 delay), the AXI channel registers (the ``s_axi_*valid`` pins), and the jet
 search's zero-word skip (the map memory's read data, about 500 ps). The
+memories' own gates take the access pins of the same cycle, and the track
+store's unit gate takes the event controller's ``open`` in the cycle in
+which it is decided, each with about 300 ps to spare in synthesis. The
 register ``field_stage_valid`` of each lane opens both the track store's and
 the histogram fill's unit gates, and the core reset opens every gate. The
 multiplier operand registers load only for a passing track that is
@@ -329,17 +332,28 @@ durations in cycles and skip only reads, writes and clocks.
 * In the lanes, the track store and the association, a small control
   subtree (valid, last, pointers, counts) steps on every beat, and every
   subtree that holds track fields opens only for a valid or passing track.
-* Occupancy flags, set by the fills when they write a memory word and
-  cleared by the scans, let the peak scan and the jet search skip the read
-  and the clear of a word whose neighbourhood is empty. A skipped word loads
-  zero into every window register it passes. Rows 0 and 31 of the jet map
-  are neighbours across the phi wrap, and a word read twice clears its flag
-  only at its last read. Every core reset sets all flags, so the first scan
-  after a reset reads and clears every word of each copy.
+* Occupancy flags let the peak scan and the jet search skip the read and
+  the clear of memory words that no fill wrote. Each histogram fill keeps a
+  flag for every group of four words of each copy, set by its writes and
+  cleared when the scan has read the copy. The jet search keeps a flag for
+  every phi row of each map copy, set by either fill's writes and cleared
+  with the row's last word. A skipped word is taken as zero, so every window,
+  line buffer and wrap register that it passes loads zero, exactly as from a
+  read. Rows 0 and 31 of the jet map are neighbours across the phi wrap: row
+  0 is read once and kept for row 31, so its flag is cleared by its only read
+  and no row 0 of an earlier event stays in the wrap register. Every core
+  reset sets all flags, so the first scan after a reset reads and clears
+  every word of each copy.
+* Registers of the scans whose value is zero keep a flag, and take no clock
+  when zero would replace zero.
 * Each memory has a clock gate in front of its clock pins, opened by its
-  own access or by the core reset, so a memory without an access in a cycle
-  takes no clock edge. The gate stays open through the reset and through
+  own read, write or chip enable of the same cycle, or by the core reset, so
+  a memory without an access in a cycle takes no clock edge. The gate takes
+  no enable from an earlier cycle, so it is open through the reset and for
   every write of the clear that follows it.
+* Each register group of the event controller sits behind a gate that opens
+  only in a cycle in which the group can change, and the controller's unit
+  gate opens only when one of them does.
 
 Power budget
 ^^^^^^^^^^^^
