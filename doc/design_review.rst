@@ -27,7 +27,7 @@ documents. That review found R10 to R14.
    * - R1
      - Words paired by the index of passing tracks couple the lanes. With all 256 tracks passing on lane 0 and every second one on lane 1, lane 0 can run only 8 fields ahead and its last track is taken near cycle 370, over the 340-cycle rate.
      - high
-     - Words are filled by arrival index. Every beat is stored, failing and null beats with the valid bit clear, and the 8-field buffers absorb only the finder's skew.
+     - Words are filled by arrival index. Every beat is stored, failing and null beats with the valid bit clear, and the 8-field buffers absorb only the finder's skew. From release 1.1 a pair with no passing track in either half is left out, which keeps the order of the others (R12).
      - ``skew``: full rate, unequal pass rates, event interval at most 340
    * - R2
      - A registered ``rec_ready``, ``s_axi_bready`` or ``s_axi_rready`` is seen one edge late, so a beat or response is lost or sent twice.
