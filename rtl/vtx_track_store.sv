@@ -94,8 +94,6 @@ module vtx_track_store (
   logic [45:0] fifo_fields [2][8];
   logic [2:0]  write_ptr [2];
   logic [2:0]  read_ptr [2];
-  logic [2:0]  track_write_ptr [2];
-  logic [2:0]  track_read_ptr [2];
   logic [3:0]  fill [2];
   logic [47:0] fifo_head [2];
   logic [1:0]  half_clock;
@@ -131,8 +129,10 @@ module vtx_track_store (
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic entry_clock [8];
     logic track_clock;
+    logic [2:0] track_write_ptr;
+    logic [2:0] track_read_ptr;
 
-    assign fifo_head[lane] = {fifo_marks[lane][read_ptr[lane]][1], fifo_fields[lane][track_read_ptr[lane]],
+    assign fifo_head[lane] = {fifo_marks[lane][read_ptr[lane]][1], fifo_fields[lane][track_read_ptr],
                               fifo_marks[lane][read_ptr[lane]][0]};
 
     for (genvar entry = 0; entry < 8; entry++) begin : g_entry
@@ -162,10 +162,10 @@ module vtx_track_store (
 
     always_ff @(posedge track_clock) begin
       if (rst) begin
-        track_write_ptr[lane] <= '0;
+        track_write_ptr <= '0;
       end
       else begin
-        track_write_ptr[lane] <= track_write_ptr[lane] + 3'd1;
+        track_write_ptr <= track_write_ptr + 3'd1;
       end
     end
 
@@ -175,7 +175,7 @@ module vtx_track_store (
 
       vtx_clock_gate u_gate_slot (
         .clk         (track_clock),
-        .enable      (track_write[lane] & (track_write_ptr[lane] == 3'(slot))),
+        .enable      (track_write[lane] & (track_write_ptr == 3'(slot))),
         .test_enable (scan_en),
         .gated_clk   (slot_clock)
       );
@@ -190,10 +190,10 @@ module vtx_track_store (
     // step the track ring's read pointer with each valid field taken
     always_ff @(posedge half_clock[lane]) begin
       if (rst) begin
-        track_read_ptr[lane] <= '0;
+        track_read_ptr <= '0;
       end
       else begin
-        track_read_ptr[lane] <= track_read_ptr[lane] + 3'd1;
+        track_read_ptr <= track_read_ptr + 3'd1;
       end
     end
 
