@@ -711,11 +711,9 @@ and kept for row 31, so its flag is cleared by its only read, and a row 0
 left from the previous event never stays in the wrap register.
 
 The cell stage and each of the five words of the window keep a flag that
-their word is zero. A zero word sets the flag and leaves the value
-registers without a clock, and every reader sees the values through the
-flag, as zero, so a nonzero word is loaded once at each stage and a run of
-zero words loads nothing. The four words of row 0 that are kept for row 31
-have flags of the same kind. A zero word holds no candidate, so while the
+their value is zero, and a zero word that would replace a zero word leaves
+the value registers without a clock. These flags are cleared by reset, so
+a flag is 1 only over a value that is zero. A zero word holds no candidate, so while the
 new word and the whole window are zero, the zero flags and candidate bits
 keep their clock stopped too. A group that leaves the window goes on to the
 final stage and the seed pick only when it still holds a candidate, and the

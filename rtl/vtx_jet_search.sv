@@ -35,7 +35,6 @@ module vtx_jet_search (
 
   logic          cell_valid;
   logic [6:0]    cell_word;
-  logic [16:0]   cell_sum [4];
   logic [16:0]   cell_value [4];
   logic [4:0]    cell_row;
   logic [1:0]    cell_quad;
@@ -49,10 +48,6 @@ module vtx_jet_search (
 
   logic          saved_load;
   logic          saved_clk;
-  logic          saved_value_load;
-  logic          saved_value_clk;
-  logic [16:0]   saved_word [4][4];
-  logic [3:0]    saved_zero;
   logic [16:0]   saved_value [4][4];
   logic [3:0]    saved_seed [4];
   logic [3:0]    saved_seed_next [4];
@@ -245,8 +240,8 @@ module vtx_jet_search (
   end
 
   // Add the two lanes
-  // A word that is zero in both lanes only sets the zero flag and leaves the
-  // sum registers alone, which spares most of a sparse map's clocks.
+  // A word that is zero in both lanes, read over a zero word, leaves the
+  // value registers alone, which spares most of a sparse map's clocks.
   // A skipped word is taken as zero, since the memories hold their last
   // read word, so it loads zero into every register that it passes, the
   // line buffers and the kept row 0 included.
@@ -270,19 +265,15 @@ module vtx_jet_search (
 
   vtx_clock_gate u_gate_cell_value (
     .clk         (unit_clock),
-    .enable      (sum_valid & ~read_zero),
+    .enable      (sum_valid & ~(read_zero & cell_zero)),
     .test_enable (scan_en),
     .gated_clk   (cell_value_clk)
   );
 
   always_ff @(posedge cell_value_clk) begin
     for (int place = 0; place < 4; place++) begin
-      cell_sum[place] <= {1'b0, read_l0[16*place +: 16]} + {1'b0, read_l1[16*place +: 16]};
+      cell_value[place] <= {1'b0, read_l0[16*place +: 16]} + {1'b0, read_l1[16*place +: 16]};
     end
-  end
-
-  for (genvar place = 0; place < 4; place++) begin : g_cell
-    assign cell_value[place] = cell_zero ? 17'd0 : cell_sum[place];
   end
 
   assign cell_row = cell_word[6:2];
@@ -377,8 +368,8 @@ module vtx_jet_search (
     leaving_seed[3] = window_seed[4][3] && above_keep[0];
   end
 
-  // Each word of the window keeps a flag that it is zero, and loads its
-  // values only when the word before it is not. A zero word holds no
+  // Each word of the window keeps a flag that it is zero, and shifts its
+  // values only when it or the word before it is not. A zero word holds no
   // candidate, so the flags and candidates stand still while the window and
   // the new word are all zero.
   logic [4:0] window_zero;
@@ -408,14 +399,14 @@ module vtx_jet_search (
     logic [16:0] word_value [4];
 
     if (word == 0) begin : g_first
-      assign word_in = cell_sum;
+      assign word_in = cell_value;
     end else begin : g_next
-      assign word_in = g_window[word-1].word_value;
+      assign word_in = window_value[word-1];
     end
 
     vtx_clock_gate u_gate_value (
       .clk         (unit_clock),
-      .enable      (cell_valid & ~window_zero_in[word]),
+      .enable      (cell_valid & ~(window_zero_in[word] & window_zero[word])),
       .test_enable (scan_en),
       .gated_clk   (window_value_clk[word])
     );
@@ -424,9 +415,7 @@ module vtx_jet_search (
       word_value <= word_in;
     end
 
-    for (genvar place = 0; place < 4; place++) begin : g_place
-      assign window_value[word][place] = window_zero[word] ? 17'd0 : word_value[place];
-    end
+    assign window_value[word] = word_value;
   end
 
   // Widen the wrap results to a power of two, so every index is in range
@@ -460,28 +449,8 @@ module vtx_jet_search (
       saved_seed <= saved_seed_next;
     end else begin
       // Word w of row 0 leaves the window as word w + 5 arrives
-      saved_zero[cell_quad - 2'd1] <= window_zero[4];
+      saved_value[cell_quad - 2'd1] <= window_value[4];
       saved_seed[cell_quad - 2'd1] <= leaving_seed;
-    end
-  end
-
-  // Keep the values of the nonzero words only, and read them through their flags
-  assign saved_value_load = cell_valid && cell_word >= 7'd5 && cell_word <= 7'd8 && !window_zero[4];
-
-  vtx_clock_gate u_gate_saved_value (
-    .clk         (unit_clock),
-    .enable      (saved_value_load),
-    .test_enable (scan_en),
-    .gated_clk   (saved_value_clk)
-  );
-
-  always_ff @(posedge saved_value_clk) begin
-    saved_word[cell_quad - 2'd1] <= window_value[4];
-  end
-
-  for (genvar word = 0; word < 4; word++) begin : g_saved
-    for (genvar place = 0; place < 4; place++) begin : g_place
-      assign saved_value[word][place] = saved_zero[word] ? 17'd0 : saved_word[word][place];
     end
   end
 

@@ -517,14 +517,15 @@ module vtx_hist_flags_gating (
     $display("gating: %0d peak scans checked against the histogram flags, %0d words skipped", scans, skipped);
 endmodule
 
-// Jet search zero words and candidate groups
+// Jet search zero flags and candidate groups
 module vtx_jet_search_gating (
   input logic clk,
   input logic rst,
+  input logic cell_zero,
+  input logic [16:0] cell_value [4],
   input logic [4:0] window_zero,
+  input logic [16:0] window_value [5][4],
   input logic [3:0] window_seed [5],
-  input logic [3:0] saved_zero,
-  input logic [3:0] saved_seed [4],
   input logic cell_valid,
   input logic [6:0] cell_word,
   input logic [3:0] leaving_seed,
@@ -534,13 +535,13 @@ module vtx_jet_search_gating (
 
   always @(negedge clk) begin
     if (armed && rst === 1'b0) begin
-      // a word flagged zero holds no candidate
+      // a zero flag stands only over a zero word without candidates
+      if (cell_zero === 1'b1 && cell_value != '{default: '0})
+        vtx_gating_report::fail($sformatf("%m: cell stage flagged zero over a nonzero word"));
       for (int word = 0; word < 5; word++)
-        if (window_zero[word] === 1'b1 && window_seed[word] !== 4'd0)
-          vtx_gating_report::fail($sformatf("%m: window word %0d flagged zero holds a candidate", word));
-      for (int word = 0; word < 4; word++)
-        if (saved_zero[word] === 1'b1 && saved_seed[word] !== 4'd0)
-          vtx_gating_report::fail($sformatf("%m: kept row 0 word %0d flagged zero holds a candidate", word));
+        if (window_zero[word] === 1'b1 && (window_value[word] != '{default: '0} || window_seed[word] !== 4'd0))
+          vtx_gating_report::fail($sformatf("%m: window word %0d flagged zero over a nonzero word or candidate",
+                                            word));
 
       // every group that leaves the window with a candidate reaches the final stage
       if (cell_valid === 1'b1 && cell_word >= 7'd9 && leaving_seed !== 4'd0 && final_load !== 1'b1)
