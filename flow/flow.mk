@@ -98,9 +98,19 @@ flow_previous_finish := eco
 
 $(foreach stage,$(FLOW_BACK_STAGES),$(eval $(call flow_stage_rules,$(stage))))
 
-.PHONY: cts route eco final gds clock-report
+.PHONY: cts cts-estimate route eco final gds clock-report
 
 cts: $(call flow_checkpoint,cts)
+
+# Netlist and estimated TT wires of the tree stage, for the power script
+# (make power NETLIST=build/place/vertexer_cts.v SPEF=build/place/vertexer_cts_estimate.spef)
+cts-estimate: $(FLOW_BUILD)/vertexer_cts_estimate.spef
+
+$(FLOW_BUILD)/vertexer_cts.v $(FLOW_BUILD)/vertexer_cts_estimate.spef &: $(call flow_checkpoint,cts) flow/cts_estimate.tcl
+	@echo "flow: estimating the tree stage"
+	@$(PNR) flow/cts_estimate.tcl > $(FLOW_BUILD)/logs/cts_estimate.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/cts_estimate.log; echo "flow: cts_estimate failed, log in $(FLOW_BUILD)/logs/cts_estimate.log"; exit 1; }
+	@grep '^flow:' $(FLOW_BUILD)/logs/cts_estimate.log | tail -4
 
 route: $(call flow_checkpoint,route_detail)
 
