@@ -23,6 +23,11 @@ set corners(cell_groups) {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.g
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(max_skew) 20
+# Tree buffers sized down after the build, to the smallest that keeps the
+# delay to their registers within this much (ps at SS and at FF)
+set cts(resize_from) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(resize_to) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts(resize_tolerance) {1.5 1.0}
 set cts(wire_layers) {M2 M3 M4 M5 M6 M7}
 set cts(trunk_rule) clock_trunk
 set cts(trunk_spacing) *2

@@ -30,6 +30,74 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -max_skew $cts(max_skew) -apply_ndr none
 report_cts -out_file [file join $build reports cts.rpt]
 
+# Arrival of a pin's rising clock edge at a corner, midway between early and late
+proc rise_arrival_at {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late] && [string is double $early]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# First register clock pin below a tree buffer, through buffers and gates
+proc register_below {inst} {
+  set net [[$inst findITerm Y] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$load findITerm Y] getNet]
+      } elseif {[string match $::scan(clock_gates) $master] && [$mterm getName] eq "CLK"} {
+        set next [[$load findITerm GCLK] getNet]
+      } elseif {[$mterm getName] eq "CLK" && ![[$load getMaster] isBlock]} {
+        return [get_pins "[$load getName]/CLK"]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Size the tree's large buffers down where the delay stays
+# The tree builder puts its largest buffer at the root of every gated
+# branch, where it drives a few buffers. A smaller one there mostly keeps
+# the delay, as the gate in front of it sees less load, and saves power on
+# every cycle that the gate opens. Each large buffer takes the smallest
+# size that moves a register below it by no more than the tolerance at SS
+# and at FF, so that the balance of the tree is kept.
+estimate_parasitics -placement
+set resized {}
+foreach inst [[flow_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $cts(resize_from) || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set sink [register_below $inst]
+  if {$sink eq ""} {
+    continue
+  }
+  set before_ss [rise_arrival_at $sink ss]
+  set before_ff [rise_arrival_at $sink ff]
+  foreach candidate $cts(resize_to) {
+    $inst swapMaster [flow_find_master $candidate]
+    if {abs([rise_arrival_at $sink ss] - $before_ss) <= [lindex $cts(resize_tolerance) 0]
+        && abs([rise_arrival_at $sink ff] - $before_ff) <= [lindex $cts(resize_tolerance) 1]} {
+      dict incr resized "$master to $candidate"
+      break
+    }
+    $inst swapMaster [flow_find_master $master]
+  }
+}
+dict for {change count} $resized {
+  puts "flow: $count tree buffers sized from $change"
+}
+
 # Nets of a clock from its port through buffers and inverters, as
 # {net leaf}, where a leaf drives clock pins and no buffer
 proc tree_nets {port_name} {
