@@ -39,12 +39,20 @@ set cts(balance_sizes) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
 set cts(balance_limit) 12
 # Each macro gets its own clock buffer on a branch of its own from the clock
 # root. The macros are clocked this much (ps at SS) ahead of the registers,
-# about 35 ps at FF, which covers most of their 55 ps of hold.
+# about 35 ps at FF, which covers most of their 55 ps of hold. The buffer in
+# front of a macro drives its two clock pins (50 fF). The branch's root
+# buffer drives only the memory gates beside it.
 set cts(macro_buffer) BUFx12f_ASAP7_75t_L
+set cts(macro_root_buffer) BUFx8_ASAP7_75t_L
 set cts(macro_advance) 60
-# Branch repeaters, their spacing (um) and the most delay buffers a chain
+# Branch repeaters, their spacing (um) and the most delay buffers a chain.
+# Behind a memory gate a line needs strong stages far apart to meet the
+# advance, since the gate adds about 40 ps.
 set cts(macro_repeater) BUFx12f_ASAP7_75t_L
-set cts(macro_repeater_distance) 40
+set cts(macro_repeater_distance) 100
+# A memory's own clock gate stands at the root of its line (root), so that
+# the line stops with the macro, or in front of the macro (front)
+set cts(memory_gate_place) root
 set cts(macro_delay_limit) 24
 
 # Repair

@@ -11,19 +11,40 @@ flow_set_routing_layers
 set block [flow_block]
 set cells_placed [flow_count_cells]
 
-# Take the macros' clock pins off the clocks
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Take the memories' clocks off the tree
 # The tree builder would give them a tree of their own, which clocks them far
 # from the registers. They get a branch of their own once the tree stands.
+# Where a memory has its own clock gate, the gate's clock pin comes off and
+# the macro stays on the gate's output. Otherwise the macro's pins come off.
 set macro_clock_pins {}
+set memory_gates {}
 foreach inst [flow_macros] {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver ne "" && [string match $scan(clock_gates) [[$driver getMaster] getName]]} {
+      dict set memory_gates [$inst getName] $driver
+    } else {
       lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
       $iterm disconnect
     }
   }
 }
-puts "flow: [llength $macro_clock_pins] macro clock pins taken off for the tree"
+foreach gate [lsort -unique [dict values $memory_gates]] {
+  [$gate findITerm CLK] disconnect
+}
+puts "flow: [llength $macro_clock_pins] macro clock pins and [llength [lsort -unique [dict values $memory_gates]]] memory clock gates taken off for the tree"
 
 # Build both trees
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
@@ -131,15 +152,6 @@ proc tree_nets {port_name} {
   return $found
 }
 
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -216,12 +228,40 @@ proc branch_buffer {master loads x y name} {
   return [get_pins "[$buffer getName]/A"]
 }
 
+# Run repeaters from a point to load pins, evenly along the way, so that no
+# stage drives more than the repeater distance of wire, and return the
+# input pin of the first
+proc repeater_line {loads from_x from_y to_x to_y name} {
+  global cts
+  set distance [flow_um [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  set stages [expr {max(1, int(ceil($distance / $cts(macro_repeater_distance))))}]
+  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set x [expr {$from_x + ($to_x - $from_x) * $stage / double($stages)}]
+    set y [expr {$from_y + ($to_y - $from_y) * $stage / double($stages)}]
+    set loads [branch_buffer $cts(macro_repeater) $loads $x $y ${name}_$stage]
+  }
+  return [list $loads $distance $stages]
+}
+
 # Put a buffer in front of each macro's pin edge
+# A memory gate moves beside the root buffer, so that it stops the whole
+# line to its macro, and drives that line. Otherwise the front buffer is
+# hung on the clock and its column's line runs from the root.
 set groups {}
 set macro_pins {}
 set macro_buffers 0
+set gate_lines 0
 foreach inst [flow_macros] {
   set pin_names {}
+  set gate ""
+  if {[dict exists $memory_gates [$inst getName]]} {
+    set gate [dict get $memory_gates [$inst getName]]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $gate ne ""} {
+      lappend pin_names "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
   foreach entry $macro_clock_pins {
     lassign $entry iterm net_name
     if {[$iterm getInst] eq $inst} {
@@ -237,45 +277,54 @@ foreach inst [flow_macros] {
   set offset [flow_dbu_of [expr {[lindex $macros(halo) 0] + 1.0}]]
   set front_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset : [$box xMax] + $offset}]
   set input [branch_buffer $cts(macro_buffer) [get_pins $pin_names] $front_x $pin_y macro_clock_$macro_buffers]
-  dict lappend groups $front_x [list $input $pin_y]
+  if {$gate ne ""} {
+    if {$cts(memory_gate_place) eq "root"} {
+      $gate setLocation $root_x $root_y
+      lassign [repeater_line $input $root_x $root_y $front_x $pin_y macro_line_$macro_buffers] input distance stages
+      incr gate_lines
+    } else {
+      $gate setLocation [expr {round($front_x)}] [expr {round($pin_y)}]
+    }
+    $gate setPlacementStatus PLACED
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin connect $root_net
+    set input [get_pins "[$gate getName]/CLK"]
+  }
+  # A line of its own is delayed on its own, a shared column as one
+  set at_root [expr {$gate ne "" && $cts(memory_gate_place) eq "root"}]
+  dict lappend groups [expr {$at_root ? [$inst getName] : $front_x}] [list $input $pin_y $at_root $pin_names]
   lappend macro_pins {*}$pin_names
   incr macro_buffers
 }
-puts "flow: $macro_buffers macro clock buffers in [dict size $groups] columns"
+puts "flow: $macro_buffers macro clock buffers in [dict size $groups] groups, $gate_lines behind memory gates at the root"
 
 # Run repeaters from the root to each column
-# They stand evenly along the way, so that no stage drives more than the
-# repeater distance of wire.
+# A macro whose gate stands at the root has its own line already.
 set heads {}
 set group_pins {}
 set column 0
-dict for {front_x entries} $groups {
+dict for {key entries} $groups {
   set column_loads {}
   set pin_names {}
   set ys {}
+  set at_root 1
   foreach entry $entries {
-    lassign $entry input pin_y
-    lappend column_loads $input
+    lassign $entry input pin_y gated names
+    lappend column_loads {*}$input
     lappend ys $pin_y
-    set buffer [[flow_block] findInst [get_full_name [get_cells -of_objects $input]]]
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-        lappend pin_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
+    lappend pin_names {*}$names
+    set at_root [expr {$at_root && $gated}]
   }
   dict set group_pins $column $pin_names
-  set end_y [flow_mean $ys]
-  set distance [flow_um [expr {abs($front_x - $root_x) + abs($end_y - $root_y)}]]
-  set stages [expr {max(1, int(ceil($distance / $cts(macro_repeater_distance))))}]
-  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
-    set x [expr {$root_x + ($front_x - $root_x) * $stage / double($stages)}]
-    set y [expr {$root_y + ($end_y - $root_y) * $stage / double($stages)}]
-    set column_loads [branch_buffer $cts(macro_repeater) $column_loads $x $y macro_branch_${column}_$stage]
+  if {$at_root} {
+    dict set heads $column [lsort -unique $column_loads]
+    puts [format "flow: macro group %d, %s behind its gate at the root" $column $key]
+  } else {
+    lassign [repeater_line $column_loads $root_x $root_y $key [flow_mean $ys] macro_branch_${column}] head distance stages
+    dict set heads $column $head
+    puts [format "flow: macro column %d, %d macros %.0f um from the root, %d repeaters" \
+      $column [llength $entries] $distance $stages]
   }
-  dict set heads $column $column_loads
-  puts [format "flow: macro column %d, %d macros %.0f um from the root, %d repeaters" \
-    $column [llength $entries] $distance $stages]
   incr column
 }
 
@@ -332,13 +381,14 @@ dict for {column pin_names} $group_pins {
     set latest [list $column $arrival]
   }
 }
-set head [branch_buffer $cts(balance_buffer) [dict values $heads] $root_x $root_y macro_branch_root]
+set head [branch_buffer $cts(macro_root_buffer) [concat {*}[dict values $heads]] $root_x $root_y macro_branch_root]
 lassign [delay_until $head [dict get $group_pins [lindex $latest 0]] $target macro_delay] count gap
 puts [format "flow: %d shared delay buffers, macro column %d %.1f ps from the target at SS" $count [lindex $latest 0] $gap]
 dict for {column head} $heads {
   lassign [delay_until $head [dict get $group_pins $column] $target macro_delay_$column] count gap
   puts [format "flow: macro column %d, %d delay buffers, %.1f ps from the target at SS" $column $count $gap]
 }
+
 detailed_placement
 estimate_parasitics -placement
 set macro_arrivals [lmap name $macro_pins {rise_arrival [get_pins $name]}]
@@ -676,6 +726,16 @@ proc report_macro_slack {stage} {
   set setup_out [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
   puts [format "flow: %s macro inputs setup %.1f ps, hold %.1f ps, macro outputs setup %.1f ps" \
     $stage $setup_in $hold_in $setup_out]
+
+  # The memory gates' enables reach the root from the memories' own logic
+  global memory_gates
+  set gates [lsort -unique [lmap gate [dict values $memory_gates] {$gate getName}]]
+  if {[llength $gates] > 0} {
+    set enables [lmap name $gates {get_pins "$name/ENA"}]
+    puts [format "flow: %s memory gate enables setup %.1f ps, hold %.1f ps" $stage \
+      [tcl::mathfunc::min {*}[lmap pin $enables {get_property $pin slack_max}]] \
+      [tcl::mathfunc::min {*}[lmap pin $enables {get_property $pin slack_min}]]]
+  }
 }
 
 # Time the ports from the tree
