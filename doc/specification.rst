@@ -522,15 +522,24 @@ compact ``axi_clk`` tree 4 ps late, so the trees drifted apart once routed
 (run "Clock trees"). The trunk nets are routed on M4 to M7 with a rule of
 double spacing, and the leaf nets on the signal layers M2 to M7.
 
-The memories' clock pins are taken off before the tree and hung on a branch
-of their own from the ``clk`` root: a BUFx12f in front of each memory, a line
-of BUFx12f repeaters at most 40 um apart for each of the five memory
-columns, and delay buffers at the root that bring each column 60 ps ahead of
-the registers' mean at SS, so that the memories' 55 ps of hold is met with
-few delay cells. The branch loads the register tree with one buffer input
-only. Tapping the memories from the register tree instead loaded the few
-ungated trunk chains and put their registers up to 50 ps late (run "Clock
-trees").
+Each memory has its own clock gate (ICGx1), enabled by its accesses. The
+gates' clock pins are taken off before the tree and hung on a branch of their
+own from the ``clk`` root. The gates stand beside the root, so that a closed
+gate stops the whole line to its memory: a line of BUFx12f repeaters at most
+100 um apart and a BUFx12f in front of the memory's clock pins. A BUFx8 at the
+root drives the ten gates, and delay buffers in front of each gate bring its
+memory 60 ps ahead of the registers' mean at SS, so that the memories' 55 ps
+of hold is met with few delay cells. The branch loads the register tree with
+one buffer input only. Tapping the memories from the register tree instead
+loaded the few ungated trunk chains and put their registers up to 50 ps late
+(run "Clock trees"). The gates' enables come from the memories' own logic, so
+they reach the root over a long wire, and setup is repaired on them with the
+rest of the design.
+
+After the tree is built, each BUFx12f and BUFx16f of it takes the smallest
+of BUFx4, BUFx6f and BUFx8 that moves the registers below it by no more than
+1.5 ps at SS and 1 ps at FF. The tree builder puts its largest buffer at the
+root of every gated branch, where it drives only a few buffers.
 
 With the unit gates, only about 43 registers stay on the ungated trunk, and
 the tree builder gives each of them a delay chain of its own. After the
