@@ -154,6 +154,15 @@ a record in this folder.
      -
      -
      -
+   * - Clock tree power
+     - 159a243
+     - routed, timing sign-off, TT power of the routed netlist
+     - +3.1 ps flow, +20.7 ps sign-off
+     - 0
+     - +8.7 ps flow, +8.3 ps sign-off
+     - 0
+     - 0
+     - 5,620 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
