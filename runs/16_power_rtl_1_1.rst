@@ -114,3 +114,136 @@ without them 55.0% (commit b6c4ec0).
 On this method the whole block went from 58.0% to about 54% at 30%
 occupancy. The scans' savings are nearly equal at both loads, so they move
 the ratio by only about a third of their size.
+
+Routed layout of the whole set
+------------------------------
+
+The whole set (commit f7e4c26, with the tree changes of the run "Clock tree
+power") went from synthesis to GDS at eight threads on the frozen outline
+(``make gds THREADS=8``), took its TT wires from sign-off's extraction
+(``signoff run signoff/vertexer.toml --only parasitics``) and was measured
+with ``make power``::
+
+    run        window (cycles)  tracks/beat   internal  switching    leakage      total  of full
+    workload              5743       100.0%      4.569      2.553      0.040      7.163   100.0%
+    partial               5743        30.0%      2.547      1.411      0.041      3.999    55.8%
+    idle                  2999            -      0.414      0.202      0.039      0.655     9.1%
+
+Both loaded windows are 5,743 cycles, as in release 1.0 (review R10).
+
+.. list-table:: Standard-cell power by unit, routed (mW, idle / 30% / full)
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - Unit
+     - Release 1.0
+     - Release 1.1 RTL
+     - 30% / full
+   * - Lanes (both)
+     - 0.057 / 0.806 / 1.674
+     - 0.051 / 0.877 / 1.786
+     - 48% to 49%
+   * - Track store
+     - 0.003 / 0.769 / 1.252
+     - 0.006 / 0.662 / 1.414
+     - 61% to 47%
+   * - Association
+     - 0.010 / 0.817 / 1.381
+     - 0.011 / 0.670 / 1.383
+     - 59% to 48%
+   * - Histogram fills (both)
+     - 0.013 / 0.338 / 0.890
+     - 0.007 / 0.391 / 1.060
+     - 38% to 37%
+   * - Jet-map fills (both)
+     - 0.014 / 0.167 / 0.160
+     - 0.014 / 0.201 / 0.199
+     - 104% to 101%
+   * - Peak scan
+     - 0.007 / 0.284 / 0.335
+     - 0.011 / 0.162 / 0.269
+     - 85% to 60%
+   * - Jet search
+     - 0.008 / 0.563 / 0.569
+     - 0.011 / 0.433 / 0.439
+     - 99% to 99%
+   * - Event controller
+     - 0.006 / 0.221 / 0.223
+     - 0.005 / 0.033 / 0.036
+     - 99% to 90%
+   * - Record, register file, resets, top
+     - 0.025 / 0.057 / 0.063
+     - 0.022 / 0.054 / 0.060
+     -
+   * - Clock trunk
+     - 0.809 / 0.809 / 0.809
+     - 0.515 / 0.515 / 0.515
+     - 100%
+   * - Total
+     - 0.952 / 4.831 / 7.357
+     - 0.655 / 3.999 / 7.163
+     - 65.7% to 55.8%
+
+The memory clock gates now sit inside the units that own the memories, so
+the fills and the track store carry their memories' clock lines, which the
+trunk held in release 1.0. The trunk fell by 0.29 mW and the event
+controller by 0.19 mW at every load, which took idle from 12.9% to 9.1%.
+
+What still costs the same at both loads
+---------------------------------------
+
+At 30% occupancy the block spends 1.85 mW more than 30% of its full-load
+power, and 50% allows 1.43 mW. The excess lies in these parts (mW, 30%
+figure less 30% of the full-load figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Excess
+     - Why it does not follow the tracks
+   * - Clock trunk
+     - 0.36
+     - Runs on every edge at every load.
+   * - Lanes
+     - 0.34
+     - The boundary, skid and beat counters step on every beat, null or not, and the unit gates' branches open for every beat (0.22 of the 0.88 mW).
+   * - Jet search and jet-map fills
+     - 0.44
+     - The map holds the primary vertex's tracks, about 47 an event at both loads, so its fills and its search do the same work at both.
+   * - Association
+     - 0.26
+     - It reads a stored pair when either half passed, 117.5 of 256 pairs at 30% occupancy against 250.6 at full load, so it runs at 47% of its full-load work.
+   * - Track store
+     - 0.24
+     - Writes follow the stored pairs as above, and its control subtree steps on every beat.
+   * - Peak scan and histogram fills
+     - 0.15
+     - Flags of four words skip only whole empty groups, and the scan keeps its 70 cycles.
+
+The track units now follow the stored pairs, but a pair is stored when
+either of its halves holds a track, so at 30% occupancy 46% of the pairs
+are stored. Going further would mean storing tracks rather than pairs, which
+breaks the pairing by arrival index that review R1 rests on.
+
+Sign-off of the layout
+----------------------
+
+``make signoff SIGNOFF_FLAGS=`` on the same layout, without recording,
+passed 28 checks and failed one, ``record``, because the release 1.0
+figures in ``runs/signoff.csv`` no longer hold::
+
+    fail cell_area_um2: 5722.8, recorded as 5537.6 (within 111)
+    fail power_mw: 62.073, recorded as 93.653 (within 1.87)
+    fail synth_cells: 28520, recorded as 27151 (within 543)
+    fail wire_length_um: 2.5536e+05, recorded as 2.4157e+05 (within 4.83e+03)
+
+The power figure, which includes the memories' estimates, fell because the
+memories' clocks now stop between accesses. The release run records the new
+figures. Setup was +36.8 ps at SS and hold +10.4 ps at FF in sign-off
+(+0.4 and +6.7 ps in the flow), and the mutants reached 27 of 30 and 17 of
+20 with the design's own runs. Every own check passed but the 30% ratio:
+40 of 40 chains shift (196 to 197 flip-flops), 9 of 9 reset outputs are
+known, SLVT is 7.6%, 99.5% of flip-flops are gated, both trees lie within
+30 ps at SS, TT and FF, and the placed utilization is 55.0% of the frozen
+core.

@@ -155,7 +155,7 @@ a record in this folder.
      -
      -
    * - Clock tree power
-     - 159a243
+     - 5f8d78c
      - routed, timing sign-off, TT power of the routed netlist
      - +3.1 ps flow, +20.7 ps sign-off
      - 0
@@ -163,6 +163,15 @@ a record in this folder.
      - 0
      - 0
      - 5,620 um2 with taps
+   * - Power changes of release 1.1
+     - f7e4c26
+     - GDS, whole sign-off and own checks, TT power of the routed netlist
+     - +0.4 ps flow, +36.8 ps sign-off
+     - 0
+     - +6.7 ps flow, +10.4 ps sign-off
+     - 0
+     - 0
+     - 5,723 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
