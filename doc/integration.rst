@@ -251,11 +251,13 @@ constraints without a driving cell on the clock pins. Time the block with
 propagated clocks, because the models' arcs include the block's clock tree,
 and give it the same 5% cell and net derates as your other cells, because
 its clock-to-output arcs are written without them. So read, the models
-agree with the block's own timing within 0.6 ps (run "Release 1.0").
+agree with the block's own timing within 0.8 ps (run "Release 1.1").
 
 The lane inputs need hold after the clock reaches the block's pin: about
-151 ps at SS and 104 ps at FF for ``lane0_data`` and ``lane1_valid``, and
-the AXI inputs about 172 ps at SS and 103 ps at FF. The finder's and the
+173 ps at SS and 125 ps at FF for ``lane0_data`` and ``lane1_valid``, and
+the AXI inputs about 189 ps at SS and 126 ps at FF. The clock trees of
+release 1.1 are deeper than those of release 1.0 (registers about 300 ps
+from the pin at SS, against 258), so these figures grew by about 20 ps. The finder's and the
 fabric's clock-to-output must cover this, or you must add delay on those
 nets.
 

@@ -409,6 +409,12 @@ occupancy they must run at about a third of their full-load power.
      - 12.9% / 65.7%
      - 10.7% / 44.8%
 
+Release 1.1 gives 0.655 / 3.999 / 7.163 mW, 9.1% idle and 55.8% at 30%
+occupancy (run "Release 1.1"). The trunk, the event controller and idle met
+their budget. The track units and the jet search did not, for the reasons
+that the run "Power changes of release 1.1" gives, so the 30% limit is not
+met.
+
 Floorplan
 ---------
 

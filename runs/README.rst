@@ -172,6 +172,15 @@ a record in this folder.
      - 0
      - 0
      - 5,723 um2 with taps
+   * - Release 1.1
+     - 0f1b728
+     - GDS, whole sign-off, own checks, hand-off views, release bars
+     - +0.4 ps flow, +36.8 ps sign-off
+     - 0
+     - +6.7 ps flow, +10.4 ps sign-off
+     - 0
+     - 0
+     - 5,723 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser

@@ -4,16 +4,16 @@ vertexer,bench_idle_end_ns,2987
 vertexer,bench_idle_start_ns,164
 vertexer,bench_record_latency_cycles,486
 vertexer,bench_unequal_rate_interval_cycles,331
-vertexer,cell_area_um2,5537.64
+vertexer,cell_area_um2,5722.82
 vertexer,core_area_um2,18889.7
 vertexer,die_area_um2,19803.5
 vertexer,excepted_endpoints,8
 vertexer,exceptions,4
-vertexer,hold_slack_ns,0.008931
+vertexer,hold_slack_ns,0.010448
 vertexer,max_delays_ns,0.47
 vertexer,period_ns,0.941
-vertexer,power_mw,93.6528
-vertexer,setup_slack_ns,0.022053
-vertexer,synth_cells,27151
-vertexer,timed_endpoints,33544
-vertexer,wire_length_um,241569
+vertexer,power_mw,62.0734
+vertexer,setup_slack_ns,0.036792
+vertexer,synth_cells,28520
+vertexer,timed_endpoints,34182
+vertexer,wire_length_um,255357
