@@ -592,6 +592,20 @@ module vertexer_jet_gating (
     $display("gating: jet search skipped %0d words", skips);
 endmodule
 
+// A histogram copy is read only for a fill update or a flagged scan word
+module vtx_hist_read_gating (
+  input logic       clk,
+  input logic       rst,
+  input logic [1:0] read,
+  input logic [1:0] needed
+);
+  always @(negedge clk) begin
+    if (rst === 1'b0 && read !== needed)
+      vtx_gating_report::fail($sformatf("%m: histogram read enables %b where fills and flagged scan words need %b",
+                                        read, needed));
+  end
+endmodule
+
 // No unit clock runs once the block has been idle for 200 cycles
 module vertexer_gating (
   input logic clk,
@@ -693,6 +707,12 @@ bind vtx_assoc vtx_gated_rule #(.NAME("end count clock")) u_gating_tail (
 );
 bind vtx_peak_scan vtx_peak_scan_gating u_gating (.*);
 bind vtx_hist_fill vtx_hist_fill_gating u_gating (.*);
+bind vtx_hist_fill vtx_hist_read_gating u_read_gating (
+  .clk    (clk),
+  .rst    (rst),
+  .read   (mem_rd_en),
+  .needed ({g_port[1].fill_read | scan_read[1], g_port[0].fill_read | scan_read[0]})
+);
 bind vertexer vtx_hist_flags_gating u_flags_gating (
   .clk           (clk),
   .rst           (rst),
