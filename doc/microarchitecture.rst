@@ -704,8 +704,8 @@ word are taken from it, one and two words behind. The fills pass the
 search's addresses to a copy only with the search's own read or write, so
 the address pins hold while it steps past empty rows.
 
-A word that was not read is taken as zero, because the memories hold
-their last read word. Every window, line buffer and wrap register that it
+A word that was not read is taken as zero, because a memory's output
+still holds the last word it read. Every window, line buffer and wrap register that it
 passes therefore loads zero, exactly as from a read. Row 0 is read once
 and kept for row 31, so its flag is cleared by its only read, and a row 0
 left from the previous event never stays in the wrap register.
