@@ -190,8 +190,8 @@ routed-picture: $(FLOW_FINAL)/vertexer.def
 UNIT_PICTURE ?= doc/layout_units.png
 
 unit-picture: $(call flow_checkpoint,place_detail)
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(UNIT_PICTURE) FLOW_PICTURE_WIDTH=1000 \
-	  $(OPENROAD) -gui -exit -no_splash scripts/unit_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(UNIT_PICTURE) FLOW_PICTURE_UNITS=1 FLOW_PICTURE_WIDTH=1000 \
+	  $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD) $(FLOW_FINAL)

@@ -28,7 +28,8 @@ gui::set_display_controls "Misc/Instances/Pin Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
 
-# Show the routing of a routed design, else the placement density
+# Show the routing of a routed design, the units of a placed one, or else
+# the placement density
 if {[info exists ::env(FLOW_PICTURE_ROUTED)] && $::env(FLOW_PICTURE_ROUTED)} {
   gui::set_display_controls "Layers/M4" visible false
   foreach layer {M6 M7} {
@@ -36,6 +37,8 @@ if {[info exists ::env(FLOW_PICTURE_ROUTED)] && $::env(FLOW_PICTURE_ROUTED)} {
   }
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+} elseif {[info exists ::env(FLOW_PICTURE_UNITS)] && $::env(FLOW_PICTURE_UNITS)} {
+  source [file join [file dirname [info script]] unit_colours.tcl]
 } else {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   gui::set_heatmap Placement GridX 4

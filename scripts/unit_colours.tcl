@@ -1,20 +1,4 @@
-# Placement picture by unit
-
-set platform $::env(FLOW_PLATFORM)
-set def [expr {[info exists ::env(FLOW_PICTURE_DEF)] ? $::env(FLOW_PICTURE_DEF) : "$::env(FLOW_BUILD)/vertexer_placed.def"}]
-set picture [file normalize $::env(FLOW_PICTURE)]
-source [file join [file dirname [info script]] .. flow settings.tcl]
-
-# Read the kit's views and the placed design
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $design(vt_suffixes) {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $macros(masters) {
-  read_lef $platform/lef/$master.lef
-}
-read_def $def
-puts "picture: read $def"
+# Units in colour, memories and units named
 
 # Show cells and macro names, no wires
 gui::set_display_controls "*" visible false
@@ -74,16 +58,3 @@ foreach {group units} $groups {
     }
   }
 }
-
-# Write a picture of the given width
-set die [$block getDieArea]
-set area [list [expr {double([$die xMin]) / $unit}] [expr {double([$die yMin]) / $unit}] \
-  [expr {double([$die xMax]) / $unit}] [expr {double([$die yMax]) / $unit}]]
-set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 800}]
-set resolution [expr {([lindex $area 2] - [lindex $area 0]) / double($width)}]
-file mkdir [file dirname $picture]
-save_image -area $area -resolution $resolution $picture
-if {![file exists $picture]} {
-  error "no picture written"
-}
-puts "picture: wrote $picture"
