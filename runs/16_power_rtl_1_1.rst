@@ -115,6 +115,55 @@ On this method the whole block went from 58.0% to about 54% at 30%
 occupancy. The scans' savings are nearly equal at both loads, so they move
 the ratio by only about a third of their size.
 
+Each group of changes at the tree stage
+--------------------------------------
+
+To see each group's share with the tree and estimated wires, the groups
+were applied one after the other and each state was taken through
+placement and the tree stage (``make cts-estimate THREADS=4
+FLOW_THREADS=4``) and measured with ``make power`` on the tree-stage
+netlist and its estimated TT wires. Every state carries the tree changes of
+the run "Clock tree power", without which the memory gates have no line of
+their own. The tree-stage estimate lies within 0.2% of the routed figure
+for the whole set.
+
+.. list-table:: Tree-stage power, cumulative (mW, idle / 30% / full)
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - State
+     - Power
+     - 30% / full
+     - Idle / full
+   * - Release 1.0 (routed, for reference)
+     - 0.952 / 4.831 / 7.357
+     - 65.7%
+     - 12.9%
+   * - Memory clock gates and the tree changes (run "Clock tree power")
+     - 0.502 / 4.444 / 6.988
+     - 63.6%
+     - 7.2%
+   * - Plus the controller groups and the track units (commits 2be3ee9 to 449587d, a65c7f0)
+     - 0.606 / 4.051 / 6.961
+     - 58.2%
+     - 8.7%
+   * - Plus the histogram flags (1c51c51, 7083203)
+     - 0.573 / 4.049 / 7.193
+     - 56.3%
+     - 8.0%
+   * - Plus the jet-map flags, release 1.1 (3c076e0 to b6c4ec0)
+     - 0.654 / 3.992 / 7.149
+     - 55.8%
+     - 9.1%
+
+The track units gave the largest step, 0.39 mW at 30% occupancy for
+0.03 mW at full load. The histogram flags cut the peak scan from 0.289 to
+0.146 mW at 30% occupancy, but that layout came out 0.23 mW dearer at full
+load in other units, so the 30% figure stayed and the ratio fell by 1.9
+points. The jet-map flags took the jet search from 0.603 to 0.435 mW at
+both loads. Idle moves by up to 0.1 mW between these layouts, because the
+trunk's buffers change with the placement (0.374 to 0.518 mW).
+
 Routed layout of the whole set
 ------------------------------
 
