@@ -401,6 +401,15 @@ are zero, and a real seed always has a nonzero pT. The saturation flags
 describe only the event of their record. There is no sticky flag in the
 registers.
 
+A seed is reported only when its cell pT field is at least ``JET_SEED_MIN``.
+The eight seeds of the event are chosen as before, and each of them whose
+pT is below the threshold reads zero in all 25 bits. The seeds are in
+falling order of pT, so the reported seeds come first and the slots after
+them are zero, as unused slots are. The header does not change. Bit 21 is
+set by a clamped seed as before, and a clamped seed reads 65,535, which
+passes any threshold. With ``JET_SEED_MIN`` at 0 each record is the same as
+without the threshold.
+
 Registers
 ---------
 
@@ -448,6 +457,11 @@ values given here and keep their values through a core reset.
      - RW
      - 15:0 ``pt`` minimum, 1/32 GeV
      - 64 (2 GeV)
+   * - 0x024
+     - ``JET_SEED_MIN``
+     - RW
+     - 7:0 minimum cell pT of a reported jet seed, 0.25 GeV
+     - 0
    * - 0x040 + 4 *k*
      - ``WINDOW[k]``, *k* = 0 to 15
      - RW
@@ -464,8 +478,9 @@ values given here and keep their values through a core reset.
      - 11:0 quarter-wave cosine, 2^-12
      - table below
 
-Every other address is unlisted, including 0x00C, 0x01C to 0x03C, 0x0BC and
-0x200 to 0xFFC.
+Every other address is unlisted, including 0x00C, 0x01C, 0x020, 0x028 to
+0x03C, 0x0BC and 0x200 to 0xFFC. ``JET_SEED_MIN`` is new in release 1.2.
+Release 1.1 has no such register and answers 0x024 as an unlisted address.
 
 ``STATUS`` is built in the core and read on the ``axi_clk`` edge that raises
 ``rvalid``:
@@ -546,14 +561,23 @@ the lane pipeline. That is the edge after the one that took it, or later if
 the beat waited in the lane's two-entry input buffer. ``WINDOW`` and ``COS``
 are read for each track pair while the event is associated, which begins
 after the peak scan, at the earliest 74 cycles after the event end, and can
-be later while earlier events are still in the block.
+be later while earlier events are still in the block. ``JET_SEED_MIN`` is
+read on the ``clk`` edge that forms the event's record, once its jet search
+has finished and the record register is free. That edge comes before the
+record's first beat appears on ``rec_data``. It can come long after the jet
+search while an earlier record waits for ``rec_ready``, because the record
+register holds one record at a time.
 
 The record of an event is therefore defined when no write completes between
-the edge that takes its first beat and the end of its association. The
-simple way to meet this is to write only while ``STATUS`` bit 1 reads 0 and
-no beat is offered. A write inside that interval gives each beat or track
-pair either the old or the new value of each field, and which one is not
-specified.
+the edge that takes its first beat and the end of its association, and no
+write of ``JET_SEED_MIN`` completes between that first edge and the edge on
+which the first beat of its record appears on ``rec_data``. A write of
+``JET_SEED_MIN`` that completes before the edge that takes the event's
+first beat applies to the event. The simple way to meet this is to write
+only while ``STATUS`` bit 1 reads 0 and no beat is offered. A write inside
+that interval gives each beat or track pair either the old or the new value
+of each field, and which one is not specified. The threshold is read once
+for a record, so all eight seed slots of one record use the same value.
 
 Where requests meet
 -------------------
@@ -576,12 +600,24 @@ Where requests meet
      - Not taken until the open write's response has been taken.
    * - A configuration write while an event is in the block
      - See section "Configuration and events".
+   * - A write of ``JET_SEED_MIN`` while an event is in the block
+     - Each event whose record has not begun on ``rec_data`` gets the old or the new value, the same in all eight slots, and which one is not specified. Events whose first beat is taken after the write use the new value.
+   * - A write of ``JET_SEED_MIN`` while records wait for ``rec_ready``
+     - The record on the port keeps its seeds. The record of each later event forms only after the record before it has left, so the point at which the threshold is read moves later, and a write that completes meanwhile can still reach those events. Each of them gets the old or the new value, the same in all its slots.
    * - A read of a cut or table while an event uses it
      - Returns the register's value and has no effect on the event.
    * - A write during a core reset
      - Taken and answered normally. The core uses the new value once it is out of reset.
+   * - A write of ``JET_SEED_MIN`` during a core reset
+     - Taken and answered with OKAY, because the register is in the ``axi_clk`` domain. The value is kept through the reset, and the records of the events taken after the reset use it. The events discarded by the reset have no record.
    * - An AXI request during a register reset
      - Not taken. Offer it again once the readies have risen.
+   * - A register reset alone while an event is in the block
+     - ``JET_SEED_MIN`` returns to 0 on edge 3, as every RW register does. Each event whose record has not begun on ``rec_data`` gets the old value or 0, the same in all eight slots, and which one is not specified. The AXI port takes no request to 0x024 or any other address until its readies rise.
+   * - A read or write of ``JET_SEED_MIN`` in the first cycle after a register reset
+     - Taken on ``axi_clk`` edge 4 of the release at the earliest. A read returns 0 with OKAY. A write with ``wstrb[0]`` at 1 sets bits 7:0 and returns OKAY, and the threshold applies as for any other write.
+   * - A read or write of ``JET_SEED_MIN`` in the first cycle after a core reset
+     - The AXI port stays open through a core reset, so the access completes as in normal operation. A read returns the value kept through the reset, and a write applies to every event taken after the memory clear.
    * - Last beats of both lanes on one edge
      - The admission is common to both lanes, so both are taken on that edge unless one lane is held for another reason. The event ends on that edge.
    * - Last beats of the lanes on different edges

@@ -254,8 +254,8 @@ format) and ``seed_sat`` (held, a seed's pT was clamped).
 ``vtx_axi_regs`` (parameter ``NUM_VERTICES``) runs on ``axi_clk`` with its own
 ``axi_rst``. It drives ``cfg_chi2_rphi_max[7:0]``, ``cfg_chi2_rz_max[7:0]``,
 ``cfg_stub_min[2:0]``, ``cfg_pt_min[15:0]``, ``cfg_window[127:0]``,
-``cfg_eta_edges[239:0]`` (``ETA_EDGE[k]`` in bits 16 *k* + 15 to 16 *k*) and
-``cfg_cos[767:0]`` straight from its registers, and reads
+``cfg_eta_edges[239:0]`` (``ETA_EDGE[k]`` in bits 16 *k* + 15 to 16 *k*),
+``cfg_cos[767:0]`` and ``cfg_seed_min[7:0]`` straight from its registers, and reads
 ``status_core_ready``, ``status_busy`` and ``status_record_count[15:0]``.
 
 ``vtx_lane_in`` takes the lane port of the interface description
@@ -364,6 +364,9 @@ pointers, so that a null or failed beat moves only the marks.
    * - ``jet_sat``
      - in
      - A cell of either lane's map copy saturated
+   * - ``seed_min[7:0]``
+     - in
+     - ``cfg_seed_min`` of the register file, read on the ``form`` edge
    * - ``record_free``
      - out
      - Registered, the record register can take the next record
@@ -720,3 +723,38 @@ final stage and the seed pick only when it still holds a candidate, and the
 groups left after the last word are handed on in the same way. Each half of
 the seed list is clocked only when the higher candidate of a group enters
 it, which the sorted list shows at the half's last slot.
+
+Jet seed threshold
+------------------
+
+``vtx_record`` applies ``JET_SEED_MIN`` on the ``clk`` edge of ``form``,
+which loads the record register and takes the event's seeds from the jet
+search's kept list. Each of the eight slots has its own comparator and
+pass bit, pass = (pT[15:8] != 0) | (pT[7:0] >= ``seed_min``), on the slot's
+16-bit pT field, and the slot's 25 bits are ANDed with that bit on their
+way into the record register (``seeds_kept``). All eight comparators read
+the register on the same edge, so one record never mixes two thresholds.
+The header and the vertex slots take no part.
+
+``cfg_seed_min`` comes straight from the register file's flip-flops, with no
+copy per event, like the rest of the configuration. The path from the
+``axi_clk`` register to the record register is an ordinary synchronous path
+of one ``clk`` period, as for the cuts and tables. The register's eight
+flip-flops sit behind a byte gate of their own (``u_gate_seed_min``) on the
+table clock, beside the other byte gates, enabled by ``axi_rst`` or
+``write_now`` with a word match on 0x024 and ``wstrb[0]``. The flip-flops
+take the write data with no hold mux, so a gate shared with another
+register would load them on that register's writes. The read mux gains one
+leg for the word, with bits 31:8 at zero.
+
+The jet search ranks its candidates by cell value c, of two equal values
+the earlier cell first, and keeps the first eight. Applying the threshold
+to these eight gives the same seeds as applying it to every candidate and
+then keeping the eight highest that pass. The pT field is min(c, 65,535),
+which never falls as c rises, so a candidate that fails has a lower pT
+than any that passes, and each passing candidate ranks above each failing
+one. Candidates of equal c have equal pT, so a tie never falls across the
+threshold. The passing candidates therefore form the head of the full
+ranking, and the highest eight of them are the passing members of the kept
+eight, in the same order. A clamped seed reads 65,535 and passes every
+threshold.

@@ -9,7 +9,8 @@ to ``NUM_VERTICES`` candidate vertices. The stored tracks are then read once
 and associated to each candidate, which gives each vertex its track count,
 scalar pT and missing px and py. Tracks of the primary vertex also fill a
 phi-eta pT map per lane, in which a 3x3 local-maximum search finds eight jet
-seeds. The vertices and seeds leave as one four-beat record.
+seeds, of which those at or above a programmable threshold are reported. The
+vertices and seeds leave as one four-beat record.
 
 The block is hardened flat on ASAP7 with ten SRAM macros and runs at
 1.0625 GHz (941 ps) at the slow corner (SS, 0.63 V, 100 C). It sustains one
@@ -174,6 +175,28 @@ neighbour's value when its n is higher. The eight seeds with the highest c
 are kept, in falling order of c, and of two equal values the lower n comes
 first. The seed's pT in the record is min(c, 65,535), and a clamp sets the
 jet-saturated flag.
+
+Jet seed threshold
+^^^^^^^^^^^^^^^^^^
+
+Let T be bits 7:0 of ``JET_SEED_MIN`` and p the 16-bit pT field of a kept
+seed. The seed is reported when p >= T, which the hardware evaluates as
+p[15:8] != 0 or p[7:0] >= T. A kept seed that fails reads zero in all 25
+bits of its slot. The kept seeds are in falling order of p, so the reported
+ones are the first slots of the list and every slot after them is zero, as
+an unused slot always was. The header is not changed, and its
+jet-saturated flag is set as before. A clamped seed has p = 65,535 and
+passes every T, so a seed that sets the flag is never removed. With T = 0
+every record is the same as in release 1.1.
+
+The result equals applying the threshold to every seed of the event before
+the eight highest are kept, as the microarchitecture description shows.
+
+T has 8 bits in the unit of the seed's own pT field, 0.25 GeV, so it spans 0
+to 63.75 GeV. Seed thresholds of a Level-1 track-jet trigger are a few GeV,
+and a cut near 64 GeV would remove almost every seed, so 8 bits cover every
+useful value. They cost 8 scan flip-flops and one byte gate, where 16 bits
+would cost twice that. Bits 31:8 of the register read as zero.
 
 Event sequence
 --------------
@@ -565,3 +588,84 @@ power ratios, which the power script found over their limits, were such
 reasons: commits 9ee2b14 to a9e8c14 added the unit gates and the gating of
 null beats, each naming the figure of the power report that called for it.
 Release 1.0 (commit 81dc137) holds that RTL.
+
+Jet seed threshold change (ECO 1)
+---------------------------------
+
+Release 1.2 is release 1.1 with one functional change, the jet seed
+threshold of section "Jet seed threshold", made as an ECO on the released
+layout.
+
+How the change is made
+^^^^^^^^^^^^^^^^^^^^^^
+
+The released RTL, model, testbenches and scripts stay as they are, so
+``make signoff`` from a clean checkout still rebuilds the database of
+release 1.1. The change is a patch in ``eco/``, which make applies to a copy
+of the RTL and the model, and the copy is synthesized with the released
+synthesis script. A script on the released routed database then brings in
+the new register with its clock gate and enable decode, the read-mux leg,
+the comparators and the slot masks. It places only new and resized cells,
+with every other cell locked, stitches the new flip-flops into the chains
+and routes the changed nets again. The ECO has its own sign-off
+configuration, ``signoff/vertexer_eco.toml``, which includes the same locked
+limits and takes the database of release 1.1 as its frozen start. Its make
+targets begin with ``eco-``. The released testbench runs unchanged on the
+patched design, and the threshold cases run on the case testbench.
+
+Area budget
+^^^^^^^^^^^
+
+The released layout has a placed utilization of 55.0% of the frozen core
+(18,890 um2), which leaves 9.4 um2 under the 55% of the floorplan check. The
+routed database also holds the clock tree and the 1,404 hold buffers, so
+the check's figure for the ECO is the released placed figure plus the
+patch's net placed area. The patch's budget is therefore its added placed
+area minus the area that the same ECO recovers by downsizing cells with
+slack, which must be at most 9.4 um2.
+
+.. list-table:: Estimated added area
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+   * - Threshold register
+     - 8 SDFHx1
+     - 2.92
+   * - Byte clock gate
+     - 1 ICGx1
+     - 0.26
+   * - Enable decode
+     - about 5 simple gates
+     - 0.36
+   * - Read-mux leg
+     - word decode and 8 AO22x1
+     - 1.27
+   * - Comparators, one per slot
+     - 8 x about 15 simple gates
+     - 8.75
+   * - Slot masks
+     - 200 AND2x2
+     - 17.50
+   * - Total
+     -
+     - 31.1
+
+The estimate takes the cell widths of the ASAP7 library at its row height
+of 0.27 um. A simple gate is taken as 0.27 um wide, and each comparator as
+a dozen gates for p[7:0] >= T and three for the OR of the upper byte. Added
+alone, this area would put the placed utilization at 55.1%, so the ECO must
+recover at least 21.7 um2. The measured figure of the ECO replaces this
+estimate, and a miss stays pending with its figure.
+
+Scan chains
+^^^^^^^^^^^
+
+Release 1.1 has 7,848 flip-flops in 40 chains, 8 of 197 and 32 of 196. The
+change adds 8 ``axi_clk`` flip-flops, so release 1.2 has 7,856, which is 16
+chains of 197 and 24 of 196. The new flip-flops join the ``axi_clk`` chains
+and the mixed chain. The mixed chain's clock boundary moves so that it
+gives up ``clk`` flip-flops, one to each ``clk`` chain of 196 that needs
+one, and every chain stays within one flip-flop of the others. The mixed
+chain keeps the only lockup latch.
