@@ -9,11 +9,21 @@ with its unit gates, its loads only for valid tracks and the jet search's
 zero-word skip, was reviewed the same way and gave no finding. No requirement
 was eased. The last column names the testbench run (``+test=NAME``, or
 ``+case=NAME`` of the case testbench) or flow step that covers the finding.
+From release 1.2 the seed testbench adds runs of its own, named with it.
 
 The power changes of release 1.1 (work that follows the tracks) changed the
 plan again and were reviewed the same way, by a reader who had the
 requirements, the amended plan, the findings above and the released
 documents. That review found R10 to R14.
+
+A power change proposed after release 1.1 (passing tracks stored in place of
+beat pairs, the per-beat control of the lanes, track store and association
+behind gates of its own, and a shallower trunk) was reviewed the same way
+and gave R15 to R18. R16 showed that it cannot meet the 30% limit, so it was
+not adopted and was never built. The other three are kept for any later
+change of the track store. The jet seed threshold of release 1.2 (ECO 1) was
+then reviewed by a reader who also had the released records, sign-off
+configuration and testbench, and that review found R19 to R23.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +119,48 @@ documents. That review found R10 to R14.
      - medium
      - Rows 0 and 31 are neighbours. A skipped word loads zero into every register it passes, and a word read twice clears its flag only at its last read.
      - ``+case=wrap_edges``: seeds in rows 31 and 0 in turn, equal seeds across the wrap, peaks at bins 0 and 255 after events with others
+   * - R15
+     - The wait of 8 beats for a partner comes on top of the lead of 8 beats. With lane 0 passing every beat and lane 1 none and 8 beats late, 14 fields queue in a ring of 8.
+     - high
+     - Not adopted. A later change would count only unpaired tracks, write a lane's oldest field alone when its ring is full and the other is empty, and prove the bound of 256 words for that rule.
+     - None, the change was not built
+   * - R16
+     - The planned levers close about a third of the gap. 50% needs the 30% figure less half the full-load figure to fall by 0.42 mW. Storing tracks in place of pairs and splitting the lane branch give about 0.14 mW, which reaches about 54%.
+     - high
+     - Not adopted. The 30% limit stays pending, with its cause stated from the project's own figures.
+     - The pending row ``power_partial_ratio``, and the run record "ECO 1" of release 1.2
+   * - R17
+     - Unpaired fields written one a cycle after the later last beat make a flush that depends on the data, up to 7 cycles at full load and 0 to 2 at 30%, so the two power windows differ and R10 breaks.
+     - medium
+     - Not adopted. A later change would raise the store's done a fixed 8 cycles after the later last beat at every load.
+     - None, the change was not built
+   * - R18
+     - The ring occupancy and word counts of the change are internal, so the locked testbench, which sees only the ports, cannot assert their bounds.
+     - low
+     - Not adopted. Such bounds would go in simulation-only assertions in the unit, with the argument in the specification.
+     - None, the change was not built
+   * - R19
+     - The locked testbench reads 0x01C expecting SLVERR and then writes a random word there, which it does not restore. A threshold at 0x01C would answer OKAY, keep a value near 0x9C3A and remove every seed of the ``config`` run.
+     - high
+     - ``JET_SEED_MIN`` sits at 0x024, a free word that the testbench does not probe, and ``ID`` keeps its value. The released testbench runs unchanged on the patched design, and the threshold cases run on the case testbench.
+     - Every locked testbench run on the patched RTL and the ECO netlist. ``+case=seed_min_zero``, ``seed_min_equal``, ``seed_min_between`` and ``seed_min_above``. ``+test=changed`` and ``+test=mid_event`` of the seed testbench
+   * - R20
+     - The floorplan check allows 55.0% and release 1.1 reads 55.0% with 9.4 um2 left. The routed database also holds the tree and the hold buffers and reads 56.8% before any new cell.
+     - high
+     - The ECO's figure is the released placed figure plus the patch's net placed area. The patch has an area budget and the fewest comparators, and the same ECO recovers area by downsizing cells with slack. A miss stays pending with its figure.
+     - Floorplan check on the ECO with its basis stated, in the run record "ECO 1"
+   * - R21
+     - 8 chains of 197 and 32 of 196 hold 7,848 flip-flops. New ``axi_clk`` flip-flops added only to the few ``axi_clk`` chains put three more in one chain than in another.
+     - medium
+     - The new flip-flops go into the ``axi_clk`` chains and the mixed chain, whose clock boundary moves, so that the 40 chains stay within one flip-flop of each other.
+     - Scan shift simulation of the ECO netlist, 40 chains within one flip-flop
+   * - R22
+     - The register file's flip-flops take the write data with no hold mux behind a gate for each byte. On the shared table clock the new flip-flops load on every write (``CUT_PT`` = 0x0400 sets the threshold to 256 GeV), and on a neighbour's gate a write to the new word does nothing.
+     - medium
+     - The new byte gate and its enable decode come with the flip-flops, and the gate hangs on the table clock beside the other byte gates.
+     - Equivalence of the ECO netlist with the patched synthesis and the patched RTL. ``+test=bytes`` of the seed testbench, which writes and reads back every byte of 0x020, 0x024 and 0x028
+   * - R23
+     - A sign-off configuration under another name than the locked limits' might fail the lock check.
+     - low
+     - Not a fault. The lock check passes on such a configuration, so the ECO's configuration has a name of its own.
+     - The lock check of the ECO's configuration
