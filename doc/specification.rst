@@ -438,6 +438,24 @@ their budget. The track units and the jet search did not, for the reasons
 that the run "Power changes of release 1.1" gives, so the 30% limit is not
 met.
 
+To reach 50%, the 30% figure less half the full-load figure must fall by
+0.42 mW. Much of the 30% figure costs about the same at both loads: the
+clock trunk (0.515 mW), the jet search and the jet-map fills (0.63 mW,
+because the primary vertex has about 47 tracks an event at both loads) and
+the lanes' per-beat control, whose unit-gate branches alone take 0.22 mW.
+Four attempts have been made: field registers that load only for valid
+tracks, zero-word skips with controller gates, a trial of packed track
+words, and release 1.1's work that follows the tracks. The track units'
+cost per stored word is small. The association fell from 0.817 to 0.670 mW
+at 30% occupancy when the words it reads fell from 100% to 46% of the
+pairs, so storing tracks in place of pairs would save about 0.05 mW in each
+of the association and the track store. With the lane branch split as well
+(at most 0.075 mW), the levers reviewed for release 1.2 reach about 0.14 mW
+of the 0.42 mW, or about 54%, and were not adopted. A fifth attempt must
+take 0.42 mW off the 30% figure alone, or about 0.84 mW off the work that
+costs the same at both loads, while full load stays above idle divided by
+0.15. The 30% limit therefore stays pending in release 1.2.
+
 Floorplan
 ---------
 
