@@ -192,7 +192,8 @@ the clock running. Assert both at power-up.
 You can reset either domain alone. A core reset keeps the registers and the
 AXI port, discards the events in the block, and is followed by about 130
 cycles in which the block clears its memories before the lanes are ready. A
-register reset returns the cuts and tables to their reset values, drops any
+register reset returns the cuts, the tables and the jet seed threshold to
+their reset values, drops any
 AXI transaction in progress and leaves the core running, so reset your AXI
 master with it. The interface description, section "Resets", gives each
 port edge by edge.
@@ -207,6 +208,13 @@ chain order, so they fill chains of their own but one, which holds both
 with a lockup latch between them. Each
 scan flip-flop has only an inverted output and drives the next from it, so
 the chains invert, and a chain of odd length delivers every bit inverted.
+
+Release 1.2 has 7,856 flip-flops, 16 chains of 197 and 24 of 196, against
+7,848 in release 1.1 (8 of 197 and 32 of 196). The 8 flip-flops of the jet
+seed threshold are on ``axi_clk`` and sit in the ``axi_clk`` chains and the
+mixed chain, whose boundary between the two clocks moved with the change.
+Take each chain's length, order and inversion from the scan description of
+release 1.2, because some chains of release 1.1 changed length.
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 5 ns (200 MHz) with
 their rising edges together. The tester has 2 ns of each period on each
