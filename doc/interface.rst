@@ -571,13 +571,13 @@ register holds one record at a time.
 The record of an event is therefore defined when no write completes between
 the edge that takes its first beat and the end of its association, and no
 write of ``JET_SEED_MIN`` completes between that first edge and the edge on
-which the first beat of its record appears on ``rec_data``. A write of
-``JET_SEED_MIN`` that completes before the edge that takes the event's
-first beat applies to the event. The simple way to meet this is to write
-only while ``STATUS`` bit 1 reads 0 and no beat is offered. A write inside
-that interval gives each beat or track pair either the old or the new value
-of each field, and which one is not specified. The threshold is read once
-for a record, so all eight seed slots of one record use the same value.
+which the first beat of its record appears on ``rec_data``. The simple way
+to meet this is to write only while ``STATUS`` bit 1 reads 0 and no beat is
+offered. A write inside that interval gives each beat or track pair either
+the old or the new value of each field, and which one is not specified. The
+threshold is read once for a record, so all eight seed slots of one record
+use the same value. A write of ``JET_SEED_MIN`` that completes before the
+edge that takes the event's first beat applies to the event.
 
 Where requests meet
 -------------------
@@ -613,7 +613,7 @@ Where requests meet
    * - An AXI request during a register reset
      - Not taken. Offer it again once the readies have risen.
    * - A register reset alone while an event is in the block
-     - ``JET_SEED_MIN`` returns to 0 on edge 3, as every RW register does. Each event whose record has not begun on ``rec_data`` gets the old value or 0, the same in all eight slots, and which one is not specified. The AXI port takes no request to 0x024 or any other address until its readies rise.
+     - ``JET_SEED_MIN`` returns to 0 on edge 3, as every RW register does. Each event whose record has not begun on ``rec_data`` gets the old value or 0, the same in all eight slots, and which one is not specified. Events whose first beat is taken after edge 3 use 0. The AXI port takes no request to 0x024 or any other address until its readies rise.
    * - A read or write of ``JET_SEED_MIN`` in the first cycle after a register reset
      - Taken on ``axi_clk`` edge 4 of the release at the earliest. A read returns 0 with OKAY. A write with ``wstrb[0]`` at 1 sets bits 7:0 and returns OKAY, and the threshold applies as for any other write.
    * - A read or write of ``JET_SEED_MIN`` in the first cycle after a core reset
