@@ -661,21 +661,22 @@ slack, which must be at most 9.4 um2.
      - word decode and 8 AO22x1
      - 1.27
    * - Comparators, one per slot
-     - 8 x about 15 simple gates
-     - 8.75
+     - 8 x 13 simple gates, and 8 inverters of the threshold shared by all
+     - 9.55
    * - Slot masks
      - 200 AND2x2
      - 17.50
    * - Total
      -
-     - 31.1
+     - 31.9
 
 The estimate takes the cell widths of the ASAP7 library at its row height
-of 0.27 um. A simple gate is taken as 0.27 um wide, and each comparator as
-a dozen gates for p[7:0] >= T and three for the OR of the upper byte. Added
-alone, this area would put the placed utilization at 55.1%, so the ECO must
-recover at least 21.7 um2. The measured figure of the ECO replaces this
-estimate, and a miss stays pending with its figure.
+of 0.27 um. A simple gate of the decodes is taken as 0.27 um wide. Each
+comparator forms p[7:0] >= T and the OR of the upper byte with AOI, OAI and
+OR4 gates of 0.216 to 0.378 um, 1.15 um2 a slot. Added alone, this area
+would put the placed utilization at 55.1%, so the ECO must recover at least
+22.5 um2. The measured figure of the ECO replaces this estimate, and a
+miss stays pending with its figure.
 
 Scan chains
 ^^^^^^^^^^^
