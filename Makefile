@@ -82,6 +82,8 @@ FORCE:
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
+include eco/eco.mk
+include eco/cases.mk
 
 # Bring the placement up to date before checking its netlist or DEF
 ifneq ($(wildcard flow/flow.mk),)
