@@ -181,6 +181,15 @@ a record in this folder.
      - 0
      - 0
      - 5,723 um2 with taps
+   * - Flow and sign-off timing of release 1.1
+     - 0f1b728 layout
+     - timing of the routed layout in five settings, no new layout
+     - +0.4 ps flow, +36.8 ps sign-off and ECO timing script
+     - 0
+     - +6.7 ps flow, +10.4 ps sign-off and ECO timing script
+     -
+     -
+     -
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
