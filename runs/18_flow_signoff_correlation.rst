@@ -288,8 +288,10 @@ be judged by sign-off's timer:
   own derate step sets the same values.
 - After the ECO changes nets, sign-off's SPEF of the released layout no
   longer matches. Extract the ECO's DEF with sign-off first
-  (``signoff run CONFIG --only parasitics --out DIR``), then time it with
-  the script.
+  (``signoff run CONFIG --only parasitics --out DIR``, which leaves
+  ``DIR/parasitics``), then time it with the script. On release 1.1 that
+  run took 7 minutes at ``-j 4`` and wrote the same SPEF as the release
+  run but for its date line, and the script on it gave the same figures.
 
 The script
 ----------
@@ -368,9 +370,9 @@ The script failed on each bad input that was tried:
 Not checked
 -----------
 
-The script has timed only release 1.1's layout and sign-off's own SPEF of
-it. Sign-off's extraction of an ECO layout (``--only parasitics``) and the
-flow's ECO stage on sign-off's SPEF after a functional change were not run.
+The script has timed only release 1.1's layout. Sign-off's extraction of
+an ECO layout and the flow's ECO stage on sign-off's SPEF after a
+functional change were not run.
 The TT corner, which sign-off also times, is left out, since it bound
 neither setup nor hold on this layout. The memories' figures rest on their
 typical view and remain estimates.
