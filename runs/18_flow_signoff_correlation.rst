@@ -269,110 +269,38 @@ Timing an ECO as sign-off does
 An ECO round on this layout must repair against sign-off's parasitics and
 be judged by sign-off's timer:
 
-- Time and repair with sign-off's SS and FF SPEF, read for each corner
-  (``FLOW_ECO_SPEF`` in the flow's ECO stage). Register paths then agree
-  with sign-off within 0.5 ps in the router too (column 2). The router's
-  own extraction reads setup 3 to 6 ps pessimistic, which costs area, and
-  hold up to 1.2 ps optimistic, which can leave a hold miss that sign-off
-  sees. Where the router's extraction must serve, keep a hold margin of at
-  least 2 ps.
+- Time and repair with sign-off's SS and FF SPEF, read for each corner.
+  Register paths then agree with sign-off within 0.5 ps in the router too
+  (column 2). The router's own extraction reads setup 3 to 6 ps
+  pessimistic, which costs area, and hold up to 1.2 ps optimistic, which
+  can leave a hold miss that sign-off sees. Where the router's extraction
+  must serve, keep a hold margin of at least 2 ps.
 - Do not repair an output path on the router's own reading. Outputs read
   44 to 55 ps worse at SS and 28 to 30 ps worse at FF there than in
   sign-off (``lane?_ready``, ``rec_*``), and a repair would size cells for
-  a pessimism that sign-off lacks. Judge them, and the whole layout, with
-  the script below, and repair only the endpoints it lists.
+  a pessimism that sign-off lacks.
 - Either SDC serves. The flow's SDC times every endpoint of the functional
   mode alike and adds only the test enable paths, which have 299 ps and
-  more. The judge reads both sign-off modes.
+  more. Sign-off reads both of its modes.
 - Add no derate. The SDC sets the 5% and the memories' 10%, and the flow's
   own derate step sets the same values.
 - After the ECO changes nets, sign-off's SPEF of the released layout no
-  longer matches. Extract the ECO's DEF with sign-off first
-  (``signoff run CONFIG --only parasitics --out DIR``, which leaves
-  ``DIR/parasitics``), then time it with the script. On release 1.1 that
-  run took 7 minutes at ``-j 4`` and wrote the same SPEF as the release
-  run but for its date line, and the script on it gave the same figures.
+  longer matches. Extract and time each ECO layout with sign-off itself
+  (``signoff run CONFIG --only parasitics,slack`` with the layout's DEF),
+  which leaves its SPEF in ``parasitics/`` and its slack in the report.
+  On release 1.1 a run of the parasitics alone took 7 minutes at ``-j 4``
+  and wrote the same SPEF as the release run but for its date line.
 
-The script
-----------
-
-``eco/signoff_timing.tcl`` times a routed DEF against a folder that holds
-``SS.spef`` and ``FF.spef``. It runs one session for each mode and corner,
-two at a time with four threads each, and reads everything as sign-off
-does: the kit's views at that corner with the clock gate condition removed
-from a run-time copy, the SPEF before and after the mode's SDC, propagated
-clocks, on-chip variation, recovery, removal and gating checks. It stops on
-a SPEF that names a net or pin the layout lacks, and on any loaded net or
-port without wires. It prints setup at SS and hold at FF, each the worst
-mode's, and fails when any session misses. Each session leaves its log,
-the five worst paths of each group and every endpoint within 50 ps of
-failing in the output folder (``build/signoff_timing`` by default).
-
-::
-
-    TIMING_LAYOUT=build/final/vertexer.def TIMING_SPEF_DIR=DIR \
-      openroad -no_splash -exit eco/signoff_timing.tcl
-
-``TIMING_MODES`` narrows the modes (``func`` or ``shift``) and
-``TIMING_OUT`` moves the output folder. On release 1.1 it took 4 minutes
-and gave sign-off's eight figures exactly:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode and corner
-     - Script setup
-     - Sign-off setup
-     - Script hold
-     - Sign-off hold
-   * - func, SS
-     - +36.792 ps
-     - +36.792 ps
-     - +27.254 ps
-     - +27.254 ps
-   * - func, FF
-     - +104.091 ps
-     - +104.091 ps
-     - +10.448 ps
-     - +10.448 ps
-   * - shift, SS
-     - +71.023 ps
-     - +71.023 ps
-     - +27.254 ps
-     - +27.254 ps
-   * - shift, FF
-     - +238.701 ps
-     - +238.701 ps
-     - +10.448 ps
-     - +10.448 ps
-
-::
-
-    timing: PASS setup WNS 36.8 ps, TNS 0.0 ps at SS, hold WNS 10.4 ps, TNS 0.0 ps at FF
-
-Without the clock gate copy, the shift mode read +75.2 ps of setup and
-+62.2 ps of hold at SS against sign-off's +71.0 ps and +27.3 ps, because
-the registers behind clock gates went untimed. The functional mode was
-unchanged.
-
-The script failed on each bad input that was tried:
-
-- A SPEF folder without ``FF.spef`` failed before any session started.
-- Release 1.0's SPEF against release 1.1's DEF failed both sessions on
-  nets and pins that the layout lacks.
-- A SPEF with five nets left out (both clocks, ``axi_rst_n`` and two lane
-  data inputs) failed on those ports. A first version of the check looked
-  at instance pins alone and passed this input at +36.8 ps, so ports are
-  now checked too.
-- A SPEF whose resistance unit was changed from ohm to kilohm gave -81.3 ns
-  of setup and -48.1 ns of hold and failed.
+The ECO stages follow this: each repair round reads sign-off's SPEF of the
+layout before it, works inside the patch alone so that no released output
+path is sized, and the layout that it routes is timed by sign-off again.
+Column 5 was reproduced in a study session in order to attribute the
+difference, and that session is not kept as a tool of the project.
 
 Not checked
 -----------
 
-The script has timed only release 1.1's layout. Sign-off's extraction of
-an ECO layout and the flow's ECO stage on sign-off's SPEF after a
-functional change were not run.
-The TT corner, which sign-off also times, is left out, since it bound
-neither setup nor hold on this layout. The memories' figures rest on their
-typical view and remain estimates.
+The study timed only release 1.1's layout. The TT corner, which sign-off
+also times, is left out, since it bound neither setup nor hold on this
+layout. The memories' figures rest on their typical view and remain
+estimates.

@@ -184,9 +184,9 @@ a record in this folder.
    * - Flow and sign-off timing of release 1.1
      - 0f1b728 layout
      - timing of the routed layout in five settings, no new layout
-     - +0.4 ps flow, +36.8 ps sign-off and ECO timing script
+     - +0.4 ps flow, +36.8 ps sign-off
      - 0
-     - +6.7 ps flow, +10.4 ps sign-off and ECO timing script
+     - +6.7 ps flow, +10.4 ps sign-off
      -
      -
      -
