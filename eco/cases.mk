@@ -15,12 +15,12 @@ SEED_MODELS = sim/macros/*.v sim/cells/*.v
 SEED_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
 SEED_CASES := seed_min_zero seed_min_equal seed_min_between seed_min_above
-SEED_TESTS := changed mid_event bytes
-SEED_TIMED_CASES := seed_min_changed seed_min_mid_event
+SEED_TESTS := changed mid_event axi_reset core_reset bytes
+SEED_TIMED_CASES := seed_min_changed seed_min_mid_event seed_min_axi_reset seed_min_core_reset
 
 # A wrong threshold for each case: the written value moved, the records kept
 SEED_WRONG := seed_min_zero:2 seed_min_equal:1 seed_min_equal:-1 seed_min_between:2 seed_min_between:-2 \
-              seed_min_above:-1 seed_min_changed:1 seed_min_mid_event:1
+              seed_min_above:-1 seed_min_changed:1 seed_min_mid_event:1 seed_min_axi_reset:1 seed_min_core_reset:1
 
 # Pass a run only on its verdict line and no error line
 seed_passed = grep -qx "BENCH PASS" $(1) && ! grep -q "^BENCH FAIL\|^ERROR" $(1)
@@ -100,7 +100,7 @@ eco1-seed-wrong: $(SEED_BUILD)/case_tb/bench $(SEED_BUILD)/seed_tb/bench
 	  mkdir -p $$folder/tests/cases; \
 	  python3 $(SEED_GENERATOR) --out $$folder/tests/cases --seed-min-offset $$offset $$name > /dev/null; \
 	  case $$name in \
-	    seed_min_changed|seed_min_mid_event) \
+	    seed_min_changed|seed_min_mid_event|seed_min_axi_reset|seed_min_core_reset) \
 	      $(SEED_BUILD)/seed_tb/bench +test=$${name#seed_min_} +cases=$$folder/tests/cases > $$log 2>&1 ;; \
 	    *) (cd $$folder && $(CURDIR)/$(SEED_BUILD)/case_tb/bench +case=$$name) > $$log 2>&1 ;; \
 	  esac; \

@@ -10,6 +10,7 @@ module vertexer_seed_tb;
   localparam int LANE_PART_BEATS = 256;
   localparam int HELD_EVENTS = 3;
   localparam int RESET_CYCLES = 6;
+  localparam int RESET_HOLD = 8;
   localparam int STALL_LIMIT = 5000;
   localparam int CYCLE_LIMIT = 200000;
   localparam int ERROR_LIMIT = 20;
@@ -26,6 +27,9 @@ module vertexer_seed_tb;
   localparam int MODE_BETWEEN = 0;
   localparam int MODE_IN_FLIGHT = 1;
   localparam int MODE_HELD = 2;
+  localparam int MODE_REGISTER_RESET = 3;
+  localparam int MODE_RESET_WRITE = 4;
+  localparam int MODE_CORE_RESET = 5;
 
   // connect the ports
   logic clk = 1'b0;
@@ -250,7 +254,7 @@ module vertexer_seed_tb;
       if (case_write[i][47:44] != 4'b0)
         fail($sformatf("%sconfig.hex does not hold %0d writes", folder, write_total));
     timed_total = 0;
-    while (timed_total < MAX_TIMED && timed_write[timed_total][47:44] <= 4'(MODE_HELD))
+    while (timed_total < MAX_TIMED && timed_write[timed_total][47:44] <= 4'(MODE_CORE_RESET))
       timed_total++;
     if (timed_total == 0)
       fail($sformatf("%swrites.hex holds no timed write", folder));
@@ -285,11 +289,13 @@ module vertexer_seed_tb;
   int lane_part [0:1] = '{0, 0};
   int lane_ended [0:1] = '{0, 0};
   int first_beat_cycle [0:MAX_RECORDS-1];
+  int beats_taken = 0;
 
   always @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_valid[lane] && lane_ready[lane] === 1'b1) begin
         activity_cycle = cycle;
+        beats_taken++;
         if (lane_part[lane] == 0 && lane_ended[lane] < MAX_RECORDS && first_beat_cycle[lane_ended[lane]] < 0)
           first_beat_cycle[lane_ended[lane]] = cycle;
         beat_next[lane]++;
@@ -509,9 +515,14 @@ module vertexer_seed_tb;
   endtask
 
   // apply config.hex
+  logic [7:0] seed_min_value = 8'h00;
+
   task automatic configure();
-    for (int i = 0; i < write_total; i++)
+    for (int i = 0; i < write_total; i++) begin
       expect_write(case_write[i][43:32], case_write[i][31:0], 4'hf, OKAY);
+      if (case_write[i][43:34] == SEED_MIN_ADDRESS[11:2])
+        seed_min_value = case_write[i][7:0];
+    end
   endtask
 
   // start from both resets
@@ -551,7 +562,169 @@ module vertexer_seed_tb;
   task automatic timed_threshold_write(input int index);
     expect_write(timed_write[index][43:32], timed_write[index][31:0], 4'hf, OKAY);
     write_cycle[index] = write_done_cycle;
+    seed_min_value = timed_write[index][7:0];
     $display("cycle %0d: JET_SEED_MIN written to %0d", write_done_cycle, timed_write[index][7:0]);
+  endtask
+
+  // Hold a read of the timed entry's address, and its write when asked, through a register reset. The port must
+  // refuse both while closed and take them on axi_clk edge 4 of the release, the read giving the value from
+  // before the write.
+  task automatic register_reset_access(input int index, input bit with_write);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    int beats_before;
+    int edges;
+    int read_edge;
+    int address_edge;
+    int data_edge;
+    int read_done_edge;
+    int write_done_edge;
+    address = timed_write[index][43:32];
+    data = timed_write[index][31:0];
+    beats_before = beats_taken;
+
+    // assert the register reset, which clears the threshold on edge 3
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    repeat (3) @(posedge axi_clk);
+    write_cycle[index] = cycle;
+    seed_min_value = 8'h00;
+    $display("cycle %0d: register reset asserted, edge 3 passed", cycle);
+
+    // offer the requests while the port is closed
+    @(negedge clk);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    if (with_write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hf;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+    end
+    repeat (RESET_HOLD) begin
+      @(posedge axi_clk);
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+        fail("the AXI port took or answered a request during the register reset");
+    end
+
+    // release, and note the edge of each transfer
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    edges = 0;
+    read_edge = 0;
+    address_edge = with_write ? 0 : -1;
+    data_edge = with_write ? 0 : -1;
+    read_done_edge = 0;
+    write_done_edge = with_write ? 0 : -1;
+    while (read_done_edge == 0 || write_done_edge == 0) begin
+      @(posedge axi_clk);
+      edges++;
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        read_edge = edges;
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        address_edge = edges;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        data_edge = edges;
+      if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+        read_done_edge = edges;
+        read_data = s_axi_rdata;
+        read_response = s_axi_rresp;
+      end
+      if (s_axi_bready && s_axi_bvalid === 1'b1) begin
+        write_done_edge = edges;
+        write_response = s_axi_bresp;
+        write_done_cycle = cycle;
+      end
+      if (edges > 50) begin
+        fail($sformatf("requests to %03h not answered after the register reset", address));
+        finish_run();
+      end
+      @(negedge clk);
+      s_axi_arvalid = read_edge == 0;
+      s_axi_awvalid = address_edge == 0;
+      s_axi_wvalid = data_edge == 0;
+      s_axi_rready = read_done_edge == 0;
+      s_axi_bready = write_done_edge == 0;
+    end
+    activity_cycle = cycle;
+
+    // Expect the requests taken on edge 4 and answered two edges later, the read with the reset value.
+    if (read_edge != 4 || read_done_edge != 6)
+      fail($sformatf("read of %03h taken on edge %0d and answered on edge %0d of the release, expected 4 and 6",
+                     address, read_edge, read_done_edge));
+    if (read_response !== OKAY || read_data !== (with_write ? 32'h0 : data))
+      fail($sformatf("read of %03h after the register reset gave %h with %b, expected %h with OKAY", address,
+                     read_data, read_response, with_write ? 32'h0 : data));
+    if (with_write) begin
+      if (address_edge != 4 || data_edge != 4 || write_done_edge != 6)
+        fail($sformatf("write of %03h taken on edges %0d and %0d and answered on edge %0d, expected 4, 4 and 6",
+                       address, address_edge, data_edge, write_done_edge));
+      if (write_response !== OKAY)
+        fail($sformatf("write of %03h after the register reset answered %b", address, write_response));
+      write_cycle[index] = write_done_cycle;
+      seed_min_value = data[7:0];
+      $display("cycle %0d: read and write of %03h taken on edge 4 of the release, read %h, wrote %0d", cycle,
+               address, read_data, data[7:0]);
+    end else begin
+      $display("cycle %0d: read of %03h taken on edge 4 of the release, read %h", cycle, address, read_data);
+    end
+    check_seed_min();
+    if (!with_write && beats_taken == beats_before)
+      fail("no lane beat taken during the register reset");
+  endtask
+
+  // Reset the core while a record waits part way on the port and an event is part way in at the lanes, then
+  // run the case again from event 0 with the threshold kept.
+  task automatic core_reset_replay(input int index);
+    int held_event;
+    int beats_kept;
+    held_event = int'(timed_write[index][63:48]);
+    event_limit = NO_LIMIT;
+
+    // hold the record after two beats, then wait for an event part way in
+    while (!(records_done == held_event && record_beat == 2))
+      @(negedge clk);
+    record_hold = 1'b1;
+    while (lane_part[0] == 0 && lane_part[1] == 0)
+      @(negedge clk);
+    rst_n = 1'b0;
+    driving = 1'b0;
+    $display("cycle %0d: rst_n asserted with record %0d held on the port and %0d and %0d beats of an event in", cycle,
+             held_event, lane_part[0], lane_part[1]);
+
+    // Read the threshold during the reset and write the kept value again, which must change nothing.
+    repeat (RESET_CYCLES) @(negedge clk);
+    if (rec_valid !== 1'b0 || lane_ready !== 2'b00)
+      fail("rec_valid or lane_ready stays high during the core reset");
+    check_seed_min();
+    write_seed_min(SEED_MIN_ADDRESS, {24'ha5c3e1, seed_min_value}, 4'hf);
+    record_hold = 1'b0;
+    records_done = 0;
+    record_beat = 0;
+    record_start_cycle = -1;
+    beats_kept = beats_taken;
+    beat_next = '{0, 0};
+    lane_part = '{0, 0};
+    lane_ended = '{0, 0};
+    foreach (first_beat_cycle[i])
+      first_beat_cycle[i] = -1;
+
+    // release, read in the first cycle after the reset ends, and start again once the memories are clear
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    check_seed_min();
+    $display("cycle %0d: 0x024 read as %0d in the first cycle after the core reset", cycle, seed_min_value);
+    wait_lanes_ready();
+    if (rec_valid !== 1'b0 || beats_taken != beats_kept)
+      fail("a record beat or lane beat was taken during the core reset");
+    driving = 1'b1;
   endtask
 
   // Run a case whose timed writes go between events, inside an event, or while records are held back.
@@ -568,6 +741,10 @@ module vertexer_seed_tb;
     for (int w = 0; w < timed_total; w++) begin
       event_number = int'(timed_write[w][63:48]);
       mode = int'(timed_write[w][47:44]);
+      if (mode == MODE_CORE_RESET) begin
+        core_reset_replay(w);
+        continue;
+      end
       event_limit = event_number;
       wait_records(event_number);
       if (mode == MODE_BETWEEN) begin
@@ -583,7 +760,19 @@ module vertexer_seed_tb;
         if (first_beat_cycle[event_number] > write_cycle[w] || lane_ended[0] > event_number + 1
             || lane_ended[1] > event_number + 1)
           fail($sformatf("the write inside event %0d did not land inside it", event_number));
-      end else begin
+      end else if (mode == MODE_REGISTER_RESET) begin
+        event_limit = event_number + 1;
+        while (first_beat_cycle[event_number] < 0)
+          @(negedge clk);
+        register_reset_access(w, 1'b0);
+        if (first_beat_cycle[event_number] > write_cycle[w])
+          fail($sformatf("the register reset inside event %0d did not land inside it", event_number));
+      end else if (mode == MODE_RESET_WRITE) begin
+        @(negedge clk);
+        if (lane_valid !== 2'b00 || rec_valid === 1'b1)
+          fail($sformatf("a beat is offered before the register reset ahead of event %0d", event_number));
+        register_reset_access(w, 1'b1);
+      end else if (mode == MODE_HELD) begin
         record_hold = 1'b1;
         event_limit = event_number + HELD_EVENTS;
         wait_events_ended(event_number + HELD_EVENTS);
@@ -611,8 +800,6 @@ module vertexer_seed_tb;
   endtask
 
   // Read back 0x024 after writes with each strobe, at its neighbours, and around each reset.
-  logic [7:0] seed_min_value = 8'h00;
-
   task automatic check_seed_min();
     expect_read(SEED_MIN_ADDRESS, {24'b0, seed_min_value}, OKAY);
   endtask
@@ -756,7 +943,7 @@ module vertexer_seed_tb;
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
     reset_all();
-    if (test == "changed" || test == "mid_event") begin
+    if (test == "changed" || test == "mid_event" || test == "axi_reset" || test == "core_reset") begin
       if (!$value$plusargs("case=%s", name))
         name = {"seed_min_", test};
       run_timed_case({cases, "/", name, "/"});
