@@ -14,6 +14,11 @@ puts "flow: patch of [llength $eco_cells] cells and [llength $eco_rewired] rewir
 
 set places [eco_places]
 set before [eco_net_pins]
+
+# List the released cells, which later rounds hold as they are
+set file [open [file join $build reports released_cells.txt] w]
+puts $file [join [dict keys $places] \n]
+close $file
 set area_before [eco_cell_area]
 
 # Take the fill out, and keep the global routes for the incremental router

@@ -15,8 +15,13 @@ PIN_RE = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
 
 
 def unescape(name):
+    """Name as the database keeps it: an escaped identifier loses its
+    backslash and has its brackets escaped, so that it is never read as a
+    bit of a bus."""
     name = name.strip()
-    return name[1:] if name.startswith("\\") else name
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
 
 
 def read_directions(lef_files):
@@ -270,7 +275,8 @@ def main():
                         counter["net"] += 1
                         connections.append((name, pin, result))
                 else:
-                    result = f"eco_{name}_{pin}"
+                    result = f"eco_net_{counter['net']}"
+                    counter["net"] += 1
                     connections.append((name, pin, result))
             elif not is_tie(master) and new_signatures.of(net) in reusable:
                 result = reusable[new_signatures.of(net)]

@@ -9,7 +9,7 @@ ECO_RTL_LIST := $(ECO_BUILD)/rtl.f
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_SCRIPTS := eco/common.tcl flow/back_end.tcl flow/common.tcl flow/settings.tcl
 
-.PHONY: eco1-source eco1-synth eco1-cones eco1-patch
+.PHONY: eco1-source eco1-synth eco1-cones eco1-patch eco1-bench
 
 # Stamp of a stage: a hash of its inputs' content, rewritten only when it changes
 define eco_stamp
@@ -19,10 +19,11 @@ define eco_stamp
 endef
 
 # Run a stage script on the ECO's checkpoints
-eco_run = mkdir -p $(ECO_BUILD)/logs; echo "eco1: running $(1)"; \
-  FLOW_BUILD=$(ECO_BUILD) $(2) $(PNR) eco/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 \
-  || { tail -30 $(ECO_BUILD)/logs/$(1).log; echo "eco1: $(1) failed, log in $(ECO_BUILD)/logs/$(1).log"; exit 1; }; \
-  grep '^flow:' $(ECO_BUILD)/logs/$(1).log | tail -16
+eco_log = $(ECO_BUILD)/logs/$(or $(3),$(1)).log
+eco_run = mkdir -p $(ECO_BUILD)/logs; echo "eco1: running $(1) $(3)"; \
+  FLOW_BUILD=$(ECO_BUILD) $(2) $(PNR) eco/$(1).tcl > $(eco_log) 2>&1 \
+  || { tail -30 $(eco_log); echo "eco1: $(1) failed, log in $(eco_log)"; exit 1; }; \
+  grep '^flow:' $(eco_log) | tail -16
 
 # Patched copy of the RTL and the model
 # The released files stay as they are; the copy is made again whenever a
@@ -89,40 +90,50 @@ $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/stamps/patch.sha $(ECO_BUILD)/start.odb
 .PHONY: eco1-timing-patched eco1-timing-repaired
 eco_signoff_timing = rm -rf $(ECO_BUILD)/timing-$(1); \
   signoff run signoff/vertexer_eco.toml --only parasitics,slack -D layout=$(ECO_BUILD)/$(1).def \
-    --out $(ECO_BUILD)/timing-$(1) > $(ECO_BUILD)/logs/timing-$(1).log 2>&1; \
+    --out $(ECO_BUILD)/timing-$(1) > $(ECO_BUILD)/logs/timing-$(1).log 2>&1 || true; \
   grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(ECO_BUILD)/logs/timing-$(1).log; \
   test -f $(ECO_BUILD)/timing-$(1)/parasitics/SS.spef -a -f $(ECO_BUILD)/timing-$(1)/parasitics/FF.spef \
     || { echo "eco1: sign-off wrote no parasitics for $(1)"; exit 1; }
 
-$(ECO_BUILD)/timing-patched/parasitics/SS.spef: $(ECO_BUILD)/patched.odb
-	@echo "eco1: sign-off timing of the patched layout"
-	@$(call eco_signoff_timing,patched)
+$(ECO_BUILD)/timing-%/parasitics/SS.spef: $(ECO_BUILD)/%.odb
+	@echo "eco1: sign-off timing of $*.def"
+	@$(call eco_signoff_timing,$*)
 
-# Repair on sign-off's parasitics and recover area
-# The round repairs what sign-off's extraction shows failing and downsizes
-# cells with slack until the patch's net area is back within its budget.
+# Repair rounds on sign-off's parasitics, with area recovery
+# Each round repairs what sign-off's extraction of the layout before it
+# shows failing, inside the patch alone, and downsizes cells with slack
+# until the patch's net area is back within its budget.
 ECO_AREA_BUDGET := 9.4
-eco1-repair: $(ECO_BUILD)/repaired.odb
+ECO_ROUNDS := repaired1 repaired2
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+eco_round_from = $(if $(filter repaired1,$(1)),patched,repaired$(shell echo $$(( $(patsubst repaired%,%,$(1)) - 1 ))))
 
-$(ECO_BUILD)/stamps/repair.sha: FORCE | $(ECO_BUILD)/timing-patched/parasitics/SS.spef
-	$(call eco_stamp,eco/repair.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO_BUILD)/stamps/patch.sha $(ECO_BUILD)/timing-patched/parasitics/SS.spef)
+.PHONY: eco1-repair
+eco1-repair: $(ECO_BUILD)/$(ECO_LAST).odb
 
-$(ECO_BUILD)/repaired.odb: $(ECO_BUILD)/stamps/repair.sha $(ECO_BUILD)/patched.odb
-	@start=$$(awk '$$1 == "area_before_um2" {print $$2}' $(ECO_BUILD)/reports/patch_summary.txt); \
-	$(call eco_run,repair,ECO_FROM=patched ECO_TO=repaired ECO_PATCH=$(ECO_BUILD)/patch.tcl \
-	  ECO_SPEF=$(ECO_BUILD)/timing-patched/parasitics \
-	  ECO_START_AREA=$$start ECO_AREA_BUDGET=$(ECO_AREA_BUDGET))
+define eco_round_rules
+$(ECO_BUILD)/stamps/$(1).sha: FORCE | $(ECO_BUILD)/timing-$(call eco_round_from,$(1))/parasitics/SS.spef
+	$$(call eco_stamp,eco/repair.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO_BUILD)/$(call eco_round_from,$(1)).odb \
+	  $(ECO_BUILD)/timing-$(call eco_round_from,$(1))/parasitics/SS.spef)
+
+$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/stamps/$(1).sha $(ECO_BUILD)/$(call eco_round_from,$(1)).odb
+	@start=$$$$(awk '$$$$1 == "area_before_um2" {print $$$$2}' $(ECO_BUILD)/reports/patch_summary.txt); \
+	$$(call eco_run,repair,ECO_FROM=$(call eco_round_from,$(1)) ECO_TO=$(1) \
+	  ECO_SPEF=$(ECO_BUILD)/timing-$(call eco_round_from,$(1))/parasitics ECO_START_AREA=$$$$start \
+	  ECO_AREA_BUDGET=$(ECO_AREA_BUDGET),$(1))
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round_rules,$(round))))
 
 # Fill, final views and GDS of the ECO layout
 ECO_FINAL := $(ECO_BUILD)/final
 eco1-final: $(ECO_FINAL)/vertexer.def
 
-$(ECO_BUILD)/stamps/finish.sha: FORCE | $(ECO_BUILD)/repaired.odb
-	$(call eco_stamp,eco/finish.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO_BUILD)/stamps/repair.sha)
+$(ECO_BUILD)/stamps/finish.sha: FORCE | $(ECO_BUILD)/$(ECO_LAST).odb
+	$(call eco_stamp,eco/finish.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO_BUILD)/stamps/$(ECO_LAST).sha)
 
-$(ECO_FINAL)/vertexer.def $(ECO_FINAL)/vertexer.v &: $(ECO_BUILD)/stamps/finish.sha $(ECO_BUILD)/repaired.odb
+$(ECO_FINAL)/vertexer.def $(ECO_FINAL)/vertexer.v &: $(ECO_BUILD)/stamps/finish.sha $(ECO_BUILD)/$(ECO_LAST).odb
 	@start=$$(awk '$$1 == "area_before_um2" {print $$2}' $(ECO_BUILD)/reports/patch_summary.txt); \
-	$(call eco_run,finish,ECO_FROM=repaired ECO_START_AREA=$$start)
+	$(call eco_run,finish,ECO_FROM=$(ECO_LAST) ECO_START_AREA=$$start)
 
 eco1-gds: $(ECO_FINAL)/vertexer.gds
 
@@ -169,9 +180,46 @@ eco1-checks: $(ECO_FINAL)/vertexer.def
 	echo "eco1: $$failed own check(s) failed"; \
 	test $$failed -eq 0
 
-eco1-signoff: eco1-gds
+# The [frozen] table lists the patch's added registers and removed gates,
+# generated from its reports. The committed table must be what this build
+# gives, or sign-off would judge another patch.
+ECO_FROZEN := signoff/vertexer_eco_frozen.toml
+.PHONY: eco1-frozen eco1-frozen-check
+eco1-frozen: $(ECO_BUILD)/patched.odb
+	python3 eco/frozen_table.py --patch $(ECO_BUILD)/patch.tcl --summary $(ECO_BUILD)/reports/patch_summary.txt \
+	  --start $(FLOW_FINAL)/vertexer.def --out $(ECO_FROZEN)
+
+eco1-frozen-check: $(ECO_BUILD)/patched.odb
+	python3 eco/frozen_table.py --patch $(ECO_BUILD)/patch.tcl --summary $(ECO_BUILD)/reports/patch_summary.txt \
+	  --start $(FLOW_FINAL)/vertexer.def --out $(ECO_BUILD)/frozen.toml
+	@cmp -s $(ECO_BUILD)/frozen.toml $(ECO_FROZEN) \
+	  || { diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml | head; echo "eco1: $(ECO_FROZEN) is not this build's, run make eco1-frozen"; exit 1; }
+	@echo "eco1: $(ECO_FROZEN) lists this build's patch"
+
+eco1-signoff: eco1-gds eco1-frozen-check
 	@failed=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco1-checks || failed=$$((failed + 1)); \
 	echo "eco1: $$failed part(s) failed"; \
 	test $$failed -eq 0
+
+# Hand-off views of the ECO layout, built as for a release
+.PHONY: eco1-handoff eco1-pictures
+eco1-handoff: $(ECO_FINAL)/vertexer.gds
+	$(MAKE) --no-print-directory -f Makefile handoff FLOW_FINAL=$(ECO_FINAL) FLOW_BUILD=$(ECO_BUILD) HANDOFF_DIR=$(ECO_BUILD)/handoff \
+	  POWER_WORK=$(ECO_BUILD)/handoff_power HANDOFF_POWER_REPORT=$(ECO_BUILD)/handoff_power/report.txt
+
+# Pictures of the ECO layout for the README: the routed block, and the units
+# in colour with the cells that the ECO added selected
+eco1-pictures: $(ECO_FINAL)/vertexer.def
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(ROUTED_PICTURE) FLOW_PICTURE_DEF=$(ECO_FINAL)/vertexer.def \
+	  FLOW_PICTURE_ROUTED=1 FLOW_PICTURE_WIDTH=640 $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(UNIT_PICTURE) FLOW_PICTURE_DEF=$(ECO_FINAL)/vertexer.def \
+	  FLOW_PICTURE_UNITS=1 FLOW_PICTURE_WIDTH=1000 FLOW_PICTURE_MARK=$(ECO_BUILD)/reports/new_cells.txt \
+	  FLOW_PICTURE_MARK_LABEL="ECO 1" $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
+
+# Function of the patched copy for CI: the patched model's self-test and
+# sign-off's lock, design and bench checks on the ECO's configuration
+eco1-bench: $(ECO_BUILD)/source.sha256
+	python3 $(ECO_SOURCE)/model/test_model.py
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-eco-bench
