@@ -1,5 +1,5 @@
 # ECO 1 sign-off configuration: release 1.1 with the jet seed threshold
-include = ["signoff/vertexer.limits.toml", "signoff/vertexer_common.toml"]
+include = ["signoff/vertexer.limits.toml", "signoff/vertexer_common.toml", "signoff/vertexer_eco_frozen.toml"]
 name = "vertexer_eco"
 design = "designs/vertexer_eco.json"
 patience = 3
@@ -30,9 +30,36 @@ plusargs = ["+case=empty_events", "+case=empty_events +ready_random +seed=3",
             "+case=reset_flags +reset_after=642 +reset_again=40", "+case=wrap_edges",
             "+case=seed_min_zero", "+case=seed_min_equal", "+case=seed_min_between", "+case=seed_min_above"]
 
-# Threshold written between events and inside them, and byte access to it
+# Threshold written between events and inside them, each reset alone, and
+# byte access to it
 [[extra_bench]]
 top = "vertexer_seed_tb"
 files = ["sim/macros/fakeregfile_64x64.v", "sim/macros/fakeregfile_128x64.v", "sim/macros/fakeram_256x128.v",
          "tb/vertexer_seed_tb.sv"]
-plusargs = ["+test=changed", "+test=mid_event", "+test=bytes"]
+plusargs = ["+test=changed", "+test=mid_event", "+test=axi_reset", "+test=core_reset", "+test=bytes"]
+
+
+# Own targets of the ECO, set from the patch before its run: the cones copy
+# 309 gates and 9 registers and clock gates, repair may add a few buffers,
+# the old cones' gates go, area recovery downsizes about one cell for each
+# 0.015 um2 of the 14 um2 that the patch exceeds its budget by, no released
+# cell moves, and each new or resized cell reroutes its nets.
+[[goal]]
+figure = "cells_added"
+max = 340
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "cells_resized"
+max = 1200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3500
