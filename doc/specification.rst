@@ -628,7 +628,7 @@ with every other cell locked, stitches the new flip-flops into the chains
 and routes the changed nets again. The ECO has its own sign-off
 configuration, ``signoff/vertexer_eco.toml``, which includes the same locked
 limits and takes the database of release 1.1 as its frozen start. Its make
-targets begin with ``eco-``. The released testbench runs unchanged on the
+targets begin with ``eco1-``. The released testbench runs unchanged on the
 patched design, and the threshold cases run on the case testbench.
 
 Area budget

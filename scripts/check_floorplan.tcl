@@ -83,6 +83,17 @@ foreach inst [$block getInsts] {
     fault "[$inst getName] is not placed"
   }
 }
+# An ECO on the routed database is judged on the placed design it started
+# from plus its own net placed area, since the routed database also holds
+# the trees and hold buffers.
+if {[info exists ::env(FLOW_CHECK_ADDED_AREA)] && $::env(FLOW_CHECK_ADDED_AREA) ne ""} {
+  set added $::env(FLOW_CHECK_ADDED_AREA)
+  if {![string is double -strict $added]} {
+    error "check: the added area '$added' is not a number"
+  }
+  puts [format "check: placed area %.2f um2 plus %.2f um2 of the ECO's net placed area" $area $added]
+  set area [expr {$area + $added}]
+}
 set utilization [expr {$area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 # The outline is frozen at the target share of the frozen netlist, so only
 # growth is a fault. Taps and scan buffers add about two points.

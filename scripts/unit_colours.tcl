@@ -58,3 +58,27 @@ foreach {group units} $groups {
     }
   }
 }
+
+# Select the cells that an ECO added, listed one a line in a file, and name
+# them at their centre
+if {[info exists ::env(FLOW_PICTURE_MARK)] && $::env(FLOW_PICTURE_MARK) ne ""} {
+  set file [open $::env(FLOW_PICTURE_MARK)]
+  set names [split [read -nonewline $file] \n]
+  close $file
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "picture: no cell $name to mark"
+    }
+    select -type Inst -name [string map [list "\\\[" ? "\\\]" ?] $name]
+    lassign [$inst getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+    incr count
+  }
+  gui::add_label [expr {$x / $count / $unit}] [expr {$y / $count / $unit}] $::env(FLOW_PICTURE_MARK_LABEL) center yellow 11
+  puts "picture: $count cells of $::env(FLOW_PICTURE_MARK) selected"
+}
