@@ -115,6 +115,7 @@ set area_after [eco_cell_area]
 eco_write_summary patch $places $area_before $area_after $removed
 flow_save patched.odb
 flow_write_def patched.def
+write_verilog -remove_cells $finish(fill_cells) [file join $build patched.v]
 
 # Time the extracted wires
 extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]

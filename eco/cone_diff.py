@@ -24,6 +24,11 @@ def unescape(name):
     return name
 
 
+def lef_files(lef_dir):
+    files = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
+    return files + [os.path.join(lef_dir, f"{memory}.lef") for memory in ("fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x128")]
+
+
 def read_directions(lef_files):
     directions = {}
     master = None
@@ -138,8 +143,11 @@ class Simulation:
         self.width = width
         self.mask = (1 << width) - 1
         self.values = {}
+        self.held_low = set()
 
     def leaf(self, key):
+        if key[0] == "port" and key[1] in self.held_low:
+            return 0
         generator = random.Random(hashlib.sha1(repr(key).encode()).hexdigest())
         return generator.getrandbits(self.width)
 
@@ -194,16 +202,15 @@ def main():
     parser.add_argument("--routed", required=True, help="netlist of the released routed database")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--liberty", required=True, help="Liberty files, separated by spaces")
-    parser.add_argument("--patterns", type=int, default=16384)
+    parser.add_argument("--patterns", type=int, default=32768)
+    parser.add_argument("--held-low", nargs="*", default=["scan_en"], help="input ports held at 0")
     parser.add_argument("--scan-swap", default=r"DFFHQNx(\d)_ASAP7_75t_(\w+)=SDFHx\1_ASAP7_75t_\2",
                         help="PATTERN=REPLACEMENT for the scan twin of a plain flop, as the layout swaps them")
     parser.add_argument("--tcl", required=True, help="patch for the database, written as Tcl lists")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    lefs = sorted(glob.glob(os.path.join(args.lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lefs += [os.path.join(args.lef_dir, f"{memory}.lef") for memory in ("fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x128")]
-    directions = read_directions(lefs)
+    directions = read_directions(lef_files(args.lef_dir))
     print("cone_diff: reading the netlists")
     released = Netlist(args.released, directions)
     patched = Netlist(args.patched, directions)
@@ -211,6 +218,7 @@ def main():
     functions = read_functions(args.liberty.split())
     old_signatures = Simulation(released, functions, args.patterns)
     new_signatures = Simulation(patched, functions, args.patterns)
+    old_signatures.held_low = new_signatures.held_low = set(args.held_low)
 
     # Compare the registers and clock gates by name
     def sequential_names(netlist):
@@ -236,19 +244,22 @@ def main():
     if missing:
         raise SystemExit(f"cone_diff: changed registers missing from the routed netlist: {missing[:3]}")
 
-    # Index the released nets by signature, keeping those that the routed
-    # database still drives from the same cell pin
+    # Index the routed database's nets by their values, scan held off, so
+    # that a new cone reuses any net of the database that computes the same
+    # function of the leaves
+    routed_values = Simulation(routed, functions, args.patterns)
+    routed_values.held_low = set(args.held_low)
     reusable = {}
-    for net, (name, pin) in released.driver.items():
-        master = released.cells[name][0]
+    for net, (name, pin) in routed.driver.items():
+        master = routed.cells[name][0]
         if is_sequential(master, directions) or is_tie(master):
             continue
-        if name not in routed.cells or function_of(routed.cells[name][0]) != function_of(master):
+        value = routed_values.of(net)
+        if value in (0, routed_values.mask):
             continue
-        routed_net = routed.cells[name][1].get(pin)
-        value = old_signatures.of(net)
-        if routed_net and value not in (0, old_signatures.mask):
-            reusable.setdefault(value, routed_net)
+        released_driver = released.driver.get(net)
+        if value not in reusable or (released_driver and released_driver[0] == name):
+            reusable[value] = net
 
     # Resolve each net of the new cones to a net of the database, copying
     # only the gates whose function the database does not have

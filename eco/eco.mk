@@ -80,10 +80,16 @@ $(ECO_BUILD)/start.odb: $(FLOW_BUILD)/finish.odb
 eco1-patch: $(ECO_BUILD)/patched.odb
 
 $(ECO_BUILD)/stamps/patch.sha: FORCE | $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/start.odb
-	$(call eco_stamp,eco/apply.tcl $(ECO_SCRIPTS) $(ECO_BUILD)/patch.tcl $(FLOW_SDC) $(FLOW_BUILD)/stamps/finish.sha)
+	$(call eco_stamp,eco/apply.tcl eco/cone_check.py $(ECO_SCRIPTS) $(ECO_BUILD)/patch.tcl $(FLOW_SDC) $(FLOW_BUILD)/stamps/finish.sha)
+
+# The patched netlist must give every register the next state of the
+# patched synthesis, or the stage fails.
+eco_cone_check = python3 eco/cone_check.py --patched $(ECO_SYNTH_DIR)/vertexer.v --layout $(1) \
+  --lef-dir $(FLOW_PLATFORM)/lef --liberty "$(LIBERTY)"
 
 $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/stamps/patch.sha $(ECO_BUILD)/start.odb
 	@$(call eco_run,apply,ECO_PATCH=$(ECO_BUILD)/patch.tcl)
+	@$(call eco_cone_check,$(ECO_BUILD)/patched.v) || { rm -f $@; exit 1; }
 
 # Sign-off's timing and extraction of a stage's layout, which the next
 # repair round reads
@@ -134,6 +140,7 @@ $(ECO_BUILD)/stamps/finish.sha: FORCE | $(ECO_BUILD)/$(ECO_LAST).odb
 $(ECO_FINAL)/vertexer.def $(ECO_FINAL)/vertexer.v &: $(ECO_BUILD)/stamps/finish.sha $(ECO_BUILD)/$(ECO_LAST).odb
 	@start=$$(awk '$$1 == "area_before_um2" {print $$2}' $(ECO_BUILD)/reports/patch_summary.txt); \
 	$(call eco_run,finish,ECO_FROM=$(ECO_LAST) ECO_START_AREA=$$start)
+	@$(call eco_cone_check,$(ECO_FINAL)/vertexer.v) || { rm -f $(ECO_FINAL)/vertexer.def $(ECO_FINAL)/vertexer.v; exit 1; }
 
 eco1-gds: $(ECO_FINAL)/vertexer.gds
 
