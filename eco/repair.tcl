@@ -188,6 +188,27 @@ proc eco_output_slacks {inst} {
 set net_area [expr {[eco_cell_area] - $::env(ECO_START_AREA)}]
 set repair_round(area_goal) [expr {$net_area - $::env(ECO_AREA_BUDGET) + $repair_round(area_margin)}]
 puts [format "flow: the patch's net area is %.2f um2 against a budget of %.2f um2" $net_area $::env(ECO_AREA_BUDGET)]
+# Drivers of the pins that break a slew or load limit
+proc eco_limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set block [flow_block]
+  set drivers {}
+  foreach word [regexp -all -inline {\S+} $text] {
+    set iterm [$block findITerm $word]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+        lappend drivers [[$other getInst] getName]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
 set downsized {}
 set saved 0.0
 if {$repair_round(area_goal) > 0} {
@@ -252,8 +273,34 @@ if {$repair_round(area_goal) > 0} {
       incr undone
     }
   }
-  puts [format "flow: %d cells downsized, %d of them back to their size, %.2f um2 recovered" \
-    [llength $downsized] $undone $saved]
+
+  # undo the swaps behind a pin that breaks its slew or load limit now
+  set sizes [dict create]
+  foreach entry $downsized {
+    lassign $entry inst original saving
+    dict set sizes [$inst getName] [list $inst $original $saving]
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set restored 0
+    foreach name [eco_limit_drivers] {
+      if {![dict exists $sizes $name]} {
+        continue
+      }
+      lassign [dict get $sizes $name] inst original saving
+      if {[[$inst getMaster] getName] ne $original} {
+        replace_cell [get_cells [$inst getName]] $original
+        set saved [expr {$saved - $saving}]
+        incr undone
+        incr restored
+      }
+    }
+    if {$restored == 0} {
+      break
+    }
+  }
+  set left [eco_limit_drivers]
+  puts [format "flow: %d cells downsized, %d of them back to their size, %.2f um2 recovered, %d drivers over a slew or load limit" \
+    [llength $downsized] $undone $saved [llength $left]]
 }
 
 # Legalize the new, resized and moved cells alone
