@@ -156,17 +156,25 @@ ci:
 	done; \
 	echo "ci: $$passed passed, 0 failed"
 
-# Whole sign-off: every stage to GDS, the sign-off command, then the
-# project's own checks on the final netlist. Each part runs whatever the
-# others give, and the target fails if any part failed.
+# Whole sign-off: release 1.1 (every stage to GDS, the sign-off command,
+# then the project's own checks on the final netlist), and then ECO 1 on
+# its routed database. Each part runs whatever the others give, and the
+# target fails if any part failed.
 FINAL_NETLIST := build/final/vertexer.v
 SIGNOFF_FLAGS ?= --record
 # The power check takes its wires from sign-off's typical extraction
 SIGNOFF_TT_SPEF := build/signoff/vertexer/parasitics/TT.spef
 OWN_CHECKS := scan-sim reset-sim vt-share gated-share clock-report flow-check-floorplan power
 
-.PHONY: signoff
-signoff: gds
+.PHONY: signoff signoff-release
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco1-signoff || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of release 1.1 and ECO 1 failed"; \
+	test $$failed -eq 0
+
+signoff-release: gds
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
