@@ -4,6 +4,7 @@ with the patched synthesis, by simulation from random leaves."""
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -18,6 +19,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--patterns", type=int, default=32768)
     parser.add_argument("--held-low", nargs="*", default=["scan_en"])
+    parser.add_argument("--patch", help="patch for the database: the inputs of the registers it adds or rewires are proved")
+    parser.add_argument("--work", default=".", help="folder for the solver's script")
     args = parser.parse_args()
 
     directions = cone_diff.read_directions(cone_diff.lef_files(args.lef_dir))
@@ -46,6 +49,27 @@ def main():
             if expected.of(net) != got.of(layout_connections[pin]):
                 differ.append(f"{name}/{pin}")
     print(f"cone_check: {compared} register and memory inputs compared, {len(differ)} differ")
+
+    # Prove the inputs of the registers that the patch adds or rewires
+    if args.patch:
+        with open(args.patch) as handle:
+            text = handle.read()
+        names = set(re.findall(r"\{\{([^{}]+)\} \w+ \{[^{}]*\} \{[^{}]+\}\}", text[text.index("set eco_rewired"):]))
+        cells = text[text.index("set eco_cells"):text.index("set eco_connections")]
+        names |= {name for name, master in re.findall(r"\{\{([^{}]+)\} (\S+)\}", cells) if re.match(r"(SDF|DFF|ICG)", master)}
+        pairs = []
+        for name in sorted(names):
+            connections = layout.cells[name][1]
+            for pin, net in sorted(cone_diff.input_pins(patched, name).items()):
+                if pin != "CLK" and pin in connections:
+                    pairs.append((net, connections[pin]))
+        proven = cone_diff.prove_equal(pairs, patched, layout, set(args.held_low), args.work)
+        unproven = [pair for pair in pairs if pair not in proven]
+        print(f"cone_check: {len(pairs)} inputs of {len(names)} patched registers, {len(proven)} proved equal")
+        for new_net, old_net in unproven[:20]:
+            differ.append(f"net {old_net} is not proved equal to {new_net}")
+        if not pairs:
+            differ.append("the patch names no register")
     for item in differ[:20]:
         print(f"cone_check: differs {item}")
     if differ or compared == 0:

@@ -8,6 +8,7 @@ import hashlib
 import os
 import random
 import re
+import subprocess
 import sys
 
 CELL_RE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
@@ -72,7 +73,147 @@ def read_functions(liberty_files):
                 if match and cell and pin:
                     expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     functions.setdefault(cell, {})[pin] = compile(expression, f"{cell}/{pin}", "eval")
+                    TEXTS.setdefault(cell, {})[pin] = match.group(1)
     return functions
+
+
+# Liberty function text of each cell pin, for the proofs
+TEXTS = {}
+
+
+def smt_of(text, operands):
+    """A Liberty function as an SMT-LIB term over the given operand terms."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*&+|^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def parse_or():
+        terms = [parse_xor()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(parse_xor())
+        return terms[0] if len(terms) == 1 else "(or " + " ".join(terms) + ")"
+
+    def parse_xor():
+        terms = [parse_and()]
+        while peek() == "^":
+            take()
+            terms.append(parse_and())
+        result = terms[0]
+        for term in terms[1:]:
+            result = f"(xor {result} {term})"
+        return result
+
+    def parse_and():
+        terms = [parse_not()]
+        while peek() in ("*", "&"):
+            take()
+            terms.append(parse_not())
+        return terms[0] if len(terms) == 1 else "(and " + " ".join(terms) + ")"
+
+    def parse_not():
+        if peek() == "!":
+            take()
+            return f"(not {parse_not()})"
+        token = take()
+        if token == "(":
+            inner = parse_or()
+            if take() != ")":
+                raise SystemExit(f"cone_diff: unbalanced function {text}")
+            return inner
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        return operands[token]
+
+    term = parse_or()
+    if position != len(tokens):
+        raise SystemExit(f"cone_diff: cannot read the function {text}")
+    return term
+
+
+class Proof:
+    """Terms of nets of one netlist for an SMT-LIB script."""
+
+    def __init__(self, netlist, tag, held_low, lines, leaves):
+        self.netlist = netlist
+        self.tag = tag
+        self.held_low = held_low
+        self.lines = lines
+        self.leaves = leaves
+        self.names = {}
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = f"leaf{len(self.leaves)}"
+            self.lines.append(f"(declare-const {self.leaves[key]} Bool)")
+        return self.leaves[key]
+
+    def term(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.names:
+                stack.pop()
+                continue
+            netlist = self.netlist
+            if netlist.is_input(current):
+                name = current.split("[")[0]
+                self.names[current] = "false" if name in self.held_low else self.leaf(("port", current))
+                stack.pop()
+                continue
+            if current not in netlist.driver:
+                self.names[current] = self.leaf(("undriven", self.tag, current))
+                stack.pop()
+                continue
+            cell, pin = netlist.driver[current]
+            master, connections = netlist.cells[cell]
+            if is_sequential(master, netlist.directions):
+                self.names[current] = self.leaf(("register", cell, pin))
+                stack.pop()
+                continue
+            if is_tie(master):
+                self.names[current] = "true" if master.startswith("TIEHI") else "false"
+                stack.pop()
+                continue
+            inputs = {p: n for p, n in connections.items() if netlist.directions[master].get(p) != "OUTPUT"}
+            pending = [n for n in inputs.values() if n not in self.names]
+            if pending:
+                stack.extend(pending)
+                continue
+            name = f"{self.tag}{len(self.names)}"
+            operands = {p: self.names[n] for p, n in inputs.items()}
+            self.lines.append(f"(define-fun {name} () Bool {smt_of(TEXTS[master][pin], operands)})")
+            self.names[current] = name
+            stack.pop()
+        return self.names[net]
+
+
+def prove_equal(pairs, patched, routed, held_low, work):
+    """Pairs (patched net, routed net) that an SMT solver proves equal."""
+    lines = ["(set-option :produce-models false)"]
+    leaves = {}
+    new_terms = Proof(patched, "p", held_low, lines, leaves)
+    old_terms = Proof(routed, "r", held_low, lines, leaves)
+    checks = []
+    for new_net, old_net in pairs:
+        checks.append((new_terms.term(new_net), old_terms.term(old_net)))
+    for new_term, old_term in checks:
+        lines.append(f"(push 1)\n(assert (not (= {new_term} {old_term})))\n(check-sat)\n(pop 1)")
+    script = os.path.join(work, "reuse.smt2")
+    with open(script, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    result = subprocess.run(["z3", "-smt2", "-T:600", script], capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+        raise SystemExit(f"cone_diff: the solver gave {len(answers)} answers for {len(pairs)} pairs: {result.stderr[-300:]}")
+    return {pair for pair, answer in zip(pairs, answers) if answer == "unsat"}
 
 
 class Netlist:
@@ -261,6 +402,30 @@ def main():
         if value not in reusable or (released_driver and released_driver[0] == name):
             reusable[value] = net
 
+    # Prove each candidate equal before it is reused: random values cannot
+    # tell apart two decodes that differ only on a rare address
+    cone_nets = []
+    seen = set()
+    stack = [input_pins(patched, name)[pin] for name, pin in changed]
+    for name in added:
+        stack.extend(net for pin, net in input_pins(patched, name).items() if pin != "CLK")
+    while stack:
+        net = stack.pop()
+        if net in seen or patched.is_input(net) or net not in patched.driver:
+            continue
+        seen.add(net)
+        name, pin = patched.driver[net]
+        master = patched.cells[name][0]
+        if is_sequential(master, directions) or is_tie(master):
+            continue
+        cone_nets.append(net)
+        stack.extend(input_pins(patched, name).values())
+    candidates = [(net, reusable[new_signatures.of(net)]) for net in cone_nets if new_signatures.of(net) in reusable]
+    os.makedirs(os.path.dirname(os.path.abspath(args.tcl)), exist_ok=True)
+    proven = dict(prove_equal(candidates, patched, routed, set(args.held_low), os.path.dirname(os.path.abspath(args.tcl))))
+    print(f"cone_diff: {len(cone_nets)} nets in the new cones, {len(candidates)} match a routed net by value, "
+          f"{len(proven)} of them proved equal")
+
     # Resolve each net of the new cones to a net of the database, copying
     # only the gates whose function the database does not have
     new_cells = []
@@ -289,8 +454,8 @@ def main():
                     result = f"eco_net_{counter['net']}"
                     counter["net"] += 1
                     connections.append((name, pin, result))
-            elif not is_tie(master) and new_signatures.of(net) in reusable:
-                result = reusable[new_signatures.of(net)]
+            elif net in proven:
+                result = proven[net]
             else:
                 gate = f"eco_gate_{counter['gate']}"
                 counter["gate"] += 1

@@ -83,9 +83,10 @@ $(ECO_BUILD)/stamps/patch.sha: FORCE | $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/start
 	$(call eco_stamp,eco/apply.tcl eco/cone_check.py $(ECO_SCRIPTS) $(ECO_BUILD)/patch.tcl $(FLOW_SDC) $(FLOW_BUILD)/stamps/finish.sha)
 
 # The patched netlist must give every register the next state of the
-# patched synthesis, or the stage fails.
+# patched synthesis, by simulation, and the registers that the patch adds or
+# rewires by proof, or the stage fails.
 eco_cone_check = python3 eco/cone_check.py --patched $(ECO_SYNTH_DIR)/vertexer.v --layout $(1) \
-  --lef-dir $(FLOW_PLATFORM)/lef --liberty "$(LIBERTY)"
+  --lef-dir $(FLOW_PLATFORM)/lef --liberty "$(LIBERTY)" --patch $(ECO_BUILD)/patch.tcl --work $(ECO_BUILD)
 
 $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/stamps/patch.sha $(ECO_BUILD)/start.odb
 	@$(call eco_run,apply,ECO_PATCH=$(ECO_BUILD)/patch.tcl)
