@@ -21,6 +21,13 @@ set groups {
   6 {u_jet_search}
   7 {u_event_ctrl u_record u_axi_regs}
 }
+# Where an ECO's new cells are marked, they take the peak scan's colour, and
+# the peak scan shares the histogram fills' colour
+set mark_group 2
+if {[info exists ::env(FLOW_PICTURE_MARK)] && $::env(FLOW_PICTURE_MARK) ne ""} {
+  dict set groups 1 {u_hist_fill_l0 u_hist_fill_l1 u_peak_scan}
+  dict set groups $mark_group {}
+}
 foreach {group units} $groups {
   foreach unit $units {
     select -type Inst -name "${unit}*" -highlight $group
@@ -59,7 +66,7 @@ foreach {group units} $groups {
   }
 }
 
-# Select the cells that an ECO added, listed one a line in a file, and name
+# Mark the cells that an ECO added, listed one a line in a file, and name
 # them at their centre
 if {[info exists ::env(FLOW_PICTURE_MARK)] && $::env(FLOW_PICTURE_MARK) ne ""} {
   set file [open $::env(FLOW_PICTURE_MARK)]
@@ -73,12 +80,12 @@ if {[info exists ::env(FLOW_PICTURE_MARK)] && $::env(FLOW_PICTURE_MARK) ne ""} {
     if {$inst eq "NULL"} {
       error "picture: no cell $name to mark"
     }
-    select -type Inst -name [string map [list "\\\[" ? "\\\]" ?] $name]
+    select -type Inst -name [string map [list "\\\[" ? "\\\]" ?] $name] -highlight $mark_group
     lassign [$inst getLocation] ix iy
     set x [expr {$x + $ix}]
     set y [expr {$y + $iy}]
     incr count
   }
   gui::add_label [expr {$x / $count / $unit}] [expr {$y / $count / $unit}] $::env(FLOW_PICTURE_MARK_LABEL) center yellow 11
-  puts "picture: $count cells of $::env(FLOW_PICTURE_MARK) selected"
+  puts "picture: $count cells of $::env(FLOW_PICTURE_MARK) in highlight group $mark_group"
 }
