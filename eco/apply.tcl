@@ -82,6 +82,23 @@ foreach cell $eco_cells {
 }
 eco_place_near $new_cells
 eco_legalize $places
+
+# Hang each new clock gate on the tree as the released ones hang, and
+# legalize the gate and its buffer again
+set clock_cells {}
+foreach inst $new_cells {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set buffer [eco_hang_gate $inst]
+    lappend new_cells $buffer
+    lappend clock_cells [list [$buffer getName] [[$buffer getMaster] getName]]
+  }
+}
+eco_legalize $places
+set file [open [file join $build reports clock_cells.txt] w]
+foreach entry $clock_cells {
+  puts $file [join $entry { }]
+}
+close $file
 foreach inst $new_cells {
   if {![$inst isPlaced]} {
     flow_fail "[$inst getName] is not placed"

@@ -294,6 +294,133 @@ proc eco_route {} {
   }
 }
 
+# Driver pin of a net, or NULL
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Clock nets below a net, through buffers alone
+proc eco_buffer_tree {root} {
+  set nets [list $root]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![eco_is_buffer $inst]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} {
+        lappend nets $out
+      }
+    }
+  }
+  return $nets
+}
+
+# Hang a new clock gate where the tree builder hung the released gates of
+# the same gated clock. The patch connects the gate to one net of that
+# clock's buffer tree, found by value, which may be a leaf across the
+# block. The gate moves to the leaf of the nearest released gate that,
+# like it, clocks a group of registers through one buffer, and gets a
+# buffer of that gate's size, so that its registers sit as deep in the
+# tree as their neighbours. Returns the new buffer.
+proc eco_hang_gate {gate} {
+  set block [flow_block]
+  set name [$gate getName]
+  set clock_pin [$gate findITerm CLK]
+  set gclk [[$gate findITerm GCLK] getNet]
+  # root of the gated clock: up through buffers from the patch's net
+  set root [$clock_pin getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [eco_driver $root]
+    if {$driver eq "NULL" || ![eco_is_buffer [$driver getInst]]} {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  # registers behind the new gate, and their centre
+  set sinks {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend sinks $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    flow_fail "$name clocks nothing"
+  }
+  set centre_x [expr {round($sum_x / [llength $sinks])}]
+  set centre_y [expr {round($sum_y / [llength $sinks])}]
+  # nearest released gate of the same tree that drives one buffer
+  set best ""
+  set best_distance 0
+  foreach net [eco_buffer_tree $root] {
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $gate || [$iterm getMTerm] ne [[$other getMaster] findMTerm CLK] ||
+          ![string match ICG* [[$other getMaster] getName]]} {
+        continue
+      }
+      set out [[$other findITerm GCLK] getNet]
+      set loads {}
+      foreach load [$out getITerms] {
+        if {[$load getInst] ne $other} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![eco_is_buffer [lindex $loads 0]]} {
+        continue
+      }
+      lassign [$other getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $other [lindex $loads 0] $net]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no released gate on the tree of [$root getName] drives one buffer"
+  }
+  lassign $best sibling sibling_buffer leaf
+  # the leaf of that gate, and a buffer like its own
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  set buffer_name "clkbuf_eco_[string map {. _ \\ {} [ _ ] _} $name]"
+  set buffer [odb::dbInst_create $block [$sibling_buffer getMaster] $buffer_name]
+  set net [odb::dbNet_create $block "${buffer_name}_net"]
+  $net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gclk
+  [$buffer findITerm Y] connect $net
+  # the buffer at the registers' centre, the gate between it and its
+  # neighbour, which sits by its leaf
+  lassign [$sibling getLocation] x y
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {round(($x + $centre_x) / 2.0)}] [expr {round(($y + $centre_y) / 2.0)}]
+  $gate setPlacementStatus PLACED
+  puts [format "flow: %s on %s beside %s, %s %s for its %d registers" $name [$leaf getName] \
+    [$sibling getName] $buffer_name [[$buffer getMaster] getName] [llength $sinks]]
+  return $buffer
+}
+
 # Port behind a clock pin, through buffers, inverters and clock gates
 proc eco_clock_port {iterm} {
   for {set depth 0} {$depth < 40} {incr depth} {
