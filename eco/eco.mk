@@ -110,7 +110,7 @@ $(ECO_BUILD)/timing-%/parasitics/SS.spef: $(ECO_BUILD)/%.odb
 # Each round repairs what sign-off's extraction of the layout before it
 # shows failing, inside the patch alone, and downsizes cells with slack
 # until the patch's net area is back within its budget.
-ECO_AREA_BUDGET := 9.4
+ECO_AREA_BUDGET := 0.3
 ECO_ROUNDS := repaired1 repaired2
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 eco_round_from = $(if $(filter repaired1,$(1)),patched,repaired$(shell echo $$(( $(patsubst repaired%,%,$(1)) - 1 ))))
@@ -188,17 +188,19 @@ eco1-checks: $(ECO_FINAL)/vertexer.def
 	echo "eco1: $$failed own check(s) failed"; \
 	test $$failed -eq 0
 
-# The [frozen] table lists the patch's added registers and removed gates,
+# The [frozen] table lists the patch's added registers, clock buffers and removed gates,
 # generated from its reports. The committed table must be what this build
 # gives, or sign-off would judge another patch.
 ECO_FROZEN := signoff/vertexer_eco_frozen.toml
 .PHONY: eco1-frozen eco1-frozen-check
 eco1-frozen: $(ECO_BUILD)/patched.odb
 	python3 eco/frozen_table.py --patch $(ECO_BUILD)/patch.tcl --summary $(ECO_BUILD)/reports/patch_summary.txt \
+	  --clock-cells $(ECO_BUILD)/reports/clock_cells.txt \
 	  --start $(FLOW_FINAL)/vertexer.def --out $(ECO_FROZEN)
 
 eco1-frozen-check: $(ECO_BUILD)/patched.odb
 	python3 eco/frozen_table.py --patch $(ECO_BUILD)/patch.tcl --summary $(ECO_BUILD)/reports/patch_summary.txt \
+	  --clock-cells $(ECO_BUILD)/reports/clock_cells.txt \
 	  --start $(FLOW_FINAL)/vertexer.def --out $(ECO_BUILD)/frozen.toml
 	@cmp -s $(ECO_BUILD)/frozen.toml $(ECO_FROZEN) \
 	  || { diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml | head; echo "eco1: $(ECO_FROZEN) is not this build's, run make eco1-frozen"; exit 1; }

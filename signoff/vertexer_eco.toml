@@ -40,10 +40,12 @@ plusargs = ["+test=changed", "+test=mid_event", "+test=axi_reset", "+test=core_r
 
 
 # Own targets of the ECO, set from the patch before its run: the cones copy
-# 309 gates and 9 registers and clock gates, repair may add a few buffers,
-# the old cones' gates go, area recovery downsizes about one cell for each
-# 0.015 um2 of the 14 um2 that the patch exceeds its budget by, no released
-# cell moves, and each new or resized cell reroutes its nets.
+# 311 gates and 9 registers and clock gates, the gate gets one clock
+# buffer, repair may add a few buffers, the old cones' gates go, area
+# recovery downsizes about one cell for each 0.015 um2 of the 25 um2 that
+# the patch exceeds its budget of 0.3 um2 by (specification, section "Area
+# budget"), no released cell moves, and each new or resized cell reroutes
+# about two nets.
 [[goal]]
 figure = "cells_added"
 max = 340
@@ -54,7 +56,7 @@ max = 150
 
 [[goal]]
 figure = "cells_resized"
-max = 1200
+max = 2000
 
 [[goal]]
 figure = "cells_moved"
@@ -62,4 +64,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3500
+max = 5000
