@@ -111,7 +111,7 @@ $(ECO_BUILD)/timing-%/parasitics/SS.spef: $(ECO_BUILD)/%.odb
 # shows failing, inside the patch alone, and downsizes cells with slack
 # until the patch's net area is back within its budget.
 ECO_AREA_BUDGET := 0.3
-ECO_ROUNDS := repaired1 repaired2
+ECO_ROUNDS := repaired1 repaired2 repaired3
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 eco_round_from = $(if $(filter repaired1,$(1)),patched,repaired$(shell echo $$(( $(patsubst repaired%,%,$(1)) - 1 ))))
 

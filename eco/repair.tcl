@@ -22,7 +22,11 @@ set repair_round(setup_margin) 10
 set repair_round(hold_margin) $repair(routed_hold_margin)
 set repair_round(downsize_setup_reserve) 60
 set repair_round(downsize_hold_reserve) 10
-set repair_round(downsize_keep) {clkbuf* clkload* clock_* macro_* load_slew* scan_en_buffer* scan_out_buffer* input* output*}
+# The flow's hold buffers keep their sizes: a smaller buffer of this
+# library is faster at their light loads, so downsizing them took about
+# 25 ps off the lane inputs' paths and added as much to the hold that the
+# hand-off models ask of the block's inputs.
+set repair_round(downsize_keep) {clkbuf* clkload* clock_* macro_* load_slew* scan_en_buffer* scan_out_buffer* input* output* hold*}
 set repair_round(area_margin) 1.0
 
 # Annotate both corners with sign-off's extraction of the same layout
