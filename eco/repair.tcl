@@ -130,8 +130,10 @@ puts [format "flow: after repair, setup %.1f ps at SS, hold %.1f ps at FF, %+d c
 # Recover area by downsizing cells with slack
 # Each cell with a smaller variant of its function and threshold flavour
 # takes the next size down, where its output keeps the setup reserve at SS
-# and the hold reserve at FF. A cell whose output then misses either
-# reserve goes back to its size.
+# and the hold reserve at FF, in up to three passes. A cell whose output
+# then keeps less than half the setup reserve, or misses the hold reserve,
+# goes back to its released size. Cells on port paths, clock cells and the
+# flow's hold buffers keep their sizes.
 proc eco_smaller_variant {master_name} {
   global place smaller_cache
   if {[info exists smaller_cache($master_name)]} {
@@ -213,87 +215,149 @@ proc eco_limit_drivers {} {
   return [lsort -unique $drivers]
 }
 
-set downsized {}
+# Cells between a port and the first or last register: their delays are
+# the block's port timing in the hand-off models, which the ECO keeps
+proc eco_port_path_cells {} {
+  set block [flow_block]
+  set cells [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      lappend nets [list $net [$bterm getIoType]]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net direction
+      set key "[$net getName] $direction"
+      if {[dict exists $seen $key]} {
+        continue
+      }
+      dict set seen $key 1
+      foreach iterm [$net getITerms] {
+        set io [[$iterm getMTerm] getIoType]
+        if {($direction eq "INPUT" && $io ne "INPUT") || ($direction eq "OUTPUT" && $io ne "OUTPUT")} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set sequential [$master isBlock]
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] eq "CLOCK"} {
+            set sequential 1
+          }
+        }
+        if {$sequential || [dict exists $cells [$inst getName]]} {
+          continue
+        }
+        dict set cells [$inst getName] 1
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          set other_io [[$other getMTerm] getIoType]
+          if {$other_net eq "NULL" || [$other_net isSpecial]} {
+            continue
+          }
+          if {$direction eq "INPUT" && $other_io eq "OUTPUT"} {
+            lappend next [list $other_net INPUT]
+          } elseif {$direction eq "OUTPUT" && $other_io eq "INPUT"} {
+            lappend next [list $other_net OUTPUT]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+# Downsize in up to three passes, each cell one size a pass, until the
+# goal is met, and remember each cell's released size
+set originals [dict create]
 set saved 0.0
 if {$repair_round(area_goal) > 0} {
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed]} {
-      continue
-    }
-    set name [$inst getName]
-    set keep 0
-    foreach pattern $repair_round(downsize_keep) {
-      if {[string match $pattern $name]} {
-        set keep 1
+  set port_cells [eco_port_path_cells]
+  puts "flow: [dict size $port_cells] cells on port paths keep their sizes"
+  for {set pass 1} {$pass <= 3 && $saved < $repair_round(area_goal)} {incr pass} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isFixed]} {
+        continue
       }
-    }
-    set clocked 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "CLOCK"} {
-        set clocked 1
+      set name [$inst getName]
+      set keep [dict exists $port_cells $name]
+      foreach pattern $repair_round(downsize_keep) {
+        if {[string match $pattern $name]} {
+          set keep 1
+        }
       }
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} {
+          set keep 1
+        }
+      }
+      if {$keep} {
+        continue
+      }
+      set smaller [eco_smaller_variant [$master getName]]
+      if {$smaller eq ""} {
+        continue
+      }
+      lassign [eco_output_slacks $inst] setup hold
+      if {$setup < $repair_round(downsize_setup_reserve) || $hold < $repair_round(downsize_hold_reserve)} {
+        continue
+      }
+      lappend candidates [list [expr {[eco_master_area [$master getName]] - [eco_master_area $smaller]}] $setup $inst $smaller]
     }
-    if {$keep || $clocked} {
-      continue
-    }
-    set smaller [eco_smaller_variant [$master getName]]
-    if {$smaller eq ""} {
-      continue
-    }
-    lassign [eco_output_slacks $inst] setup hold
-    if {$setup < $repair_round(downsize_setup_reserve) || $hold < $repair_round(downsize_hold_reserve)} {
-      continue
-    }
-    lappend candidates [list [expr {[eco_master_area [$master getName]] - [eco_master_area $smaller]}] $setup $inst $smaller]
-  }
-  puts "flow: [llength $candidates] cells could take a smaller size"
+    puts "flow: pass $pass, [llength $candidates] cells could take a smaller size"
 
-  # take the largest savings first, the most slack first among equals
-  foreach candidate [lsort -real -decreasing -index 1 [lsort -real -decreasing -index 0 $candidates]] {
-    if {$saved >= $repair_round(area_goal)} {
-      break
+    # take the largest savings first, the most slack first among equals
+    foreach candidate [lsort -real -decreasing -index 1 [lsort -real -decreasing -index 0 $candidates]] {
+      if {$saved >= $repair_round(area_goal)} {
+        break
+      }
+      lassign $candidate saving setup inst smaller
+      lassign [eco_output_slacks $inst] setup hold
+      if {$setup < $repair_round(downsize_setup_reserve) || $hold < $repair_round(downsize_hold_reserve)} {
+        continue
+      }
+      if {![dict exists $originals [$inst getName]]} {
+        dict set originals [$inst getName] [list $inst [[$inst getMaster] getName]]
+      }
+      replace_cell [get_cells [$inst getName]] $smaller
+      set saved [expr {$saved + $saving}]
     }
-    lassign $candidate saving setup inst smaller
-    lassign [eco_output_slacks $inst] setup hold
-    if {$setup < $repair_round(downsize_setup_reserve) || $hold < $repair_round(downsize_hold_reserve)} {
-      continue
-    }
-    set original [[$inst getMaster] getName]
-    replace_cell [get_cells [$inst getName]] $smaller
-    lappend downsized [list $inst $original $saving]
-    set saved [expr {$saved + $saving}]
   }
 
   # undo the swaps behind an output that misses its reserve now
+  proc eco_restore {inst original} {
+    set saving [expr {[eco_master_area $original] - [eco_master_area [[$inst getMaster] getName]]}]
+    replace_cell [get_cells [$inst getName]] $original
+    return $saving
+  }
   set undone 0
-  foreach entry $downsized {
-    lassign $entry inst original saving
+  dict for {name entry} $originals {
+    lassign $entry inst original
     lassign [eco_output_slacks $inst] setup hold
     if {$setup < $repair_round(downsize_setup_reserve) / 2 || $hold < $repair_round(downsize_hold_reserve)} {
-      replace_cell [get_cells [$inst getName]] $original
-      set saved [expr {$saved - $saving}]
+      set saved [expr {$saved - [eco_restore $inst $original]}]
       incr undone
     }
   }
 
   # undo the swaps behind a pin that breaks its slew or load limit now
-  set sizes [dict create]
-  foreach entry $downsized {
-    lassign $entry inst original saving
-    dict set sizes [$inst getName] [list $inst $original $saving]
-  }
   for {set pass 0} {$pass < 4} {incr pass} {
     set restored 0
     foreach name [eco_limit_drivers] {
-      if {![dict exists $sizes $name]} {
+      if {![dict exists $originals $name]} {
         continue
       }
-      lassign [dict get $sizes $name] inst original saving
+      lassign [dict get $originals $name] inst original
       if {[[$inst getMaster] getName] ne $original} {
-        replace_cell [get_cells [$inst getName]] $original
-        set saved [expr {$saved - $saving}]
+        set saved [expr {$saved - [eco_restore $inst $original]}]
         incr undone
         incr restored
       }
@@ -304,7 +368,7 @@ if {$repair_round(area_goal) > 0} {
   }
   set left [eco_limit_drivers]
   puts [format "flow: %d cells downsized, %d of them back to their size, %.2f um2 recovered, %d drivers over a slew or load limit" \
-    [llength $downsized] $undone $saved [llength $left]]
+    [dict size $originals] $undone $saved [llength $left]]
 }
 
 # Legalize the new, resized and moved cells alone
