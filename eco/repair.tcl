@@ -223,7 +223,7 @@ proc eco_port_path_cells {} {
   set nets {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
       lappend nets [list $net [$bterm getIoType]]
     }
   }
@@ -238,6 +238,9 @@ proc eco_port_path_cells {} {
       }
       dict set seen $key 1
       foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
         set io [[$iterm getMTerm] getIoType]
         if {($direction eq "INPUT" && $io ne "INPUT") || ($direction eq "OUTPUT" && $io ne "OUTPUT")} {
           continue
