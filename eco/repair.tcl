@@ -61,6 +61,27 @@ set cells_before [flow_count_cells]
 remove_fillers
 global_route -start_incremental
 
+# Drivers of the pins that break a slew or load limit
+proc eco_limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set block [flow_block]
+  set drivers {}
+  foreach word [regexp -all -inline {\S+} $text] {
+    set iterm [$block findITerm $word]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+        lappend drivers [[$other getInst] getName]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
 # Hold the released cells as they are
 # Repair may then only size the patch's cells and add buffers, so that no
 # released cell grows into a neighbour and has to move.
@@ -76,6 +97,13 @@ foreach inst [$block getInsts] {
     dict set new_names [$inst getName] 1
   }
 }
+# A cell over a slew or load limit on sign-off's wires, such as a cell that
+# an earlier round downsized, is freed for repair with its nets
+set limit_drivers [eco_limit_drivers]
+foreach name $limit_drivers {
+  dict set new_names $name 1
+}
+puts "flow: [llength $limit_drivers] drivers over a slew or load limit are freed for repair"
 set held {}
 set free_nets {}
 foreach inst [$block getInsts] {
@@ -100,7 +128,7 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-puts "flow: [llength $held] released cells and [llength $held_nets] nets held, [dict size $new_names] new cells and [dict size $free_nets] nets free"
+puts "flow: [llength $held] released cells and [llength $held_nets] nets held, [dict size $new_names] new or freed cells and [dict size $free_nets] nets free"
 
 # Add the router's own repair options, kept with the tool layer
 set eco(setup_options) {-skip_gate_cloning}
@@ -194,26 +222,6 @@ proc eco_output_slacks {inst} {
 set net_area [expr {[eco_cell_area] - $::env(ECO_START_AREA)}]
 set repair_round(area_goal) [expr {$net_area - $::env(ECO_AREA_BUDGET) + $repair_round(area_margin)}]
 puts [format "flow: the patch's net area is %.2f um2 against a budget of %.2f um2" $net_area $::env(ECO_AREA_BUDGET)]
-# Drivers of the pins that break a slew or load limit
-proc eco_limit_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set block [flow_block]
-  set drivers {}
-  foreach word [regexp -all -inline {\S+} $text] {
-    set iterm [$block findITerm $word]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach other [[$iterm getNet] getITerms] {
-      if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
-        lappend drivers [[$other getInst] getName]
-      }
-    }
-  }
-  return [lsort -unique $drivers]
-}
 
 # Cells between a port and the first or last register: their delays are
 # the block's port timing in the hand-off models, which the ECO keeps
