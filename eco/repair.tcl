@@ -240,7 +240,7 @@ proc eco_port_path_cells {} {
     set next {}
     foreach entry $nets {
       lassign $entry net direction
-      set key "[$net getName] $direction"
+      set key "net [$net getName] $direction"
       if {[dict exists $seen $key]} {
         continue
       }
@@ -261,9 +261,11 @@ proc eco_port_path_cells {} {
             set sequential 1
           }
         }
-        if {$sequential || [dict exists $cells [$inst getName]]} {
+        set visit "cell [$inst getName] $direction"
+        if {$sequential || [dict exists $seen $visit]} {
           continue
         }
+        dict set seen $visit 1
         dict set cells [$inst getName] 1
         foreach other [$inst getITerms] {
           set other_net [$other getNet]
