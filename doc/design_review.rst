@@ -145,7 +145,7 @@ configuration and testbench, and that review found R19 to R23.
      - ``JET_SEED_MIN`` sits at 0x024, a free word that the testbench does not probe, and ``ID`` keeps its value. The released testbench runs unchanged on the patched design, and the threshold cases run on the case testbench.
      - Every locked testbench run on the patched RTL and the ECO netlist. ``+case=seed_min_zero``, ``seed_min_equal``, ``seed_min_between`` and ``seed_min_above``. ``+test=changed`` and ``+test=mid_event`` of the seed testbench
    * - R20
-     - The floorplan check allows 55.0% and release 1.1 reads 55.0% with 9.4 um2 left. The routed database also holds the tree and the hold buffers and reads 56.8% before any new cell.
+     - The floorplan check allows 55.0% and release 1.1 reads 55.0% with 0.37 um2 left. The routed database also holds the tree and the hold buffers and reads 56.8% before any new cell.
      - high
      - The ECO's figure is the released placed figure plus the patch's net placed area. The patch has an area budget and the fewest comparators, and the same ECO recovers area by downsizing cells with slack. A miss stays pending with its figure.
      - Floorplan check on the ECO with its basis stated, in the run record "ECO 1"

@@ -634,13 +634,15 @@ patched design, and the threshold cases run on the case testbench.
 Area budget
 ^^^^^^^^^^^
 
-The released layout has a placed utilization of 55.0% of the frozen core
-(18,890 um2), which leaves 9.4 um2 under the 55% of the floorplan check. The
-routed database also holds the clock tree and the 1,404 hold buffers, so
-the check's figure for the ECO is the released placed figure plus the
-patch's net placed area. The patch's budget is therefore its added placed
-area minus the area that the same ECO recovers by downsizing cells with
-slack, which must be at most 9.4 um2.
+The released layout places 10,388.97 um2 of cells, taps and memories in
+the frozen core of 18,889.70 um2, a utilization of 54.998%, which leaves
+0.37 um2 under the 55% of the floorplan check (its target of 52% and its
+tolerance of 3 points). The routed database also holds the clock tree and
+the 1,404 hold buffers, so the check's figure for the ECO is the released
+placed figure plus the patch's net placed area. The patch's budget is
+therefore its added placed area minus the area that the same ECO recovers
+by downsizing cells with slack, which must be at most 0.3 um2, kept under
+the 0.37 um2 for the rounding of the check.
 
 .. list-table:: Estimated added area
    :header-rows: 1
@@ -674,17 +676,52 @@ The estimate takes the cell widths of the ASAP7 library at its row height
 of 0.27 um. A simple gate of the decodes is taken as 0.27 um wide. Each
 comparator forms p[7:0] >= T and the OR of the upper byte with AOI, OAI and
 OR4 gates of 0.216 to 0.378 um, 1.15 um2 a slot. Added alone, this area
-would put the placed utilization at 55.1%, so the ECO must recover at least
-22.5 um2. The measured figure of the ECO replaces this estimate, and a
-miss stays pending with its figure.
+would put the placed utilization at 55.2%, so the ECO must recover at least
+31.6 um2.
+
+The ECO measured less than the estimate. Synthesis keeps no mask on the
+upper pT byte, since a seed whose upper byte is not zero passes every
+threshold, and it merges the lower byte's masks with the pT clamp that they
+replace, whose gates the ECO removes.
+
+.. list-table:: Measured placed area of ECO 1 (run "ECO 1")
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+   * - Threshold register, byte gate and its clock buffer
+     - 8 SDFHx1, 1 ICGx1, 1 BUFx4
+     - 3.28
+   * - Cones of the record slots, read data, responses and the gate's enable
+     - 311 gates
+     - 31.45
+   * - Gates of the old cones, removed
+     - 124 gates
+     - -11.42
+   * - Repair of the new paths
+     - 2 buffers, new gates sized
+     - 0.22
+   * - Downsizing of cells with slack, port paths, clock cells and hold buffers left out
+     - 1,118 released cells, as sign-off counts them
+     - -24.21
+   * - Net placed area
+     -
+     - -0.69
+
+The net placed area of -0.69 um2 is within the budget of 0.3 um2, so the
+floorplan check's figure for the ECO is the released placed figure less
+0.69 um2, which stays at 55.0%. The estimate of 31.9 um2 before recovery
+came out at 23.5 um2 measured, mostly because the masks of the upper pT
+byte were not needed.
 
 Scan chains
 ^^^^^^^^^^^
 
 Release 1.1 has 7,848 flip-flops in 40 chains, 8 of 197 and 32 of 196. The
 change adds 8 ``axi_clk`` flip-flops, so release 1.2 has 7,856, which is 16
-chains of 197 and 24 of 196. The new flip-flops join the ``axi_clk`` chains
-and the mixed chain. The mixed chain's clock boundary moves so that it
-gives up ``clk`` flip-flops, one to each ``clk`` chain of 196 that needs
-one, and every chain stays within one flip-flop of the others. The mixed
-chain keeps the only lockup latch.
+chains of 197 and 24 of 196. Seven ``axi_clk`` chains take one new
+flip-flop each. The mixed chain takes the eighth, and its clock boundary
+moves by one flip-flop: it gives its last ``clk`` flip-flop ahead of the
+lockup latch to a ``clk`` chain of 196, so every chain stays within one
+flip-flop of the others. The mixed chain keeps the only lockup latch.
