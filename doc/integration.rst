@@ -227,7 +227,10 @@ constraints time. In the chip's functional mode, tie ``scan_en`` to 0. The
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the final layout.
+``make eco1-handoff`` builds the views below from the final layout of
+release 1.2, which is release 1.1 with ECO 1, into ``build/eco1/handoff/``.
+``make handoff`` builds the same views of release 1.1 into
+``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +253,7 @@ Hand-off views
    * - Power report
      - Standard-cell power at TT from the idle, 30% occupancy and full-load runs, with the memories shown apart as estimates
 
-The views are in ``build/handoff/`` as ``vertexer.gds``, ``vertexer.lef``,
+The views are named ``vertexer.gds``, ``vertexer.lef``,
 ``vertexer_SS.lib``, ``vertexer_FF.lib``, ``vertexer.v``,
 ``vertexer_scan.json``, ``vertexer_{SS,TT,FF}.spef``,
 ``vertexer_func.sdc``, ``vertexer_shift.sdc`` and ``vertexer_power_TT.txt``.
@@ -259,7 +262,7 @@ constraints without a driving cell on the clock pins. Time the block with
 propagated clocks, because the models' arcs include the block's clock tree,
 and give it the same 5% cell and net derates as your other cells, because
 its clock-to-output arcs are written without them. So read, the models
-agree with the block's own timing within 0.8 ps (run "Release 1.1").
+agree with the block's own timing within 0.7 ps (run "Release 1.2").
 
 The lane inputs need hold after the clock reaches the block's pin: about
 173 ps at SS and 125 ps at FF for ``lane0_data`` and ``lane1_valid``, and
@@ -267,7 +270,12 @@ the AXI inputs about 189 ps at SS and 126 ps at FF. The clock trees of
 release 1.1 are deeper than those of release 1.0 (registers about 300 ps
 from the pin at SS, against 258), so these figures grew by about 20 ps. The finder's and the
 fabric's clock-to-output must cover this, or you must add delay on those
-nets.
+nets. Against release 1.1's models, ECO 1 moved no input's setup or hold
+arc by more than 5.5 ps (``scan_in[16]``) and no clock-to-output arc by
+more than 9.4 ps, but that of ``rec_data[30]``, which is 17.3 ps later at
+SS and 7.4 ps at FF: the scan chains' new boundary moved that flip-flop to
+another chain, whose next flip-flop sits 6.4 um away instead of a lockup
+latch beside it (run "Release 1.2").
 
 What was checked
 ----------------

@@ -190,6 +190,24 @@ a record in this folder.
      -
      -
      -
+   * - ECO 1
+     - 99356e1
+     - patch on release 1.1's routed database, two repair rounds, GDS, the ECO's whole sign-off, own checks
+     - +0.3 ps flow, +21.2 ps sign-off
+     - 0
+     - +4.5 ps flow, +4.4 ps sign-off
+     - 0
+     - 0
+     - 5,723 um2 with taps
+   * - Release 1.2
+     - 99356e1
+     - release 1.1 rebuilt and signed off, ECO 1 and its sign-off, own checks, hand-off views, release bars
+     - +0.3 ps flow, +21.2 ps sign-off
+     - 0
+     - +4.5 ps flow, +4.4 ps sign-off
+     - 0
+     - 0
+     - 5,723 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser

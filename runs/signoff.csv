@@ -17,3 +17,21 @@ vertexer,setup_slack_ns,0.036792
 vertexer,synth_cells,28520
 vertexer,timed_endpoints,34182
 vertexer,wire_length_um,255357
+vertexer_eco,bench_event_interval_cycles,298
+vertexer_eco,bench_idle_end_ns,2987
+vertexer_eco,bench_idle_start_ns,164
+vertexer_eco,bench_record_latency_cycles,486
+vertexer_eco,bench_unequal_rate_interval_cycles,331
+vertexer_eco,cell_area_um2,5722.14
+vertexer_eco,core_area_um2,18889.7
+vertexer_eco,die_area_um2,19803.5
+vertexer_eco,excepted_endpoints,8
+vertexer_eco,exceptions,4
+vertexer_eco,hold_slack_ns,0.004351
+vertexer_eco,max_delays_ns,0.47
+vertexer_eco,period_ns,0.941
+vertexer_eco,power_mw,62.0437
+vertexer_eco,setup_slack_ns,0.021208
+vertexer_eco,synth_cells,28681
+vertexer_eco,timed_endpoints,34216
+vertexer_eco,wire_length_um,261414
