@@ -6,12 +6,22 @@ proc power_fail {message} {
 }
 
 # Check the inputs
-foreach name {POWER_NETLIST POWER_SDC POWER_SAIF POWER_SCOPE POWER_OUT} {
+# An empty POWER_SAIF asks for the clock check alone, which needs no
+# activity, scope or output.
+foreach name {POWER_NETLIST POWER_SDC POWER_PERIOD_NS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     power_fail "$name is not set"
   }
 }
-set out $::env(POWER_OUT)
+set clock_only [expr {![info exists ::env(POWER_SAIF)] || $::env(POWER_SAIF) eq ""}]
+if {!$clock_only} {
+  foreach name {POWER_SCOPE POWER_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      power_fail "$name is not set"
+    }
+  }
+  set out $::env(POWER_OUT)
+}
 
 # Read the typical libraries
 # The memories have a single typical view, which the SS flow also reads.
@@ -35,6 +45,22 @@ read_verilog $::env(POWER_NETLIST)
 link_design vertexer
 read_sdc $::env(POWER_SDC)
 puts "power: [llength [get_cells *]] instances in $::env(POWER_NETLIST)"
+
+# Compare the clk period with the simulated one
+# Power at one clock with activity simulated at another is wrong, so any
+# difference over half a picosecond stops the run.
+set clocks [get_clocks -quiet clk]
+if {[llength $clocks] != 1} {
+  power_fail "$::env(POWER_SDC) creates no clock clk"
+}
+set period_ns [expr {[get_property $clocks period] * [sta::unit_scale time] * 1e9}]
+if {abs($period_ns - $::env(POWER_PERIOD_NS)) > 0.0005} {
+  power_fail [format "clk period %.3f ns in %s, but the simulations run at %s ns" $period_ns $::env(POWER_SDC) $::env(POWER_PERIOD_NS)]
+}
+puts [format "power: clock checked, clk period %.3f ns in %s" $period_ns $::env(POWER_SDC)]
+if {$clock_only} {
+  exit
+}
 
 # Read the parasitics, where there are any
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
