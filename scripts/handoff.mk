@@ -10,7 +10,20 @@ HANDOFF_BAD := build/handoff_bad
 # The power target runs its three simulations side by side, one thread each
 HANDOFF_POWER_THREADS ?= 1
 
-export HANDOFF_DIR
+# Constraints of each mode, the released part's unless a grade names its own
+# The timing models read a copy of the functional file's folder, so that
+# file must sit beside the common files it sources.
+HANDOFF_FUNC_SDC ?= constraints/vertexer_func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/vertexer_shift.sdc
+HANDOFF_SDC_FOLDER = $(patsubst %/,%,$(dir $(HANDOFF_FUNC_SDC)))
+
+export HANDOFF_DIR HANDOFF_FUNC_SDC HANDOFF_SHIFT_SDC
+
+# Time the power step with the functional constraints of the views
+# A grade also gives POWER_PERIOD_NS and POWER_LIMITS, which reach the power
+# target from the command line. The power script stops when the simulated
+# clock differs from this file's.
+handoff: export POWER_SDC = $(HANDOFF_FUNC_SDC)
 
 # Run one step into its log: SCRIPT COMMAND LOG, then show its progress lines
 define handoff_step
@@ -40,14 +53,14 @@ handoff:
 	$(call handoff_step,scripts/handoff_abstract.tcl,$(PNR),abstract)
 
 	@echo "handoff: constraints for the timing models, without the clock ports' driving cell"
-	cp -r constraints $(HANDOFF_CONSTRAINTS)
+	cp -r $(HANDOFF_SDC_FOLDER) $(HANDOFF_CONSTRAINTS)
 	sed -i '/^set_driving_cell .*\[get_ports {clk axi_clk}\]/d' $(HANDOFF_CONSTRAINTS)/common_ports.tcl
-	@! cmp -s constraints/common_ports.tcl $(HANDOFF_CONSTRAINTS)/common_ports.tcl \
+	@! cmp -s $(HANDOFF_SDC_FOLDER)/common_ports.tcl $(HANDOFF_CONSTRAINTS)/common_ports.tcl \
 	  || { echo "handoff: found no driving cell on the clock ports to take out"; exit 1; }
 
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: timing model and port arcs at $$corner"; \
-	  export HANDOFF_CORNER=$$corner FLOW_SDC=$(HANDOFF_CONSTRAINTS)/vertexer_func.sdc; \
+	  export HANDOFF_CORNER=$$corner FLOW_SDC=$(HANDOFF_CONSTRAINTS)/$(notdir $(HANDOFF_FUNC_SDC)); \
 	  for step in "timing $(PNR) scripts/handoff_timing.tcl" "arcs_block $(PNR) scripts/handoff_arcs.tcl" \
 	              "arcs_model $(STA) scripts/handoff_arcs.tcl"; do \
 	    set -- $$step; name=$$1; shift; log=$(HANDOFF_DIR)/logs/$${name}_$$corner.log; \

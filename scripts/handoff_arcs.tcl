@@ -75,7 +75,11 @@ if {$side eq "block"} {
 
   # Read the model's constraints without the port budgets
   set ::clock_tree_built 1
-  set input [open [file join $constraints vertexer_func.sdc]]
+  # Take the functional constraints from the copy that the model was timed with
+  if {[file dirname [file normalize $::env(FLOW_SDC)]] ne [file normalize $constraints]} {
+    flow_fail "FLOW_SDC $::env(FLOW_SDC) is not in the copied constraints $constraints"
+  }
+  set input [open $::env(FLOW_SDC)]
   set text [read $input]
   close $input
   set budgets {source [file join $constraints_dir common_interfaces.tcl]}

@@ -4,9 +4,13 @@ source [file join [file dirname [info script]] .. flow back_end.tcl]
 
 set out $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
-set sdc [file join constraints vertexer_$mode.sdc]
+set variable HANDOFF_[string toupper $mode]_SDC
+if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+  flow_fail "no constraints for mode $mode: $variable is not set"
+}
+set sdc $::env($variable)
 if {![file exists $sdc]} {
-  flow_fail "no constraints for mode $mode"
+  flow_fail "no constraints for mode $mode at $sdc"
 }
 
 # Open the routed design at both corners with their parasitics
