@@ -32,6 +32,13 @@ RESERVED_CLEARANCE = 0.016 + RESERVED_SPACING
 LANDING_WIDTH = 0.1
 CHAINS = 40
 
+# Largest difference between the power report's clock and the constraints'
+PERIOD_TOLERANCE_PS = 0.5
+CLOCK = re.compile(r"create_clock\s+-name\s+(\S+)(?:\s+-period\s+([0-9.]+))?")
+MINIMUM_PERIOD = re.compile(r'related_pin\s*:\s*"?(\w+)"?\s*;\s*timing_type\s*:\s*minimum_period\s*;\s*'
+                            r'rise_constraint\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.]+)"')
+POWER_PERIOD = re.compile(r"^clk period ([0-9.]+) ns\b", re.MULTILINE)
+
 
 def say(message):
     print(f"handoff: {message}", flush=True)
@@ -224,6 +231,14 @@ def check_liberty(path, lef_pins, faults):
         faults.append(f"{path} has {checks} checks and {arcs} clock-to-output arcs")
     say(f"{os.path.basename(path)}: {len(pins)} pins, {checks} setup and hold checks, {arcs} clock-to-output arcs")
 
+    # Report the model's minimum periods for the clocks' owners to compare
+    minimum = dict(MINIMUM_PERIOD.findall(text))
+    if sorted(minimum) != ["axi_clk", "clk"]:
+        faults.append(f"{path} gives minimum periods for {sorted(minimum)}, not for axi_clk and clk")
+        return
+    say(f"{os.path.basename(path)}: minimum period "
+        + ", ".join(f"{clock} {float(value):.1f} ps" for clock, value in sorted(minimum.items(), reverse=True)))
+
 
 def check_spef(path, faults):
     with open(path) as spef:
@@ -241,17 +256,40 @@ def check_spef(path, faults):
     say(f"{os.path.basename(path)}: {nets} nets")
 
 
-def check_sdc(path, shift_value, faults):
+def check_sdc(path, shift_value, faults, periods):
     text = open(path).read()
-    clocks = re.findall(r"create_clock\s+-name\s+(\S+)", text)
+    created = CLOCK.findall(text)
+    clocks = [name for name, _ in created]
     if sorted(clocks) != ["axi_clk", "clk"]:
         faults.append(f"{path} creates the clocks {clocks}")
+    for name, period in created:
+        if not period:
+            faults.append(f"{path} creates {name} without a period")
+        else:
+            periods[name] = float(period)
     match = re.search(r"set_case_analysis\s+(\d)\s+\[get_ports\s+\{?scan_en\}?\]", text)
     if match is None or int(match.group(1)) != shift_value:
         faults.append(f"{path} does not hold scan_en at {shift_value}")
     if "-library" in text:
         faults.append(f"{path} still names a library")
-    say(f"{os.path.basename(path)}: clocks {', '.join(clocks)}, scan_en at {shift_value}")
+    say(f"{os.path.basename(path)}: clocks "
+        + ", ".join(f"{name} {float(period or 0):g} ps" for name, period in created) + f", scan_en at {shift_value}")
+
+
+# The power figures hold only at the functional clock of the views
+def check_power(path, periods, faults):
+    if "clk" not in periods:
+        faults.append(f"no clk period in vertexer_func.sdc to compare {path} with")
+        return
+    found = POWER_PERIOD.findall(open(path).read())
+    if len(found) != 1:
+        faults.append(f"{path} gives {len(found)} clk periods, not one")
+        return
+    period = float(found[0]) * 1000
+    if abs(period - periods["clk"]) > PERIOD_TOLERANCE_PS:
+        faults.append(f"{path} is at a clk period of {period:g} ps, the functional constraints at {periods['clk']:g} ps")
+        return
+    say(f"{os.path.basename(path)}: clk period {period:g} ps, as in vertexer_func.sdc")
 
 
 def check_scan(path, faults):
@@ -296,6 +334,9 @@ def check(folder):
     def path(view):
         return os.path.join(folder, view)
 
+    func_periods = {}
+    shift_periods = {}
+
     # Look into each view that is there
     checks = [
         (["vertexer.gds"], lambda: check_gds(path("vertexer.gds"), faults)),
@@ -305,8 +346,10 @@ def check(folder):
         (["vertexer.lef", "vertexer_FF.lib"], lambda: check_liberty(path("vertexer_FF.lib"), read_lef(path("vertexer.lef"))[1], faults)),
         (["vertexer_SS.spef"], lambda: check_spef(path("vertexer_SS.spef"), faults)),
         (["vertexer_FF.spef"], lambda: check_spef(path("vertexer_FF.spef"), faults)),
-        (["vertexer_func.sdc"], lambda: check_sdc(path("vertexer_func.sdc"), 0, faults)),
-        (["vertexer_shift.sdc"], lambda: check_sdc(path("vertexer_shift.sdc"), 1, faults)),
+        (["vertexer_func.sdc"], lambda: check_sdc(path("vertexer_func.sdc"), 0, faults, func_periods)),
+        (["vertexer_shift.sdc"], lambda: check_sdc(path("vertexer_shift.sdc"), 1, faults, shift_periods)),
+        (["vertexer_func.sdc", "vertexer_power_TT.txt"],
+         lambda: check_power(path("vertexer_power_TT.txt"), func_periods, faults)),
         (["vertexer_scan.json"], lambda: check_scan(path("vertexer_scan.json"), faults)),
     ]
     for needed, run in checks:
