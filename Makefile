@@ -84,6 +84,7 @@ include scripts/power.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include eco/cases.mk
+include grade1125/grade.mk
 
 # Bring the placement up to date before checking its netlist or DEF
 ifneq ($(wildcard flow/flow.mk),)
@@ -157,9 +158,10 @@ ci:
 	echo "ci: $$passed passed, 0 failed"
 
 # Whole sign-off: release 1.1 (every stage to GDS, the sign-off command,
-# then the project's own checks on the final netlist), and then ECO 1 on
-# its routed database. Each part runs whatever the others give, and the
-# target fails if any part failed.
+# then the project's own checks on the final netlist), then ECO 1 on its
+# routed database (release 1.2), and then the 1.125 GHz grade on ECO 1's.
+# Each part runs whatever the others give, and the target fails if any part
+# failed.
 FINAL_NETLIST := build/final/vertexer.v
 SIGNOFF_FLAGS ?= --record
 # The power check takes its wires from sign-off's typical extraction
@@ -171,7 +173,8 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco1-signoff || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of release 1.1 and ECO 1 failed"; \
+	$(MAKE) --no-print-directory grade1125-signoff || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of release 1.1, ECO 1 and the grade failed"; \
 	test $$failed -eq 0
 
 signoff-release: gds

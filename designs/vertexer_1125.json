@@ -81,7 +81,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/vertexer_1125_func.sdc"
+      "constraints/grade1125/vertexer_1125_func.sdc"
     ]
   },
   "goal": {

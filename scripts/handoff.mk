@@ -11,11 +11,11 @@ HANDOFF_BAD := build/handoff_bad
 HANDOFF_POWER_THREADS ?= 1
 
 # Constraints of each mode, the released part's unless a grade names its own
-# The timing models read a copy of the functional file's folder, so that
-# file must sit beside the common files it sources.
+# The timing models read a copy of the constraints folder, so the functional
+# file must lie in it or below it.
 HANDOFF_FUNC_SDC ?= constraints/vertexer_func.sdc
 HANDOFF_SHIFT_SDC ?= constraints/vertexer_shift.sdc
-HANDOFF_SDC_FOLDER = $(patsubst %/,%,$(dir $(HANDOFF_FUNC_SDC)))
+HANDOFF_SDC_FOLDER = constraints
 
 export HANDOFF_DIR HANDOFF_FUNC_SDC HANDOFF_SHIFT_SDC
 
@@ -60,7 +60,7 @@ handoff:
 
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: timing model and port arcs at $$corner"; \
-	  export HANDOFF_CORNER=$$corner FLOW_SDC=$(HANDOFF_CONSTRAINTS)/$(notdir $(HANDOFF_FUNC_SDC)); \
+	  export HANDOFF_CORNER=$$corner FLOW_SDC=$(HANDOFF_CONSTRAINTS)/$(patsubst constraints/%,%,$(HANDOFF_FUNC_SDC)); \
 	  for step in "timing $(PNR) scripts/handoff_timing.tcl" "arcs_block $(PNR) scripts/handoff_arcs.tcl" \
 	              "arcs_model $(STA) scripts/handoff_arcs.tcl"; do \
 	    set -- $$step; name=$$1; shift; log=$(HANDOFF_DIR)/logs/$${name}_$$corner.log; \

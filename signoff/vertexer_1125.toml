@@ -46,3 +46,27 @@ start = "build/eco1/final/vertexer.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the grade shares release 1.2's placement, clock tree and metal, and differs only in threshold-voltage implants"
+
+# Own targets of the grade, set from its trial before the swaps: the
+# failing paths of release 1.2 at the grade's clocks hold 383 cells that are
+# not yet SLVT and launch from 25 flip-flops, a swap is a size change in
+# place, and nothing is added, removed, moved or rerouted.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 420
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

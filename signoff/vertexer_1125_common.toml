@@ -4,11 +4,11 @@ related_clocks = [["clk", "axi_clk"]]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/vertexer_1125_func.sdc"]
+sdc = ["constraints/grade1125/vertexer_1125_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vertexer_1125_shift.sdc"]
+sdc = ["constraints/grade1125/vertexer_1125_shift.sdc"]
 
 # Own models of the kit macros, with the LEF's pins
 [[macro]]

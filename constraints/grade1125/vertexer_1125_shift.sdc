@@ -2,4 +2,4 @@
 
 # Shift as in the released part
 # Shift runs at 5000 ps on both clocks whatever the functional grade.
-source [file join [file dirname [info script]] vertexer_shift.sdc]
+source [file join [file dirname [info script]] .. vertexer_shift.sdc]

@@ -1,6 +1,6 @@
 # Vertexer functional mode, 1.125 GHz grade
 
-set constraints_dir [file dirname [info script]]
+set constraints_dir [file dirname [file dirname [info script]]]
 set core_period 888
 set axi_period 1776
 source [file join $constraints_dir common_clocks.tcl]
