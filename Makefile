@@ -134,7 +134,7 @@ signoff-bench:
 
 # Continuous integration: model, testbench, flow through global placement,
 # equivalence of its netlist, early sign-off of its DEF and the floorplan check
-CI_STEPS := model-test synth gpl flow-check-gpl ci-equiv ci-early signoff-bench eco1-bench
+CI_STEPS := model-test synth gpl flow-check-gpl ci-equiv ci-early signoff-bench eco1-bench grade1125-bench
 
 .PHONY: ci-equiv ci-early
 ci-equiv:

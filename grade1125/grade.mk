@@ -86,7 +86,7 @@ $(foreach round,$(GRADE_ROUNDS),$(eval $(call grade_round_rules,$(round))))
 grade1125-final: $(GRADE_FINAL)/vertexer.def
 
 $(GRADE_BUILD)/stamps/finish.sha: FORCE | $(GRADE_BUILD)/$(GRADE_LAST).def
-	$(call grade_stamp,grade1125/finish.tcl eco/common.tcl flow/common.tcl flow/settings.tcl \
+	$(call grade_stamp,grade1125/finish.tcl eco/common.tcl flow/back_end.tcl flow/common.tcl flow/settings.tcl \
 	  $(GRADE_BUILD)/$(GRADE_LAST).def)
 
 $(GRADE_FINAL)/vertexer.def $(GRADE_FINAL)/vertexer.v $(GRADE_FINAL)/vertexer.odb &: $(GRADE_BUILD)/stamps/finish.sha \
@@ -94,6 +94,8 @@ $(GRADE_FINAL)/vertexer.def $(GRADE_FINAL)/vertexer.v $(GRADE_FINAL)/vertexer.od
 	@start=$$(awk '$$1 == "final_area_um2" {print $$2}' $(ECO_BUILD)/reports/area.txt); \
 	$(call grade_run,finish,finish,GRADE_FROM=$(GRADE_LAST) GRADE_START_AREA=$$start,$(PNR))
 	cp $(ECO_BUILD)/reports/scan_chains.txt $(GRADE_BUILD)/reports/scan_chains.txt
+	awk '!/^#/ {print $$1}' $(foreach round,$(GRADE_ROUNDS),$(GRADE_BUILD)/reports/swaps_$(round).txt) | sort -u \
+	  > $(GRADE_BUILD)/reports/swapped_cells.txt
 
 grade1125-gds: $(GRADE_FINAL)/vertexer.gds
 
@@ -151,9 +153,31 @@ grade1125-signoff: grade1125-gds
 	echo "grade1125: $$failed part(s) failed"; \
 	test $$failed -eq 0
 
-# Hand-off views of the grade, timed at its clocks
-grade1125-handoff: $(GRADE_FINAL)/vertexer.gds
+# Hand-off views of the grade, timed at its clocks, and a comparison of its
+# LEF and metal with release 1.2's, which must be equal while the metal
+# freeze holds
+grade1125-handoff: $(GRADE_FINAL)/vertexer.gds $(ECO_BUILD)/handoff/vertexer.lef
 	$(MAKE) --no-print-directory -f Makefile handoff FLOW_FINAL=$(GRADE_FINAL) FLOW_BUILD=$(GRADE_BUILD) \
 	  HANDOFF_DIR=$(GRADE_BUILD)/handoff HANDOFF_FUNC_SDC=$(GRADE_SDC) HANDOFF_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
 	  POWER_WORK=$(GRADE_BUILD)/handoff_power HANDOFF_POWER_REPORT=$(GRADE_BUILD)/handoff_power/report.txt \
 	  POWER_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=$(GRADE_LIMITS)
+	python3 scripts/compare_layouts.py --lef $(ECO_BUILD)/handoff/vertexer.lef $(GRADE_BUILD)/handoff/vertexer.lef \
+	  --gds $(ECO_FINAL)/vertexer.gds $(GRADE_FINAL)/vertexer.gds | tee $(GRADE_BUILD)/handoff/reports/release_1_2.txt
+
+$(ECO_BUILD)/handoff/vertexer.lef: $(ECO_FINAL)/vertexer.gds
+	$(MAKE) --no-print-directory eco1-handoff
+
+# Picture of the grade's layout for the README: the units in colour, with
+# the swapped cells selected
+GRADE_PICTURE := doc/layout_grade1125.png
+
+grade1125-pictures: $(GRADE_FINAL)/vertexer.def
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(GRADE_PICTURE) FLOW_PICTURE_DEF=$(GRADE_FINAL)/vertexer.def \
+	  FLOW_PICTURE_UNITS=1 FLOW_PICTURE_WIDTH=1000 FLOW_PICTURE_MARK=$(GRADE_BUILD)/reports/swapped_cells.txt \
+	  FLOW_PICTURE_MARK_LABEL="1.125 GHz swaps" $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
+
+# Function of the grade for CI: sign-off's lock, design and bench checks on
+# its configuration, which run every testbench at the grade's period
+.PHONY: grade1125-bench
+grade1125-bench: $(ECO_BUILD)/source.sha256
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff-1125-bench
