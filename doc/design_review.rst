@@ -25,6 +25,16 @@ change of the track store. The jet seed threshold of release 1.2 (ECO 1) was
 then reviewed by a reader who also had the released records, sign-off
 configuration and testbench, and that review found R19 to R23.
 
+A plan for spare-cell clusters on release 1.2 and a header flag made by
+metal alone on them was reviewed by two readers with the released RTL,
+testbenches, ECO scripts, records and sign-off configuration. They found
+R24 to R28, and R27 decided that the plan was not adopted, so nothing of it
+was built. The faster grade of release 1.3 was then reviewed as first
+planned at 1.2 GHz (833 ps), by a reader who also had the released
+constraints and the kit's Liberty and LEF. R30 showed that the lane ready
+path cannot meet 833 ps on the released RTL, so the grade runs at
+1.125 GHz (888 ps), and R29 and R31 to R33 shaped how it is made.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 30 20
@@ -164,3 +174,53 @@ configuration and testbench, and that review found R19 to R23.
      - low
      - Not a fault. The lock check passes on such a configuration, so the ECO's configuration has a name of its own.
      - The lock check of the ECO's configuration
+   * - R24
+     - A header flag at record bit 22 breaks the locked testbenches, which take bits 31:22 of a record's first word at zero to mark a real record and pad missing ones with 0x3FF there. Every record with the flag set would read as padding.
+     - high
+     - Had it been built: cases at a nonzero threshold on a testbench of its own that counts records another way, and the interface amended.
+     - None, the plan was not built
+   * - R25
+     - An OR of the slots' threshold conditions sets the flag on empty slots, because an empty slot (pT 0) fails every threshold of 1 or more. An empty event would read the flag set with nothing removed.
+     - high
+     - Had it been built: a slot counts only when its low byte is nonzero and below the threshold, about 35 to 70 gates.
+     - None, the plan was not built
+   * - R26
+     - The flag's path extends ECO 1's worst path (+21.2 ps at SS) by three levels of small unsized spare gates, about 75 to 120 ps, and a metal change can neither resize nor add cells.
+     - high
+     - Had it been built: register a cut bit per slot in spare flip-flops and OR them in the next cycle.
+     - None, the plan was not built
+   * - R27
+     - The spare set cannot be paid for. A cluster of two flip-flops, a clock gate, six small gates, a buffer and two tie cells is about 1.63 um2, so 11 to 14 clusters need 18 to 23 um2, where release 1.2 leaves 1.06 um2 under the floorplan check and ECO 1 spent the area that downsizing recovers.
+     - high
+     - Not adopted. Spares wait for a later outline with room for them.
+     - None, the plan was not built
+   * - R28
+     - Hooking a spare flip-flop to the clock and the scan chains by metal alone repeats ECO 1's first clock failure (a gate on a leaf 25 um away, clock slew 61.3 ps against 60), and its new scan links are wire-only links like the one that holds the worst hold.
+     - medium
+     - Had it been built: clock buffers in the clusters near a record leaf, and a dry run that times clock slew, arrival and hold of the new links, with the clock tree kept in the frozen table.
+     - None, the plan was not built
+   * - R29
+     - The grade's plan took release 1.1's slacks, but release 1.2's worst path is ECO 1's threshold path from ``axi_clk`` to ``clk`` (+21.2 ps at 941 ps, about -32 ps at 888 ps), and the hand-off models put the ``axi_clk`` minimum period at 1,682 ps.
+     - high
+     - The grade's targets come from release 1.2's sign-off. The trial classes endpoints by clock pair and traces the path behind the minimum period, which is the AXI read path, not the threshold path.
+     - Run "Trial of the 1.125 GHz grade" and the grade's sign-off slack in the run "1.125 GHz grade"
+   * - R30
+     - ``lane?_last`` reaches ``lane?_ready`` through one gate inside the cycle, 105.1 ps in sign-off. At 833 ps the lane budgets leave 53 ps, which no swap reaches.
+     - high
+     - The grade runs at 888 ps, where the budgets leave 108 ps. A faster part needs a registered lane ready, an interface change, as a derivative of its own.
+     - Sign-off slack of ``lane0_ready`` and ``lane1_ready`` on the grade, in the run "1.125 GHz grade"
+   * - R31
+     - A flip-flop swapped to LVT or SLVT loses 6 or 10 ps of clock-to-output at FF, which comes off the hold of its own scan link, a wire to the next scan input. The worst hold (+4.4 ps) is on such a link.
+     - medium
+     - A flip-flop is swapped only where its scan link keeps that time and the hold margin at FF; otherwise its logic is swapped.
+     - The grade's swap rounds, which time every scan link at FF, and the grade's sign-off hold
+   * - R32
+     - An earlier clock at a launching register gives at most a few picoseconds, since the registers must stay within 30 ps, and the frozen table did not keep the clock tree.
+     - medium
+     - No clock cell is swapped, and the grade's frozen table keeps the clock tree.
+     - The grade's frozen check and clock report
+   * - R33
+     - The locked design description gives ``clk`` 0.941 ns, which sign-off passes to every testbench run and the power check compares with the constraints, and the locked settings name the 941 ps constraints. Included files cannot override each other.
+     - medium
+     - The grade has a design description and a settings file of its own with its constraints, and the project's power script runs at the grade's period.
+     - The grade's design, bench, power and IR checks in its sign-off, and its own power report

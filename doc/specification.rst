@@ -725,3 +725,60 @@ flip-flop each. The mixed chain takes the eighth, and its clock boundary
 moves by one flip-flop: it gives its last ``clk`` flip-flop ahead of the
 lockup latch to a ``clk`` chain of 196, so every chain stays within one
 flip-flop of the others. The mixed chain keeps the only lockup latch.
+
+The 1.125 GHz grade (release 1.3)
+---------------------------------
+
+Release 1.3 adds a faster grade of release 1.2 that shares its metal. The
+grade runs ``clk`` at 888 ps (1.125 GHz) and ``axi_clk`` at 1776 ps, divided
+by two and aligned as before, with scan shift at 5 ns. Its function, RTL,
+outline, pins, macros, placement, clock tree and wires are those of
+release 1.2, which stays the 1.0625 GHz part.
+
+Budgets at 888 ps
+^^^^^^^^^^^^^^^^^
+
+The uncertainties (28 ps and 56 ps for setup, 8 ps for hold) and the port
+budgets (376 ps each way on the lanes, 470 ps on the record, 850 ps on AXI)
+stay in picoseconds, because clock jitter and the top's wires do not scale
+with the period. Every other target is the released one. The lane ready
+path sets the grade's clock: ``lane?_last`` reaches ``lane?_ready`` through
+one gate inside the cycle, which leaves the block 888 - 376 - 376 - 28 =
+108 ps, against 105.1 ps in release 1.2's sign-off. At 833 ps it would
+leave 53 ps, which no swap reaches, so a faster part needs a registered
+lane ready. The macro power for IR analysis scales with the clock, to
+3.2 mW for each two-port and 5.3 mW for each single-port macro.
+
+How the grade is made
+^^^^^^^^^^^^^^^^^^^^^
+
+The ASAP7 libraries give each cell in three threshold-voltage flavours
+(R, L and SL) with the same footprint and pins, and at SS a cell is about
+20% faster in LVT and 32% in SLVT than in RVT. The grade is made by
+swapping flavours alone on release 1.2's routed database, so no cell moves
+and no wire changes. Each swap round times the layout in sign-off's timer
+with sign-off's parasitics and the grade's functional constraints, and
+walks the failing endpoints from the worst:
+
+1. Cells of each failing path go from RVT to LVT, the slowest first, until
+   the estimated gain covers the path's miss.
+2. Cells go to SLVT where LVT is not enough.
+3. Where a path still misses, its launching flip-flop is swapped, but only
+   where the hold of the flip-flop's own scan link at FF keeps the
+   clock-to-output that the swap removes (about 6 ps from R to L, 4 ps from
+   L to SL, 10 ps from R to SL) and a margin of 3 ps. The scan link is a
+   wire to the next scan input, and release 1.2's worst hold (+4.4 ps) is
+   on such a link.
+
+After each step, hold is timed at FF, and a swap on a path that falls
+below 3 ps of hold is taken back. Clock cells, clock gates, memories, the
+port buffers and the hold buffers of the repair stages are never swapped.
+The grade adds no area, so the floorplan check reads release 1.2's figure.
+The grade's configuration, ``signoff/vertexer_1125.toml``, takes release
+1.2's final layout as its frozen start and keeps ports, pins, pin order,
+outline, placement, clock tree, logic and every metal and via layer. Its
+make targets begin with ``grade1125-``.
+
+SLVT and LVT leak more than RVT, so the idle and 30% occupancy power rise
+a little at the same activity. The power script runs the testbench at
+the grade's period, and the idle limit of 15% still holds.

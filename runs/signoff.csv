@@ -17,6 +17,24 @@ vertexer,setup_slack_ns,0.036792
 vertexer,synth_cells,28520
 vertexer,timed_endpoints,34182
 vertexer,wire_length_um,255357
+vertexer_1125,bench_event_interval_cycles,298
+vertexer_1125,bench_idle_end_ns,2818
+vertexer_1125,bench_idle_start_ns,155
+vertexer_1125,bench_record_latency_cycles,486
+vertexer_1125,bench_unequal_rate_interval_cycles,331
+vertexer_1125,cell_area_um2,5722.14
+vertexer_1125,core_area_um2,18889.7
+vertexer_1125,die_area_um2,19803.5
+vertexer_1125,excepted_endpoints,8
+vertexer_1125,exceptions,4
+vertexer_1125,hold_slack_ns,0.004351
+vertexer_1125,max_delays_ns,0.47
+vertexer_1125,period_ns,0.888
+vertexer_1125,power_mw,65.8401
+vertexer_1125,setup_slack_ns,0.002853
+vertexer_1125,synth_cells,28681
+vertexer_1125,timed_endpoints,34216
+vertexer_1125,wire_length_um,261414
 vertexer_eco,bench_event_interval_cycles,298
 vertexer_eco,bench_idle_end_ns,2987
 vertexer_eco,bench_idle_start_ns,164
