@@ -95,7 +95,7 @@ $(GRADE_FINAL)/vertexer.def $(GRADE_FINAL)/vertexer.v $(GRADE_FINAL)/vertexer.od
 	$(call grade_run,finish,finish,GRADE_FROM=$(GRADE_LAST) GRADE_START_AREA=$$start,$(PNR))
 	cp $(ECO_BUILD)/reports/scan_chains.txt $(GRADE_BUILD)/reports/scan_chains.txt
 	awk '!/^#/ {print $$1}' $(foreach round,$(GRADE_ROUNDS),$(GRADE_BUILD)/reports/swaps_$(round).txt) | sort -u \
-	  > $(GRADE_BUILD)/reports/swapped_cells.txt
+	  | sed -e 's/\[/\\[/g; s/\]/\\]/g' > $(GRADE_BUILD)/reports/swapped_cells.txt
 
 grade1125-gds: $(GRADE_FINAL)/vertexer.gds
 
