@@ -85,16 +85,26 @@ $(foreach round,$(GRADE_ROUNDS),$(eval $(call grade_round_rules,$(round))))
 # Final views and GDS
 grade1125-final: $(GRADE_FINAL)/vertexer.def
 
+# Name, master and place of every component of a DEF, sorted
+grade_masters = awk '/^COMPONENTS/,/^END COMPONENTS/' $(1) \
+  | awk '$$1 == "-" {match($$0, /\( -?[0-9]+ -?[0-9]+ \) [A-Z]+/); print $$2, $$3, substr($$0, RSTART, RLENGTH)}' | sort
+
+GRADE_SWAP_LISTS := $(foreach round,$(GRADE_ROUNDS),$(GRADE_BUILD)/reports/swaps_$(round).txt)
+
 $(GRADE_BUILD)/stamps/finish.sha: FORCE | $(GRADE_BUILD)/$(GRADE_LAST).def
 	$(call grade_stamp,grade1125/finish.tcl eco/common.tcl flow/back_end.tcl flow/common.tcl flow/settings.tcl \
-	  $(GRADE_BUILD)/$(GRADE_LAST).def)
+	  $(ECO_FINAL)/vertexer.def $(GRADE_BUILD)/$(GRADE_LAST).def $(GRADE_SWAP_LISTS))
 
 $(GRADE_FINAL)/vertexer.def $(GRADE_FINAL)/vertexer.v $(GRADE_FINAL)/vertexer.odb &: $(GRADE_BUILD)/stamps/finish.sha \
     $(GRADE_BUILD)/$(GRADE_LAST).def
 	@start=$$(awk '$$1 == "final_area_um2" {print $$2}' $(ECO_BUILD)/reports/area.txt); \
-	$(call grade_run,finish,finish,GRADE_FROM=$(GRADE_LAST) GRADE_START_AREA=$$start,$(PNR))
+	$(call grade_run,finish,finish,GRADE_START_DB=$(ECO_FINAL)/vertexer.odb GRADE_SWAP_LISTS="$(GRADE_SWAP_LISTS)" \
+	  GRADE_START_AREA=$$start,$(PNR))
+	@cmp -s <($(call grade_masters,$(GRADE_FINAL)/vertexer.def)) <($(call grade_masters,$(GRADE_BUILD)/$(GRADE_LAST).def)) \
+	  || { echo "grade1125: the final masters differ from $(GRADE_LAST).def"; rm -f $(GRADE_FINAL)/vertexer.def; exit 1; }
+	@echo "grade1125: every cell of the final layout has the master and place of $(GRADE_LAST).def"
 	cp $(ECO_BUILD)/reports/scan_chains.txt $(GRADE_BUILD)/reports/scan_chains.txt
-	awk '!/^#/ {print $$1}' $(foreach round,$(GRADE_ROUNDS),$(GRADE_BUILD)/reports/swaps_$(round).txt) | sort -u \
+	awk '!/^#/ {print $$1}' $(GRADE_SWAP_LISTS) | sort -u \
 	  | sed -e 's/\[/\\[/g; s/\]/\\]/g' > $(GRADE_BUILD)/reports/swapped_cells.txt
 
 grade1125-gds: $(GRADE_FINAL)/vertexer.gds
