@@ -29,17 +29,48 @@ def lef_lines(path):
     return lines
 
 
+# Split a LEF into blocks by pin, by obstruction layer and the rest, each
+# block as its sorted lines, because the writer may order pins and shapes
+# freely. The obstructions on the threshold implants may differ.
+def lef_blocks(lines):
+    blocks = {}
+    name = "macro"
+    for line in lines:
+        words = line.split()
+        if words[0] == "PIN":
+            name = " ".join(words[:2])
+        elif words[0] == "OBS":
+            name = "OBS"
+        elif words[0] == "LAYER" and name.startswith("OBS"):
+            name = "OBS " + words[1]
+        if words[0] != "LAYER" or not name.startswith("OBS"):
+            blocks.setdefault(name, []).append(line)
+        if words[0] == "END" and name.startswith("PIN") and words[1:] == name.split()[1:]:
+            name = "macro"
+        elif words[0] == "END" and name.startswith("OBS") and len(words) == 1:
+            name = "OBS end"
+    return {key: sorted(value) for key, value in blocks.items()}
+
+
 def compare_lef(first, second):
-    a, b = lef_lines(first), lef_lines(second)
-    if a == b:
-        say(f"LEF: equal, {len(a)} lines")
-        return True
-    for index, (line_a, line_b) in enumerate(zip(a, b)):
-        if line_a != line_b:
-            say(f"LEF: differs at line {index + 1} of its content: '{line_a}' against '{line_b}'")
-            return False
-    say(f"LEF: differs in length, {len(a)} against {len(b)} lines")
-    return False
+    a, b = lef_blocks(lef_lines(first)), lef_blocks(lef_lines(second))
+    pins = sum(1 for key in a if key.startswith("PIN "))
+    layers = sorted(key.split()[1] for key in a if key.startswith("OBS ") and key.split()[1] in METALS)
+    equal = True
+    for key in sorted(set(a) | set(b)):
+        if a.get(key) == b.get(key):
+            continue
+        only_a = sorted(set(a.get(key, [])) - set(b.get(key, [])))
+        only_b = sorted(set(b.get(key, [])) - set(a.get(key, [])))
+        example = f"for example '{(only_a or ['nothing'])[0]}' against '{(only_b or ['nothing'])[0]}'"
+        if key.startswith("OBS ") and key.split()[1] not in METALS:
+            say(f"LEF: obstructions on {key.split()[1]} differ, as a threshold swap may, {example}")
+        else:
+            say(f"LEF: {key} DIFFERS, {example}")
+            equal = False
+    if equal:
+        say(f"LEF: equal in {pins} pins and the obstructions on {len(layers)} metal and via layers")
+    return equal
 
 
 def region(layout, store, number):

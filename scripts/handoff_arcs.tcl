@@ -76,7 +76,8 @@ if {$side eq "block"} {
   # Read the model's constraints without the port budgets
   set ::clock_tree_built 1
   # Take the functional constraints from the copy that the model was timed with
-  if {[file dirname [file normalize $::env(FLOW_SDC)]] ne [file normalize $constraints]} {
+  set sdc_dir [file dirname [file normalize $::env(FLOW_SDC)]]
+  if {[string first [file normalize $constraints] $sdc_dir] != 0} {
     flow_fail "FLOW_SDC $::env(FLOW_SDC) is not in the copied constraints $constraints"
   }
   set input [open $::env(FLOW_SDC)]
@@ -86,7 +87,8 @@ if {$side eq "block"} {
   if {[string first $budgets $text] < 0} {
     flow_fail "the functional constraints no longer source the port budgets as expected"
   }
-  set measure_sdc [file join $constraints measure_func.sdc]
+  # Write it beside the original, which finds the common files from its own folder
+  set measure_sdc [file join $sdc_dir measure_func.sdc]
   set output [open $measure_sdc w]
   puts -nonewline $output [string map [list $budgets ""] $text]
   close $output
