@@ -277,6 +277,52 @@ SS and 7.4 ps at FF: the scan chains' new boundary moved that flip-flop to
 another chain, whose next flip-flop sits 6.4 um away instead of a lockup
 latch beside it (run "Release 1.2").
 
+The 1.125 GHz grade
+-------------------
+
+The grade is the same block at ``clk`` 888 ps and ``axi_clk`` 1776 ps. Its
+outline, pins, supply pins, clock pins, scan chains, resets and every wire
+are those of release 1.2, so you can place either part in the same spot of
+the top. Only the threshold-voltage flavour of 105 cells differs, which
+changes the implant layers and nothing on a metal or via layer. Give it
+the same clock relation (``axi_clk`` rising on every second ``clk`` edge,
+at most 15 ps of skew between the pins), the same uncertainties and the
+same port budgets in picoseconds. The table above holds for the grade with
+two rows changed: ``lane*_last`` to ``lane*_ready`` leaves the block 108 ps
+(888 - 376 - 376 - 28), of which it uses 105.1, and ``rec_ready`` leaves
+390 ps to the output stage's load enable.
+
+``make grade1125-handoff`` builds the grade's views into
+``build/grade1125/handoff/`` with the same names as those of release 1.2,
+and compares the grade's LEF and GDS with release 1.2's
+(``reports/release_1_2.txt`` there). Its Liberty models and SDC are at the
+grade's clocks, and its power report at 888 ps. Every port arc of the
+grade's models equals release 1.2's within 0.1 ps at SS and FF, since no
+swapped cell lies on a port path, so the hold that the lane and AXI inputs
+need is as given above.
+
+The models give ``clk`` a minimum period of 916.7 ps at SS, above the
+grade's 888 ps. That figure comes from the router's own timer, which the
+models are written with and which reads some slow-corner arcs of the
+grade's internal paths up to 20 ps slower than the sign-off timer (one
+jet-search path of release 1.2 read -18.7 ps there and +4.5 ps in sign-off
+at 888 ps).
+Sign-off times every ``clk`` register path of the grade with at least
+3.0 ps of slack at SS. If your top-level flow checks the block's minimum
+period against its clock, waive that check for the grade with this
+reason, or take the grade's timing from its SPEF and netlist.
+
+Both parts' models give ``axi_clk`` a minimum period of 1,681.5 ps at SS.
+It is set by the AXI read path inside the register file, from
+``u_axi_regs.read_word[0]`` to ``u_axi_regs.s_axi_rdata[1]``, one full
+``axi_clk`` cycle. It was 1,276 ps in release 1.1: ECO 1's area recovery
+downsized four drivers of the read-address decode on that path (about
+290 ps), and the patched read multiplexer of the threshold register spans
+the register file (about 270 ps). The figure counts only paths from
+``axi_clk`` to ``axi_clk``. The threshold path from ``axi_clk`` to ``clk``
+and the port paths are left out of it, and the models hold them in their
+port arcs and sign-off in its own timing.
+
 What was checked
 ----------------
 

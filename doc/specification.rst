@@ -773,7 +773,10 @@ walks the failing endpoints from the worst:
 After each step, hold is timed at FF, and a swap on a path that falls
 below 3 ps of hold is taken back. Clock cells, clock gates, memories, the
 port buffers and the hold buffers of the repair stages are never swapped.
-The grade adds no area, so the floorplan check reads release 1.2's figure.
+The final stage applies the rounds' swap lists to release 1.2's own
+database and checks that every cell then has the master and place of the
+last round. The grade adds no area, so the floorplan check reads release
+1.2's figure.
 The grade's configuration, ``signoff/vertexer_1125.toml``, takes release
 1.2's final layout as its frozen start and keeps ports, pins, pin order,
 outline, placement, clock tree, logic and every metal and via layer. Its

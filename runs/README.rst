@@ -208,6 +208,33 @@ a record in this folder.
      - 0
      - 0
      - 5,723 um2 with taps
+   * - Trial of the 1.125 GHz grade
+     - 607fa6e
+     - release 1.2's layout timed at 888 ps (sign-off's extraction and slack), classes and swap bounds
+     - -31.8 ps sign-off at 888 ps, 159 endpoints
+     - -1.652 ns
+     - +4.4 ps sign-off
+     - 0
+     -
+     - 5,722 um2 with taps
+   * - 1.125 GHz grade
+     - 8fcb81e
+     - one swap round, final views, GDS, the grade's whole sign-off, own checks
+     - +2.9 ps sign-off at 888 ps (+3.0 ps on registers)
+     - 0
+     - +4.4 ps sign-off
+     - 0
+     - 0
+     - 5,722 um2 with taps
+   * - Release 1.3
+     - d3aa768
+     - one make signoff from a clean checkout (release 1.1, release 1.2 and the grade, each signed off with own checks), the grade's hand-off views, release bars
+     - +21.2 ps at 941 ps, +2.9 ps at 888 ps (sign-off)
+     - 0
+     - +4.4 ps sign-off
+     - 0
+     - 0
+     - 5,722 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
