@@ -4,8 +4,10 @@ Trial of the 1.125 GHz grade
 The trial timed release 1.2's routed layout, as make rebuilds it, at the
 grade's clocks: ``clk`` at 888 ps and ``axi_clk`` at 1776 ps, with the
 released uncertainties and port budgets (``signoff/vertexer_1125.toml``).
-It ran at commit 607fa6e in the working tree whose build had made release
-1.2 at commit 99356e1, in two steps:
+It ran in the working tree whose build had made release 1.2 at commit
+99356e1, in two steps, the first at commit 607fa6e and the second with the
+script of commit 8fcb81e. The run "Release 1.3" repeated both from a clean
+checkout and gave the same report line for line:
 
 - sign-off's extraction and timing of the layout (``signoff run
   signoff/vertexer_1125.toml --only parasitics,slack -D
