@@ -81,6 +81,7 @@ FORCE:
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/power.mk
+include tools/handoff.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include eco/cases.mk

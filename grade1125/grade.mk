@@ -168,7 +168,7 @@ grade1125-signoff: grade1125-gds
 # freeze holds
 grade1125-handoff: $(GRADE_FINAL)/vertexer.gds $(ECO_BUILD)/handoff/vertexer.lef
 	$(MAKE) --no-print-directory -f Makefile handoff FLOW_FINAL=$(GRADE_FINAL) FLOW_BUILD=$(GRADE_BUILD) \
-	  HANDOFF_DIR=$(GRADE_BUILD)/handoff HANDOFF_FUNC_SDC=$(GRADE_SDC) HANDOFF_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+	  HANDOFF_DIR=$(GRADE_BUILD)/handoff HANDOFF_CONFIG=$(GRADE_CONFIG) HANDOFF_FUNC_SDC=$(GRADE_SDC) HANDOFF_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
 	  POWER_WORK=$(GRADE_BUILD)/handoff_power HANDOFF_POWER_REPORT=$(GRADE_BUILD)/handoff_power/report.txt \
 	  POWER_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=$(GRADE_LIMITS)
 	python3 scripts/compare_layouts.py --lef $(ECO_BUILD)/handoff/vertexer.lef $(GRADE_BUILD)/handoff/vertexer.lef \

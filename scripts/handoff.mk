@@ -2,10 +2,19 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := SS FF
+HANDOFF_SPEF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_CONSTRAINTS := $(HANDOFF_DIR)/work/constraints
 HANDOFF_POWER_REPORT := build/power/vertexer/report.txt
 HANDOFF_BAD := build/handoff_bad
+
+# Sign-off's configuration of the part, whose extraction and timer the views
+# take, and the folder of that partial run
+HANDOFF_CONFIG ?= signoff/vertexer.toml
+HANDOFF_SIGNOFF = $(HANDOFF_DIR)/work/signoff
+
+# Sign-off's own timer, which resolves the constraints from the DEF
+HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 # The power target runs its three simulations side by side, one thread each
 HANDOFF_POWER_THREADS ?= 1
@@ -17,7 +26,7 @@ HANDOFF_FUNC_SDC ?= constraints/vertexer_func.sdc
 HANDOFF_SHIFT_SDC ?= constraints/vertexer_shift.sdc
 HANDOFF_SDC_FOLDER = constraints
 
-export HANDOFF_DIR HANDOFF_FUNC_SDC HANDOFF_SHIFT_SDC
+export HANDOFF_DIR HANDOFF_FUNC_SDC HANDOFF_SHIFT_SDC HANDOFF_SIGNOFF
 
 # Time the power step with the functional constraints of the views
 # A grade also gives POWER_PERIOD_NS and POWER_LIMITS, which reach the power
@@ -35,7 +44,7 @@ endef
 .PHONY: handoff handoff-check handoff-bad-inputs
 
 handoff:
-	@for view in vertexer.odb vertexer.v vertexer.gds; do \
+	@for view in vertexer.odb vertexer.def vertexer.v vertexer.gds; do \
 	  test -s $(FLOW_FINAL)/$$view || { echo "handoff: no $(FLOW_FINAL)/$$view, run make gds first"; exit 1; }; \
 	done
 	@test ! $(FLOW_FINAL)/vertexer.gds -ot $(FLOW_FINAL)/vertexer.odb \
@@ -46,8 +55,22 @@ handoff:
 	@echo "handoff: copying the merged GDS and the scan netlist"
 	cp $(FLOW_FINAL)/vertexer.gds $(FLOW_FINAL)/vertexer.v $(HANDOFF_DIR)/
 
-	@echo "handoff: extracting the parasitics"
-	$(call handoff_step,scripts/handoff_parasitics.tcl,$(PNR),parasitics)
+	@# Sign-off's own extraction of the final DEF is what its slack check
+	@# reads, so the delivered SPEF is that file. Its timing reports are the
+	@# figures that the read-back below must give. The slack check fails
+	@# while a part misses, so only missing files stop here.
+	@echo "handoff: sign-off's extraction and timing with $(HANDOFF_CONFIG), log in $(HANDOFF_DIR)/logs/signoff.log"
+	signoff run $(HANDOFF_CONFIG) --only parasitics,slack --out $(HANDOFF_SIGNOFF) > $(HANDOFF_DIR)/logs/signoff.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(HANDOFF_DIR)/logs/signoff.log || true
+	@for corner in $(HANDOFF_SPEF_CORNERS); do \
+	  test -s $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef || { echo "handoff: sign-off wrote no $$corner SPEF"; exit 1; }; \
+	  cp $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/vertexer_$$corner.spef; \
+	done
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(HANDOFF_SIGNOFF)/timing/$$mode/$$corner/sta.tsv || { echo "handoff: sign-off timed no $$mode at $$corner"; exit 1; }; \
+	done; done
+	scripts/handoff_views.py spef $(addprefix $(HANDOFF_DIR)/vertexer_,$(addsuffix .spef,$(HANDOFF_SPEF_CORNERS))) \
+	  | tee $(HANDOFF_DIR)/reports/parasitics.txt
 
 	@echo "handoff: writing the abstract"
 	$(call handoff_step,scripts/handoff_abstract.tcl,$(PNR),abstract)
@@ -58,21 +81,30 @@ handoff:
 	@! cmp -s $(HANDOFF_SDC_FOLDER)/common_ports.tcl $(HANDOFF_CONSTRAINTS)/common_ports.tcl \
 	  || { echo "handoff: found no driving cell on the clock ports to take out"; exit 1; }
 
+	@# One session a corner, since with both loaded the fast model would take
+	@# the slow clock-to-output
 	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "handoff: timing model and port arcs at $$corner"; \
-	  export HANDOFF_CORNER=$$corner FLOW_SDC=$(HANDOFF_CONSTRAINTS)/$(patsubst constraints/%,%,$(HANDOFF_FUNC_SDC)); \
-	  for step in "timing $(PNR) scripts/handoff_timing.tcl" "arcs_block $(PNR) scripts/handoff_arcs.tcl" \
-	              "arcs_model $(STA) scripts/handoff_arcs.tcl"; do \
-	    set -- $$step; name=$$1; shift; log=$(HANDOFF_DIR)/logs/$${name}_$$corner.log; \
-	    HANDOFF_SIDE=$${name#arcs_} "$$@" > $$log 2>&1 || { tail -20 $$log; echo "handoff: $$name at $$corner failed, log in $$log"; exit 1; }; \
-	    grep '^handoff:' $$log || true; \
-	  done; \
+	  echo "handoff: timing model at $$corner"; \
+	  log=$(HANDOFF_DIR)/logs/timing_$$corner.log; \
+	  HANDOFF_CORNER=$$corner FLOW_SDC=$(HANDOFF_CONSTRAINTS)/$(patsubst constraints/%,%,$(HANDOFF_FUNC_SDC)) \
+	    $(PNR) scripts/handoff_timing.tcl > $$log 2>&1 || { tail -20 $$log; echo "handoff: timing at $$corner failed, log in $$log"; exit 1; }; \
+	  grep '^handoff:' $$log || true; \
+	done
+
+	@# The reference register of each clock's port budgets, with its early and
+	@# late arrival, must be the one that sign-off takes at that corner
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: reference registers at $$corner"; \
+	  log=$(HANDOFF_DIR)/logs/reference_$$corner.log; \
+	  HANDOFF_CORNER=$$corner FLOW_SDC=$(HANDOFF_FUNC_SDC) $(HANDOFF_OPENROAD) scripts/handoff_reference.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "handoff: reference registers at $$corner failed, log in $$log"; exit 1; }; \
+	  grep '^handoff:' $$log || true; \
 	done
 
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "handoff: resolved constraints of mode $$mode"; \
 	  log=$(HANDOFF_DIR)/logs/sdc_$$mode.log; \
-	  HANDOFF_MODE=$$mode $(PNR) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; echo "handoff: sdc of $$mode failed, log in $$log"; exit 1; }; \
+	  HANDOFF_MODE=$$mode $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; echo "handoff: sdc of $$mode failed, log in $$log"; exit 1; }; \
 	  grep '^handoff:' $$log || true; \
 	done
 

@@ -13,17 +13,27 @@ if {![file exists $sdc]} {
   flow_fail "no constraints for mode $mode at $sdc"
 }
 
-# Open the routed design at both corners with their parasitics
-# The port budgets then name the register nearest the mean clock arrival
-# at either corner, as sign-off picks it.
-flow_open_corners [file normalize [file join $::env(FLOW_FINAL) vertexer.odb]]
-foreach corner $corners(names) {
-  read_spef -corner $corner [file join $out vertexer_$corners($corner).spef]
+# Open the routed design at SS with sign-off's parasitics
+# The constraints are resolved in sign-off's own timer, from the DEF, so
+# that the port budgets name the reference register that sign-off takes.
+# Sign-off times one corner a session, and each corner has a reference
+# register of its own. The file names the one of SS, where setup binds, and
+# the integration notes give both.
+define_corners ss
+foreach file [flow_corner_files ss] {
+  read_liberty -corner ss $file
 }
+foreach lef [flow_lef_files] {
+  read_lef $lef
+}
+read_def [file normalize [file join $::env(FLOW_FINAL) vertexer.def]]
+read_spef [file join $out vertexer_SS.spef]
+puts "handoff: read $::env(FLOW_FINAL)/vertexer.def with sign-off's SS parasitics"
 
 # Read the mode's constraints behind the built tree
 set ::env(FLOW_SDC) $sdc
 flow_read_sdc_after_tree
+set_operating_conditions -analysis_type on_chip_variation
 
 # Write them with every sourced file and reference pin resolved
 set resolved [file join $out vertexer_$mode.sdc]

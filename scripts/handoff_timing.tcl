@@ -1,6 +1,7 @@
 # Hand-off timing model of one corner
 
 source [file join [file dirname [info script]] .. flow back_end.tcl]
+source [file join [file dirname [info script]] handoff_common.tcl]
 
 set out $::env(HANDOFF_DIR)
 set corner [string tolower $::env(HANDOFF_CORNER)]
@@ -12,8 +13,9 @@ if {![info exists corners($corner)]} {
 # Open the routed design at this corner alone
 # With both corners loaded, the fast model takes the slow clock-to-output.
 flow_open_corners [file normalize [file join $::env(FLOW_FINAL) vertexer.odb]] [list $corner]
+handoff_timer_settings
 read_spef [file join $out vertexer_$label.spef]
-puts "handoff: read [file join $out vertexer_$label.spef]"
+puts "handoff: read sign-off's [file join $out vertexer_$label.spef]"
 
 # Read the functional constraints without the clock ports' driving cell
 # The model would otherwise count that buffer into every arc, and the top

@@ -2,6 +2,7 @@
 # Hand-off view check and power report copy
 
 import argparse
+import hashlib
 import json
 import mmap
 import os
@@ -365,6 +366,31 @@ def check(folder):
     return 1 if faults else 0
 
 
+# Compare the SPEF files of the corners
+# The kit has one set of extraction rules, so sign-off writes the same wires
+# for every corner; the notes say so only if the files are equal.
+def compare_spef(paths):
+    digests = {}
+    for path in paths:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            say(f"FAIL {path} is missing or empty")
+            return 1
+        digest = hashlib.sha256()
+        nets = 0
+        with open(path, "rb") as spef:
+            for line in spef:
+                digest.update(line)
+                if line.startswith(b"*D_NET"):
+                    nets += 1
+        digests[path] = digest.hexdigest()
+        say(f"{os.path.basename(path)}: {nets} nets, {os.path.getsize(path):,} bytes, sha256 {digests[path][:16]}")
+    if len(set(digests.values())) == 1:
+        say(f"the {len(paths)} corners' files are identical: they hold the same wires and values")
+    else:
+        say(f"the corners' files differ: {len(set(digests.values()))} distinct contents")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views, or copy the power report into them.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -373,9 +399,13 @@ def main():
     power.add_argument("target")
     views = commands.add_parser("check")
     views.add_argument("folder")
+    spef = commands.add_parser("spef")
+    spef.add_argument("paths", nargs="+")
     arguments = parser.parse_args()
     if arguments.command == "power":
         return copy_power(arguments.source, arguments.target)
+    if arguments.command == "spef":
+        return compare_spef(arguments.paths)
     return check(arguments.folder)
 
 
