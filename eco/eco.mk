@@ -216,7 +216,7 @@ eco1-signoff: eco1-gds eco1-frozen-check
 # Hand-off views of the ECO layout, built as for a release
 .PHONY: eco1-handoff eco1-pictures
 eco1-handoff: $(ECO_FINAL)/vertexer.gds
-	$(MAKE) --no-print-directory -f Makefile handoff FLOW_FINAL=$(ECO_FINAL) FLOW_BUILD=$(ECO_BUILD) HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+	$(MAKE) --no-print-directory -f Makefile handoff FLOW_FINAL=$(ECO_FINAL) FLOW_BUILD=$(ECO_BUILD) HANDOFF_DIR=$(ECO_BUILD)/handoff \
 	  POWER_WORK=$(ECO_BUILD)/handoff_power HANDOFF_POWER_REPORT=$(ECO_BUILD)/handoff_power/report.txt
 
 # Pictures of the ECO layout for the README: the routed block, and the units

@@ -10,7 +10,8 @@ HANDOFF_BAD := build/handoff_bad
 
 # Sign-off's configuration of the part, whose extraction and timer the views
 # take, and the folder of that partial run
-HANDOFF_CONFIG ?= signoff/vertexer.toml
+# ECO 1's hand-off names only its build folder, so the configuration follows it.
+HANDOFF_CONFIG ?= $(if $(filter $(ECO_BUILD),$(FLOW_BUILD)),$(ECO_SIGNOFF_CONFIG),signoff/vertexer.toml)
 HANDOFF_SIGNOFF = $(HANDOFF_DIR)/work/signoff
 
 # Sign-off's own timer, which resolves the constraints from the DEF
@@ -123,7 +124,14 @@ handoff:
 	  || echo "handoff: the power target failed, see its limits in $(HANDOFF_DIR)/logs/power.log"
 	scripts/handoff_views.py power $(HANDOFF_POWER_REPORT) $(HANDOFF_DIR)/vertexer_power_TT.txt
 
-	@$(MAKE) --no-print-directory handoff-check
+	@# Run every check before stopping on any
+	@failed=0; \
+	for check in handoff-readback handoff-agreement handoff-min-period handoff-check; do \
+	  echo "handoff: check $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "handoff: $$failed of 4 checks failed"; \
+	test $$failed -eq 0
 
 handoff-check:
 	scripts/handoff_views.py check $(HANDOFF_DIR)
@@ -135,7 +143,7 @@ handoff-bad-inputs:
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	cp -r $(HANDOFF_DIR)/reports $(HANDOFF_BAD)/
-	for view in vertexer.gds vertexer.v vertexer_SS.lib vertexer_FF.lib vertexer_scan.json vertexer_SS.spef \
+	for view in vertexer.gds vertexer.v vertexer_SS.lib vertexer_FF.lib vertexer_scan.json vertexer_SS.spef vertexer_TT.spef \
 	            vertexer_func.sdc vertexer_shift.sdc vertexer_power_TT.txt; do \
 	  ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/$$view; \
 	done
@@ -150,3 +158,5 @@ handoff-bad-inputs:
 
 clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_BAD)
+
+include scripts/handoff_checks.mk

@@ -15,7 +15,7 @@ if {![info exists corners($corner)]} {
 flow_open_corners [file normalize [file join $::env(FLOW_FINAL) vertexer.odb]] [list $corner]
 handoff_timer_settings
 read_spef [file join $out vertexer_$label.spef]
-puts "handoff: read sign-off's [file join $out vertexer_$label.spef]"
+puts "handoff: read [file join $out vertexer_$label.spef]"
 
 # Read the functional constraints without the clock ports' driving cell
 # The model would otherwise count that buffer into every arc, and the top

@@ -257,6 +257,16 @@ def check_spef(path, faults):
     say(f"{os.path.basename(path)}: {nets} nets")
 
 
+def check_verdict(path, faults):
+    with open(path) as report:
+        lines = [line.strip() for line in report if line.strip()]
+    verdict = lines[-1] if lines else ""
+    if verdict != "PASS":
+        faults.append(f"{path} ends in '{verdict}', not PASS")
+    else:
+        say(f"{os.path.basename(path)}: PASS")
+
+
 def check_sdc(path, shift_value, faults, periods):
     text = open(path).read()
     created = CLOCK.findall(text)
@@ -317,9 +327,12 @@ def check_gds(path, faults):
 
 def check(folder):
     views = ["vertexer.gds", "vertexer.lef", "vertexer_SS.lib", "vertexer_FF.lib", "vertexer.v",
-             "vertexer_scan.json", "vertexer_SS.spef", "vertexer_FF.spef", "vertexer_func.sdc",
-             "vertexer_shift.sdc", "vertexer_power_TT.txt", "reports/arcs_SS.txt", "reports/arcs_FF.txt",
-             "reports/reserved_stripes.txt"]
+             "vertexer_scan.json", "vertexer_SS.spef", "vertexer_TT.spef", "vertexer_FF.spef",
+             "vertexer_func.sdc", "vertexer_shift.sdc", "vertexer_power_TT.txt", "reports/reserved_stripes.txt",
+             "reports/parasitics.txt", "reports/reference_SS.txt", "reports/reference_FF.txt"]
+    verdicts = [f"reports/readback_{mode}_{corner}.txt" for mode in ("func", "shift") for corner in ("SS", "FF")] \
+        + [f"reports/agreement_{corner}.txt" for corner in ("SS", "FF")] + ["reports/min_period.txt"]
+    views += verdicts
     faults = []
     present = set()
     for view in views:
@@ -346,6 +359,7 @@ def check(folder):
         (["vertexer.lef", "vertexer_SS.lib"], lambda: check_liberty(path("vertexer_SS.lib"), read_lef(path("vertexer.lef"))[1], faults)),
         (["vertexer.lef", "vertexer_FF.lib"], lambda: check_liberty(path("vertexer_FF.lib"), read_lef(path("vertexer.lef"))[1], faults)),
         (["vertexer_SS.spef"], lambda: check_spef(path("vertexer_SS.spef"), faults)),
+        (["vertexer_TT.spef"], lambda: check_spef(path("vertexer_TT.spef"), faults)),
         (["vertexer_FF.spef"], lambda: check_spef(path("vertexer_FF.spef"), faults)),
         (["vertexer_func.sdc"], lambda: check_sdc(path("vertexer_func.sdc"), 0, faults, func_periods)),
         (["vertexer_shift.sdc"], lambda: check_sdc(path("vertexer_shift.sdc"), 1, faults, shift_periods)),
@@ -353,6 +367,7 @@ def check(folder):
          lambda: check_power(path("vertexer_power_TT.txt"), func_periods, faults)),
         (["vertexer_scan.json"], lambda: check_scan(path("vertexer_scan.json"), faults)),
     ]
+    checks += [([report], lambda report=report: check_verdict(path(report), faults)) for report in verdicts]
     for needed, run in checks:
         if not set(needed) <= present:
             continue
