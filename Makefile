@@ -169,6 +169,28 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_TT_SPEF := build/signoff/vertexer/parasitics/TT.spef
 OWN_CHECKS := scan-sim reset-sim vt-share gated-share clock-report flow-check-floorplan power
 
+# Compare this build's layouts with an earlier release's build
+COMPARE_REFERENCE ?=
+
+.PHONY: compare-builds compare-builds-bad
+compare-builds:
+	@test -d "$(COMPARE_REFERENCE)" || { echo "compare-builds: set COMPARE_REFERENCE to the earlier build folder"; exit 1; }
+	python3 scripts/compare_builds.py $(COMPARE_REFERENCE) build | tee build/compare_builds.txt
+
+# Run the comparison on a copy whose grade layout is ECO 1's, where it must fail
+compare-builds-bad:
+	@test -d "$(COMPARE_REFERENCE)" || { echo "compare-builds: set COMPARE_REFERENCE to the earlier build folder"; exit 1; }
+	@bad=$$(mktemp -d); trap 'rm -rf $$bad' EXIT; \
+	cp -as $(abspath $(COMPARE_REFERENCE))/. $$bad/; \
+	for view in vertexer.def vertexer.gds; do ln -sf $(abspath $(COMPARE_REFERENCE))/eco1/final/$$view $$bad/grade1125/final/$$view; done; \
+	if python3 scripts/compare_builds.py $(COMPARE_REFERENCE) $$bad > $$bad/compare.log 2>&1; then \
+	  echo "compare-builds: passed a build whose grade layout is ECO 1's"; exit 1; \
+	fi; \
+	grep 'FAIL' $$bad/compare.log; \
+	grep -q 'FAIL grade1125/final/vertexer.def differs' $$bad/compare.log \
+	  || { echo "compare-builds: the changed DEF went unseen"; exit 1; }; \
+	echo "compare-builds: failed on the changed layout, as it must"
+
 .PHONY: signoff signoff-release
 signoff:
 	@failed=0; \
