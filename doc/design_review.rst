@@ -35,6 +35,15 @@ constraints and the kit's Liberty and LEF. R30 showed that the lane ready
 path cannot meet 833 ps on the released RTL, so the grade runs at
 1.125 GHz (888 ps), and R29 and R31 to R33 shaped how it is made.
 
+One further independent review covered the hand-off views of release
+1.3.1. It read the requirements, the plan's section on them as first
+written, the released hand-off scripts, constraints, integration notes and
+run records, the sign-off command's constraint helper and the installed
+timers' help, and the open timer's model writer as published. It ran no
+flow, so R35 and part of R36 rest on that reading. It found R34 to R38. The
+models of release 1.3.1 are written by the router, not by that writer, and
+the checks of the run "Release 1.3.1" cover each finding on the machine.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 30 20
@@ -224,3 +233,28 @@ path cannot meet 833 ps on the released RTL, so the grade runs at
      - medium
      - The grade has a design description and a settings file of its own with its constraints, and the project's power script runs at the grade's period.
      - The grade's design, bench, power and IR checks in its sign-off, and its own power report
+   * - R34
+     - A timing model timed alone cannot give sign-off's port slacks, because the port budgets count from a register inside the block (``u_record.record[86]`` in release 1.1, 326.8 ps after the pin at SS), which a model does not have. A correct model then reads inputs about 327 ps better and outputs 327 ps worse, and the reset ports' bound ignores clock latency, which a model cannot.
+     - high
+     - Two checks: the netlist read back flat under the part's own constraints against sign-off's slacks, and the model against that flat read under budgets counted from the clock pin. The integration notes give each part's reference register with its early and late arrival at each corner.
+     - Flat read-back and model agreement reports of both parts in the run "Release 1.3.1"
+   * - R35
+     - The sign-off timer's own model writer sets derates and port delays aside, so a check arc folds late data, early clock and setup into one number that no derate at the top can restore, and a data input's driving cell in the writing session is counted twice.
+     - high
+     - The router writes the models once a setting of its timer brings its reading to sign-off's, with the convention stated: check arcs with the block's derates, delay arcs nominal and derated at the top, no driving cell in the writing session. A model is accepted only where the read-back and model agreement pass.
+     - Model agreement report at SS and FF in the run "Release 1.3.1"
+   * - R36
+     - A minimum period at or below the clock is a weak test, and release 1.3's figures do not tie to sign-off under either convention: ``clk`` 916.7 ps against 885.0 (uncertainty counted) or 857.0, ``axi_clk`` 1,681.5 against 1,633.6 or 1,577.6. The AXI read path reads +95.4 ps in the view and +142.4 ps in sign-off, more than one arc explains.
+     - high
+     - The minimum period is the period less sign-off's worst setup slack inside the clock at SS in the functional mode, uncertainty counted, and must equal the model's within 1 ps. The AXI read path was traced (the router's extraction, 47 ps over 14 stages), and the notes give the ``axi_clk`` to ``clk`` threshold path's slack, which the figure leaves out.
+     - Minimum-period check, seen to fail on release 1.3's grade model, and the run "Hand-off timing and sign-off"
+   * - R37
+     - A timer setting in a shared script rebuilds and changes the layouts: the hand-off's timer came from the back end's script, which the tree, route, repair and final stages, ECO 1 and the grade read, and the tool hooks are stage inputs too. Equal records would not show a changed layout.
+     - medium
+     - The setting stands in a hook that only the hand-off sessions read. Every layout stage's input stamp must equal release 1.3's, and each part's final DEF, GDS and netlist must have the checksums of a release 1.3 build on the same machine.
+     - Stamps and checksums in the run "Release 1.3.1"
+   * - R38
+     - Nothing reads the hand-off SPEF in a top. Instance names mix dots, brackets and ``$``, a known cause of annotation misses, and a net missed is timed with no wire, which is optimistic.
+     - medium
+     - A wrapper holds the delivered netlist as one instance and reads each corner's SPEF with ``read_spef -path``, and the read-back fails on any unannotated net.
+     - Flat read-back report of both parts in the run "Release 1.3.1"

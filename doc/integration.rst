@@ -230,39 +230,225 @@ Hand-off views
 ``make eco1-handoff`` builds the views below from the final layout of
 release 1.2, which is release 1.1 with ECO 1, into ``build/eco1/handoff/``.
 ``make handoff`` builds the same views of release 1.1 into
-``build/handoff/``.
+``build/handoff/``. Each target then runs the checks below on the views,
+and fails if one of them fails. The reports are in ``reports/`` beside the
+views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 24 52 24
 
    * - View
      - Contents
+     - Made by
    * - GDS
      - Final layout. The memories are empty cells, because the kit's memories have no layout.
+     - the layout flow, merged in KLayout
    * - LEF
      - Outline, pins, supply pins and obstructions
+     - the router
    * - Liberty, SS and FF
-     - Port timing at the slow and fast corners
+     - Port timing at the slow and fast corners, and the minimum period of each clock
+     - the router's timer, from sign-off's SPEF
    * - Scan netlist and scan description
      - Final netlist with the chains, and each chain's order, length and inversion
+     - the layout flow
    * - SPEF
      - Extracted parasitics at SS, TT and FF
+     - sign-off's own extraction of the final DEF
    * - SDC, functional and shift
-     - The block's constraints of each mode
+     - The block's constraints of each mode, with the reference registers of SS
+     - OpenROAD, the timer that sign-off runs, from the final DEF and sign-off's SS SPEF
    * - Power report
      - Standard-cell power at TT from the idle, 30% occupancy and full-load runs, with the memories shown apart as estimates
+     - the project's power script, with sign-off's TT SPEF
 
 The views are named ``vertexer.gds``, ``vertexer.lef``,
 ``vertexer_SS.lib``, ``vertexer_FF.lib``, ``vertexer.v``,
 ``vertexer_scan.json``, ``vertexer_{SS,TT,FF}.spef``,
 ``vertexer_func.sdc``, ``vertexer_shift.sdc`` and ``vertexer_power_TT.txt``.
-Each timing model is written in a session of its own corner, from the
-constraints without a driving cell on the clock pins. Time the block with
-propagated clocks, because the models' arcs include the block's clock tree,
-and give it the same 5% cell and net derates as your other cells, because
-its clock-to-output arcs are written without them. So read, the models
-agree with the block's own timing within 0.7 ps (run "Release 1.2").
+
+Sign-off reads the kit's flip-flop Liberty with the ``when`` condition
+(``(ENA) + (!ENA * SE)``) taken out of the clock gates' clock arcs, and the
+read-back below does the same. Read those libraries the same way when you
+time the block flat, so that the clock passes every gate as in sign-off.
+
+The SPEF files are the parasitics that sign-off's slack check reads. The kit
+has one set of extraction rules, so the three files hold the same wires and
+the same values, and the corner comes from the Liberty that you read with
+them. The instance names hold dots, brackets and ``$``. Read a file into
+your top with ``read_spef -path`` and the block's instance name, and check
+that no net is left unannotated, as the read-back below does.
+
+Note that OpenSTA puts the ``*P`` node of a port net read with ``-path``
+on the block's hierarchical pin, so the 458 nets on the block's ports come
+out partially unannotated (``report_parasitic_annotation``). The read-back
+therefore reads those nets a second time, named from the top: each port
+net takes its port's name, and its other nodes take the instance prefix.
+Do the same, or join the block's port nets to your own top nets, before you
+trust the port timing.
+
+Each timing model is written in a session of its own corner, with that
+corner's SPEF and the functional constraints without a driving cell on the
+clock pins, and with the router's timer set to time each input of a gate
+alone, as sign-off does. The models carry this convention:
+
+- Setup and hold arcs carry the block's 5% derates (late data, early
+  clock) and its 10% on the memories. Do not derate them again.
+- Clock-to-output and the ``lane*_last`` to ``lane*_ready`` arcs are
+  nominal. Give the model the same 5% cell derates as your other cells,
+  0.95 early and 1.05 late.
+- Both clock-to-output arcs are given, the early one from the early clock
+  and data, the late one from the late.
+- No input driver is in the model. Your own drivers and loads set the
+  slews at the pins.
+- Time the block with propagated clocks, because the arcs include the
+  block's clock tree.
+- The reset ports' bound of 470 ps (``set_max_delay -ignore_clock_latency``
+  from ``rst_n`` and ``axi_rst_n``) counts no clock latency, while the
+  model's check arc on those pins holds the block's latency. The model
+  therefore cannot give that bound's slack. Take it from the flat netlist
+  and SPEF, or from the table below.
+
+Port budgets count from a reference register inside the block, the register
+nearest the mean clock arrival at that corner, which sign-off picks in each
+session. To turn a budget into a figure at the pin, add the register's
+arrival to the budget: its late arrival for the launch of an input and the
+capture of an output at setup, its early arrival at hold. The pin figure so
+made is within 5 ps of the flat timing, the credit for the clock path that
+the reference register shares with the port's own register. The
+functional SDC names the registers of SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Clock
+     - Corner
+     - Reference register
+     - Early
+     - Late
+   * - Release 1.1
+     - ``clk``
+     - SS
+     - ``u_record.record[86]$_DFF_P_``
+     - 272.0 ps
+     - 326.8 ps
+   * - Release 1.1
+     - ``axi_clk``
+     - SS
+     - ``u_axi_regs.g_eta_edge[10].entry_low[0]$_SDFF_PP1_``
+     - 267.8 ps
+     - 321.3 ps
+   * - Release 1.1
+     - ``clk``
+     - FF
+     - ``u_jet_fill_l1.old_data[58]$_DFF_P_``
+     - 163.0 ps
+     - 190.9 ps
+   * - Release 1.1
+     - ``axi_clk``
+     - FF
+     - ``u_axi_regs.g_cos[57].entry_high[3]$_SDFF_PP0_``
+     - 154.3 ps
+     - 180.5 ps
+   * - Release 1.2 and the grade
+     - ``clk``
+     - SS
+     - ``u_jet_search.g_window[2].word_value[3][9]$_DFF_P_``
+     - 275.9 ps
+     - 327.9 ps
+   * - Release 1.2 and the grade
+     - ``axi_clk``
+     - SS
+     - ``u_axi_regs.g_eta_edge[14].entry_high[7]$_SDFF_PP0_``
+     - 268.0 ps
+     - 321.8 ps
+   * - Release 1.2 and the grade
+     - ``clk``
+     - FF
+     - ``u_track_store.g_count[1].count_pairs[3]$_DFF_P_``
+     - 164.6 ps
+     - 192.2 ps
+   * - Release 1.2 and the grade
+     - ``axi_clk``
+     - FF
+     - ``u_axi_regs.g_eta_edge[2].entry_low[1]$_SDFF_PP1_``
+     - 153.6 ps
+     - 181.5 ps
+
+Each model gives the minimum period of each clock as the period less
+sign-off's worst setup slack between registers and memories of that clock
+at SS in the functional mode, with the setup uncertainty counted. Paths
+from or to ports and paths between the clocks are left out, because the
+port budgets and the clock relation fix them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``clk`` period
+     - ``clk`` minimum
+     - ``axi_clk`` period
+     - ``axi_clk`` minimum
+     - ``axi_clk`` to ``clk`` slack
+   * - Release 1.1
+     - 941 ps
+     - 904.2 ps (model 904.3)
+     - 1,882 ps
+     - 1,247.1 ps (model 1,247.1)
+     - no such path
+   * - Release 1.2
+     - 941 ps
+     - 905.8 ps (model 905.9)
+     - 1,882 ps
+     - 1,633.6 ps (model 1,633.5)
+     - +21.2 ps
+   * - 1.125 GHz grade
+     - 888 ps
+     - 885.0 ps (model 885.0)
+     - 1,776 ps
+     - 1,633.6 ps (model 1,633.5)
+     - +6.5 ps
+
+The last column is the threshold path of ECO 1, from the
+``JET_SEED_MIN`` register (``axi_clk``) to the record's seed slots
+(``clk``), one ``clk`` period, which the minimum periods leave out.
+
+The reset ports' 470 ps bound has this slack on the flat netlist, with the
+reset at the pin at the clock's edge there. A reset that reaches the pin
+later than that edge takes the difference off the slack. The models read
+161 to 275 ps more, because their check arcs hold the clock latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``rst_n`` at SS
+     - ``axi_rst_n`` at SS
+     - ``rst_n`` at FF
+     - ``axi_rst_n`` at FF
+   * - Release 1.1
+     - 397.8 ps
+     - 418.8 ps
+     - 429.6 ps
+     - 442.8 ps
+   * - Release 1.2 and the grade
+     - 396.6 ps
+     - 418.7 ps
+     - 429.0 ps
+     - 442.7 ps
+
+The views were checked against sign-off in the run "Release 1.3.1". The
+delivered netlist, held as one instance in a wrapper and read with each
+corner's SPEF, gives every port and the worst register path of each clock
+the slack that sign-off gives, within 1 ps, setup and hold, SS and FF, in
+both modes. The models, timed in a wrapper under budgets counted from the
+clock pin, give every port but the two resets the same setup and hold
+slack as that flat netlist within 1 ps. Each model's minimum periods equal
+the table above within 1 ps. Each of these checks was seen to fail on views
+written as release 1.3 wrote them (``make handoff-checks-bad`` and its
+counterparts for ECO 1 and the grade).
 
 The lane inputs need hold after the clock reaches the block's pin: about
 173 ps at SS and 125 ps at FF for ``lane0_data`` and ``lane1_valid``, and
@@ -293,35 +479,19 @@ two rows changed: ``lane*_last`` to ``lane*_ready`` leaves the block 108 ps
 390 ps to the output stage's load enable.
 
 ``make grade1125-handoff`` builds the grade's views into
-``build/grade1125/handoff/`` with the same names as those of release 1.2,
-and compares the grade's LEF and GDS with release 1.2's
-(``reports/release_1_2.txt`` there). Its Liberty models and SDC are at the
-grade's clocks, and its power report at 888 ps. Every port arc of the
-grade's models equals release 1.2's within 0.1 ps at SS and FF, since no
-swapped cell lies on a port path, so the hold that the lane and AXI inputs
-need is as given above.
+``build/grade1125/handoff/`` with the same names and by the same tools as
+those of release 1.2, and compares the grade's LEF and GDS with release
+1.2's (``reports/release_1_2.txt`` there). Its Liberty models and SDC are
+at the grade's clocks, and its power report at 888 ps. No swapped cell lies
+on a port path, so the hold that the lane and AXI inputs need is as given
+above.
 
-The models give ``clk`` a minimum period of 916.7 ps at SS, above the
-grade's 888 ps. That figure comes from the router's own timer, which the
-models are written with and which reads some slow-corner arcs of the
-grade's internal paths up to 20 ps slower than the sign-off timer (one
-jet-search path of release 1.2 read -18.7 ps there and +4.5 ps in sign-off
-at 888 ps).
-Sign-off times every ``clk`` register path of the grade with at least
-3.0 ps of slack at SS. If your top-level flow checks the block's minimum
-period against its clock, waive that check for the grade with this
-reason, or take the grade's timing from its SPEF and netlist.
-
-Both parts' models give ``axi_clk`` a minimum period of 1,681.5 ps at SS.
-It is set by the AXI read path inside the register file, from
-``u_axi_regs.read_word[0]`` to ``u_axi_regs.s_axi_rdata[1]``, one full
-``axi_clk`` cycle. It was 1,276 ps in release 1.1: ECO 1's area recovery
-downsized four drivers of the read-address decode on that path (about
-290 ps), and the patched read multiplexer of the threshold register spans
-the register file (about 270 ps). The figure counts only paths from
-``axi_clk`` to ``axi_clk``. The threshold path from ``axi_clk`` to ``clk``
-and the port paths are left out of it, and the models hold them in their
-port arcs and sign-off in its own timing.
+The ``axi_clk`` minimum period of both parts is set by the AXI read path
+inside the register file, from ``u_axi_regs.read_word[0]`` to
+``u_axi_regs.s_axi_rdata[1]``, one full ``axi_clk`` cycle. It was 1,247.1 ps
+in release 1.1 (table above): ECO 1's area recovery downsized four drivers
+of the read-address decode on that path, and the patched read multiplexer
+of the threshold register spans the register file.
 
 What was checked
 ----------------
@@ -348,6 +518,8 @@ What was checked
      - A four-state simulation of the final netlist in which no control output is unknown after reset
    * - Power
      - Standard-cell power at TT from the testbench's activity
+   * - Hand-off views
+     - The netlist with each SPEF read back flat against sign-off's slacks, the models against that flat read, the minimum periods against sign-off, and the reference registers against sign-off's picks
 
 Several things were not checked. The memories have only typical Liberty
 views, so their timing at SS and FF rests on a 10% derate, and every figure
@@ -355,6 +527,7 @@ that depends on it (memory paths, hold at the memory inputs, the memories'
 power and their share of the IR drop) is an estimate. DRC and LVS do not see
 inside the memories. No scan patterns were generated, so capture coverage is
 unknown. Dynamic IR drop, electromigration and crosstalk were not analysed.
-The Liberty views were not compared with flat timing of the block inside a
-top. The block is not yet signed off, and its open misses stand, each with
+The Liberty views were compared with the flat netlist in a wrapper, not
+with a real top, and the pin skew between the clocks above 15 ps is covered
+by no view. The block is not yet signed off, and its open misses stand, each with
 its figure, among the pending items of its sign-off configuration.

@@ -235,6 +235,24 @@ a record in this folder.
      - 0
      - 0
      - 5,722 um2 with taps
+   * - Hand-off timing and sign-off
+     - d3aa768 layouts
+     - timing sessions of both timers on the grade's and release 1.1's final layouts
+     - +3.2 ps sign-off, -20.2 ps router on the jet path at 888 ps
+     -
+     -
+     -
+     -
+     - 5,722 um2 with taps
+   * - Release 1.3.1
+     - 6decf5e
+     - one make signoff from a clean checkout (release 1.1, release 1.2 and the grade, each signed off with own checks), hand-off views of all three builds with their checks, layouts compared with release 1.3 built again
+     - +21.2 ps at 941 ps, +2.9 ps at 888 ps (sign-off)
+     - 0
+     - +4.4 ps sign-off
+     - 0
+     - 0
+     - 5,722 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
