@@ -86,6 +86,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 include eco/cases.mk
 include grade1125/grade.mk
+include d1200/d1200.mk
 
 # Bring the placement up to date before checking its netlist or DEF
 ifneq ($(wildcard flow/flow.mk),)
