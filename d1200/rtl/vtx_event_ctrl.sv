@@ -1,5 +1,7 @@
 // Event controller
-module vtx_event_ctrl (
+module vtx_event_ctrl #(
+  parameter int EVENT_SPACING = 136
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -90,6 +92,8 @@ module vtx_event_ctrl (
   );
 
   // Memory clear after reset
+  localparam int CLEAR_WORDS = 128;
+
   logic       clearing;
   logic [6:0] clear_count;
   logic       clear_clock;
@@ -103,21 +107,27 @@ module vtx_event_ctrl (
   );
 
   // write every address of the two-port memories once
+  // Each fill has a copy of the flag of its own, which drives only its
+  // memories' write enables and clock gates.
   always_ff @(posedge clear_clock) begin
     if (rst) begin
       clearing <= 1'b1;
+      hist_clear_l0 <= 1'b1;
+      hist_clear_l1 <= 1'b1;
+      jet_clear_l0 <= 1'b1;
+      jet_clear_l1 <= 1'b1;
       clear_count <= '0;
     end
     else begin
-      clearing <= clear_count != 7'd127;
+      clearing <= clear_count != 7'(CLEAR_WORDS - 1);
+      hist_clear_l0 <= clear_count != 7'(CLEAR_WORDS - 1);
+      hist_clear_l1 <= clear_count != 7'(CLEAR_WORDS - 1);
+      jet_clear_l0 <= clear_count != 7'(CLEAR_WORDS - 1);
+      jet_clear_l1 <= clear_count != 7'(CLEAR_WORDS - 1);
       clear_count <= clear_count + 7'd1;
     end
   end
 
-  assign hist_clear_l0 = clearing;
-  assign hist_clear_l1 = clearing;
-  assign jet_clear_l0 = clearing;
-  assign jet_clear_l1 = clearing;
   assign clear_addr = clear_count;
 
   // free the lanes once the clear is over
@@ -165,10 +175,16 @@ module vtx_event_ctrl (
   logic       form_go;
 
   // Admission of last beats
+  // A permission given now is used on the edge after next, so the gap
+  // counts to EVENT_SPACING - 2 after the edge that ended an event.
+  localparam int GAP_LIMIT = EVENT_SPACING - 2;
+  localparam int GAP_WIDTH = $clog2(GAP_LIMIT + 1);
+
   logic [1:0] pending;
   logic [1:0] pending_next;
   logic       event_end;
-  logic [7:0] gap;
+  logic [GAP_WIDTH-1:0] gap;
+  logic       gap_full;
   logic       phase;
   logic       admit;
   logic [2:0] port_lead;
@@ -178,12 +194,12 @@ module vtx_event_ctrl (
   assign pending_next[0] = (pending[0] | last_taken_l0) & ~event_end;
   assign pending_next[1] = (pending[1] | last_taken_l1) & ~event_end;
 
-  // A permission given now is used on the edge after next, so a gap of
-  // 134 here is 136 cycles at that edge. The jet map copy of the event is
-  // free once every jet search but the previous event's has finished, and
-  // the earlier copies are free by then too.
+  // The jet map copy of the event is free once every jet search but the
+  // previous event's has finished, and the earlier copies are free by then
+  // too.
+  assign gap_full = gap == GAP_WIDTH'(GAP_LIMIT);
   assign port_lead = port_count - search_done_count;
-  assign admit = core_ready & (gap == 8'd134) & (port_lead <= 3'd1) & ~event_end;
+  assign admit = core_ready & gap_full & (port_lead <= 3'd1) & ~event_end;
 
   // Permission alternates with the phase, because a last beat taken on an
   // edge is only seen one cycle later in the boundary register.
@@ -225,48 +241,49 @@ module vtx_event_ctrl (
     end
   end
 
-  // The gap counts on every edge for 134 cycles after each event, so its
+  // The gap counts on every edge up to its limit after each event, so its
   // gate sits on clk to keep the unit clock still meanwhile. Its upper
-  // bits take a clock only as the lower two wrap.
-  logic [1:0] gap_low;
-  logic [5:0] gap_high;
-  logic       gap_high_clock;
+  // bits take a clock only as the lower two wrap. Reset leaves it at the
+  // limit, so the first event is admitted at once.
+  logic [1:0]           gap_low;
+  logic [GAP_WIDTH-3:0] gap_high;
+  logic                 gap_high_clock;
 
   vtx_clock_gate u_gate_gap (
     .clk         (clk),
-    .enable      (rst | last_taken_l0 | last_taken_l1 | (gap != 8'd134)),
+    .enable      (rst | last_taken_l0 | last_taken_l1 | ~gap_full),
     .test_enable (scan_en),
     .gated_clk   (gap_clock)
   );
 
   always_ff @(posedge gap_clock) begin
     if (rst) begin
-      gap_low <= 2'd2;
+      gap_low <= 2'(GAP_LIMIT % 4);
     end
     else if (event_end) begin
       gap_low <= 2'd1;
     end
-    else if (gap != 8'd134) begin
+    else if (!gap_full) begin
       gap_low <= gap_low + 2'd1;
     end
   end
 
   vtx_clock_gate u_gate_gap_high (
     .clk         (gap_clock),
-    .enable      (rst | event_end | (gap_low == 2'd3)),
+    .enable      (rst | event_end | ((gap_low == 2'd3) & ~gap_full)),
     .test_enable (scan_en),
     .gated_clk   (gap_high_clock)
   );
 
   always_ff @(posedge gap_high_clock) begin
     if (rst) begin
-      gap_high <= 6'd33;
+      gap_high <= (GAP_WIDTH-2)'(GAP_LIMIT / 4);
     end
     else if (event_end) begin
       gap_high <= '0;
     end
     else begin
-      gap_high <= gap_high + 6'd1;
+      gap_high <= gap_high + 1'b1;
     end
   end
 
@@ -274,11 +291,16 @@ module vtx_event_ctrl (
 
   // Lead of one lane over the other at the port
   logic signed [5:0] lead;
-  logic signed [5:0] lead_step;
+  logic signed [5:0] lead_more;
+  logic signed [5:0] lead_less;
+  logic signed [5:0] lead_hold;
   logic signed [5:0] lead_next;
+  logic signed [5:0] beats_lead;
+  logic signed [5:0] beats_lead_more;
+  logic signed [5:0] beats_lead_less;
   logic [3:0]        next_beats [2];
+  logic [3:0]        beats_more [2];
   logic [3:0]        next_beats_next [2];
-  logic [4:0]        ahead [2];
   logic [1:0]        taken_now;
   logic [1:0]        taken_next;
   logic              active;
@@ -288,48 +310,140 @@ module vtx_event_ctrl (
   // count only as far as they exceed the other lane's.
   assign taken_now = {beat_taken_l1 & ~pending[1], beat_taken_l0 & ~pending[0]};
   assign taken_next = {beat_taken_l1 & pending[1], beat_taken_l0 & pending[0]};
-  assign lead_step = lead + 6'(taken_now[0]) - 6'(taken_now[1]);
+
+  // The taken beats only pick the next lead and beat counts from values of
+  // the registers, which keeps the adds off the path from the lanes.
+  always_comb begin
+    lead_more = (lead >= 6'sd15) ? 6'sd15 : lead + 6'sd1;
+    lead_less = (lead <= -6'sd15) ? -6'sd15 : lead - 6'sd1;
+    lead_hold = lead;
+    if (lead > 6'sd15) begin
+      lead_hold = 6'sd15;
+    end
+    if (lead < -6'sd15) begin
+      lead_hold = -6'sd15;
+    end
+    beats_lead = 6'(next_beats[0]) - 6'(next_beats[1]);
+    beats_lead_more = beats_lead + 6'sd1;
+    beats_lead_less = beats_lead - 6'sd1;
+    beats_more[0] = next_beats[0] + 4'd1;
+    beats_more[1] = next_beats[1] + 4'd1;
+  end
 
   always_comb begin
     if (event_end) begin
-      lead_next = 6'(next_beats[0]) + 6'(taken_next[0]) - 6'(next_beats[1]) - 6'(taken_next[1]);
+      lead_next = beats_lead;
+      if (taken_next[0] && !taken_next[1]) begin
+        lead_next = beats_lead_more;
+      end
+      if (taken_next[1] && !taken_next[0]) begin
+        lead_next = beats_lead_less;
+      end
       next_beats_next[0] = '0;
       next_beats_next[1] = '0;
     end
     else begin
-      lead_next = lead_step;
-      if (lead_step > 6'sd15) begin
-        lead_next = 6'sd15;
+      lead_next = lead_hold;
+      if (taken_now[0] && !taken_now[1]) begin
+        lead_next = lead_more;
       end
-      if (lead_step < -6'sd15) begin
-        lead_next = -6'sd15;
+      if (taken_now[1] && !taken_now[0]) begin
+        lead_next = lead_less;
       end
-      next_beats_next[0] = next_beats[0] + 4'(taken_next[0]);
-      next_beats_next[1] = next_beats[1] + 4'(taken_next[1]);
+      next_beats_next[0] = taken_next[0] ? beats_more[0] : next_beats[0];
+      next_beats_next[1] = taken_next[1] ? beats_more[1] : next_beats[1];
     end
   end
 
-  // A lane that has not ended is never ahead once the other lane has.
-  always_comb begin
-    ahead[0] = '0;
-    ahead[1] = '0;
-    if (!pending_next[1] && lead_next > 6'sd0) begin
-      ahead[0] = 5'(lead_next);
+  // Lane ahead of the other
+  // A lane is ahead by the lead while both lanes are in one event, and by
+  // the lead plus its beats of the next event once it has ended. A lane
+  // that has not ended is never ahead once the other lane has. ahead_held
+  // keeps each lane's figure for the current state, and the taken beats of
+  // this cycle move it by one, in place of sums of the next state:
+  // - an event that ends leaves a lane that had ended ahead by its beats of the next event
+  // - after its own end a lane gains its beats and loses the other lane's while the lead is on its side
+  // - before it, a lane follows the lead while the lead is on its side or zero, within 0 to 15
+  // These steps equal the released sums in every state that the lanes can
+  // reach, where next_beats stays below 15.
+  logic [4:0] ahead_held [2];
+  logic [4:0] ahead_next [2];
+  logic       ahead_clock;
+  logic       lead_positive;
+  logic       lead_negative;
+  logic       lead_zero;
+  logic [1:0] lane_ended;
+  logic [1:0] ahead_up;
+  logic [1:0] ahead_down;
+
+  assign lead_positive = ~lead[5] & (|lead[4:0]);
+  assign lead_negative = lead[5];
+  assign lead_zero = lead == 6'sd0;
+  assign lane_ended = pending | {last_taken_l1, last_taken_l0};
+  assign ahead_up[0] = beat_taken_l0 & (pending[0] | (lead_positive & ~((lead == 6'sd15) & ~beat_taken_l1))
+                                                   | (lead_zero & ~beat_taken_l1));
+  assign ahead_up[1] = beat_taken_l1 & (pending[1] | (lead_negative & ~((lead == -6'sd15) & ~beat_taken_l0))
+                                                   | (lead_zero & ~beat_taken_l0));
+  assign ahead_down[0] = beat_taken_l1 & lead_positive;
+  assign ahead_down[1] = beat_taken_l0 & lead_negative;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_ahead
+    logic       beat_taken;
+    logic       port_ready;
+    logic [4:0] ahead_more;
+    logic [4:0] ahead_less;
+    logic [1:0] step;
+    logic [2:0] beats_fits;
+    logic [3:0] ahead_fits;
+    logic       permit;
+
+    assign beat_taken = (lane == 0) ? beat_taken_l0 : beat_taken_l1;
+    assign port_ready = (lane == 0) ? port_ready_l0 : port_ready_l1;
+    assign ahead_more = ahead_held[lane] + 5'd1;
+    assign ahead_less = ahead_held[lane] - 5'd1;
+
+    always_comb begin
+      if (event_end) begin
+        ahead_next[lane] = pending[lane] ? {1'b0, next_beats[lane]} + {4'd0, beat_taken} : 5'd0;
+      end
+      else if (lane_ended[1-lane]) begin
+        ahead_next[lane] = 5'd0;
+      end
+      else if (ahead_up[lane] && !ahead_down[lane]) begin
+        ahead_next[lane] = ahead_more;
+      end
+      else if (ahead_down[lane] && !ahead_up[lane]) begin
+        ahead_next[lane] = ahead_less;
+      end
+      else begin
+        ahead_next[lane] = ahead_held[lane];
+      end
     end
-    if (!pending_next[0] && lead_next < 6'sd0) begin
-      ahead[1] = 5'(-lead_next);
-    end
-    if (pending_next[0]) begin
-      ahead[0] = ahead[0] + {1'b0, next_beats_next[0]};
-    end
-    if (pending_next[1]) begin
-      ahead[1] = ahead[1] + {1'b0, next_beats_next[1]};
+
+    // Lead permission
+    // The lane's ready assumes the beat now offered is taken as well, so the
+    // permission is ahead_next + port_ready <= 7. That sum would stand in
+    // front of the lane's ready, so each case compares registers with 7 less
+    // the steps of this cycle, which pick the compare.
+    assign step = {1'b0, beat_taken} + {1'b0, port_ready};
+    assign beats_fits = {next_beats[lane] <= 4'd5, next_beats[lane] <= 4'd6, next_beats[lane] <= 4'd7};
+    assign ahead_fits = {ahead_held[lane] <= 5'd5, ahead_held[lane] <= 5'd6, ahead_held[lane] <= 5'd7, ahead_held[lane] <= 5'd8};
+
+    always_comb begin
+      if (event_end) begin
+        permit = ~pending[lane] | beats_fits[step];
+      end
+      else if (lane_ended[1-lane]) begin
+        permit = 1'b1;
+      end
+      else begin
+        permit = ahead_fits[{1'b0, ahead_up[lane]} + {1'b0, port_ready} + {1'b0, ~ahead_down[lane]}];
+      end
     end
   end
 
-  // The lane's ready assumes the beat now offered is taken as well.
-  assign lead_permit_l0 = (ahead[0] + 5'(port_ready_l0)) <= 5'd7;
-  assign lead_permit_l1 = (ahead[1] + 5'(port_ready_l1)) <= 5'd7;
+  assign lead_permit_l0 = g_ahead[0].permit;
+  assign lead_permit_l1 = g_ahead[1].permit;
 
   // The lead changes only while the lanes take beats out of step and it
   // is off its limit, at an event's end, or with a beat of the next event.
@@ -359,6 +473,25 @@ module vtx_event_ctrl (
       lead <= lead_next;
       next_beats[0] <= next_beats_next[0];
       next_beats[1] <= next_beats_next[1];
+    end
+  end
+
+  // ahead changes only with the lead, the next event's beats or a lane's end
+  vtx_clock_gate u_gate_ahead (
+    .clk         (unit_clock),
+    .enable      (lead_enable | admission_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock) begin
+    if (rst) begin
+      ahead_held[0] <= '0;
+      ahead_held[1] <= '0;
+    end
+    else begin
+      ahead_held[0] <= ahead_next[0];
+      ahead_held[1] <= ahead_next[1];
     end
   end
 
@@ -639,6 +772,8 @@ module vtx_event_ctrl (
   // Status
   logic        next_active;
   logic [15:0] sent_count;
+  logic [7:0]  sent_low;
+  logic [7:0]  sent_high;
   logic        sent_clock;
   logic        sent_enable;
   logic        busy_next;
@@ -672,12 +807,34 @@ module vtx_event_ctrl (
 
   always_ff @(posedge sent_clock) begin
     if (rst) begin
-      sent_count <= '0;
+      sent_low <= '0;
     end
     else begin
-      sent_count <= sent_count + 16'd1;
+      sent_low <= sent_low + 8'd1;
     end
   end
+
+  // The upper byte counts on a gate of its own as the lower byte wraps,
+  // which keeps the carry chain to eight bits.
+  logic sent_high_clock;
+
+  vtx_clock_gate u_gate_sent_high (
+    .clk         (sent_clock),
+    .enable      (rst | (&sent_low)),
+    .test_enable (scan_en),
+    .gated_clk   (sent_high_clock)
+  );
+
+  always_ff @(posedge sent_high_clock) begin
+    if (rst) begin
+      sent_high <= '0;
+    end
+    else begin
+      sent_high <= sent_high + 8'd1;
+    end
+  end
+
+  assign sent_count = {sent_high, sent_low};
 
   assign busy_next = active | next_active | (port_count != sent_count[2:0]);
   assign status_record_count = sent_count;
