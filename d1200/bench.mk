@@ -1,0 +1,194 @@
+# Testbenches of the 1.2 GHz derivative
+# The released testbenches run on the derivative through the handshake
+# patch, which make applies to copies in $(D1200_TB). The lane testbench and
+# the gating checks are the derivative's own.
+
+D1200_TB := $(D1200_BUILD)/tb
+D1200_TB_PATCHES := $(sort $(wildcard d1200/tb/*.patch))
+D1200_TB_RELEASED := tb/vertexer_tb.sv tb/vertexer_case_tb.sv tb/vertexer_seed_tb.sv tb/reset_tb.sv tb/scan_shift_tb.sv
+D1200_TB_COPIES := $(addprefix $(D1200_TB)/,$(notdir $(D1200_TB_RELEASED)))
+D1200_LANE_TB := d1200/tb/vertexer_lane_tb.sv
+D1200_GATING := d1200/tb/vertexer_gating.sv
+D1200_MODELS = sim/macros/*.v sim/cells/*.v
+D1200_PERIOD_NS := 0.833
+
+.PHONY: d1200-tb d1200-bench d1200-sim d1200-gating-bad d1200-reset-sim d1200-scan-sim d1200-cases
+
+# Patched copies of the released testbenches
+# They are made again whenever a patch or a released testbench changes.
+d1200-tb: $(D1200_TB)/source.sha256
+
+$(D1200_BUILD)/stamps/testbench.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(D1200_TB_PATCHES) $(D1200_TB_RELEASED) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "d1200-tb: a patch or a released testbench changed"; fi
+
+$(D1200_TB)/source.sha256: $(D1200_BUILD)/stamps/testbench.sha
+	@echo "d1200-tb: patching copies of the released testbenches in $(D1200_TB)"
+	@test -n "$(D1200_TB_PATCHES)" || { echo "d1200-tb: no patch in d1200/tb"; exit 1; }
+	rm -rf $(D1200_TB)
+	mkdir -p $(D1200_TB)
+	cp $(D1200_TB_RELEASED) $(D1200_TB)/
+	for patch in $(D1200_TB_PATCHES); do patch -d $(D1200_BUILD) -p1 -F 0 --no-backup-if-mismatch -s < $$patch; done
+	cd $(D1200_TB) && sha256sum *.sv > source.sha256.new
+	mv $(D1200_TB)/source.sha256.new $@
+
+$(D1200_TB_COPIES): $(D1200_TB)/source.sha256 ;
+
+# Runs: every released run of the main, case and seed testbenches, as
+# design.json and the grade's sign-off configuration list them, then the
+# lane testbench's own
+define D1200_RELEASED_RUNS
+import json, tomllib
+bench = json.load(open("design.json"))["bench"]
+runs = [(bench["top"], plusargs) for plusargs in bench["plusargs"]]
+for extra in tomllib.load(open("signoff/vertexer_1125.toml", "rb"))["extra_bench"]:
+    runs += [(extra["top"], plusargs) for plusargs in extra["plusargs"]]
+for top, plusargs in runs:
+    print(top, plusargs)
+endef
+export D1200_RELEASED_RUNS
+
+D1200_LANE_RUNS := reset_hold admission beat_256 short_after_full last_held reset_core reset_axi seed_min
+
+d1200_run_list = { python3 -c "$$D1200_RELEASED_RUNS"; for test in $(D1200_LANE_RUNS); do \
+  echo "vertexer_lane_tb +test=$$test"; done; } > $(1)
+
+d1200_source = $(if $(filter vertexer_lane_tb,$(1)),$(D1200_LANE_TB),$(D1200_TB)/$(1).sv)
+
+# Pass a run on its verdict line and no error line
+d1200_passed = grep -qx "BENCH PASS" $(1) && ! grep -q "^BENCH FAIL\|^ERROR\|^%Error" $(1)
+
+# Run every line of a run list, printing each verdict and the figures
+# $(1) is the folder of the logs, $(2) the command before the plusargs, in
+# which $$top names the testbench, and $(3) the word for the verdicts.
+define d1200_run_all
+mkdir -p $(1); \
+passed=0; failed=0; \
+while read -r top plusargs; do \
+  name=$$(echo "$$top $$plusargs" | sed -e 's/[^A-Za-z0-9_]\+/_/g'); log=$(1)/$$name.log; \
+  if $(2) $$plusargs +period_ns=$(D1200_PERIOD_NS) < /dev/null > $$log 2>&1 && $(call d1200_passed,$$log); then \
+    passed=$$((passed + 1)); \
+    echo "$(3): $$top $$plusargs passed $$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | paste -sd, -)"; \
+  else \
+    failed=$$((failed + 1)); \
+    echo "$(3): $$top $$plusargs FAILED, log in $$log"; grep -m3 '^ERROR\|^%Error' $$log | sed 's/^/  /' || true; \
+  fi; \
+done < $(1)/runs.txt; \
+echo "$(3): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# Verilator builds, one for each testbench, on the derivative's RTL
+D1200_BENCH := $(D1200_BUILD)/bench
+D1200_TOPS := vertexer_tb vertexer_case_tb vertexer_seed_tb vertexer_lane_tb
+D1200_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
+
+define d1200_bench_rule
+$(D1200_BENCH)/$(1)/bench: $(call d1200_source,$(1)) $(D1200_RTL_LIST) $$(D1200_RTL_FILES)
+	@mkdir -p $(D1200_BENCH)
+	@echo "d1200-bench: building $(1)"
+	$(D1200_VERILATOR) --top-module $(1) -Mdir $(D1200_BENCH)/$(1) -o bench \
+	  $(D1200_MODELS) $$(D1200_RTL_FILES) $(call d1200_source,$(1)) > $(D1200_BENCH)/$(1).log 2>&1 \
+	  || { tail -20 $(D1200_BENCH)/$(1).log; exit 1; }
+endef
+$(foreach top,$(D1200_TOPS),$(eval $(call d1200_bench_rule,$(top))))
+
+d1200-bench: $(foreach top,$(D1200_TOPS),$(D1200_BENCH)/$(top)/bench)
+	@mkdir -p $(D1200_BENCH)/logs
+	@$(call d1200_run_list,$(D1200_BENCH)/logs/runs.txt)
+	@$(call d1200_run_all,$(D1200_BENCH)/logs,$(D1200_BENCH)/$$top/bench,d1200-bench)
+
+# The same runs in four states, with the derivative's gating checks bound in
+D1200_SIM_LOGS := $(D1200_BUILD)/sim
+
+d1200-sim: $(D1200_TB_COPIES)
+	@mkdir -p $(D1200_SIM_LOGS)
+	@$(call d1200_run_list,$(D1200_SIM_LOGS)/runs.txt)
+	@$(call d1200_run_all,$(D1200_SIM_LOGS),$(SIM) $(D1200_MODELS) $(D1200_RTL_FILES) \
+	  $$(if [ $$top = vertexer_lane_tb ]; then echo $(D1200_LANE_TB); else echo $(D1200_TB)/$$top.sv; fi) \
+	  $(D1200_GATING) --top $$top,d1200-sim)
+
+# Each duration planted one cycle off must make the gating checks fail
+# The gap rule only allows the gap clock below its end, so its end is
+# planted one cycle short.
+D1200_GATING_PLANTS := PEAK_SCAN_CYCLES:1 ASSOC_PIPELINE_CYCLES:1 GAP_COUNT_END:-1
+D1200_GATING_BAD := $(D1200_BUILD)/gating-bad
+
+d1200-gating-bad: $(D1200_TB)/vertexer_tb.sv
+	@mkdir -p $(D1200_GATING_BAD)
+	@passed=0; \
+	for entry in $(D1200_GATING_PLANTS); do \
+	  plant=$${entry%%:*}; step=$${entry##*:}; \
+	  value=$$(sed -n "s/^ *localparam int $$plant = \([0-9]\+\);.*/\1/p" $(D1200_GATING)); \
+	  test -n "$$value" || { echo "d1200-gating-bad: no $$plant in $(D1200_GATING)"; exit 1; }; \
+	  bad=$(D1200_GATING_BAD)/$$plant.sv; log=$(D1200_GATING_BAD)/$$plant.log; \
+	  sed "s/localparam int $$plant = $$value;/localparam int $$plant = $$((value + step));/" $(D1200_GATING) > $$bad; \
+	  if cmp -s $$bad $(D1200_GATING); then echo "d1200-gating-bad: $$plant was not moved"; exit 1; fi; \
+	  $(SIM) $(D1200_MODELS) $(D1200_RTL_FILES) $(D1200_TB)/vertexer_tb.sv $$bad --top vertexer_tb +test=idle \
+	    +period_ns=$(D1200_PERIOD_NS) < /dev/null > $$log 2>&1 && status=0 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^ERROR.*gating:' $$log; then \
+	    echo "d1200-gating-bad: $$plant at $$((value + step)) failed: $$(grep -m1 '^ERROR.*gating:' $$log)"; \
+	  else \
+	    echo "d1200-gating-bad: $$plant at $$((value + step)) passed, or failed without a gating check, log in $$log"; \
+	    passed=$$((passed + 1)); \
+	  fi; \
+	done; \
+	test $$passed -eq 0 && echo "d1200-gating-bad: every planted duration made the checks fail"
+
+# Netlist simulations through the patch
+# The released scripts take their testbench from tb/ beside them, so they
+# run from a folder that links them with the patched copies.
+D1200_NETLIST_ROOT = $(D1200_BUILD)/netlist-sim
+D1200_CHECKS = $(abspath $(D1200_BUILD))/checks
+D1200_CHAIN_REPORT ?= $(wildcard $(dir $(NETLIST))reports/scan_chains.txt)
+D1200_NEW_OUTPUTS := lane0_last_ready lane1_last_ready
+
+$(D1200_NETLIST_ROOT)/scripts/gate_netlist.py: $(D1200_TB)/source.sha256
+	@mkdir -p $(D1200_NETLIST_ROOT)/scripts
+	ln -sfn $(abspath $(D1200_TB)) $(D1200_NETLIST_ROOT)/tb
+	ln -sfn $(CURDIR)/sim $(D1200_NETLIST_ROOT)/sim
+	for script in reset_sim scan_shift_sim gate_netlist.py; do \
+	  ln -sfn $(CURDIR)/scripts/$$script $(D1200_NETLIST_ROOT)/scripts/$$script; \
+	done
+
+d1200-reset-sim: $(D1200_NETLIST_ROOT)/scripts/gate_netlist.py
+	@test -f "$(NETLIST)" || { echo "d1200-reset-sim: give NETLIST= a netlist of the derivative"; exit 1; }
+	@work=$(D1200_CHECKS)/reset/$(CHECK_NAME); mkdir -p $$work; \
+	SIM_GATES='$(SIM_GATES)' $(D1200_NETLIST_ROOT)/scripts/reset_sim $(abspath $(NETLIST)) --work $$work \
+	  > $$work.log 2>&1 && status=0 || status=1; \
+	cat $$work.log; \
+	verdict=$$(tail -1 $$work.log); \
+	if echo "$$verdict" | grep -qx '[0-9]\+ passed, [0-9]\+ failed'; then \
+	  set -- $$verdict; passed=$$1; failed=$$3; \
+	else \
+	  echo "reset: no verdict from the released script"; passed=0; failed=1; \
+	fi; \
+	for output in $(D1200_NEW_OUTPUTS); do \
+	  line=$$(grep "^RESET output $$output " $$work/sim.log || true); \
+	  set -- $$line; \
+	  if [ -z "$$line" ]; then \
+	    echo "reset: $$output: FAIL no result"; failed=$$((failed + 1)); \
+	  elif [ "$${11}" != 0 ] || [ "$$9" = 0 ]; then \
+	    echo "reset: $$output: FAIL unknown in $${11} of $$9 cycles, first after edge $${13}"; failed=$$((failed + 1)); \
+	  else \
+	    echo "reset: $$output: known from edge $$7, $$9 cycles checked, ends at $${15}: pass"; passed=$$((passed + 1)); \
+	  fi; \
+	done; \
+	echo "d1200-reset-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$status -eq 0
+
+d1200-scan-sim: $(D1200_NETLIST_ROOT)/scripts/gate_netlist.py
+	@test -f "$(NETLIST)" || { echo "d1200-scan-sim: give NETLIST= a netlist of the derivative"; exit 1; }
+	SIM_GATES='$(SIM_GATES)' $(D1200_NETLIST_ROOT)/scripts/scan_shift_sim $(abspath $(NETLIST)) \
+	  $(if $(D1200_CHAIN_REPORT),--chains $(abspath $(D1200_CHAIN_REPORT))) --work $(D1200_CHECKS)/scan_shift/$(CHECK_NAME)
+
+# The lane cases, written again from release 1.2's model, must equal the committed ones
+d1200-cases: eco1-source
+	rm -rf $(D1200_BUILD)/cases
+	mkdir -p $(D1200_BUILD)/cases
+	python3 d1200/make_cases.py --model $(D1200_MODEL_SOURCE) --out $(D1200_BUILD)/cases
+	@for folder in $(D1200_BUILD)/cases/*; do \
+	  diff -r -q $$folder tests/cases/$$(basename $$folder) || { echo "d1200-cases: $$(basename $$folder) differs"; exit 1; }; \
+	done
+	@echo "d1200-cases: $$(ls $(D1200_BUILD)/cases | wc -l) cases written again byte for byte"

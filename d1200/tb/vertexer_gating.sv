@@ -1,0 +1,809 @@
+// Clock gating checks of the 1.2 GHz derivative
+// Bound into the RTL, so they run with the simulator's own targets only.
+`timescale 1ns / 1ps
+
+// Durations of the derivative's event sequence, in clk cycles
+// These hold release 1.2's values until the derivative's RTL sets its own.
+// The rules below read every duration from here and from nowhere else.
+package vtx_gating_timing;
+  localparam int PEAK_SCAN_CYCLES = 70;
+  localparam int ASSOC_PIPELINE_CYCLES = 6;
+  localparam int ASSOC_DRAIN_EDGES = 8;
+  localparam int GAP_COUNT_END = 134;
+  localparam int LEAD_LIMIT = 15;
+  localparam int SEARCH_WINDOW_WORDS = 5;
+  localparam int SEARCH_FIRST_PICKED_WORD = 9;
+  localparam int IDLE_SETTLE_CYCLES = 200;
+endpackage
+
+package vtx_gating_report;
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0t: gating: %s", $time, message);
+    $error("gating check failed");
+    if (errors >= 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+endpackage
+
+// A gated clock runs only in cycles that its rule allows
+// The rule's terms are clk registers, so they are taken at the falling edge
+// before the rising edge that they enable.
+module vtx_gated_rule #(
+  parameter string NAME = "clock"
+) (
+  input logic clk,
+  input logic rst,
+  input logic gated_clk,
+  input logic allowed
+);
+  int edges = 0;
+  bit allowed_before = 1'b1;
+  bit armed = 1'b0;
+
+  always @(posedge gated_clk)
+    edges++;
+
+  always @(negedge clk) begin
+    if (armed && edges > 0 && !allowed_before)
+      vtx_gating_report::fail($sformatf("%m: %s ran in a cycle that its rule does not allow", NAME));
+    edges = 0;
+    allowed_before = allowed === 1'b1;
+
+    // judge nothing before the reset has acted
+    if (rst === 1'b1)
+      armed = 1'b1;
+  end
+endmodule
+
+// A gated clock runs only in cycles in which a register behind it changes
+module vtx_gated_change #(
+  parameter string NAME = "clock",
+  parameter int WIDTH = 1
+) (
+  input logic clk,
+  input logic rst,
+  input logic gated_clk,
+  input logic [WIDTH-1:0] state
+);
+  int edges = 0;
+  logic [WIDTH-1:0] state_before;
+  bit reset_before = 1'b1;
+  bit armed = 1'b0;
+
+  always @(posedge gated_clk)
+    edges++;
+
+  always @(negedge clk) begin
+    if (armed && edges > 0 && !reset_before && state === state_before)
+      vtx_gating_report::fail($sformatf("%m: %s ran and no register behind it changed", NAME));
+    edges = 0;
+    state_before = state;
+    reset_before = rst !== 1'b0;
+
+    // judge nothing before the reset has acted
+    if (rst === 1'b1)
+      armed = 1'b1;
+  end
+endmodule
+
+// Event controller groups
+module vtx_event_ctrl_gating (
+  input logic clk,
+  input logic rst,
+  input logic unit_clock,
+  input logic beat_clock,
+  input logic event_end,
+  input logic [1:0] taken_now,
+  input logic [1:0] taken_next,
+  input logic active,
+  input logic signed [5:0] lead,
+  input logic gap_clock,
+  input logic last_taken_l0,
+  input logic last_taken_l1,
+  input logic [7:0] gap,
+  input logic gap_high_clock,
+  input logic peak_clock,
+  input logic peak_go,
+  input logic peak_start,
+  input logic peak_done,
+  input logic [1:0] hist_sat_clear_l0,
+  input logic assoc_clock,
+  input logic assoc_go,
+  input logic assoc_start,
+  input logic assoc_done,
+  input logic drain_ready,
+  input logic [1:0] bank_load,
+  input logic form_go,
+  input logic search_clock,
+  input logic search_go,
+  input logic search_start,
+  input logic search_done,
+  input logic [1:0] jet_sat_clear_l0,
+  input logic status_clock,
+  input logic busy_next,
+  input logic busy_last,
+  input logic status_busy,
+  input logic [255:0] unit_state
+);
+  localparam logic signed [5:0] LEAD_LIMIT = 6'(vtx_gating_timing::LEAD_LIMIT);
+  localparam logic [7:0] GAP_END = 8'(vtx_gating_timing::GAP_COUNT_END);
+
+  // lead and next-event beats change only with lanes out of step, an event's end or a first beat
+  vtx_gated_rule #(.NAME("lead clock")) u_lead (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (beat_clock),
+    .allowed   (rst | event_end | (taken_now[0] ^ taken_now[1]) | (|taken_next) | (~active & (|taken_now)))
+  );
+
+  // a lead at its limit takes no clock while the lane ahead runs on alone
+  vtx_gated_rule #(.NAME("lead clock at the limit")) u_lead_limit (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (beat_clock),
+    .allowed   (rst | event_end | (|taken_next) | ~active
+                | ~((taken_now == 2'b01 && lead == LEAD_LIMIT) || (taken_now == 2'b10 && lead == -LEAD_LIMIT)))
+  );
+
+  // the gap counts only after a last beat, up to its end
+  vtx_gated_rule #(.NAME("gap clock")) u_gap (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (gap_clock),
+    .allowed   (rst | last_taken_l0 | last_taken_l1 | (gap != GAP_END))
+  );
+
+  // the gap's upper bits only as the lower two wrap, or at an event's end
+  vtx_gated_rule #(.NAME("gap upper clock")) u_gap_high (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (gap_high_clock),
+    .allowed   (rst | event_end | (gap[1:0] == 2'd3))
+  );
+
+  // peak scan group only as the scan starts or ends, or its vertices are taken
+  vtx_gated_rule #(.NAME("peak scan group clock")) u_peak (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (peak_clock),
+    .allowed   (rst | peak_go | peak_start | peak_done | assoc_go | (|hist_sat_clear_l0))
+  );
+
+  // association group only as it starts, ends or drains, or a bank loads or empties
+  vtx_gated_rule #(.NAME("association group clock")) u_assoc (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (assoc_clock),
+    .allowed   (rst | assoc_go | assoc_start | assoc_done | drain_ready | (|bank_load) | form_go)
+  );
+
+  // jet search group only as the search starts or ends, or a record takes its seeds
+  vtx_gated_rule #(.NAME("jet search group clock")) u_search (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (search_clock),
+    .allowed   (rst | search_go | search_start | search_done | form_go | (|jet_sat_clear_l0))
+  );
+
+  // busy flags only when one of them changes
+  vtx_gated_rule #(.NAME("status clock")) u_status (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (status_clock),
+    .allowed   (rst | (busy_next != busy_last) | (busy_last != status_busy))
+  );
+
+  // the unit clock never runs for nothing
+  vtx_gated_change #(.NAME("event controller unit clock"), .WIDTH(256)) u_unit (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (unit_clock),
+    .state     (unit_state)
+  );
+endmodule
+
+// Lane boundary fields hold over a null beat
+module vtx_lane_in_gating (
+  input logic clk,
+  input logic boundary_valid,
+  input logic boundary_track_valid,
+  input logic [74:0] boundary_fields
+);
+  logic [74:0] fields_before;
+  bit known = 1'b0;
+
+  always @(negedge clk) begin
+    if (known && boundary_valid === 1'b1 && boundary_track_valid === 1'b0 && boundary_fields !== fields_before)
+      vtx_gating_report::fail($sformatf("%m: boundary fields changed on a null beat"));
+    fields_before = boundary_fields;
+    known = 1'b1;
+  end
+endmodule
+
+// Track store words hold a passing track or end the event
+module vtx_track_store_gating (
+  input logic clk,
+  input logic rst,
+  input logic word_valid,
+  input logic [1:0] word_track_valid,
+  input logic [1:0] ended
+);
+  always @(negedge clk) begin
+    if (rst === 1'b0 && word_valid === 1'b1 && word_track_valid === 2'b00 && ended !== 2'b11)
+      vtx_gating_report::fail($sformatf("%m: a word without a passing track was stored before the event's last pair"));
+  end
+endmodule
+
+// Association reads only stored words and keeps its duration
+// Done comes a fixed pipeline after the slot of the event's last pair, and
+// the datapath clock stops once the last stored word has left the pipeline.
+module vtx_assoc_gating (
+  input logic clk,
+  input logic rst,
+  input logic unit_clock,
+  input logic start,
+  input logic done,
+  input logic [8:0] pair_count,
+  input logic [8:0] stored_count,
+  input logic tb_rd_en,
+  input logic [7:0] tb_rd_addr
+);
+  localparam int PIPELINE_CYCLES = vtx_gating_timing::ASSOC_PIPELINE_CYCLES;
+  localparam int DRAIN_EDGES = vtx_gating_timing::ASSOC_DRAIN_EDGES;
+  int cycles = -1;
+  int edges = 0;
+
+  always @(posedge unit_clock)
+    edges++;
+
+  always @(negedge clk) begin
+    if (rst === 1'b1) begin
+      cycles = -1;
+    end
+    else begin
+      if (tb_rd_en === 1'b1 && {1'b0, tb_rd_addr} >= stored_count)
+        vtx_gating_report::fail($sformatf("%m: read of word %0d beyond the %0d stored words", tb_rd_addr, stored_count));
+      if (start === 1'b1) begin
+        cycles = 0;
+        edges = 0;
+      end
+      if (done === 1'b1 && cycles >= 0) begin
+        if (cycles != pair_count + PIPELINE_CYCLES)
+          vtx_gating_report::fail($sformatf("%m: done after %0d cycles for %0d pairs", cycles, pair_count));
+        if (edges > stored_count + DRAIN_EDGES)
+          vtx_gating_report::fail($sformatf("%m: datapath clock ran %0d edges for %0d stored words", edges, stored_count));
+        cycles = -1;
+      end
+      if (cycles >= 0)
+        cycles++;
+    end
+  end
+endmodule
+
+// AXI address and data registers load only with their valid
+module vtx_axi_regs_gating (
+  input logic axi_clk,
+  input logic axi_rst,
+  input logic write_address_held,
+  input logic write_data_held,
+  input logic [9:0] write_word,
+  input logic [15:0] write_data,
+  input logic read_address_held,
+  input logic [9:0] read_word
+);
+  logic [9:0] word_before;
+  logic [15:0] data_before;
+  logic [9:0] read_before;
+  bit address_held_before;
+  bit data_held_before;
+  bit read_held_before;
+  bit known = 1'b0;
+
+  always @(negedge axi_clk) begin
+    if (known && axi_rst === 1'b0) begin
+      if (write_word !== word_before && !(write_address_held && !address_held_before))
+        vtx_gating_report::fail($sformatf("%m: write address register loaded without a write address taken"));
+      if (write_data !== data_before && !(write_data_held && !data_held_before))
+        vtx_gating_report::fail($sformatf("%m: write data register loaded without write data taken"));
+      if (read_word !== read_before && !(read_address_held && !read_held_before))
+        vtx_gating_report::fail($sformatf("%m: read address register loaded without a read address taken"));
+    end
+    word_before = write_word;
+    data_before = write_data;
+    read_before = read_word;
+    address_held_before = write_address_held;
+    data_held_before = write_data_held;
+    read_held_before = read_address_held;
+    known = 1'b1;
+  end
+endmodule
+
+// A memory clock pulses in every cycle with an access or reset, and in no other
+module vtx_sram_gating (
+  input logic clk,
+  input logic rst,
+  input logic macro_clk,
+  input logic access
+);
+  int edges = 0;
+  bit access_at_edge;
+  bit reset_at_edge;
+  bit armed = 1'b0;
+
+  always @(posedge macro_clk)
+    edges++;
+
+  // take the pins as the edge found them
+  always @(posedge clk) begin
+    access_at_edge <= access === 1'b1;
+    reset_at_edge <= rst === 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (armed && access_at_edge && edges == 0)
+      vtx_gating_report::fail($sformatf("%m: memory access without a clock"));
+    if (armed && !access_at_edge && !reset_at_edge && edges > 0)
+      vtx_gating_report::fail($sformatf("%m: memory clock ran without an access"));
+    edges = 0;
+
+    // judge nothing before the reset has acted
+    if (rst === 1'b1)
+      armed = 1'b1;
+  end
+endmodule
+
+// Peak scan window registers match an ungated pipeline
+// The reference registers load in every cycle of their stage, and each gated
+// register must equal its reference.
+module vtx_peak_scan_gating #(
+  parameter int KEY_WIDTH = 36
+) (
+  input logic clk,
+  input logic rst,
+  input logic start,
+  input logic done,
+  input logic sum_valid,
+  input logic hist_valid,
+  input logic key_valid,
+  input logic [6:0] sum_group,
+  input logic [6:0] hist_group,
+  input logic [63:0] rd_data_l0,
+  input logic [63:0] rd_data_l1,
+  input logic [16:0] hist_current [4],
+  input logic [16:0] hist_previous [2],
+  input logic [KEY_WIDTH-1:0] key_next [4],
+  input logic [KEY_WIDTH-1:0] key_current [4],
+  input logic [KEY_WIDTH-1:0] key_previous [4],
+  input logic [KEY_WIDTH-1:0] key_window [8],
+  input logic [1:0] upper_place,
+  input logic [1:0] lower_place,
+  input logic upper_valid,
+  input logic lower_valid,
+  input logic [KEY_WIDTH-1:0] upper_key,
+  input logic [KEY_WIDTH-1:0] lower_key
+);
+  localparam int SCAN_CYCLES = vtx_gating_timing::PEAK_SCAN_CYCLES;
+
+  logic [16:0] hist_reference [4];
+  logic [16:0] previous_reference [2];
+  logic [KEY_WIDTH-1:0] key_reference [4];
+  logic [KEY_WIDTH-1:0] key_previous_reference [4];
+  logic [KEY_WIDTH-1:0] upper_reference;
+  logic [KEY_WIDTH-1:0] lower_reference;
+  bit hist_known = 1'b0;
+  bit key_known = 1'b0;
+  int cycles = -1;
+  int scans = 0;
+
+  // load the references in every cycle of their stage
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      hist_known <= 1'b0;
+      key_known <= 1'b0;
+    end
+    if (rst !== 1'b1 && sum_valid === 1'b1) begin
+      for (int bin = 0; bin < 4; bin++)
+        hist_reference[bin] <= sum_group[6] ? 17'd0 : {1'b0, rd_data_l0[16*bin +: 16]} + {1'b0, rd_data_l1[16*bin +: 16]};
+      previous_reference[0] <= sum_group == 7'd0 ? 17'd0 : hist_reference[2];
+      previous_reference[1] <= sum_group == 7'd0 ? 17'd0 : hist_reference[3];
+      hist_known <= 1'b1;
+    end
+    if (rst !== 1'b1 && hist_valid === 1'b1) begin
+      key_reference <= key_next;
+      for (int place = 0; place < 4; place++)
+        key_previous_reference[place] <= hist_group == 7'd0 ? '0 : key_reference[place];
+      key_known <= hist_known;
+    end
+    if (rst !== 1'b1 && key_valid === 1'b1) begin
+      upper_reference <= key_window[upper_place+2];
+      lower_reference <= key_window[lower_place+2];
+    end
+  end
+
+  // compare once the registers have settled
+  always @(negedge clk) begin
+    if (rst !== 1'b1 && hist_known) begin
+      if (hist_current != hist_reference)
+        vtx_gating_report::fail($sformatf("%m: bin sums differ from the ungated pipeline"));
+      if (hist_previous != previous_reference)
+        vtx_gating_report::fail($sformatf("%m: previous bins differ from the ungated pipeline"));
+    end
+    if (rst !== 1'b1 && key_known) begin
+      if (key_current != key_reference)
+        vtx_gating_report::fail($sformatf("%m: keys differ from the ungated pipeline"));
+      if (key_previous != key_previous_reference)
+        vtx_gating_report::fail($sformatf("%m: previous keys differ from the ungated pipeline"));
+      if (upper_valid === 1'b1 && upper_key != upper_reference)
+        vtx_gating_report::fail($sformatf("%m: upper candidate differs from the ungated pipeline"));
+      if (lower_valid === 1'b1 && lower_key != lower_reference)
+        vtx_gating_report::fail($sformatf("%m: lower candidate differs from the ungated pipeline"));
+    end
+  end
+
+  // time every scan from start to done
+  always @(negedge clk) begin
+    if (rst === 1'b1) begin
+      cycles = -1;
+    end else begin
+      if (cycles >= 0)
+        cycles++;
+      if (done === 1'b1) begin
+        if (cycles != SCAN_CYCLES)
+          vtx_gating_report::fail($sformatf("%m: scan took %0d cycles, not %0d", cycles, SCAN_CYCLES));
+        scans++;
+        if (scans == 1)
+          $display("gating: first peak scan took %0d cycles", cycles);
+        cycles = -1;
+      end
+      if (start === 1'b1)
+        cycles = 0;
+    end
+  end
+endmodule
+
+// The histogram fill forwards the word that an ungated register would hold
+module vtx_hist_fill_gating (
+  input logic clk,
+  input logic rst,
+  input logic write_valid,
+  input logic [63:0] write_data,
+  input logic merge_valid,
+  input logic merge_from_old,
+  input logic [63:0] old_data
+);
+  logic [63:0] old_reference;
+  bit known = 1'b0;
+
+  always @(posedge clk) begin
+    if (write_valid === 1'b1) begin
+      old_reference <= write_data;
+      known <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst !== 1'b1 && known && merge_valid === 1'b1 && merge_from_old === 1'b1 && old_data !== old_reference)
+      vtx_gating_report::fail($sformatf("%m: forwarded word differs from the last written word"));
+  end
+endmodule
+
+// A histogram word without its flag holds zero when a scan starts
+module vtx_hist_flags_gating (
+  input logic clk,
+  input logic rst,
+  input logic start,
+  input logic sel,
+  input logic [63:0] memory_l0_a [64],
+  input logic [63:0] memory_l0_b [64],
+  input logic [63:0] memory_l1_a [64],
+  input logic [63:0] memory_l1_b [64],
+  input logic [15:0] occupied_l0_a,
+  input logic [15:0] occupied_l0_b,
+  input logic [15:0] occupied_l1_a,
+  input logic [15:0] occupied_l1_b
+);
+  localparam int FLAG_WORDS = 4;
+
+  int scans = 0;
+  int skipped = 0;
+
+  always @(negedge clk) begin
+    if (rst !== 1'b1 && start === 1'b1) begin
+      for (int word = 0; word < 64; word++) begin
+        if (sel === 1'b0 && occupied_l0_a[word / FLAG_WORDS] !== 1'b1 && memory_l0_a[word] !== 64'd0)
+          vtx_gating_report::fail($sformatf("%m: lane 0 copy a word %0d holds a count without its flag", word));
+        if (sel === 1'b1 && occupied_l0_b[word / FLAG_WORDS] !== 1'b1 && memory_l0_b[word] !== 64'd0)
+          vtx_gating_report::fail($sformatf("%m: lane 0 copy b word %0d holds a count without its flag", word));
+        if (sel === 1'b0 && occupied_l1_a[word / FLAG_WORDS] !== 1'b1 && memory_l1_a[word] !== 64'd0)
+          vtx_gating_report::fail($sformatf("%m: lane 1 copy a word %0d holds a count without its flag", word));
+        if (sel === 1'b1 && occupied_l1_b[word / FLAG_WORDS] !== 1'b1 && memory_l1_b[word] !== 64'd0)
+          vtx_gating_report::fail($sformatf("%m: lane 1 copy b word %0d holds a count without its flag", word));
+      end
+      skipped += FLAG_WORDS * $countones(sel ? ~(occupied_l0_b | occupied_l1_b) : ~(occupied_l0_a | occupied_l1_a));
+      scans++;
+    end
+  end
+
+  final
+    $display("gating: %0d peak scans checked against the histogram flags, %0d words skipped", scans, skipped);
+endmodule
+
+// Jet search zero flags and candidate groups
+module vtx_jet_search_gating (
+  input logic clk,
+  input logic rst,
+  input logic cell_zero,
+  input logic [16:0] cell_value [4],
+  input logic [4:0] window_zero,
+  input logic [16:0] window_value [5][4],
+  input logic [3:0] window_seed [5],
+  input logic cell_valid,
+  input logic [6:0] cell_word,
+  input logic [3:0] leaving_seed,
+  input logic final_load
+);
+  localparam logic [6:0] FIRST_PICKED = 7'(vtx_gating_timing::SEARCH_FIRST_PICKED_WORD);
+  localparam logic [6:0] WINDOW_WORDS = 7'(vtx_gating_timing::SEARCH_WINDOW_WORDS);
+  bit armed = 1'b0;
+
+  always @(negedge clk) begin
+    if (armed && rst === 1'b0) begin
+      // a zero flag stands only over a zero word without candidates
+      if (cell_zero === 1'b1 && cell_value != '{default: '0})
+        vtx_gating_report::fail($sformatf("%m: cell stage flagged zero over a nonzero word"));
+      for (int word = 0; word < 5; word++)
+        if (window_zero[word] === 1'b1 && (window_value[word] != '{default: '0} || window_seed[word] !== 4'd0))
+          vtx_gating_report::fail($sformatf("%m: window word %0d flagged zero over a nonzero word or candidate",
+                                            word));
+
+      // every group that leaves the window with a candidate reaches the final stage
+      if (cell_valid === 1'b1 && cell_word >= FIRST_PICKED && leaving_seed !== 4'd0 && final_load !== 1'b1)
+        vtx_gating_report::fail($sformatf("%m: group of word %0d left the window with candidates %b unpicked",
+                                          cell_word - WINDOW_WORDS, leaving_seed));
+    end
+    if (rst === 1'b1)
+      armed = 1'b1;
+  end
+endmodule
+
+// Jet map row flags
+module vertexer_jet_gating (
+  input logic clk,
+  input logic rst,
+  input logic search_done,
+  input logic search_sel,
+  input logic search_skip,
+  input logic [6:0] search_word,
+  input logic [63:0] skipped_l0,
+  input logic [63:0] skipped_l1,
+  input logic [31:0] rows_a,
+  input logic [31:0] rows_b
+);
+  bit rst_before = 1'b0;
+  int skips = 0;
+
+  always @(negedge clk) begin
+    // every flag set as a core reset ends
+    if (rst_before && rst === 1'b0 && (rows_a !== '1 || rows_b !== '1))
+      vtx_gating_report::fail($sformatf("%m: jet map row flags not all set after a core reset"));
+
+    // a skipped word holds zero in both lanes' copies
+    if (rst === 1'b0 && search_skip === 1'b1) begin
+      skips++;
+      if (skipped_l0 !== 64'd0 || skipped_l1 !== 64'd0)
+        vtx_gating_report::fail($sformatf("%m: jet search skipped word %0d of copy %0d, which holds %h and %h",
+                                          search_word, search_sel, skipped_l0, skipped_l1));
+    end
+
+    // every flag of the searched copy clear once the search is done
+    if (rst === 1'b0 && search_done === 1'b1 && (search_sel ? rows_b : rows_a) !== 32'd0)
+      vtx_gating_report::fail($sformatf("%m: jet map row flags of copy %0d still set after the search", search_sel));
+    rst_before = rst === 1'b1;
+  end
+
+  final
+    $display("gating: jet search skipped %0d words", skips);
+endmodule
+
+// A histogram copy is read only for a fill update or a flagged scan word
+module vtx_hist_read_gating (
+  input logic       clk,
+  input logic       rst,
+  input logic [1:0] read,
+  input logic [1:0] needed
+);
+  always @(negedge clk) begin
+    if (rst === 1'b0 && read !== needed)
+      vtx_gating_report::fail($sformatf("%m: histogram read enables %b where fills and flagged scan words need %b",
+                                        read, needed));
+  end
+endmodule
+
+// No unit clock runs once the block has been idle for 200 cycles
+module vertexer_gating (
+  input logic clk,
+  input logic rst,
+  input logic lane0_valid,
+  input logic lane1_valid,
+  input logic rec_valid,
+  input logic status_busy,
+  input logic [10:0] unit_clocks
+);
+  localparam int SETTLE_CYCLES = vtx_gating_timing::IDLE_SETTLE_CYCLES;
+  localparam string UNITS [11] = '{"lane 0", "lane 1", "histogram fill 0", "histogram fill 1", "track store",
+                                   "peak scan", "association", "jet fill 0", "jet fill 1", "jet search", "record"};
+  int quiet = 0;
+  int edges [11];
+  int quiet_checked = 0;
+
+  initial
+    for (int unit = 0; unit < 11; unit++)
+      edges[unit] = 0;
+
+  for (genvar unit = 0; unit < 11; unit++) begin : g_unit
+    always @(posedge unit_clocks[unit])
+      edges[unit]++;
+  end
+
+  always @(negedge clk) begin
+    if (quiet == SETTLE_CYCLES + 1)
+      $display("gating: block idle for %0d cycles at %0t, unit clocks watched", SETTLE_CYCLES, $time);
+    if (quiet > SETTLE_CYCLES) begin
+      quiet_checked++;
+      for (int unit = 0; unit < 11; unit++)
+        if (edges[unit] > 0)
+          vtx_gating_report::fail($sformatf("%s clock runs with the block idle for %0d cycles", UNITS[unit], quiet));
+    end
+    for (int unit = 0; unit < 11; unit++)
+      edges[unit] = 0;
+    if (rst === 1'b0 && lane0_valid !== 1'b1 && lane1_valid !== 1'b1 && rec_valid !== 1'b1 && status_busy === 1'b0)
+      quiet++;
+    else
+      quiet = 0;
+  end
+
+endmodule
+
+bind vtx_event_ctrl vtx_event_ctrl_gating u_gating (
+  .*,
+  .unit_state ({clearing, clear_count, core_ready, lane_enable_l0, lane_enable_l1, status_core_ready,
+                  pending, port_count, lead, next_beats[0], next_beats[1], active, next_active,
+                  in_flag, in_count, hist_sel_l0, hist_sel_l1, store_wr_sel,
+                  peak_busy, peak_pending, peak_count, peak_start, peak_sel, hist_sat_clear_l0, hist_sat_clear_l1, peak_sat,
+                  assoc_busy, assoc_drain, assoc_count, assoc_done_count, written_count, assoc_start, assoc_sel,
+                  store_rd_sel, jet_sel_l0, jet_sel_l1, bank_load, bank_full, cand_vtx_count, cand_vtx_bins, cand_hist_sat,
+                  search_busy, seed_pending, search_count, search_done_count, search_start, search_sel,
+                  jet_sat_clear_l0, jet_sat_clear_l1, search_sat, form, form_count, sent_count, status_busy, busy_last})
+);
+bind vtx_lane_in vtx_lane_in_gating u_gating (.*);
+bind vtx_lane_in vtx_gated_rule #(.NAME("lane unit clock while holding")) u_gating_holding (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (unit_clock),
+  .allowed   (rst | ~holding | (boundary_valid & ready_d) | derive_valid | field_stage_valid)
+);
+bind vtx_axi_regs vtx_axi_regs_gating u_gating (.*);
+bind vtx_sram_1p_256x128 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (en));
+bind vtx_sram_2p_128x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
+bind vtx_sram_2p_64x64 vtx_sram_gating u_gating (.clk, .rst, .macro_clk, .access (rd_en | wr_en));
+bind vtx_track_store vtx_track_store_gating u_gating (.*);
+bind vtx_track_store vtx_gated_rule #(.NAME("unit clock after the event's end")) u_gating_ended (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (unit_clock),
+  .allowed   (rst | (ended != 2'b11) | word_valid | open | field_valid_l0 | field_valid_l1)
+);
+bind vtx_track_store vtx_gated_rule #(.NAME("skew clock")) u_gating_skew (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (skew_clock),
+  .allowed   (rst | (issue_l0 ^ issue_l1) | issue_last_l0 | issue_last_l1 | open)
+);
+bind vtx_track_store vtx_gated_rule #(.NAME("lane 0 track ring clock")) u_gating_track_l0 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_lane[0].track_clock),
+  .allowed   (rst | track_write[0])
+);
+bind vtx_track_store vtx_gated_rule #(.NAME("lane 1 track ring clock")) u_gating_track_l1 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_lane[1].track_clock),
+  .allowed   (rst | track_write[1])
+);
+bind vtx_assoc vtx_assoc_gating u_gating (.*);
+bind vtx_assoc vtx_gated_rule #(.NAME("end count clock")) u_gating_tail (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (tail_clock),
+  .allowed   (rst | ((start | pacing) & pace_last) | (tail != 3'd0) | done)
+);
+bind vtx_peak_scan vtx_peak_scan_gating u_gating (.*);
+// The derivative's fill forwards from its read stage, one stage before the merge
+bind vtx_hist_fill vtx_hist_fill_gating u_gating (
+  .clk, .rst, .write_valid, .write_data, .old_data,
+  .merge_valid    (read_valid),
+  .merge_from_old (read_from_old)
+);
+bind vtx_hist_fill vtx_hist_read_gating u_read_gating (
+  .clk    (clk),
+  .rst    (rst),
+  .read   (mem_rd_en),
+  .needed ({g_port[1].fill_read | scan_read[1], g_port[0].fill_read | scan_read[0]})
+);
+bind vertexer vtx_hist_flags_gating u_flags_gating (
+  .clk           (clk),
+  .rst           (rst),
+  .start         (peak_start),
+  .sel           (peak_sel),
+  .memory_l0_a   (u_hist_fill_l0.g_lane0.u_hist_l0_a.u_macro.memory),
+  .memory_l0_b   (u_hist_fill_l0.g_lane0.u_hist_l0_b.u_macro.memory),
+  .memory_l1_a   (u_hist_fill_l1.g_lane1.u_hist_l1_a.u_macro.memory),
+  .memory_l1_b   (u_hist_fill_l1.g_lane1.u_hist_l1_b.u_macro.memory),
+  .occupied_l0_a (u_hist_fill_l0.g_port[0].occupied),
+  .occupied_l0_b (u_hist_fill_l0.g_port[1].occupied),
+  .occupied_l1_a (u_hist_fill_l1.g_port[0].occupied),
+  .occupied_l1_b (u_hist_fill_l1.g_port[1].occupied)
+);
+
+bind vtx_jet_search vtx_jet_search_gating u_gating (.*);
+
+// each half of the seed list loads only at a start or when the upper candidate enters it
+bind vtx_jet_search vtx_gated_rule #(.NAME("seed list clock of slots 0 to 3")) u_gating_list_first (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (list_clk[0]),
+  .allowed   (rst | start | (candidate_valid & upper_above[3]))
+);
+bind vtx_jet_search vtx_gated_rule #(.NAME("seed list clock of slots 4 to 7")) u_gating_list_second (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (list_clk[1]),
+  .allowed   (rst | start | (candidate_valid & upper_above[7]))
+);
+
+// row flags of each jet map copy change only with a fill write or a search clear
+bind vtx_jet_search vtx_gated_rule #(.NAME("row flag clock of copy a")) u_gating_rows_a (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_rows[0].row_clk),
+  .allowed   (rst | row_write_l0[0] | row_write_l1[0] | g_rows[0].row_clear)
+);
+bind vtx_jet_search vtx_gated_rule #(.NAME("row flag clock of copy b")) u_gating_rows_b (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_rows[1].row_clk),
+  .allowed   (rst | row_write_l0[1] | row_write_l1[1] | g_rows[1].row_clear)
+);
+
+bind vertexer vertexer_jet_gating u_jet_gating (
+  .clk         (clk),
+  .rst         (rst),
+  .search_done (u_jet_search.done),
+  .search_sel  (u_jet_search.sel),
+  .search_skip (u_jet_search.feed_active & ~u_jet_search.feed_read),
+  .search_word (u_jet_search.feed_word),
+  .skipped_l0  (u_jet_search.sel ? u_jet_fill_l0.g_lane0.u_jetmap_l0_b.u_macro.memory[u_jet_search.feed_word]
+                                 : u_jet_fill_l0.g_lane0.u_jetmap_l0_a.u_macro.memory[u_jet_search.feed_word]),
+  .skipped_l1  (u_jet_search.sel ? u_jet_fill_l1.g_lane1.u_jetmap_l1_b.u_macro.memory[u_jet_search.feed_word]
+                                 : u_jet_fill_l1.g_lane1.u_jetmap_l1_a.u_macro.memory[u_jet_search.feed_word]),
+  .rows_a      (u_jet_search.row_used[0]),
+  .rows_b      (u_jet_search.row_used[1])
+);
+bind vertexer vertexer_gating u_gating (
+  .clk         (clk),
+  .rst         (rst),
+  .lane0_valid (lane0_valid),
+  .lane1_valid (lane1_valid),
+  .rec_valid   (rec_valid),
+  .status_busy (status_busy),
+  .unit_clocks ({u_record.unit_clock, u_jet_search.unit_clock, u_jet_fill_l1.unit_clock,
+                 u_jet_fill_l0.unit_clock, u_assoc.unit_clock, u_peak_scan.unit_clock,
+                 u_track_store.unit_clock, u_hist_fill_l1.unit_clock, u_hist_fill_l0.unit_clock,
+                 u_lane_in_l1.unit_clock, u_lane_in_l0.unit_clock})
+);
