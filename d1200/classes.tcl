@@ -137,7 +137,9 @@ proc report_endpoint {record file} {
 # Write the worst path of each class under the margin
 set near_classes [sum_classes $near]
 set class_paths [file join $build reports class_paths.rpt]
-file delete $class_paths
+set file [open $class_paths w]
+puts $file "Worst path of each class within the margin, [dict size $near_classes] classes"
+close $file
 foreach class [class_order $near_classes] {
   set file [open $class_paths a]
   puts $file "Class $class"
