@@ -37,13 +37,14 @@ module vtx_assoc #(
 
   // Unit clock
   // The datapath runs from the start until the last stored word has left
-  // the pipeline.
+  // the pipeline, and once more for the carry fold of the sums.
   logic unit_clock;
   logic unit_busy;
+  logic sum_fold;
 
   vtx_clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (rst | start | unit_busy),
+    .enable      (rst | start | unit_busy | sum_fold),
     .test_enable (scan_en),
     .gated_clk   (unit_clock)
   );
@@ -51,6 +52,8 @@ module vtx_assoc #(
   // Vertices of the event
   logic [7:0]  vertex_bin [NV];
   logic        vertex_used [NV];
+  logic [4:0]  vertex_upper_down [NV];
+  logic [4:0]  vertex_upper_up [NV];
   logic        vertex_clock;
 
   vtx_clock_gate u_gate_vertex (
@@ -61,15 +64,20 @@ module vtx_assoc #(
   );
 
   for (genvar v = 0; v < NV; v++) begin : g_vertex
-    // capture the bins at the start
+    // capture the bins at the start, with the upper four bits of each
+    // centre less and plus one
     always_ff @(posedge vertex_clock) begin
       if (rst) begin
         vertex_bin[v] <= '0;
         vertex_used[v] <= 1'b0;
+        vertex_upper_down[v] <= '0;
+        vertex_upper_up[v] <= '0;
       end
       else begin
         vertex_bin[v] <= vtx_bins[8 * v +: 8];
         vertex_used[v] <= vtx_count > 3'(v);
+        vertex_upper_down[v] <= {1'b0, vtx_bins[8 * v + 4 +: 4]} - 5'd1;
+        vertex_upper_up[v] <= {1'b0, vtx_bins[8 * v + 4 +: 4]} + 5'd1;
       end
     end
   end
@@ -83,6 +91,8 @@ module vtx_assoc #(
   logic       tail_clock;
   logic       pacing;
   logic [7:0] read_addr;
+  logic [8:0] pace_left;
+  logic [8:0] fetch_left;
   logic       pace_last;
   logic [2:0] tail;
   logic [2:0] tail_next;
@@ -94,7 +104,9 @@ module vtx_assoc #(
     .gated_clk   (pace_clock)
   );
 
-  assign pace_last = start ? (pair_count == 9'd1) : ({1'b0, read_addr} + 9'd1 == pair_count);
+  // The pairs and stored words left behind the current slot are counted
+  // down, so the last slot and the last read are decoded from registers.
+  assign pace_last = start ? (pair_count == 9'd1) : (pace_left == 9'd0);
 
   // step the address until the event's last pair
   always_ff @(posedge pace_clock) begin
@@ -108,33 +120,47 @@ module vtx_assoc #(
     end
   end
 
+  // count the pairs and stored words left
+  always_ff @(posedge pace_clock) begin
+    if (start) begin
+      pace_left <= pair_count - 9'd2;
+      fetch_left <= stored_count - 9'd2;
+    end
+    else begin
+      pace_left <= pace_left - 9'd1;
+      fetch_left <= fetch_left - 9'd1;
+    end
+  end
+
   // count the pipeline depth behind the last pair
   always_comb begin
     tail_next = '0;
     if ((start || pacing) && pace_last) begin
       tail_next = 3'd1;
     end
-    else if (tail != 3'd0 && tail != 3'd6) begin
+    else if (tail != 3'd0 && tail != 3'd7) begin
       tail_next = tail + 3'd1;
     end
   end
 
   vtx_clock_gate u_gate_tail (
     .clk         (clk),
-    .enable      (rst | ((start | pacing) & pace_last) | (tail != 3'd0) | done),
+    .enable      (rst | ((start | pacing) & pace_last) | (tail != 3'd0) | sum_fold | done),
     .test_enable (scan_en),
     .gated_clk   (tail_clock)
   );
 
-  // signal the last sums
+  // fold the carries of the sums behind the last track, then signal the sums
   always_ff @(posedge tail_clock) begin
     if (rst) begin
       tail <= '0;
+      sum_fold <= 1'b0;
       done <= 1'b0;
     end
     else begin
       tail <= tail_next;
-      done <= tail == 3'd6;
+      sum_fold <= tail == 3'd7;
+      done <= sum_fold;
     end
   end
 
@@ -147,7 +173,7 @@ module vtx_assoc #(
   // association budget. The enable is one gate from the start register.
   assign tb_rd_en = start | fetching;
   assign tb_rd_addr = read_addr;
-  assign fetch_last = start ? (stored_count == 9'd1) : ({1'b0, read_addr} + 9'd1 == stored_count);
+  assign fetch_last = start ? (stored_count == 9'd1) : (fetch_left == 9'd0);
 
   // read the stored words only
   always_ff @(posedge pace_clock) begin
@@ -162,6 +188,8 @@ module vtx_assoc #(
   // Pipeline control, one gate per stage
   logic       field_valid;
   logic [1:0] field_pass;
+  logic       reach_valid;
+  logic [1:0] reach_pass;
   logic       match_valid;
   logic [1:0] match_any;
   logic       operand_valid;
@@ -173,10 +201,13 @@ module vtx_assoc #(
   logic       match_vertex [2][NV];
   logic       operand_vertex [2][NV];
   logic       product_vertex [2][NV];
-  logic       component_vertex [2][NV];
+  logic       component_take [3][2][NV];
+  logic       component_flip [2][2][NV];
+  logic       lane_cos_flip [2];
+  logic       lane_sin_flip [2];
   logic       hit_vertex [2][NV];
   logic [1:0] hit_any;
-  logic       control_clock [6];
+  logic       control_clock [7];
 
   vtx_clock_gate u_gate_control_read (
     .clk         (unit_clock),
@@ -192,32 +223,39 @@ module vtx_assoc #(
     .gated_clk   (control_clock[1])
   );
 
-  vtx_clock_gate u_gate_control_match (
+  vtx_clock_gate u_gate_control_reach (
     .clk         (unit_clock),
-    .enable      (rst | field_valid | match_valid),
+    .enable      (rst | field_valid | reach_valid),
     .test_enable (scan_en),
     .gated_clk   (control_clock[2])
+  );
+
+  vtx_clock_gate u_gate_control_match (
+    .clk         (unit_clock),
+    .enable      (rst | reach_valid | match_valid),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock[3])
   );
 
   vtx_clock_gate u_gate_control_operand (
     .clk         (unit_clock),
     .enable      (rst | match_valid | operand_valid),
     .test_enable (scan_en),
-    .gated_clk   (control_clock[3])
+    .gated_clk   (control_clock[4])
   );
 
   vtx_clock_gate u_gate_control_product (
     .clk         (unit_clock),
     .enable      (rst | operand_valid | product_valid),
     .test_enable (scan_en),
-    .gated_clk   (control_clock[4])
+    .gated_clk   (control_clock[5])
   );
 
   vtx_clock_gate u_gate_control_component (
     .clk         (unit_clock),
     .enable      (rst | product_valid | component_valid),
     .test_enable (scan_en),
-    .gated_clk   (control_clock[5])
+    .gated_clk   (control_clock[6])
   );
 
   // mark the issued read
@@ -243,8 +281,20 @@ module vtx_assoc #(
     end
   end
 
-  // register the window test
+  // carry the passing lanes to the window test
   always_ff @(posedge control_clock[2]) begin
+    if (rst) begin
+      reach_valid <= 1'b0;
+      reach_pass <= '0;
+    end
+    else begin
+      reach_valid <= field_valid;
+      reach_pass <= field_pass;
+    end
+  end
+
+  // register the window test
+  always_ff @(posedge control_clock[3]) begin
     if (rst) begin
       match_valid <= 1'b0;
       match_any <= '0;
@@ -255,14 +305,14 @@ module vtx_assoc #(
       end
     end
     else begin
-      match_valid <= field_valid;
+      match_valid <= reach_valid;
       match_any <= hit_any;
       match_vertex <= hit_vertex;
     end
   end
 
   // pass the association to the operands
-  always_ff @(posedge control_clock[3]) begin
+  always_ff @(posedge control_clock[4]) begin
     if (rst) begin
       operand_valid <= 1'b0;
       operand_any <= '0;
@@ -284,7 +334,7 @@ module vtx_assoc #(
   end
 
   // pass the association to the products
-  always_ff @(posedge control_clock[4]) begin
+  always_ff @(posedge control_clock[5]) begin
     if (rst) begin
       product_valid <= 1'b0;
       product_any <= '0;
@@ -301,14 +351,21 @@ module vtx_assoc #(
     end
   end
 
-  // regroup the association by vertex for the sums
-  always_ff @(posedge control_clock[5]) begin
+  // Regroup the association by vertex for the sums. Each sum takes its own
+  // copy of the association bits, so that no bit drives all three sums, and
+  // px and py take each track's flip already masked by its association.
+  always_ff @(posedge control_clock[6]) begin
     if (rst) begin
       component_valid <= 1'b0;
       for (int v = 0; v < NV; v++) begin
         component_any[v] <= 1'b0;
-        component_vertex[0][v] <= 1'b0;
-        component_vertex[1][v] <= 1'b0;
+        for (int lane = 0; lane < 2; lane++) begin
+          for (int sum = 0; sum < 3; sum++) begin
+            component_take[sum][lane][v] <= 1'b0;
+          end
+          component_flip[0][lane][v] <= 1'b0;
+          component_flip[1][lane][v] <= 1'b0;
+        end
       end
     end
     else begin
@@ -316,7 +373,15 @@ module vtx_assoc #(
       for (int v = 0; v < NV; v++) begin
         component_any[v] <= product_vertex[0][v] | product_vertex[1][v];
       end
-      component_vertex <= product_vertex;
+      for (int sum = 0; sum < 3; sum++) begin
+        component_take[sum] <= product_vertex;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int v = 0; v < NV; v++) begin
+          component_flip[0][lane][v] <= product_vertex[lane][v] & lane_cos_flip[lane];
+          component_flip[1][lane][v] <= product_vertex[lane][v] & lane_sin_flip[lane];
+        end
+      end
     end
   end
 
@@ -325,16 +390,14 @@ module vtx_assoc #(
     if (rst) begin
       unit_busy <= 1'b0;
     end else begin
-      unit_busy <= start | fetching | read_valid | field_valid | match_valid | operand_valid | product_valid
-                 | component_valid;
+      unit_busy <= start | fetching | read_valid | field_valid | reach_valid | match_valid | operand_valid
+                 | product_valid | component_valid;
     end
   end
 
   // Lane datapath
   logic [11:0] lane_cos [2];
   logic [11:0] lane_sin [2];
-  logic        lane_cos_negative [2];
-  logic        lane_sin_negative [2];
   logic [8:0]  lane_weight [2];
   logic [4:0]  lane_jet_phi [2];
   logic [3:0]  lane_jet_eta [2];
@@ -349,41 +412,64 @@ module vtx_assoc #(
     logic [3:0]  field_eta;
     logic [4:0]  field_phi_bin;
     logic [7:0]  field_window;
+    logic [3:0]  window_index;
+    logic [11:0] z_offset;
+    logic [8:0]  reach_above;
+    logic [8:0]  reach_below;
+    logic [3:0]  reach_upper;
+    logic [8:0]  reach_weight;
+    logic [5:0]  reach_cos_index [2];
+    logic [5:0]  reach_sin_index [2];
+    logic        reach_cos_negative;
+    logic        reach_sin_negative;
+    logic [3:0]  reach_eta;
+    logic [4:0]  reach_phi_bin;
     logic [8:0]  match_weight;
-    logic [7:0]  match_phi;
+    logic [8:0]  match_cos_weight;
+    logic [8:0]  match_sin_weight;
+    logic [11:0] match_cos;
+    logic [11:0] match_sin;
+    logic        match_cos_negative;
+    logic        match_sin_negative;
     logic [3:0]  match_eta;
     logic [4:0]  match_phi_bin;
-    logic [8:0]  operand_weight;
-    logic [11:0] operand_cos;
-    logic [11:0] operand_sin;
+    logic [20:0] cos_sum;
+    logic [20:1] cos_carry;
+    logic [20:0] sin_sum;
+    logic [20:1] sin_carry;
+    logic [20:0] operand_cos_sum;
+    logic [20:1] operand_cos_carry;
+    logic [20:0] operand_sin_sum;
+    logic [20:1] operand_sin_carry;
     logic        operand_cos_negative;
     logic        operand_sin_negative;
+    logic [8:0]  operand_weight;
     logic [4:0]  jf_phi;
     logic [3:0]  jf_eta;
     logic [8:0]  jf_weight;
-    logic [16:0] product_cos_low;
-    logic [15:0] product_cos_high;
-    logic [16:0] product_sin_low;
-    logic [15:0] product_sin_high;
+    logic [1:0]  product_cos_round;
+    logic [6:0]  product_cos_middle;
+    logic [4:0]  product_cos_upper;
+    logic [1:0]  product_sin_round;
+    logic [6:0]  product_sin_middle;
+    logic [4:0]  product_sin_upper;
     logic        product_cos_negative;
     logic        product_sin_negative;
     logic [8:0]  product_weight;
+    logic [6:0]  cos_lower;
+    logic [6:0]  sin_lower;
+    logic [10:0] cos_magnitude;
+    logic [10:0] sin_magnitude;
     logic [11:0] component_cos;
     logic [11:0] component_sin;
-    logic        component_cos_negative;
-    logic        component_sin_negative;
     logic [8:0]  component_weight;
-    logic [3:0]  window_index;
     logic        field_clock;
+    logic        reach_clock;
     logic        match_clock;
     logic        operand_clock;
     logic        jet_clock;
     logic        product_clock;
     logic        component_clock;
-    logic [5:0]  cos_index;
-    logic [5:0]  sin_index;
-    logic [20:0] cos_rounded;
-    logic [20:0] sin_rounded;
 
     assign word = tb_rd_data[64 * lane +: 47];
     assign window_index = word[37:34];
@@ -406,17 +492,61 @@ module vtx_assoc #(
       field_window <= cfg_window[8 * window_index +: 8];
     end
 
-    // test the residual against each vertex in offset binary
-    for (genvar v = 0; v < NV; v++) begin : g_window
-      logic [12:0] z_offset;
-      logic [12:0] centre_offset;
+    // Reach of the window around the track
+    // The lower byte of the track's z0 in offset binary takes the window
+    // added and subtracted, and the carry and borrow are kept apart from the
+    // upper four bits, so that no carry runs through all 13 bits.
+    assign z_offset = {~field_z0[11], field_z0[10:0]};
 
-      assign z_offset = {1'b0, ~field_z0[11], field_z0[10:0]};
-      assign centre_offset = {1'b0, vertex_bin[v], 4'b1000};
-      assign hit_mask[v] = field_pass[lane]
-                  & vertex_used[v]
-                  & (z_offset + {5'd0, field_window} >= centre_offset)
-                  & (centre_offset + {5'd0, field_window} >= z_offset);
+    vtx_clock_gate u_gate_reach (
+      .clk         (unit_clock),
+      .enable      (field_pass[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (reach_clock)
+    );
+
+    // Register the reach and the fields of a passing track. Each half of a
+    // table entry takes its own copy of the index.
+    always_ff @(posedge reach_clock) begin
+      reach_above <= {1'b0, z_offset[7:0]} + {1'b0, field_window};
+      reach_below <= {1'b0, z_offset[7:0]} - {1'b0, field_window};
+      reach_upper <= z_offset[11:8];
+      reach_weight <= field_weight;
+      for (int half = 0; half < 2; half++) begin
+        reach_cos_index[half] <= field_phi[5:0] ^ {6{field_phi[6]}};
+        reach_sin_index[half] <= ~(field_phi[5:0] ^ {6{field_phi[6]}});
+      end
+      reach_cos_negative <= field_phi[7] ^ field_phi[6];
+      reach_sin_negative <= field_phi[7];
+      reach_eta <= field_eta;
+      reach_phi_bin <= field_phi_bin;
+    end
+
+    // Test the reach against each vertex centre, upper four bits and lower
+    // byte apart. The carry of the upper reach and the borrow of the lower
+    // reach pick compares with the centre's upper bits less or plus one.
+    for (genvar v = 0; v < NV; v++) begin : g_window
+      logic [4:0] centre_upper;
+      logic [7:0] centre_lower;
+      logic       above_upper;
+      logic       above_equal;
+      logic       below_upper;
+      logic       below_equal;
+
+      assign centre_upper = {1'b0, vertex_bin[v][7:4]};
+      assign centre_lower = {vertex_bin[v][3:0], 4'b1000};
+      assign above_upper = reach_above[8] ? ({1'b0, reach_upper} >= centre_upper)
+                                          : ({1'b0, reach_upper} > centre_upper);
+      assign above_equal = reach_above[8] ? ({1'b0, reach_upper} == vertex_upper_down[v])
+                                          : ({1'b0, reach_upper} == centre_upper);
+      assign below_upper = reach_below[8] ? (centre_upper >= {1'b0, reach_upper})
+                                          : (centre_upper > {1'b0, reach_upper});
+      assign below_equal = reach_below[8] ? (vertex_upper_up[v] == {1'b0, reach_upper})
+                                          : (centre_upper == {1'b0, reach_upper});
+      assign hit_mask[v] = reach_pass[lane]
+                         & vertex_used[v]
+                         & (above_upper | (above_equal & (reach_above[7:0] >= centre_lower)))
+                         & (below_upper | (below_equal & (centre_lower >= reach_below[7:0])));
     end
 
     assign hit_any[lane] = |hit_mask;
@@ -427,22 +557,40 @@ module vtx_assoc #(
 
     vtx_clock_gate u_gate_match (
       .clk         (unit_clock),
-      .enable      (field_pass[lane]),
+      .enable      (reach_pass[lane]),
       .test_enable (scan_en),
       .gated_clk   (match_clock)
     );
 
-    // carry the fields of a passing track
+    // Carry the fields of a passing track and look up the table for its
+    // quadrant. Each component takes its own copy of the weight.
     always_ff @(posedge match_clock) begin
-      match_weight <= field_weight;
-      match_phi <= field_phi;
-      match_eta <= field_eta;
-      match_phi_bin <= field_phi_bin;
+      match_weight <= reach_weight;
+      match_cos_weight <= reach_weight;
+      match_sin_weight <= reach_weight;
+      match_cos[5:0] <= cfg_cos[12 * reach_cos_index[0] +: 6];
+      match_cos[11:6] <= cfg_cos[12 * reach_cos_index[1] + 6 +: 6];
+      match_sin[5:0] <= cfg_cos[12 * reach_sin_index[0] +: 6];
+      match_sin[11:6] <= cfg_cos[12 * reach_sin_index[1] + 6 +: 6];
+      match_cos_negative <= reach_cos_negative;
+      match_sin_negative <= reach_sin_negative;
+      match_eta <= reach_eta;
+      match_phi_bin <= reach_phi_bin;
     end
 
-    // look up the table for the quadrant
-    assign cos_index = match_phi[5:0] ^ {6{match_phi[6]}};
-    assign sin_index = ~cos_index;
+    // Reduce the nine partial products of each component to a sum and a
+    // carry word, with no carry running along the word
+    always_comb begin
+      logic [20:0] cos_rows [9];
+      logic [20:0] sin_rows [9];
+
+      for (int row = 0; row < 9; row++) begin
+        cos_rows[row] = match_cos_weight[row] ? 21'({match_cos, 9'd0} >> (9 - row)) : 21'd0;
+        sin_rows[row] = match_sin_weight[row] ? 21'({match_sin, 9'd0} >> (9 - row)) : 21'd0;
+      end
+      {cos_sum, cos_carry} = reduce_rows(cos_rows);
+      {sin_sum, sin_carry} = reduce_rows(sin_rows);
+    end
 
     vtx_clock_gate u_gate_operand (
       .clk         (unit_clock),
@@ -451,13 +599,15 @@ module vtx_assoc #(
       .gated_clk   (operand_clock)
     );
 
-    // load the multiplier operands of an associated track
+    // load the reduced products of an associated track
     always_ff @(posedge operand_clock) begin
+      operand_cos_sum <= cos_sum;
+      operand_cos_carry <= cos_carry;
+      operand_sin_sum <= sin_sum;
+      operand_sin_carry <= sin_carry;
+      operand_cos_negative <= match_cos_negative;
+      operand_sin_negative <= match_sin_negative;
       operand_weight <= match_weight;
-      operand_cos <= cfg_cos[12 * cos_index +: 12];
-      operand_sin <= cfg_cos[12 * sin_index +: 12];
-      operand_cos_negative <= match_phi[7] ^ match_phi[6];
-      operand_sin_negative <= match_phi[7];
     end
 
     vtx_clock_gate u_gate_jet (
@@ -481,20 +631,25 @@ module vtx_assoc #(
       .gated_clk   (product_clock)
     );
 
-    // multiply in two halves of the weight
+    // Add the words in three parts: the carry of bits 9:0 with the rounding
+    // half, bits 15:10 and bits 20:16. The carry can be 2.
     always_ff @(posedge product_clock) begin
-      product_cos_low <= operand_cos * operand_weight[4:0];
-      product_cos_high <= operand_cos * operand_weight[8:5];
-      product_sin_low <= operand_sin * operand_weight[4:0];
-      product_sin_high <= operand_sin * operand_weight[8:5];
+      product_cos_round <= round_carry(operand_cos_sum[9:0], {operand_cos_carry[9:1], 1'b0});
+      product_cos_middle <= {1'b0, operand_cos_sum[15:10]} + {1'b0, operand_cos_carry[15:10]};
+      product_cos_upper <= operand_cos_sum[20:16] + operand_cos_carry[20:16];
+      product_sin_round <= round_carry(operand_sin_sum[9:0], {operand_sin_carry[9:1], 1'b0});
+      product_sin_middle <= {1'b0, operand_sin_sum[15:10]} + {1'b0, operand_sin_carry[15:10]};
+      product_sin_upper <= operand_sin_sum[20:16] + operand_sin_carry[20:16];
       product_cos_negative <= operand_cos_negative;
       product_sin_negative <= operand_sin_negative;
       product_weight <= operand_weight;
     end
 
-    // add the halves and round half up to 1/16 GeV
-    assign cos_rounded = {4'd0, product_cos_low} + {product_cos_high, 5'd0} + 21'd512;
-    assign sin_rounded = {4'd0, product_sin_low} + {product_sin_high, 5'd0} + 21'd512;
+    // join the parts into bits 20:10, the product rounded to 1/16 GeV
+    assign cos_lower = {1'b0, product_cos_middle[5:0]} + {5'd0, product_cos_round};
+    assign sin_lower = {1'b0, product_sin_middle[5:0]} + {5'd0, product_sin_round};
+    assign cos_magnitude = {product_cos_upper + {4'd0, product_cos_middle[6]} + {4'd0, cos_lower[6]}, cos_lower[5:0]};
+    assign sin_magnitude = {product_sin_upper + {4'd0, product_sin_middle[6]} + {4'd0, sin_lower[6]}, sin_lower[5:0]};
 
     vtx_clock_gate u_gate_component (
       .clk         (unit_clock),
@@ -503,21 +658,19 @@ module vtx_assoc #(
       .gated_clk   (component_clock)
     );
 
-    // Negative components leave this stage inverted, and the sums add the
-    // missing one, which keeps the negation out of the rounding stage.
+    // The sums accumulate the missing components, so a positive component
+    // leaves this stage inverted and the sums add the missing one.
     always_ff @(posedge component_clock) begin
-      component_cos <= {1'b0, cos_rounded[20:10]} ^ {12{product_cos_negative}};
-      component_sin <= {1'b0, sin_rounded[20:10]} ^ {12{product_sin_negative}};
-      component_cos_negative <= product_cos_negative;
-      component_sin_negative <= product_sin_negative;
+      component_cos <= {1'b0, cos_magnitude} ^ {12{~product_cos_negative}};
+      component_sin <= {1'b0, sin_magnitude} ^ {12{~product_sin_negative}};
       component_weight <= product_weight;
     end
-  
+
     // hand the lane's results on
     assign lane_cos[lane] = component_cos;
     assign lane_sin[lane] = component_sin;
-    assign lane_cos_negative[lane] = component_cos_negative;
-    assign lane_sin_negative[lane] = component_sin_negative;
+    assign lane_cos_flip[lane] = ~product_cos_negative;
+    assign lane_sin_flip[lane] = ~product_sin_negative;
     assign lane_weight[lane] = component_weight;
     assign lane_jet_phi[lane] = jf_phi;
     assign lane_jet_eta[lane] = jf_eta;
@@ -531,70 +684,205 @@ module vtx_assoc #(
   assign jf_eta_l1 = lane_jet_eta[1];
   assign jf_weight_l1 = lane_jet_weight[1];
 
+  // Carry-save reduction of nine rows in four levels of full adders
+  function automatic logic [40:0] reduce_rows(input logic [20:0] rows [9]);
+    logic [20:0] level_one [6];
+    logic [20:0] level_two [4];
+    logic [20:0] level_three [3];
+    logic [20:0] sum;
+    logic [20:1] carry;
+
+    for (int group = 0; group < 3; group++) begin
+      {level_one[2 * group], level_one[2 * group + 1]} = add_rows(rows[3 * group], rows[3 * group + 1],
+                                                                  rows[3 * group + 2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      {level_two[2 * group], level_two[2 * group + 1]} = add_rows(level_one[3 * group], level_one[3 * group + 1],
+                                                                  level_one[3 * group + 2]);
+    end
+    {level_three[0], level_three[1]} = add_rows(level_two[0], level_two[1], level_two[2]);
+    level_three[2] = level_two[3];
+    {sum, carry} = 41'(add_rows(level_three[0], level_three[1], level_three[2]) >> 1);
+    return {sum, carry};
+  endfunction
+
+  // One level of full adders: the sum word and the carry word moved up a bit
+  function automatic logic [41:0] add_rows(input logic [20:0] first, input logic [20:0] second,
+                                           input logic [20:0] third);
+    logic [19:0] majority;
+
+    majority = (first[19:0] & second[19:0]) | (first[19:0] & third[19:0]) | (second[19:0] & third[19:0]);
+    return {first ^ second ^ third, majority, 1'b0};
+  endfunction
+
+  // Carry out of the lower ten bits with the rounding half at bit 9
+  function automatic logic [1:0] round_carry(input logic [9:0] first, input logic [9:0] second);
+    return 2'(({2'd0, first} + {2'd0, second} + 12'd512) >> 10);
+  endfunction
+
   // Vertex sums
+  // Each sum is held in parts of 4, 4, 4, 5 and 4 bits with the carries
+  // between them in registers, so no carry runs through a sum in one cycle.
+  // The missing px and py are summed directly, and a component's sign bit,
+  // its flip, is taken from bit 12 up as minus one. The fold behind the last
+  // track adds the held carries in one cycle with no new track and leaves
+  // its own carry into the top part, which the slot adds.
   logic [NV-1:0] vertex_clamped;
 
   for (genvar v = 0; v < NV; v++) begin : g_sum
     logic [9:0]  sum_count;
-    logic [17:0] sum_pt;
-    logic [20:0] sum_px;
-    logic [20:0] sum_py;
+    logic [20:0] total [3];
+    logic        carry_pending [3];
+    logic        clear [4];
+    logic        clear_clock;
     logic        sum_clock;
-    logic        take_l0;
-    logic        take_l1;
-    logic [20:0] add_px_l0;
-    logic [20:0] add_px_l1;
-    logic [20:0] add_py_l0;
-    logic [20:0] add_py_l1;
-    logic [20:0] missing_px;
-    logic [20:0] missing_py;
+    logic        fold_pending;
     logic        fits_px;
     logic        fits_py;
     logic [16:0] slot_px;
     logic [16:0] slot_py;
 
-    assign take_l0 = component_vertex[0][v];
-    assign take_l1 = component_vertex[1][v];
-    assign add_px_l0 = take_l0 ? {{9{lane_cos[0][11]}}, lane_cos[0]} : 21'd0;
-    assign add_px_l1 = take_l1 ? {{9{lane_cos[1][11]}}, lane_cos[1]} : 21'd0;
-    assign add_py_l0 = take_l0 ? {{9{lane_sin[0][11]}}, lane_sin[0]} : 21'd0;
-    assign add_py_l1 = take_l1 ? {{9{lane_sin[1][11]}}, lane_sin[1]} : 21'd0;
+    vtx_clock_gate u_gate_clear (
+      .clk         (unit_clock),
+      .enable      (rst | start | clear[0]),
+      .test_enable (scan_en),
+      .gated_clk   (clear_clock)
+    );
+
+    // Clear the sums in the cycle after the start, from copies of a
+    // register, because the start and the reset reach too many flip-flops.
+    // The first track arrives seven cycles after the start.
+    always_ff @(posedge clear_clock) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        clear[copy] <= rst | start;
+      end
+    end
+
+    // Sums of pT, px and py
+    for (genvar sum = 0; sum < 3; sum++) begin : g_part
+      logic [11:0] add_l0;
+      logic [11:0] add_l1;
+      logic        flip_l0;
+      logic        flip_l1;
+      logic [3:0]  part [3];
+      logic [4:0]  upper;
+      logic [3:0]  top;
+      logic [1:0]  carry [3];
+      logic [1:0]  step;
+      logic [5:0]  low;
+      logic [5:0]  middle;
+      logic [5:0]  third;
+      logic [6:0]  upper_next;
+      logic [13:0] fold;
+      logic [3:0]  top_next;
+      logic        folding;
+
+      if (sum == 0) begin : g_pt
+        assign add_l0 = component_take[sum][0][v] ? {3'd0, lane_weight[0]} : 12'd0;
+        assign add_l1 = component_take[sum][1][v] ? {3'd0, lane_weight[1]} : 12'd0;
+        assign flip_l0 = 1'b0;
+        assign flip_l1 = 1'b0;
+      end
+      else if (sum == 1) begin : g_px
+        assign add_l0 = component_take[sum][0][v] ? lane_cos[0] : 12'd0;
+        assign add_l1 = component_take[sum][1][v] ? lane_cos[1] : 12'd0;
+        assign flip_l0 = component_flip[0][0][v];
+        assign flip_l1 = component_flip[0][1][v];
+      end
+      else begin : g_py
+        assign add_l0 = component_take[sum][0][v] ? lane_sin[0] : 12'd0;
+        assign add_l1 = component_take[sum][1][v] ? lane_sin[1] : 12'd0;
+        assign flip_l0 = component_flip[1][0][v];
+        assign flip_l1 = component_flip[1][1][v];
+      end
+
+      // add the new tracks to the three lower parts
+      assign low = {2'd0, part[0]} + {2'd0, add_l0[3:0]} + {2'd0, add_l1[3:0]} + {5'd0, flip_l0} + {5'd0, flip_l1};
+      assign middle = {2'd0, part[1]} + {2'd0, add_l0[7:4]} + {2'd0, add_l1[7:4]} + {4'd0, carry[0]};
+      assign third = {2'd0, part[2]} + {2'd0, add_l0[11:8]} + {2'd0, add_l1[11:8]} + {4'd0, carry[1]};
+
+      // Step bits 16:12 by the third part's carry less the new signs. Their
+      // own carry or borrow reaches the top part a cycle later.
+      assign upper_next = {2'd0, upper} + {5'd0, carry[2]} - {6'd0, flip_l0} - {6'd0, flip_l1};
+
+      // The fold adds the held carries to bits 16:4 in one sum. Its carry
+      // is held as the top part's step, which the slot adds.
+      assign fold = {1'b0, upper, part[2], part[1]} + {4'd0, carry[2], 2'd0, carry[1], 2'd0, carry[0]};
+      assign top_next = top + {{2{step[1]}}, step};
+
+      // Take the fold from a copy of its register for each sum, since the
+      // fold selects the input of nearly every register of the sums.
+      always_ff @(posedge tail_clock) begin
+        if (rst) begin
+          folding <= 1'b0;
+        end else begin
+          folding <= tail == 3'd7;
+        end
+      end
+
+      // clear after the start, then add the vertex's own tracks and the fold
+      always_ff @(posedge sum_clock) begin
+        if (clear[sum]) begin
+          part <= '{default: '0};
+          upper <= '0;
+          top <= '0;
+          carry <= '{default: '0};
+          step <= '0;
+        end
+        else if (folding) begin
+          part[1] <= fold[3:0];
+          part[2] <= fold[7:4];
+          upper <= fold[12:8];
+          top <= top_next;
+          carry <= '{default: '0};
+          step <= {1'b0, fold[13]};
+        end
+        else begin
+          part[0] <= low[3:0];
+          part[1] <= middle[3:0];
+          part[2] <= third[3:0];
+          upper <= upper_next[4:0];
+          top <= top_next;
+          carry[0] <= low[5:4];
+          carry[1] <= middle[5:4];
+          carry[2] <= third[5:4];
+          step <= upper_next[6:5];
+        end
+      end
+
+      assign carry_pending[sum] = (|carry[0]) | (|carry[1]) | (|carry[2]) | (|step);
+      assign total[sum] = {top + {3'd0, step[0]}, upper, part[2], part[1], part[0]};
+    end
+
+    assign fold_pending = carry_pending[0] | carry_pending[1] | carry_pending[2];
 
     vtx_clock_gate u_gate_sum (
       .clk         (unit_clock),
-      .enable      (rst | start | component_any[v]),
+      .enable      (rst | clear[3] | component_any[v] | (sum_fold & fold_pending)),
       .test_enable (scan_en),
       .gated_clk   (sum_clock)
     );
 
-    // clear at the start, then add the vertex's own tracks
+    // count the vertex's own tracks
     always_ff @(posedge sum_clock) begin
-      if (rst || start) begin
+      if (clear[3]) begin
         sum_count <= '0;
-        sum_pt <= '0;
-        sum_px <= '0;
-        sum_py <= '0;
       end
       else begin
-        sum_count <= sum_count + {9'd0, take_l0} + {9'd0, take_l1};
-        sum_pt <= sum_pt + (take_l0 ? {9'd0, lane_weight[0]} : 18'd0) + (take_l1 ? {9'd0, lane_weight[1]} : 18'd0);
-        sum_px <= sum_px + add_px_l0 + add_px_l1 + {20'd0, take_l0 & lane_cos_negative[0]} + {20'd0, take_l1 & lane_cos_negative[1]};
-        sum_py <= sum_py + add_py_l0 + add_py_l1 + {20'd0, take_l0 & lane_sin_negative[0]} + {20'd0, take_l1 & lane_sin_negative[1]};
+        sum_count <= sum_count + {9'd0, component_take[0][0][v]} + {9'd0, component_take[0][1][v]};
       end
     end
 
-    // negate and clamp to 17 bits
-    assign missing_px = 21'd0 - sum_px;
-    assign missing_py = 21'd0 - sum_py;
-    assign fits_px = (missing_px[20:16] == 5'b00000) | (missing_px[20:16] == 5'b11111);
-    assign fits_py = (missing_py[20:16] == 5'b00000) | (missing_py[20:16] == 5'b11111);
-    assign slot_px = fits_px ? missing_px[16:0] : {missing_px[20], {16{~missing_px[20]}}};
-    assign slot_py = fits_py ? missing_py[16:0] : {missing_py[20], {16{~missing_py[20]}}};
+    // clamp to 17 bits
+    assign fits_px = (total[1][20:16] == 5'b00000) | (total[1][20:16] == 5'b11111);
+    assign fits_py = (total[2][20:16] == 5'b00000) | (total[2][20:16] == 5'b11111);
+    assign slot_px = fits_px ? total[1][16:0] : {total[1][20], {16{~total[1][20]}}};
+    assign slot_py = fits_py ? total[2][16:0] : {total[2][20], {16{~total[2][20]}}};
     assign vertex_clamped[v] = ~fits_px | ~fits_py;
 
     // The slots are formed from the sums without a register, so they hold
     // from done until the next start clears the sums.
-    assign vtx_slots[70 * v +: 70] = {slot_py, slot_px, sum_pt, sum_count, vertex_bin[v]};
+    assign vtx_slots[70 * v +: 70] = {slot_py, slot_px, total[0][17:0], sum_count, vertex_bin[v]};
   end
 
   if (NV < 4) begin : g_unused

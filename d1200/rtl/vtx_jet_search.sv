@@ -28,10 +28,14 @@ module vtx_jet_search (
   logic [6:0]    feed_word;
   logic          feed_read;
   logic [31:0]   row_used [2];
-  logic [31:0]   rows_used;
   logic [4:0]    next_row;
+  logic [4:0]    row_ahead;
+  logic          next_used;
 
   logic          sum_valid;
+  logic          part_valid;
+  logic [8:0]    part_low [4];
+  logic [8:0]    part_high [4];
 
   logic          cell_valid;
   logic [6:0]    cell_word;
@@ -133,8 +137,40 @@ module vtx_jet_search (
     if (rst) begin
       unit_busy <= 1'b0;
     end else begin
-      unit_busy <= start | feed_active | sum_valid | cell_valid | last_compare | tail_active | final_valid
-                 | candidate_valid | finish;
+      unit_busy <= start | feed_active | sum_valid | part_valid | cell_valid | last_compare | tail_active
+                 | final_valid | candidate_valid | finish;
+    end
+  end
+
+  // Fill writes, a cycle late
+  // The fills' row registers reach many flag decoders, so the flags take
+  // each write from a copy here, one cycle after the write. The search of a
+  // copy starts several cycles after its fills' last write.
+  logic [1:0] write_held_l0;
+  logic [1:0] write_held_l1;
+  logic [4:0] write_phi_l0 [2];
+  logic [4:0] write_phi_l1 [2];
+  logic       write_clk;
+
+  vtx_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (rst | (|row_write_l0) | (|row_write_l1) | (|write_held_l0) | (|write_held_l1)),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  // hold each write with a copy of its row for each map copy
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
+      write_held_l0 <= 2'b00;
+      write_held_l1 <= 2'b00;
+    end else begin
+      write_held_l0 <= row_write_l0;
+      write_held_l1 <= row_write_l1;
+    end
+    for (int copy = 0; copy < 2; copy++) begin
+      write_phi_l0[copy] <= row_phi_l0;
+      write_phi_l1[copy] <= row_phi_l1;
     end
   end
 
@@ -142,7 +178,9 @@ module vtx_jet_search (
   // A fill write sets the flag of its row, and the clear of the row's last
   // word resets it. Reset sets every flag, so the first search of each copy
   // after a reset reads and clears all its words. The gates stand on clk,
-  // because the fills write while the unit clock is stopped.
+  // because the fills write while the unit clock is stopped. Only the gate
+  // looks up whether the flag is set already, since setting a set flag
+  // again changes nothing.
   for (genvar copy = 0; copy < 2; copy++) begin : g_rows
     logic row_set_l0;
     logic row_set_l1;
@@ -150,8 +188,8 @@ module vtx_jet_search (
     logic row_clk;
     logic [31:0] flags;
 
-    assign row_set_l0 = row_write_l0[copy] && !row_used[copy][row_phi_l0];
-    assign row_set_l1 = row_write_l1[copy] && !row_used[copy][row_phi_l1];
+    assign row_set_l0 = write_held_l0[copy] && !row_used[copy][write_phi_l0[copy]];
+    assign row_set_l1 = write_held_l1[copy] && !row_used[copy][write_phi_l1[copy]];
     assign row_clear = wr_en && sel == 1'(copy) && wr_addr[1:0] == 2'd3;
 
     vtx_clock_gate u_gate_rows (
@@ -166,7 +204,8 @@ module vtx_jet_search (
         flags <= '1;
       end else begin
         for (int row = 0; row < 32; row++) begin
-          if ((row_set_l0 && row_phi_l0 == 5'(row)) || (row_set_l1 && row_phi_l1 == 5'(row))) begin
+          if ((write_held_l0[copy] && write_phi_l0[copy] == 5'(row))
+              || (write_held_l1[copy] && write_phi_l1[copy] == 5'(row))) begin
             flags[row] <= 1'b1;
           end else if (row_clear && wr_addr[6:2] == 5'(row)) begin
             flags[row] <= 1'b0;
@@ -178,7 +217,6 @@ module vtx_jet_search (
     assign row_used[copy] = flags;
   end
 
-  assign rows_used = row_used[sel];
 
   // Step through the 128 words in scan order
   // Only the words of rows with their flag set are read and cleared. The
@@ -190,20 +228,26 @@ module vtx_jet_search (
     end else if (start) begin
       feed_active <= 1'b1;
       feed_word <= 7'd0;
-    end else if (feed_active || sum_valid) begin
+    end else if (feed_active || sum_valid || part_valid) begin
       feed_active <= feed_active && feed_word != 7'd127;
       feed_word <= feed_word + 7'd1;
     end
   end
 
-  // Look up each row's flag one word ahead
-  assign next_row = start ? 5'd0 : feed_word[6:2] + 5'd1;
+  // Look up each row's flag one word ahead, the next row from a register.
+  // Both copies are looked up, and the start and the copy select pick the
+  // result last.
+  assign next_row = start ? 5'd0 : row_ahead;
+  assign next_used = start ? (sel ? row_used[1][0] : row_used[0][0])
+                           : (sel ? row_used[1][row_ahead] : row_used[0][row_ahead]);
 
   always_ff @(posedge unit_clock) begin
     if (rst) begin
       feed_read <= 1'b0;
+      row_ahead <= 5'd1;
     end else if (start || (feed_active && feed_word[1:0] == 2'd3)) begin
-      feed_read <= rows_used[next_row];
+      feed_read <= next_used;
+      row_ahead <= next_row + 5'd1;
     end
   end
 
@@ -211,16 +255,17 @@ module vtx_jet_search (
   assign rd_addr = feed_word;
 
   // Clear each word in the cycle after its read
-  // The count runs on for one word after the feed, so the clear and the
+  // The count runs on for two words after the feed, so the clear and the
   // cell stage take their words from it instead of from copies.
   assign wr_addr = feed_word - 7'd1;
-  assign cell_word = feed_word - 7'd2;
+  assign cell_word = feed_word - 7'd3;
 
   // Stage valids
   always_ff @(posedge unit_clock) begin
     if (rst) begin
       wr_en <= 1'b0;
       sum_valid <= 1'b0;
+      part_valid <= 1'b0;
       cell_valid <= 1'b0;
       last_compare <= 1'b0;
       final_valid <= 1'b0;
@@ -230,7 +275,8 @@ module vtx_jet_search (
     end else begin
       wr_en <= rd_en;
       sum_valid <= feed_active;
-      cell_valid <= sum_valid;
+      part_valid <= sum_valid;
+      cell_valid <= part_valid;
       last_compare <= cell_valid && cell_word == 7'd127;
       final_valid <= final_load;
       candidate_valid <= final_valid;
@@ -240,15 +286,18 @@ module vtx_jet_search (
   end
 
   // Add the two lanes
-  // A word that is zero in both lanes, read over a zero word, leaves the
-  // value registers alone, which spares most of a sparse map's clocks.
-  // A skipped word is taken as zero, since the memories hold their last
-  // read word, so it loads zero into every register that it passes, the
-  // line buffers and the kept row 0 included.
+  // The cells are added in bytes behind the memory read and joined a cycle
+  // later. A word that is zero in both lanes, read over a zero word, leaves
+  // the registers alone, which spares most of a sparse map's clocks. A
+  // skipped word is taken as zero, since the memories hold their last read
+  // word, so it loads zero into every register that it passes, the line
+  // buffers and the kept row 0 included.
   logic [63:0] read_l0;
   logic [63:0] read_l1;
   logic read_zero;
+  logic part_zero;
   logic cell_zero;
+  logic part_clk;
   logic cell_value_clk;
 
   assign read_l0 = {64{wr_en}} & rd_data_l0;
@@ -257,22 +306,43 @@ module vtx_jet_search (
 
   always_ff @(posedge unit_clock) begin
     if (rst) begin
+      part_zero <= 1'b0;
       cell_zero <= 1'b0;
-    end else if (sum_valid) begin
-      cell_zero <= read_zero;
+    end else begin
+      if (sum_valid) begin
+        part_zero <= read_zero;
+      end
+      if (part_valid) begin
+        cell_zero <= part_zero;
+      end
+    end
+  end
+
+  vtx_clock_gate u_gate_part (
+    .clk         (unit_clock),
+    .enable      (sum_valid & ~(read_zero & part_zero)),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    for (int place = 0; place < 4; place++) begin
+      part_low[place] <= {1'b0, read_l0[16*place +: 8]} + {1'b0, read_l1[16*place +: 8]};
+      part_high[place] <= {1'b0, read_l0[16*place+8 +: 8]} + {1'b0, read_l1[16*place+8 +: 8]};
     end
   end
 
   vtx_clock_gate u_gate_cell_value (
     .clk         (unit_clock),
-    .enable      (sum_valid & ~(read_zero & cell_zero)),
+    .enable      (part_valid & ~(part_zero & cell_zero)),
     .test_enable (scan_en),
     .gated_clk   (cell_value_clk)
   );
 
+  // join the bytes of each cell
   always_ff @(posedge cell_value_clk) begin
     for (int place = 0; place < 4; place++) begin
-      cell_value[place] <= {1'b0, read_l0[16*place +: 16]} + {1'b0, read_l1[16*place +: 16]};
+      cell_value[place] <= {part_high[place] + {8'd0, part_low[place][8]}, part_low[place][7:0]};
     end
   end
 
@@ -316,10 +386,10 @@ module vtx_jet_search (
   // it is at least every later neighbour and above every earlier one.
   always_comb begin
     for (int place = 0; place < 4; place++) begin
-      left_at_least[place] = left_value[place] >= cell_value[place];
+      left_at_least[place] = at_least(left_value[place], cell_value[place]);
       for (int offset = 0; offset < 3; offset++) begin
-        above_at_least[place][offset] = above_value[place+offset] >= cell_value[place];
-        wrap_at_least[place][offset] = wrap_value[place+offset] >= cell_value[place];
+        above_at_least[place][offset] = at_least(above_value[place+offset], cell_value[place]);
+        wrap_at_least[place][offset] = at_least(wrap_value[place+offset], cell_value[place]);
       end
     end
 
@@ -533,7 +603,9 @@ module vtx_jet_search (
     final_word <= group_word;
   end
 
-  // Pick the seeds of the group, at most two since neighbours cannot both be seeds
+  // Pick the seeds of the group, at most two since neighbours cannot both
+  // be seeds. The pairs are places 0 and 2, 0 and 3, or 1 and 3, and each
+  // pair's order is compared apart from the pick.
   always_comb begin
     if (final_seed[0]) begin
       first_place = 2'd0;
@@ -546,7 +618,13 @@ module vtx_jet_search (
     end
     second_place = (final_seed[0] && final_seed[2]) ? 2'd2 : 2'd3;
     second_valid = (final_seed[0] && (final_seed[2] || final_seed[3])) || (final_seed[1] && final_seed[3]);
-    second_first = final_value[second_place] > final_value[first_place];
+    if (final_seed[0] && final_seed[2]) begin
+      second_first = !at_least(final_value[0], final_value[2]);
+    end else if (final_seed[0]) begin
+      second_first = !at_least(final_value[0], final_value[3]);
+    end else begin
+      second_first = !at_least(final_value[1], final_value[3]);
+    end
   end
 
   vtx_clock_gate u_gate_candidate (
@@ -576,8 +654,8 @@ module vtx_jet_search (
   // tie is settled by the cell number rather than by arrival.
   always_comb begin
     for (int slot = 0; slot < NUM_SEEDS; slot++) begin
-      upper_above[slot] = upper_valid && {upper_value, ~upper_cell} > {list_value[slot], ~list_cell[slot]};
-      lower_above[slot] = lower_valid && {lower_value, ~lower_cell} > {list_value[slot], ~list_cell[slot]};
+      upper_above[slot] = upper_valid && ranks_above(upper_value, upper_cell, list_value[slot], list_cell[slot]);
+      lower_above[slot] = lower_valid && ranks_above(lower_value, lower_cell, list_value[slot], list_cell[slot]);
     end
     upper_before = upper_above << 1;
     lower_before = lower_above << 1;
@@ -665,5 +743,36 @@ module vtx_jet_search (
       seed_sat = seed_sat || list_value[slot][16];
     end
   end
+
+  // Compares in six-bit parts
+  // Each part is compared alone and the results are joined, so no compare
+  // runs along the whole word.
+  function automatic logic [1:0] compare_parts(input logic [29:0] first, input logic [29:0] second);
+    logic [4:0] greater;
+    logic [4:0] equal;
+
+    for (int part = 0; part < 5; part++) begin
+      greater[part] = first[6*part +: 6] > second[6*part +: 6];
+      equal[part] = first[6*part +: 6] == second[6*part +: 6];
+    end
+    return {greater[4] | (equal[4] & (greater[3] | (equal[3] & (greater[2] | (equal[2] & (greater[1]
+            | (equal[1] & greater[0]))))))),
+            &equal};
+  endfunction
+
+  // cell value at least another
+  function automatic logic at_least(input logic [16:0] first, input logic [16:0] second);
+    logic [1:0] order;
+    order = compare_parts(30'(first), 30'(second));
+    return order != 2'b00;
+  endfunction
+
+  // seed ranks above a listed one: a higher value, or an equal value and a lower cell
+  function automatic logic ranks_above(input logic [16:0] value, input logic [8:0] number,
+                                       input logic [16:0] listed_value, input logic [8:0] listed_number);
+    logic [1:0] order;
+    order = compare_parts({4'd0, value, ~number}, {4'd0, listed_value, ~listed_number});
+    return order == 2'b10;
+  endfunction
 
 endmodule
