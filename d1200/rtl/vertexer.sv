@@ -521,7 +521,11 @@ module vertexer #(
   );
 
   // Event control
-  vtx_event_ctrl u_event_ctrl (
+  // Event ends stand one jet-search period apart, 137 cycles with the
+  // derivative's added search stage.
+  vtx_event_ctrl #(
+    .EVENT_SPACING (137)
+  ) u_event_ctrl (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
