@@ -8,7 +8,7 @@
     "rtl/vtx_sram_1p_256x128.sv",
     "d1200/rtl/vtx_lane_in.sv",
     "d1200/rtl/vtx_hist_fill.sv",
-    "rtl/vtx_track_store.sv",
+    "d1200/rtl/vtx_track_store.sv",
     "d1200/rtl/vtx_peak_scan.sv",
     "d1200/rtl/vtx_assoc.sv",
     "d1200/rtl/vtx_jet_fill.sv",

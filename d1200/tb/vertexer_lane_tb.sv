@@ -11,7 +11,8 @@ module vertexer_lane_tb;
   localparam int LANE_PART_BEATS = 256;
   localparam int LATENCY_LIMIT = 520;
   localparam int LEAD_LIMIT = 8;
-  localparam int GAP_EDGES = 136;
+  // one jet-search period of the derivative, 137 cycles
+  localparam int GAP_EDGES = 137;
   localparam int CLEAR_EDGES = 132;
   localparam int RESET_CYCLES = 6;
   localparam int AXI_RESET_EDGES = 600;
@@ -970,7 +971,7 @@ module vertexer_lane_tb;
     configure();
     driving = 1'b1;
 
-    // calibrate, the held beat taken on the first even edge 136 or more after the end before
+    // calibrate, the held beat taken on the first even edge GAP_EDGES or more after the end before
     append_events(0, 1);
     release_through(0);
     wait_ended(0);
@@ -1019,7 +1020,7 @@ module vertexer_lane_tb;
     report_latency();
   endtask
 
-  // A last beat refused under 136 edges since the previous event end, on an
+  // A last beat refused under GAP_EDGES edges since the previous event end, on an
   // odd edge and while the jet search of the event two before runs, and
   // taken on the first edge at which all three hold
   task automatic test_admission();
