@@ -110,27 +110,38 @@ d1200-sim: $(D1200_TB_COPIES)
 	  $(D1200_GATING) --top $$top,d1200-sim)
 
 # Each duration planted one cycle off must make the gating checks fail
-# The gap rule only allows the gap clock below its end, so its end is
-# planted one cycle short.
-D1200_GATING_PLANTS := PEAK_SCAN_CYCLES:1 ASSOC_PIPELINE_CYCLES:1 GAP_COUNT_END:-1
+# A limit only allows its clock below it, so the limits are planted one
+# short and the exact durations one long. Each plant runs where its step
+# shows: a saturated lead in the skew run, events with pairs beyond their
+# stored words in the workload run, a row 0 candidate in the jet wrap run
+# and a last beat taken as the lanes fall quiet in the admission run.
+D1200_GATING_PLANTS := PEAK_SCAN_CYCLES:1:vertexer_tb:+test=idle \
+  ASSOC_PIPELINE_CYCLES:1:vertexer_tb:+test=idle \
+  ASSOC_DRAIN_EDGES:-1:vertexer_tb:+test=workload \
+  GAP_COUNT_END:-1:vertexer_tb:+test=idle \
+  LEAD_LIMIT:-1:vertexer_tb:+test=skew \
+  SEARCH_WINDOW_WORDS:1:vertexer_tb:+test=idle \
+  SEARCH_FIRST_PICKED_WORD:-1:vertexer_tb:+test=jet_wrap \
+  IDLE_SETTLE_CYCLES:-1:vertexer_lane_tb:+test=admission
 D1200_GATING_BAD := $(D1200_BUILD)/gating-bad
 
-d1200-gating-bad: $(D1200_TB)/vertexer_tb.sv
+d1200-gating-bad: $(D1200_TB_COPIES)
 	@mkdir -p $(D1200_GATING_BAD)
 	@passed=0; \
 	for entry in $(D1200_GATING_PLANTS); do \
-	  plant=$${entry%%:*}; step=$${entry##*:}; \
+	  IFS=: read -r plant step top plusargs <<< "$$entry"; \
 	  value=$$(sed -n "s/^ *localparam int $$plant = \([0-9]\+\);.*/\1/p" $(D1200_GATING)); \
 	  test -n "$$value" || { echo "d1200-gating-bad: no $$plant in $(D1200_GATING)"; exit 1; }; \
 	  bad=$(D1200_GATING_BAD)/$$plant.sv; log=$(D1200_GATING_BAD)/$$plant.log; \
 	  sed "s/localparam int $$plant = $$value;/localparam int $$plant = $$((value + step));/" $(D1200_GATING) > $$bad; \
 	  if cmp -s $$bad $(D1200_GATING); then echo "d1200-gating-bad: $$plant was not moved"; exit 1; fi; \
-	  $(SIM) $(D1200_MODELS) $(D1200_RTL_FILES) $(D1200_TB)/vertexer_tb.sv $$bad --top vertexer_tb +test=idle \
+	  if [ $$top = vertexer_lane_tb ]; then source=$(D1200_LANE_TB); else source=$(D1200_TB)/$$top.sv; fi; \
+	  $(SIM) $(D1200_MODELS) $(D1200_RTL_FILES) $$source $$bad --top $$top $$plusargs \
 	    +period_ns=$(D1200_PERIOD_NS) < /dev/null > $$log 2>&1 && status=0 || status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^ERROR.*gating:' $$log; then \
-	    echo "d1200-gating-bad: $$plant at $$((value + step)) failed: $$(grep -m1 '^ERROR.*gating:' $$log)"; \
+	    echo "d1200-gating-bad: $$plant at $$((value + step)) in $$top $$plusargs failed: $$(grep -m1 '^ERROR.*gating:' $$log)"; \
 	  else \
-	    echo "d1200-gating-bad: $$plant at $$((value + step)) passed, or failed without a gating check, log in $$log"; \
+	    echo "d1200-gating-bad: $$plant at $$((value + step)) in $$top $$plusargs passed, or failed without a gating check, log in $$log"; \
 	    passed=$$((passed + 1)); \
 	  fi; \
 	done; \

@@ -2,18 +2,26 @@
 // Bound into the RTL, so they run with the simulator's own targets only.
 `timescale 1ns / 1ps
 
-// Durations of the derivative's event sequence, in clk cycles
-// These hold release 1.2's values until the derivative's RTL sets its own.
-// The rules below read every duration from here and from nowhere else.
+// Durations and limits of the derivative's event sequence
+// Each is the derivative's own figure, read from its RTL and seen in its
+// runs. The rules below take them from here and from nowhere else.
 package vtx_gating_timing;
-  localparam int PEAK_SCAN_CYCLES = 70;
-  localparam int ASSOC_PIPELINE_CYCLES = 6;
-  localparam int ASSOC_DRAIN_EDGES = 8;
-  localparam int GAP_COUNT_END = 134;
+  // peak scan from start to done, window stage included
+  localparam int PEAK_SCAN_CYCLES = 71;
+  // association done behind the slot of the last pair, reach stage and sum fold included
+  localparam int ASSOC_PIPELINE_CYCLES = 8;
+  // association datapath edges beyond the stored words, the fold's edge included
+  localparam int ASSOC_DRAIN_EDGES = 9;
+  // admission gap after an event's end, EVENT_SPACING of 137 less two
+  localparam int GAP_COUNT_END = 135;
+  // lead of one lane over the other at which the lead register saturates
   localparam int LEAD_LIMIT = 15;
+  // jet search window words between the cell stage and the leaving group
   localparam int SEARCH_WINDOW_WORDS = 5;
+  // first cell word whose leaving group goes to the final stage, row 0 being kept
   localparam int SEARCH_FIRST_PICKED_WORD = 9;
-  localparam int IDLE_SETTLE_CYCLES = 200;
+  // quiet cycles before STATUS busy shows a beat taken as the lanes fell quiet
+  localparam int IDLE_SETTLE_CYCLES = 1;
 endpackage
 
 package vtx_gating_report;
@@ -241,7 +249,8 @@ endmodule
 
 // Association reads only stored words and keeps its duration
 // Done comes a fixed pipeline after the slot of the event's last pair, and
-// the datapath clock stops once the last stored word has left the pipeline.
+// the datapath clock stops once the last stored word has left the pipeline
+// and the sums have folded their carries.
 module vtx_assoc_gating (
   input logic clk,
   input logic rst,
@@ -358,8 +367,10 @@ module vtx_sram_gating (
 endmodule
 
 // Peak scan window registers match an ungated pipeline
-// The reference registers load in every cycle of their stage, and each gated
-// register must equal its reference.
+// The reference pipeline is formed from the words that the fills return and
+// loads in every cycle of each stage, so a gated register that skipped a
+// load must already hold what the load would have put there, zero for a
+// skipped word. Keys join a window sum above its bin sum, as in release 1.2.
 module vtx_peak_scan_gating #(
   parameter int KEY_WIDTH = 36
 ) (
@@ -367,19 +378,33 @@ module vtx_peak_scan_gating #(
   input logic rst,
   input logic start,
   input logic done,
+  input logic feed_active,
+  input logic [6:0] feed_group,
+  input logic rd_en_l0,
+  input logic rd_en_l1,
+  input logic [5:0] rd_addr,
   input logic sum_valid,
   input logic hist_valid,
+  input logic window_valid,
   input logic key_valid,
   input logic [6:0] sum_group,
   input logic [6:0] hist_group,
+  input logic [6:0] window_group,
+  input logic [6:0] key_group,
   input logic [63:0] rd_data_l0,
   input logic [63:0] rd_data_l1,
-  input logic [16:0] hist_current [4],
-  input logic [16:0] hist_previous [2],
-  input logic [KEY_WIDTH-1:0] key_next [4],
+  input logic [8:0] hist_low [4],
+  input logic [8:0] hist_high [4],
+  input logic [8:0] previous_low [2],
+  input logic [8:0] previous_high [2],
+  input logic [16:0] bin_current [4],
+  input logic [16:0] bin_previous,
+  input logic [10:0] window_low [4],
+  input logic [10:0] window_high [4],
   input logic [KEY_WIDTH-1:0] key_current [4],
-  input logic [KEY_WIDTH-1:0] key_previous [4],
-  input logic [KEY_WIDTH-1:0] key_window [8],
+  input logic [KEY_WIDTH-1:0] key_previous [2],
+  input logic [5:0] at_least_next,
+  input logic [5:0] at_least_after,
   input logic [1:0] upper_place,
   input logic [1:0] lower_place,
   input logic upper_valid,
@@ -389,58 +414,145 @@ module vtx_peak_scan_gating #(
 );
   localparam int SCAN_CYCLES = vtx_gating_timing::PEAK_SCAN_CYCLES;
 
-  logic [16:0] hist_reference [4];
-  logic [16:0] previous_reference [2];
+  logic [8:0] low_reference [4];
+  logic [8:0] high_reference [4];
+  logic [8:0] previous_low_reference [2];
+  logic [8:0] previous_high_reference [2];
+  logic [16:0] bin_reference [4];
+  logic [16:0] bin_previous_reference;
+  logic [10:0] window_low_reference [4];
+  logic [10:0] window_high_reference [4];
   logic [KEY_WIDTH-1:0] key_reference [4];
   logic [KEY_WIDTH-1:0] key_previous_reference [4];
   logic [KEY_WIDTH-1:0] upper_reference;
   logic [KEY_WIDTH-1:0] lower_reference;
+  logic [KEY_WIDTH-1:0] keys [8];
+  logic [KEY_WIDTH-1:0] tested [4];
   bit hist_known = 1'b0;
+  bit window_known = 1'b0;
   bit key_known = 1'b0;
+  bit candidate_known = 1'b0;
   int cycles = -1;
   int scans = 0;
+
+  // gather the reference keys of bins 4g-5 to 4g+2 for group g in the key stage
+  always_comb begin
+    for (int place = 0; place < 4; place++) begin
+      keys[place] = key_previous_reference[place];
+      keys[place+4] = key_reference[place];
+    end
+    for (int place = 0; place < 4; place++)
+      tested[place] = keys[place+2];
+  end
 
   // load the references in every cycle of their stage
   always @(posedge clk) begin
     if (rst === 1'b1) begin
       hist_known <= 1'b0;
+      window_known <= 1'b0;
       key_known <= 1'b0;
+      candidate_known <= 1'b0;
     end
     if (rst !== 1'b1 && sum_valid === 1'b1) begin
-      for (int bin = 0; bin < 4; bin++)
-        hist_reference[bin] <= sum_group[6] ? 17'd0 : {1'b0, rd_data_l0[16*bin +: 16]} + {1'b0, rd_data_l1[16*bin +: 16]};
-      previous_reference[0] <= sum_group == 7'd0 ? 17'd0 : hist_reference[2];
-      previous_reference[1] <= sum_group == 7'd0 ? 17'd0 : hist_reference[3];
+      for (int bin = 0; bin < 4; bin++) begin
+        low_reference[bin] <= sum_group[6] ? 9'd0 : {1'b0, rd_data_l0[16*bin +: 8]} + {1'b0, rd_data_l1[16*bin +: 8]};
+        high_reference[bin] <= sum_group[6] ? 9'd0
+                                            : {1'b0, rd_data_l0[16*bin+8 +: 8]} + {1'b0, rd_data_l1[16*bin+8 +: 8]};
+      end
+      for (int bin = 0; bin < 2; bin++) begin
+        previous_low_reference[bin] <= sum_group == 7'd0 ? 9'd0 : low_reference[bin+2];
+        previous_high_reference[bin] <= sum_group == 7'd0 ? 9'd0 : high_reference[bin+2];
+      end
       hist_known <= 1'b1;
     end
     if (rst !== 1'b1 && hist_valid === 1'b1) begin
-      key_reference <= key_next;
-      for (int place = 0; place < 4; place++)
-        key_previous_reference[place] <= hist_group == 7'd0 ? '0 : key_reference[place];
-      key_known <= hist_known;
+      logic [8:0] low_row [6];
+      logic [8:0] high_row [6];
+      low_row = {previous_low_reference[0], previous_low_reference[1], low_reference[0], low_reference[1],
+                 low_reference[2], low_reference[3]};
+      high_row = {previous_high_reference[0], previous_high_reference[1], high_reference[0], high_reference[1],
+                  high_reference[2], high_reference[3]};
+      for (int bin = 0; bin < 4; bin++) begin
+        bin_reference[bin] <= {high_reference[bin], 8'd0} + 17'(low_reference[bin]);
+        window_low_reference[bin] <= 11'(low_row[bin]) + 11'(low_row[bin+1]) + 11'(low_row[bin+2]);
+        window_high_reference[bin] <= 11'(high_row[bin]) + 11'(high_row[bin+1]) + 11'(high_row[bin+2]);
+      end
+      bin_previous_reference <= hist_group == 7'd0 ? 17'd0 : bin_reference[3];
+      window_known <= hist_known;
+    end
+    if (rst !== 1'b1 && start === 1'b1) begin
+      key_reference <= '{default: '0};
+    end
+    else if (rst !== 1'b1 && window_valid === 1'b1) begin
+      for (int bin = 0; bin < 4; bin++) begin
+        key_reference[bin] <= {{window_high_reference[bin], 8'd0} + 19'(window_low_reference[bin]),
+                               bin == 0 ? bin_previous_reference : bin_reference[bin-1]};
+        key_previous_reference[bin] <= window_group == 7'd0 ? '0 : key_reference[bin];
+      end
+      key_known <= window_known;
     end
     if (rst !== 1'b1 && key_valid === 1'b1) begin
-      upper_reference <= key_window[upper_place+2];
-      lower_reference <= key_window[lower_place+2];
+      upper_reference <= tested[upper_place];
+      lower_reference <= tested[lower_place];
+      candidate_known <= key_known;
     end
   end
 
   // compare once the registers have settled
   always @(negedge clk) begin
+    if (rst === 1'b0) begin
+      // read words 0 to 63 in order, one for each group before the flush group
+      if (rd_en_l0 !== (feed_active & ~feed_group[6]) || rd_en_l1 !== rd_en_l0)
+        vtx_gating_report::fail($sformatf("%m: read enables %b%b in group %0d", rd_en_l1, rd_en_l0, feed_group));
+      if (rd_en_l0 === 1'b1 && rd_addr !== feed_group[5:0])
+        vtx_gating_report::fail($sformatf("%m: word %0d read for group %0d", rd_addr, feed_group));
+    end
     if (rst !== 1'b1 && hist_known) begin
-      if (hist_current != hist_reference)
-        vtx_gating_report::fail($sformatf("%m: bin sums differ from the ungated pipeline"));
-      if (hist_previous != previous_reference)
-        vtx_gating_report::fail($sformatf("%m: previous bins differ from the ungated pipeline"));
+      for (int bin = 0; bin < 4; bin++)
+        if (hist_low[bin] !== low_reference[bin] || hist_high[bin] !== high_reference[bin])
+          vtx_gating_report::fail($sformatf("%m: byte sums of bin %0d differ from the ungated pipeline", bin));
+      for (int bin = 0; bin < 2; bin++)
+        if (previous_low[bin] !== previous_low_reference[bin] || previous_high[bin] !== previous_high_reference[bin])
+          vtx_gating_report::fail($sformatf("%m: previous byte sums %0d differ from the ungated pipeline", bin));
+    end
+    if (rst !== 1'b1 && window_known) begin
+      for (int bin = 0; bin < 4; bin++) begin
+        if (bin_current[bin] !== bin_reference[bin])
+          vtx_gating_report::fail($sformatf("%m: bin sum %0d differs from the ungated pipeline", bin));
+        if (window_low[bin] !== window_low_reference[bin] || window_high[bin] !== window_high_reference[bin])
+          vtx_gating_report::fail($sformatf("%m: window sums %0d differ from the ungated pipeline", bin));
+      end
+      if (bin_previous !== bin_previous_reference)
+        vtx_gating_report::fail($sformatf("%m: previous bin sum differs from the ungated pipeline"));
     end
     if (rst !== 1'b1 && key_known) begin
-      if (key_current != key_reference)
-        vtx_gating_report::fail($sformatf("%m: keys differ from the ungated pipeline"));
-      if (key_previous != key_previous_reference)
-        vtx_gating_report::fail($sformatf("%m: previous keys differ from the ungated pipeline"));
-      if (upper_valid === 1'b1 && upper_key != upper_reference)
+      for (int place = 0; place < 4; place++)
+        if (key_current[place] !== key_reference[place])
+          vtx_gating_report::fail($sformatf("%m: key %0d differs from the ungated pipeline", place));
+      for (int place = 0; place < 2; place++)
+        if (key_previous[place] !== key_previous_reference[place+2])
+          vtx_gating_report::fail($sformatf("%m: previous key %0d differs from the ungated pipeline", place));
+
+      // The order flags stand in for the keys of bins 4g-5 and 4g-4 that
+      // release 1.2 kept, so they are held to the reference keys. The two
+      // carried from the group before are stale in group 0.
+      if (key_valid === 1'b1) begin
+        for (int place = 0; place < 6; place++) begin
+          if (key_group == 7'd0 && place < 2)
+            continue;
+          if (at_least_next[place] !== (keys[place+1] >= keys[place+2]))
+            vtx_gating_report::fail($sformatf("%m: order flag of bins %0d and %0d differs from the ungated pipeline",
+                                              4 * int'(key_group) - 4 + place, 4 * int'(key_group) - 3 + place));
+          if (at_least_after[place] !== (keys[place] >= keys[place+2]))
+            vtx_gating_report::fail($sformatf("%m: order flag of bins %0d and %0d differs from the ungated pipeline",
+                                              4 * int'(key_group) - 5 + place, 4 * int'(key_group) - 3 + place));
+        end
+      end
+    end
+    if (rst !== 1'b1 && candidate_known) begin
+      if (upper_valid === 1'b1 && upper_key !== upper_reference)
         vtx_gating_report::fail($sformatf("%m: upper candidate differs from the ungated pipeline"));
-      if (lower_valid === 1'b1 && lower_key != lower_reference)
+      if (lower_valid === 1'b1 && lower_key !== lower_reference)
         vtx_gating_report::fail($sformatf("%m: lower candidate differs from the ungated pipeline"));
     end
   end
@@ -534,38 +646,55 @@ module vtx_hist_flags_gating (
 endmodule
 
 // Jet search zero flags and candidate groups
-module vtx_jet_search_gating (
+module vtx_jet_search_gating #(
+  parameter int WORDS = vtx_gating_timing::SEARCH_WINDOW_WORDS
+) (
   input logic clk,
   input logic rst,
+  input logic part_zero,
+  input logic [8:0] part_low [4],
+  input logic [8:0] part_high [4],
   input logic cell_zero,
   input logic [16:0] cell_value [4],
-  input logic [4:0] window_zero,
-  input logic [16:0] window_value [5][4],
-  input logic [3:0] window_seed [5],
+  input logic [WORDS-1:0] window_zero,
+  input logic [16:0] window_value [WORDS][4],
+  input logic [3:0] window_seed [WORDS],
   input logic cell_valid,
   input logic [6:0] cell_word,
   input logic [3:0] leaving_seed,
-  input logic final_load
+  input logic final_load,
+  input logic [6:0] final_word
 );
   localparam logic [6:0] FIRST_PICKED = 7'(vtx_gating_timing::SEARCH_FIRST_PICKED_WORD);
   localparam logic [6:0] WINDOW_WORDS = 7'(vtx_gating_timing::SEARCH_WINDOW_WORDS);
+  localparam logic [8:0] ZERO_BYTES [4] = '{default: '0};
+  localparam logic [16:0] ZERO_WORD [4] = '{default: '0};
   bit armed = 1'b0;
+  bit picked = 1'b0;
+  logic [6:0] picked_word;
 
   always @(negedge clk) begin
     if (armed && rst === 1'b0) begin
       // a zero flag stands only over a zero word without candidates
-      if (cell_zero === 1'b1 && cell_value != '{default: '0})
+      if (part_zero === 1'b1 && (part_low != ZERO_BYTES || part_high != ZERO_BYTES))
+        vtx_gating_report::fail($sformatf("%m: byte stage flagged zero over nonzero byte sums"));
+      if (cell_zero === 1'b1 && cell_value != ZERO_WORD)
         vtx_gating_report::fail($sformatf("%m: cell stage flagged zero over a nonzero word"));
-      for (int word = 0; word < 5; word++)
-        if (window_zero[word] === 1'b1 && (window_value[word] != '{default: '0} || window_seed[word] !== 4'd0))
+      for (int word = 0; word < WORDS; word++)
+        if (window_zero[word] === 1'b1 && (window_value[word] != ZERO_WORD || window_seed[word] !== 4'd0))
           vtx_gating_report::fail($sformatf("%m: window word %0d flagged zero over a nonzero word or candidate",
                                             word));
 
-      // every group that leaves the window with a candidate reaches the final stage
+      // every group that leaves the window with a candidate reaches the final stage, as its own word
+      if (picked && final_word !== picked_word)
+        vtx_gating_report::fail($sformatf("%m: group of word %0d reached the final stage as word %0d",
+                                          picked_word, final_word));
       if (cell_valid === 1'b1 && cell_word >= FIRST_PICKED && leaving_seed !== 4'd0 && final_load !== 1'b1)
         vtx_gating_report::fail($sformatf("%m: group of word %0d left the window with candidates %b unpicked",
                                           cell_word - WINDOW_WORDS, leaving_seed));
     end
+    picked = cell_valid === 1'b1 && cell_word >= FIRST_PICKED && leaving_seed !== 4'd0;
+    picked_word = cell_word - WINDOW_WORDS;
     if (rst === 1'b1)
       armed = 1'b1;
   end
@@ -624,7 +753,7 @@ module vtx_hist_read_gating (
   end
 endmodule
 
-// No unit clock runs once the block has been idle for 200 cycles
+// No unit clock runs once the block has settled idle
 module vertexer_gating (
   input logic clk,
   input logic rst,
@@ -651,7 +780,7 @@ module vertexer_gating (
   end
 
   always @(negedge clk) begin
-    if (quiet == SETTLE_CYCLES + 1)
+    if (quiet == SETTLE_CYCLES + 1 && quiet_checked == 0)
       $display("gating: block idle for %0d cycles at %0t, unit clocks watched", SETTLE_CYCLES, $time);
     if (quiet > SETTLE_CYCLES) begin
       quiet_checked++;
@@ -667,6 +796,8 @@ module vertexer_gating (
       quiet = 0;
   end
 
+  final
+    $display("gating: unit clocks watched in %0d cycles of a settled idle block", quiet_checked);
 endmodule
 
 bind vtx_event_ctrl vtx_event_ctrl_gating u_gating (
@@ -678,7 +809,8 @@ bind vtx_event_ctrl vtx_event_ctrl_gating u_gating (
                   assoc_busy, assoc_drain, assoc_count, assoc_done_count, written_count, assoc_start, assoc_sel,
                   store_rd_sel, jet_sel_l0, jet_sel_l1, bank_load, bank_full, cand_vtx_count, cand_vtx_bins, cand_hist_sat,
                   search_busy, seed_pending, search_count, search_done_count, search_start, search_sel,
-                  jet_sat_clear_l0, jet_sat_clear_l1, search_sat, form, form_count, sent_count, status_busy, busy_last})
+                  jet_sat_clear_l0, jet_sat_clear_l1, search_sat, form, form_count, sent_count, status_busy, busy_last,
+                  hist_clear_l0, hist_clear_l1, jet_clear_l0, jet_clear_l1, ahead_held[0], ahead_held[1]})
 );
 bind vtx_lane_in vtx_lane_in_gating u_gating (.*);
 bind vtx_lane_in vtx_gated_rule #(.NAME("lane unit clock while holding")) u_gating_holding (
@@ -721,7 +853,7 @@ bind vtx_assoc vtx_gated_rule #(.NAME("end count clock")) u_gating_tail (
   .clk       (clk),
   .rst       (rst),
   .gated_clk (tail_clock),
-  .allowed   (rst | ((start | pacing) & pace_last) | (tail != 3'd0) | done)
+  .allowed   (rst | ((start | pacing) & pace_last) | (tail != 3'd0) | sum_fold | done)
 );
 bind vtx_peak_scan vtx_peak_scan_gating u_gating (.*);
 // The derivative's fill forwards from its read stage, one stage before the merge
@@ -751,7 +883,7 @@ bind vertexer vtx_hist_flags_gating u_flags_gating (
   .occupied_l1_b (u_hist_fill_l1.g_port[1].occupied)
 );
 
-bind vtx_jet_search vtx_jet_search_gating u_gating (.*);
+bind vtx_jet_search vtx_jet_search_gating #(.WORDS($size(window_seed))) u_gating (.*);
 
 // each half of the seed list loads only at a start or when the upper candidate enters it
 bind vtx_jet_search vtx_gated_rule #(.NAME("seed list clock of slots 0 to 3")) u_gating_list_first (
@@ -767,18 +899,18 @@ bind vtx_jet_search vtx_gated_rule #(.NAME("seed list clock of slots 4 to 7")) u
   .allowed   (rst | start | (candidate_valid & upper_above[7]))
 );
 
-// row flags of each jet map copy change only with a fill write or a search clear
+// row flags of each jet map copy change only with a held fill write or a search clear
 bind vtx_jet_search vtx_gated_rule #(.NAME("row flag clock of copy a")) u_gating_rows_a (
   .clk       (clk),
   .rst       (rst),
   .gated_clk (g_rows[0].row_clk),
-  .allowed   (rst | row_write_l0[0] | row_write_l1[0] | g_rows[0].row_clear)
+  .allowed   (rst | write_held_l0[0] | write_held_l1[0] | g_rows[0].row_clear)
 );
 bind vtx_jet_search vtx_gated_rule #(.NAME("row flag clock of copy b")) u_gating_rows_b (
   .clk       (clk),
   .rst       (rst),
   .gated_clk (g_rows[1].row_clk),
-  .allowed   (rst | row_write_l0[1] | row_write_l1[1] | g_rows[1].row_clear)
+  .allowed   (rst | write_held_l0[1] | write_held_l1[1] | g_rows[1].row_clear)
 );
 
 bind vertexer vertexer_jet_gating u_jet_gating (
