@@ -113,7 +113,11 @@ proc write_table {table title records} {
 # Clock latency, skew and routed wires come after placement, so the
 # endpoints within 3% of the period are listed too, as the next to fail.
 set failing [endpoints_under 0.0]
+# A wider margin may be asked for with FLOW_CLASS_MARGIN, in ps
 set near_margin 25.0
+if {[info exists ::env(FLOW_CLASS_MARGIN)]} {
+  set near_margin $::env(FLOW_CLASS_MARGIN)
+}
 set near [endpoints_under $near_margin]
 set build $::env(FLOW_BUILD)
 set table_file [file join $build reports classes.txt]

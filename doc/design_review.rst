@@ -44,6 +44,19 @@ flow, so R35 and part of R36 rest on that reading. It found R34 to R38. The
 models of release 1.3.1 are written by the router, not by that writer, and
 the checks of the run "Release 1.3.1" cover each finding on the machine.
 
+The 1.2 GHz derivative of release 2.0 was reviewed by a reader who had the
+requirements, the whole plan with the derivative's section as first
+written, its draft limits beside the released ones, the sign-off command's
+help on timing, limits, checks and blocks, the released specification's
+sections on the event sequence, admission, backpressure, clocks, resets and
+floorplan, the interface's handshake, lane and reset sections, the lane,
+record and synchronizer RTL, part of the event controller, the locked
+testbench's port and driver code, the reset testbench and parts of the
+gating checks. The review found the new handshake equal, edge for edge, to
+the released one in full-load streams, a short event behind a full one,
+skewed lanes, 256th beats and refused last beats, except in the first cycle
+of a core reset. It found R39 to R43.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 30 20
@@ -258,3 +271,28 @@ the checks of the run "Release 1.3.1" cover each finding on the machine.
      - medium
      - A wrapper holds the delivered netlist as one instance and reads each corner's SPEF with ``read_spef -path``, and the read-back fails on any unannotated net.
      - Flat read-back report of both parts in the run "Release 1.3.1"
+   * - R39
+     - Readies taken straight from flip-flops take a beat in the first cycle of a core reset. With valid and last held at 1 on both lanes as ``rst_n`` falls, the registers clear on edge 3, but the ready and permission flip-flops are still 1 between edges 2 and 3, so the finder transfers on edge 3 and the beat is lost. The released testbench checks ready only from the fourth cycle of a reset.
+     - high
+     - Each of ``lane*_ready`` and ``lane*_last_ready`` is a flip-flop through one gate with the synchronized core reset, taken from a synchronizer of its own (``u_sync_port_rst``).
+     - Lane testbench ``+test=reset_hold``, which fails on either output at 1 in the reset's first cycle and was seen to fail with either gate removed; the reset simulation of the derivative with both new outputs
+   * - R40
+     - The released gating checks fix the durations and names that the derivative changes (peak scan 70 cycles, the association's done at ``pair_count + 6``, the gap rule at 134), so one added cycle fails every event, and dropping the file loses the checks that the power figures rest on. The reset simulation lists nine outputs.
+     - high
+     - The derivative has a gating-check file of its own with every released rule, its durations in one package from the derivative's event sequence table, and its own binds. The reset simulation lists eleven outputs.
+     - Every run of ``make d1200-sim`` with the derivative's gating checks bound; ``make d1200-gating-bad``, in which each of three durations moved by one cycle fails
+   * - R41
+     - An outline from the first synthesis is outgrown by the trial. The released outline was 52.1% of the frozen netlist and 54.998% placed after release 1.1, against the floorplan check's 55%, and the trial's pipeline cuts and the repair at 833 ps add cells of that order.
+     - medium
+     - The trial's outline is provisional, at 52% of the first synthesized netlist. The outline is derived again at RTL freeze from the frozen netlist.
+     - The floorplan check on the derivative's global placement in CI, and the trial's utilization in the run "Trial of the 1.2 GHz derivative"
+   * - R42
+     - ``cells`` is the planned size, which the size check multiplies by 1.5, so a limit of 60,000 lets a netlist of 90,000 cells pass.
+     - low
+     - Kept at twice the estimate of 30,000, as in the released limits, because synthesis settings alone move the count by half. The trial gives the derivative's own count against the estimate.
+     - First synthesis count in the run "Trial of the 1.2 GHz derivative", and the size check of the derivative's sign-off
+   * - R43
+     - The latency margin is 30 cycles, not 45. The event sequence table gives 475 of 520 cycles, but the testbench measures 486 in the workload and 490 at worst.
+     - low
+     - Cycles added by the derivative are budgeted against the measured 490.
+     - ``record_latency_cycles`` at most 520 in every run of ``make d1200-bench``, short events behind full ones and empty events included

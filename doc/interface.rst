@@ -685,3 +685,63 @@ output, so a bit that passes a chain of odd length arrives inverted. Chain
 order, length and inversion come with the hand-off views. In functional
 mode ``scan_en`` must be held at 0, and the block then ignores ``scan_in``.
 The integration notes give the shift timing.
+
+The 1.2 GHz derivative (release 2.0)
+------------------------------------
+
+The derivative runs ``clk`` at 833 ps and ``axi_clk`` at 1666 ps, with
+release 1.2's function. Everything in this description holds for it but
+the lane handshake, which changes for the finder by one gate. Each lane has
+one more output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 5 6 9 22 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - In reset
+     - Use
+   * - ``lane0_ready``, ``lane1_ready``
+     - out
+     - 1
+     - clk
+     - 0
+     - The lane takes an ordinary beat on this edge. Does not depend on ``lane*_last``
+   * - ``lane0_last_ready``, ``lane1_last_ready``
+     - out
+     - 1
+     - clk
+     - 0
+     - The lane also takes a beat with ``lane*_last`` at 1 on this edge
+
+Both outputs of a lane are flip-flops, each through one gate with a
+synchronized core reset of their own, so no input of the block reaches
+them in the same cycle. A beat transfers on a rising edge of ``clk`` at
+which ``lane*_valid`` and ``lane*_ready`` are 1 and, when ``lane*_last`` is
+1, ``lane*_last_ready`` is 1 too. Otherwise you hold the beat, as before.
+With release 1.2, ``lane*_ready`` was this whole condition, formed inside
+from ``lane*_last``. A finder built for release 1.2 therefore needs one
+AND-OR gate in its handshake, and it may now derive ``lane*_last`` from
+``lane*_ready``.
+
+``lane*_last_ready`` is the admission of section "Events on the lanes". It
+is 1 only on even-numbered edges, so the even-edge condition needs no
+logic in the finder. A lane's 256th beat ends its part of the event with or
+without ``last``. Where the admission does not hold, the lane lowers
+``lane*_ready`` for that beat, so a 256th beat is held by ``lane*_ready``
+alone. Ordinary beats are held by ``lane*_ready`` under the rules of
+section "Events on the lanes".
+
+Both outputs are 0 from the first cycle of a core reset, the cycle after
+edge 2, through the reset and the memory clear after it, as ``lane*_ready``
+is in section "Resets". ``lane*_ready`` rises after ``clk`` edge 132 of the
+release. ``lane*_last_ready`` rises on the first even edge after that at
+which the admission holds. The register reset alone leaves both unchanged.
+
+Both outputs have the lanes' output budget of 376 ps, and ``lane*_last`` the
+lanes' input budget of 376 ps, as the other lane pins. The pins of
+``lane0_last_ready`` and ``lane1_last_ready`` stand on the west edge beside
+their lane's ``ready``.

@@ -785,3 +785,220 @@ make targets begin with ``grade1125-``.
 SLVT and LVT leak more than RVT, so the idle and 30% occupancy power rise
 a little at the same activity. The power script runs the testbench at
 the grade's period, and the idle limit of 15% still holds.
+
+The 1.2 GHz derivative (release 2.0)
+------------------------------------
+
+The derivative runs ``clk`` at 833 ps (1.2 GHz) and ``axi_clk`` at 1666 ps,
+divided by two and aligned as before, with scan shift at 5 ns. Its
+function is release 1.2's, the programmable seed threshold included, and
+its targets are the requirements' own, with the uncertainties and port
+budgets in picoseconds as the grade keeps them. It has RTL and a layout of
+its own, because no flavour swap brings release 1.2's RTL to 833 ps: the
+path from ``lane?_last`` to ``lane?_ready`` would have 53 ps inside the
+block against the 105.1 ps that release 1.2's sign-off reads. The
+derivative's lanes therefore have a registered ready and a second output,
+the last-beat permission (interface description, section "The 1.2 GHz
+derivative (release 2.0)").
+
+Releases 1.1, 1.2 and the grade keep their files and rebuild unchanged. The
+derivative's changed modules are whole files in ``d1200/rtl``, with the
+released module names, and its file list takes every other module from
+``rtl/``. Its model is release 1.2's. Its configuration is
+``signoff/vertexer_1200.toml`` with the locked limits, and its make targets
+begin with ``d1200-``.
+
+Budgets at 833 ps
+^^^^^^^^^^^^^^^^^
+
+The port budgets count from the mean clock arrival at the registers, as in
+the released part. With 28 ps of setup uncertainty on ``clk`` and 56 ps on
+``axi_clk``, and 15 ps of pin skew on paths between the clocks, the block
+has these times for its logic, each less the capturing register's setup:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Path
+     - Sum
+     - Time in the block
+   * - ``clk`` register to register
+     - 833 - 28
+     - 805 ps
+   * - ``axi_clk`` register to register
+     - 1666 - 56
+     - 1610 ps
+   * - ``axi_clk`` to ``clk``
+     - 833 - 28 - 15
+     - 790 ps
+   * - ``clk`` to ``axi_clk``
+     - 833 - 56 - 15
+     - 762 ps
+   * - Lane input pin to its boundary register
+     - 833 - 376 - 28
+     - 429 ps
+   * - Clock to ``lane*_ready`` and ``lane*_last_ready``
+     - 833 - 376 - 28
+     - 429 ps
+   * - Clock to the record outputs
+     - 833 - 470 - 28
+     - 335 ps
+   * - ``rec_ready`` to the output stage's load enable
+     - 833 - 470 - 28
+     - 335 ps
+   * - AXI inputs, ``bready`` and ``rready`` included, and AXI outputs
+     - 1666 - 850 - 56
+     - 760 ps
+   * - Memory read data to a register
+     - 833 - 28 - 252
+     - 553 ps
+   * - Register to a memory input
+     - 833 - 28 - 58
+     - 747 ps
+
+The memories' read data arrives 218 ps after their clock, 252 ps with the
+10% memory derate and the 5% OCV, and their setup is 58 ps derated, as in
+the released part. Hold keeps 8 ps of uncertainty and the memories' 55 ps
+derated hold. The reset pins keep their 470 ps bound. The released lane
+ready path needed 833 - 376 - 376 - 28 = 53 ps from ``lane?_last`` to
+``lane?_ready``; in the derivative no input reaches an output in one cycle,
+and the clock-to-output of a flip-flop and one gate fits the 429 ps with a
+wide margin. ``rec_ready`` loses 108 ps against the released 443 ps, and
+the AXI ready inputs 216 ps against 976 ps.
+
+Lane interface
+^^^^^^^^^^^^^^
+
+Each lane's ``ready`` and ``last_ready`` are flip-flops, each through one
+gate with a synchronized core reset of their own, so both close in the
+first cycle of a core reset as the released port does. The ready flip-flop
+holds what the released port held before its last-beat gate, and the
+permission flip-flop holds the admission of section "Admission of last
+beats". The finder applies the permission to a last beat itself, so the
+rule for a transfer is the released one. The even-edge condition is met
+inside, because the permission register alternates with the phase. A lane's
+256th beat needs the admission as a last beat does, and the lane lowers
+``ready`` for it where the admission does not hold, since the finder
+cannot know which beat is the 256th.
+
+Jet seed threshold
+^^^^^^^^^^^^^^^^^^
+
+The record keeps a ``clk`` copy of ``JET_SEED_MIN``, so that the eight seed
+compares start from a ``clk`` register. The copy loads on the ``clk`` edge
+after the register changes, through a clock gate that opens only while the
+two differ or during a core reset, and the compares' results are
+registered with the record. A record formed on ``clk`` edge *F* uses the
+value that the register held two ``clk`` edges earlier, one edge later
+than in release 1.2. A write completed before the edge that takes an
+event's first beat applies to that event. A later write gives the event's
+seeds the old or the new value, the same in all eight slots, as in release
+1.2. A register reset returns the threshold to 0 on ``axi_clk`` edge 3,
+and the copy follows on the next ``clk`` edge. A core reset keeps both.
+
+Cuts and eta edges
+^^^^^^^^^^^^^^^^^^
+
+The lane input applies the cuts, the weight, the window index and the eta
+edges on the edge after a beat is taken, also where the beat then waits in
+the lane's two-entry buffer. In the released part they were applied when
+the beat left that buffer. Only a configuration write during an event can
+see the difference, and such a record is unspecified in both.
+
+Event sequence of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's RTL cuts add these cycles to the event sequence, timed as
+in section "Event sequence" from the event end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 12 14
+
+   * - Step
+     - Released
+     - Derivative
+     - Ends at
+     - Added by
+   * - Histogram pipeline drains
+     - 4
+     - 5
+     - 5
+     - read data registered before the add
+   * - Peak scan, 64 words of 4 bins, and peak pipeline
+     - 70
+     - 71
+     - 76
+     - byte sums ahead of the keys
+   * - Association, one track pair a cycle, and pipeline
+     - up to 262
+     - up to 264
+     - 340
+     - three-stage multiplier, one fold cycle of the sums
+   * - Jet search, 128 words with phi wrap, and pipeline
+     - 135
+     - 136
+     - 476
+     - cell sum over two stages
+   * - Record, four beats
+     - 4
+     - 4
+     - 480
+     -
+
+The association takes the event's track pairs plus 8 cycles, in place of
+plus 6. Each step keeps a duration that does not depend on the load, so
+the partial and full loads keep one event rate.
+
+The admission spacing is one jet-search period, which grows from 136 to
+137 cycles with the search's added stage. A last beat is therefore taken
+on the first even edge at least 137 edges after the previous event end,
+so the event ends of a stream of short events stand 138 cycles apart.
+
+The table gives 480 of the 520 cycles that a record may take after its
+event end, 5 more than the released 475. The released part measured up to
+490, 15 cycles over its table, in waits that the table leaves out.
+Against that worst, the derivative's 5 added cycles give 495, and
+the budget for added cycles is 30. The derivative's testbenches measure
+up to 494 cycles (runs ``skew`` and ``corner_cases``), and 491 in the
+workload.
+
+A 512-track event arrives every 256 cycles at one beat a lane a cycle.
+The next event opens when the association two events back has finished,
+so two event intervals take 5 + 71 + 264 + 256 = 596 cycles, 298 an
+event, against the released 296. The workload measures 300 cycles an
+event and the run with unequal pass rates 332, against 340.
+
+Size
+^^^^
+
+The derivative's first synthesis, with the registered lane interface on
+release 1.2's RTL, came to 29,189 cells, 7,858 of them flip-flops and 355
+clock gates, against the estimate of 30,000. The RTL cuts then brought it
+to 34,098 cells with 8,923 flip-flops and 388 clock gates, 17% more: the
+fills' read stage and second adder (about 1,900 cells), the association's
+multiplier stages and sum parts with the peak scan's and jet search's
+stages (about 3,300), less about 300 in the lane input and record. The
+limits' ``cells`` stays at 60,000, twice the estimate.
+
+Provisional floorplan
+^^^^^^^^^^^^^^^^^^^^^
+
+The trial's outline is 1.4:1 at 52% of the first synthesized netlist. Its
+cells, as scan flip-flops, take 5,207.3 um2 and the ten macros 4,868.9
+um2, so 52% utilization needs 19,377.3 um2, which at 1.4:1 is 164.71 x
+117.65 um. Rounded to whole sites and rows, the core is 3,050 sites by 436
+rows, 164.700 x 117.720 um (19,388.5 um2, aspect 1.399). With the released
+margin of 1.62 um, the die is 167.940 x 120.960 um (20,314.0 um2). Pin
+sides and spans, macro columns, keep-outs, the power grid and the M7
+reservation are the released ones, placed by the released scripts from
+this core; the four histogram macros stay a stack, spread over the new
+height. ``lane0_last_ready`` and ``lane1_last_ready`` stand in their
+lane's pin group beside ``ready``.
+
+The outline is provisional. The cut RTL takes 55.7% of it as synthesized
+and 57.4% after global placement with taps, over the floorplan check's
+55%. At 52% of the cut netlist (5,937.1 um2 of cells) the core would be
+about 170.6 x 121.8 um. The outline is derived again from the frozen
+netlist at RTL freeze.
