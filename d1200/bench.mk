@@ -12,7 +12,8 @@ D1200_GATING := d1200/tb/vertexer_gating.sv
 D1200_MODELS = sim/macros/*.v sim/cells/*.v
 D1200_PERIOD_NS := 0.833
 
-.PHONY: d1200-tb d1200-bench d1200-sim d1200-gating-bad d1200-reset-sim d1200-scan-sim d1200-cases
+.PHONY: d1200-tb d1200-bench d1200-sim d1200-gating-bad d1200-mutant-plants d1200-reset-sim d1200-scan-sim \
+  d1200-cases
 
 # Patched copies of the released testbenches
 # They are made again whenever a patch or a released testbench changes.
@@ -49,7 +50,8 @@ for top, plusargs in runs:
 endef
 export D1200_RELEASED_RUNS
 
-D1200_LANE_RUNS := reset_hold admission beat_256 short_after_full last_held reset_core reset_axi seed_min
+D1200_LANE_RUNS := reset_hold admission beat_256 short_after_full last_held ended_first reset_core reset_axi \
+  seed_min
 
 d1200_run_list = { python3 -c "$$D1200_RELEASED_RUNS"; for test in $(D1200_LANE_RUNS); do \
   echo "vertexer_lane_tb +test=$$test"; done; } > $(1)
@@ -146,6 +148,95 @@ d1200-gating-bad: $(D1200_TB_COPIES)
 	  fi; \
 	done; \
 	test $$passed -eq 0 && echo "d1200-gating-bad: every planted duration made the checks fail"
+
+# Survivors of sign-off's mutant draw, planted by hand
+# Each survivor that a run or a gating check can see is planted in copies of
+# the RTL files, and its run must pass on the RTL and fail with the plant in
+# four states. A survivor that reaches the pins must fail a check of the
+# testbench, run without the gating checks as sign-off runs it, and one that
+# changes only clock gates must fail a gating check. A plant whose text is
+# not found exactly once stops the target.
+define D1200_MUTANT_PLANTS
+import os, sys
+
+out = sys.argv[1]
+sources = sys.argv[2:]
+
+# number in the draw, check, testbench, plusargs, and the edits as (file, text, planted text)
+plants = [
+    ("99", "bench", "vertexer_lane_tb", "+test=ended_first",
+     [("d1200/rtl/vtx_event_ctrl.sv", "permit = ~pending[lane] | beats_fits[step];",
+       "permit = ~pending[lane] | (beats_fits[step] & (lane != 0));")]),
+    ("13", "gating", "vertexer_tb", "+test=idle",
+     [("rtl/vtx_sram_2p_64x64.sv", "module vtx_sram_2p_64x64 (",
+       "module vtx_sram_2p_64x64 #(parameter bit HELD_OPEN = 0) ("),
+      ("rtl/vtx_sram_2p_64x64.sv", ".enable      (rd_en | wr_en | rst),",
+       ".enable      (rd_en | wr_en | (rst | HELD_OPEN)),"),
+      ("d1200/rtl/vtx_hist_fill.sv", "vtx_sram_2p_64x64 u_hist_l1_b (",
+       "vtx_sram_2p_64x64 #(.HELD_OPEN(1)) u_hist_l1_b (")]),
+    ("91", "gating", "vertexer_tb", "+test=idle",
+     [("d1200/rtl/vtx_peak_scan.sv", "unit_busy <= start | feed_active | sum_valid | hist_valid",
+       "unit_busy <= 1'b1 | hist_valid")]),
+    ("105", "gating", "vertexer_lane_tb", "+test=reset_hold",
+     [("d1200/rtl/vtx_jet_search.sv", ".enable      (rst | row_set_l0 | row_set_l1 | row_clear),",
+       ".enable      ((rst & (copy != 0)) | row_set_l0 | row_set_l1 | row_clear),")]),
+    ("100", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_jet_search.sv", "cell_zero <= part_zero;", "cell_zero <= 1'b0;")]),
+    ("109", "gating", "vertexer_tb", "+test=idle",
+     [("d1200/rtl/vtx_hist_fill.sv", "assign mem_rd_en[copy] = fill_read || scan_read_early;",
+       "assign mem_rd_en[copy] = (fill_read || (copy == 1 && LANE == 1)) || scan_read_early;")]),
+]
+
+# write the planted copies and each plant's file list
+for number, check, top, plusargs, edits in plants:
+    folder = os.path.join(out, number)
+    os.makedirs(folder, exist_ok=True)
+    changed = {}
+    for path, text, planted in edits:
+        if path not in sources:
+            sys.exit(f"d1200-mutant-plants: {path} of mutant {number} is not an RTL file of the derivative")
+        source = changed.get(path) or open(path).read()
+        if source.count(text) != 1:
+            sys.exit(f"d1200-mutant-plants: mutant {number}: '{text}' found {source.count(text)} times in {path}")
+        changed[path] = source.replace(text, planted)
+    for path, source in changed.items():
+        with open(os.path.join(folder, os.path.basename(path)), "w") as planted_file:
+            planted_file.write(source)
+    with open(os.path.join(folder, "files.txt"), "w") as file_list:
+        for path in sources:
+            file_list.write((os.path.join(folder, os.path.basename(path)) if path in changed else path) + "\n")
+    print(number, check, top, plusargs)
+endef
+export D1200_MUTANT_PLANTS
+
+D1200_PLANTS := $(D1200_BUILD)/mutant-plants
+
+d1200-mutant-plants: $(D1200_TB_COPIES)
+	@rm -rf $(D1200_PLANTS)
+	@mkdir -p $(D1200_PLANTS)
+	@python3 -c "$$D1200_MUTANT_PLANTS" $(D1200_PLANTS) $(D1200_RTL_FILES) > $(D1200_PLANTS)/plants.txt
+	@missed=0; \
+	while read -r number check top plusargs; do \
+	  if [ $$top = vertexer_lane_tb ]; then source=$(D1200_LANE_TB); else source=$(D1200_TB)/$$top.sv; fi; \
+	  if [ $$check = gating ]; then gating=$(D1200_GATING); pattern='^ERROR.*gating:'; else gating=; pattern='^ERROR'; fi; \
+	  for rtl in committed planted; do \
+	    log=$(D1200_PLANTS)/$$number/$$rtl.log; \
+	    if [ $$rtl = committed ]; then files="$(D1200_RTL_FILES)"; else files=$$(cat $(D1200_PLANTS)/$$number/files.txt); fi; \
+	    $(SIM) $(D1200_MODELS) $$files $$source $$gating --top $$top $$plusargs \
+	      +period_ns=$(D1200_PERIOD_NS) < /dev/null > $$log 2>&1 && status=0 || status=$$?; \
+	    if $(call d1200_passed,$$log); then passed=$$status; else passed=1; fi; \
+	    if [ $$rtl = committed ] && [ $$passed -ne 0 ]; then \
+	      echo "d1200-mutant-plants: $$top $$plusargs fails on the committed RTL, log in $$log"; \
+	      missed=$$((missed + 1)); \
+	    elif [ $$rtl = planted ] && [ $$passed -ne 0 ] && grep -q "$$pattern" $$log; then \
+	      echo "d1200-mutant-plants: mutant $$number failed $$top $$plusargs: $$(grep -m1 "$$pattern" $$log)"; \
+	    elif [ $$rtl = planted ]; then \
+	      echo "d1200-mutant-plants: mutant $$number passed $$top $$plusargs, or failed without a $$check check, log in $$log"; \
+	      missed=$$((missed + 1)); \
+	    fi; \
+	  done; \
+	done < $(D1200_PLANTS)/plants.txt; \
+	test $$missed -eq 0 && echo "d1200-mutant-plants: $$(wc -l < $(D1200_PLANTS)/plants.txt) planted survivors fail their runs"
 
 # Netlist simulations through the patch
 # The released scripts take their testbench from tb/ beside them, so they

@@ -800,6 +800,29 @@ module vertexer_gating (
     $display("gating: unit clocks watched in %0d cycles of a settled idle block", quiet_checked);
 endmodule
 
+// The cell value clock skips a zero word that follows a zero word
+module vtx_cell_zero_rule (
+  input logic clk,
+  input logic rst,
+  input logic unit_clock,
+  input logic cell_value_clk,
+  input logic part_valid,
+  input logic part_zero
+);
+  logic zero_seen = 1'b0;
+
+  // follow the cell stage's zero flag from the byte stage alone
+  always @(posedge unit_clock)
+    zero_seen <= rst === 1'b1 ? 1'b0 : (part_valid === 1'b1 ? part_zero === 1'b1 : zero_seen);
+
+  vtx_gated_rule #(.NAME("cell value clock over a zero word")) u_rule (
+    .clk       (clk),
+    .rst       (rst),
+    .gated_clk (cell_value_clk),
+    .allowed   (rst | (part_valid & ~(part_zero & zero_seen)))
+  );
+endmodule
+
 bind vtx_event_ctrl vtx_event_ctrl_gating u_gating (
   .*,
   .unit_state ({clearing, clear_count, core_ready, lane_enable_l0, lane_enable_l1, status_core_ready,
@@ -883,6 +906,7 @@ bind vertexer vtx_hist_flags_gating u_flags_gating (
   .occupied_l1_b (u_hist_fill_l1.g_port[1].occupied)
 );
 
+bind vtx_jet_search vtx_cell_zero_rule u_cell_zero_rule (.*);
 bind vtx_jet_search vtx_jet_search_gating #(.WORDS($size(window_seed))) u_gating (.*);
 
 // each half of the seed list loads only at a start or when the upper candidate enters it

@@ -683,6 +683,19 @@ module vertexer_lane_tb;
       fail("a lane ready, last_ready or rec_valid is unknown");
   end
 
+  // While ready_watch is set, both readies must be 1 on every edge.
+  // A run sets it only where no rule can hold a beat.
+  bit ready_watch = 1'b0;
+  int ready_watched = 0;
+
+  always @(posedge clk) begin
+    if (ready_watch && !in_reset) begin
+      ready_watched++;
+      if (lane_ready !== 2'b11)
+        fail($sformatf("ready %b where no rule holds a beat (edge %0d)", lane_ready, this_edge()));
+    end
+  end
+
   // AXI readies and valids stay closed during the register reset
   int axi_low = 0;
   int axi_high = 0;
@@ -1200,6 +1213,41 @@ module vertexer_lane_tb;
     report_latency();
   endtask
 
+  // One lane ends its part first and then offers nothing while the other
+  // runs on, once for each lane. Neither lane is ahead, no beat waits for
+  // the next event and the admission holds, so both readies stay 1 from the
+  // first beat until well after the event's end.
+  task automatic test_ended_first();
+    int stream;
+    int watched_before;
+    read_case("lane_last_held");
+    configure();
+    driving = 1'b1;
+
+    // events (3, 40) and (40, 3), each after a full gap
+    append_events(1, 1);
+    append_events(3, 3);
+    for (int round = 0; round < 2; round++) begin
+      stream = epoch_start + round;
+      watched_before = ready_watched;
+      wait_cycles(GAP_EDGES + 8);
+      release_through(stream);
+      wait_first_beat(stream);
+      ready_watch = 1'b1;
+      wait_ended(stream);
+      wait_cycles(16);
+      ready_watch = 1'b0;
+      $display("lane%0d ended on edge %0d, lane%0d on edge %0d, readies watched on %0d edges", round,
+               lane_end_edge[round][stream], 1 - round, lane_end_edge[1 - round][stream],
+               ready_watched - watched_before);
+      if (lane_end_edge[1 - round][stream] - lane_end_edge[round][stream] < 30)
+        fail($sformatf("lane%0d ended only %0d edges after lane%0d", 1 - round,
+                       lane_end_edge[1 - round][stream] - lane_end_edge[round][stream], round));
+      wait_idle();
+    end
+    report_latency();
+  endtask
+
   // Core reset alone in mid-traffic, with a record held part way on the
   // port, and a threshold write and a lane beat in the first cycle after it
   task automatic test_reset_core();
@@ -1437,6 +1485,7 @@ module vertexer_lane_tb;
       "beat_256": test_beat_256();
       "short_after_full": test_short_after_full();
       "last_held": test_last_held();
+      "ended_first": test_ended_first();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "seed_min": test_seed_min();
