@@ -138,6 +138,12 @@ signoff-bench:
 # equivalence of its netlist, early sign-off of its DEF and the floorplan check
 CI_STEPS := model-test synth gpl flow-check-gpl ci-equiv ci-early signoff-bench eco1-bench grade1125-bench
 
+# The derivative's steps run beside the released ones, on threads of their
+# own, once ECO 1's patched copy that both read has been made.
+CI_D1200_STEPS := d1200-synth d1200-gpl d1200-flow-check-gpl d1200-equiv d1200-early d1200-signoff-bench
+CI_D1200_THREADS := 4
+CI_D1200_LOG := build/ci/d1200.log
+
 .PHONY: ci-equiv ci-early
 ci-equiv:
 	$(MAKE) equiv NETLIST=build/place/vertexer_gpl.v
@@ -146,22 +152,33 @@ ci-early:
 	$(MAKE) early EARLY_INPUT=build/place/vertexer_gpl.def EARLY_OUT=build/signoff-early
 
 ci:
-	@passed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    echo "ci: step $$step failed"; \
-	    echo "ci: $$passed passed, 1 failed"; \
-	    exit 1; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, 0 failed"
+	@$(MAKE) --no-print-directory eco1-source
+	@mkdir -p $(dir $(CI_D1200_LOG))
+	@run_steps() { \
+	  local passed=0 settings=$$1; shift; \
+	  for step in "$$@"; do \
+	    echo "ci: step $$step"; \
+	    if $(MAKE) --no-print-directory $$step $$settings; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      echo "ci: step $$step failed"; echo "ci: $$passed passed, 1 failed"; return 1; \
+	    fi; \
+	  done; \
+	  echo "ci: $$passed passed, 0 failed"; \
+	}; \
+	echo "ci: the derivative's steps run beside, log in $(CI_D1200_LOG)"; \
+	( run_steps THREADS=$(CI_D1200_THREADS) $(CI_D1200_STEPS) ) > $(CI_D1200_LOG) 2>&1 & derivative=$$!; \
+	released=0; run_steps "" $(CI_STEPS) || released=1; \
+	derived=0; wait $$derivative || derived=1; \
+	echo "ci: the derivative's steps"; cat $(CI_D1200_LOG); \
+	echo "ci: released steps $$( [ $$released -eq 0 ] && echo passed || echo failed )," \
+	  "derivative's steps $$( [ $$derived -eq 0 ] && echo passed || echo failed )"; \
+	test $$released -eq 0 -a $$derived -eq 0
 
 # Whole sign-off: release 1.1 (every stage to GDS, the sign-off command,
 # then the project's own checks on the final netlist), then ECO 1 on its
 # routed database (release 1.2), and then the 1.125 GHz grade on ECO 1's.
+# The 1.2 GHz derivative follows, built from its own RTL and outline.
 # Each part runs whatever the others give, and the target fails if any part
 # failed.
 FINAL_NETLIST := build/final/vertexer.v
@@ -198,7 +215,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco1-signoff || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory grade1125-signoff || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of release 1.1, ECO 1 and the grade failed"; \
+	$(MAKE) --no-print-directory d1200-signoff || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of release 1.1, ECO 1, the grade and the derivative failed"; \
 	test $$failed -eq 0
 
 signoff-release: gds

@@ -91,3 +91,71 @@ d1200-classes: d1200-timing
 # and mutants, on the testbench copies
 d1200-signoff-bench: d1200-tb $(ECO_BUILD)/source.sha256
 	signoff run $(D1200_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(D1200_BUILD)/signoff-bench
+
+# Back end: clock trees, routing, the timing-repair stage, final views and GDS
+.PHONY: d1200-cts d1200-route d1200-final d1200-gds d1200-clock-report
+d1200-cts d1200-route d1200-final d1200-gds: d1200-%: $(D1200_SYNTH)/vertexer.v
+	$(MAKE) --no-print-directory $* $(D1200_FLOW_VARS)
+
+d1200-clock-report:
+	$(MAKE) --no-print-directory clock-report $(D1200_FLOW_VARS)
+
+# Floorplan and scan check of the detailed placement
+.PHONY: d1200-flow-check-floorplan d1200-power d1200-checks d1200-signoff
+d1200-flow-check-floorplan: d1200-place
+	FLOW_BUILD=$(D1200_PLACE) FLOW_SETTINGS_EXTRA=$(D1200_SETTINGS) FLOW_CHECK_DEF=$(D1200_PLACE)/vertexer_placed.def \
+	  $(PNR) d1200/check_floorplan.tcl
+
+# Standard-cell power at TT at 833 ps
+# The released power script takes its testbench from tb/ beside it, so it
+# runs from a folder that links it with the patched testbench copies.
+D1200_FINAL_NETLIST := $(D1200_BUILD)/final/vertexer.v
+D1200_TT_SPEF := build/signoff/vertexer_1200/parasitics/TT.spef
+D1200_POWER_ROOT = $(D1200_BUILD)/power-root
+
+d1200-power: THREADS = 4
+d1200-power: d1200-tb
+	@mkdir -p $(D1200_POWER_ROOT)/scripts
+	@ln -sfn $(abspath $(D1200_TB)) $(D1200_POWER_ROOT)/tb
+	@for folder in sim tests; do ln -sfn $(CURDIR)/$$folder $(D1200_POWER_ROOT)/$$folder; done
+	@for script in power_report power_report.tcl gate_netlist.py; do \
+	  ln -sfn $(CURDIR)/scripts/$$script $(D1200_POWER_ROOT)/scripts/$$script; \
+	done
+	SIM_GATES='$(SIM_GATES)' SIM_DUMP='$(SIM_DUMP)' SIM_ACTIVITY='$(SIM_ACTIVITY)' STA='$(STA)' \
+	  $(D1200_POWER_ROOT)/scripts/power_report $(abspath $(or $(NETLIST),$(D1200_FINAL_NETLIST))) \
+	  --spef $(abspath $(or $(SPEF),$(D1200_TT_SPEF))) --work $(abspath $(D1200_BUILD)/power) \
+	  --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) --period-ns 0.833 \
+	  --sdc $(abspath $(D1200_FUNC_SDC)) --limits $(abspath $(D1200_LIMITS))
+
+# The project's own checks on the final netlist and layout, each run
+# whatever the others give
+D1200_CHECK_VARS = NETLIST=$(D1200_FINAL_NETLIST) D1200_CHAIN_REPORT=$(D1200_PLACE)/reports/scan_chains.txt
+D1200_OWN_CHECKS := d1200-scan-sim d1200-reset-sim vt-share gated-share d1200-clock-report d1200-flow-check-floorplan \
+  d1200-power
+
+d1200-checks:
+	@failed=0; \
+	for check in $(D1200_OWN_CHECKS); do \
+	  echo "d1200: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check $(D1200_CHECK_VARS) || failed=$$((failed + 1)); \
+	done; \
+	echo "d1200: $$failed own check(s) failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off of the derivative: the command on its configuration, then
+# the project's own checks
+d1200-signoff: d1200-gds
+	@failed=0; \
+	signoff run $(D1200_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory d1200-checks || failed=$$((failed + 1)); \
+	echo "d1200: $$failed part(s) failed"; \
+	test $$failed -eq 0
+
+# Picture of the final layout with the units in colour
+D1200_PICTURE ?= doc/layout_d1200.png
+
+.PHONY: d1200-unit-picture
+d1200-unit-picture: d1200-final
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_BUILD=$(D1200_PLACE) FLOW_PICTURE=$(D1200_PICTURE) \
+	  FLOW_PICTURE_DEF=$(D1200_BUILD)/final/vertexer.def FLOW_PICTURE_UNITS=1 FLOW_PICTURE_WIDTH=1000 \
+	  $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl

@@ -1,11 +1,11 @@
 # Layout settings of the 1.2 GHz derivative
 
 # Floorplan
-# The outline is provisional: 3050 sites by 436 rows, sized from the
-# derivative's first netlist (5,207 um2 of cells as scan flops and 4,869 um2
-# of macros) at the released share and aspect. A later netlist's share of
-# it is reported, not used.
-set floorplan(core_size) {164.7 117.72}
+# The outline is frozen: 3159 sites by 451 rows, sized from the frozen
+# netlist (5,937.1 um2 of cells as scan flops and 4,868.9 um2 of macros) at
+# the released share and aspect. A later netlist's share of it is
+# reported, not used.
+set floorplan(core_size) {170.586 121.77}
 
 # Pins
 # Each lane's last-beat permission sits beside its ready.
