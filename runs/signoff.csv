@@ -35,6 +35,24 @@ vertexer_1125,setup_slack_ns,0.002853
 vertexer_1125,synth_cells,28681
 vertexer_1125,timed_endpoints,34216
 vertexer_1125,wire_length_um,261414
+vertexer_1200,bench_event_interval_cycles,300
+vertexer_1200,bench_idle_end_ns,2644
+vertexer_1200,bench_idle_start_ns,145
+vertexer_1200,bench_record_latency_cycles,491
+vertexer_1200,bench_unequal_rate_interval_cycles,332
+vertexer_1200,cell_area_um2,6527.92
+vertexer_1200,core_area_um2,20772.3
+vertexer_1200,die_area_um2,21730
+vertexer_1200,excepted_endpoints,12
+vertexer_1200,exceptions,4
+vertexer_1200,hold_slack_ns,0.008018
+vertexer_1200,max_delays_ns,0.47
+vertexer_1200,period_ns,0.833
+vertexer_1200,power_mw,71.1205
+vertexer_1200,setup_slack_ns,0.029808
+vertexer_1200,synth_cells,34098
+vertexer_1200,timed_endpoints,38506
+vertexer_1200,wire_length_um,278135
 vertexer_eco,bench_event_interval_cycles,298
 vertexer_eco,bench_idle_end_ns,2987
 vertexer_eco,bench_idle_start_ns,164
