@@ -1002,3 +1002,21 @@ and 57.4% after global placement with taps, over the floorplan check's
 55%. At 52% of the cut netlist (5,937.1 um2 of cells) the core would be
 about 170.6 x 121.8 um. The outline is derived again from the frozen
 netlist at RTL freeze.
+
+Frozen outline
+^^^^^^^^^^^^^^
+
+The derivative's RTL is frozen at commit 3b9acef, the RTL of its first
+full pass (run "First full pass of the 1.2 GHz derivative"). From there
+on, a change to ``d1200/rtl`` needs a reason from a report, a review or a
+failing test, and its commit names that reason.
+
+The outline is sized from the frozen netlist as the released one was. Its
+cells, as scan flip-flops, take 5,937.1 um2 and the macros 4,868.9 um2, so
+52% utilization needs 20,780.8 um2, which at 1.4:1 is 170.57 x 121.83 um.
+Rounded to whole sites and rows, the core is 3,159 sites by 451 rows,
+170.586 x 121.770 um (20,772.3 um2, aspect 1.401), and with the margin of
+1.62 um the die is 173.826 x 125.010 um (21,730.0 um2). The synthesized
+netlist takes 52.0% of the core and the placed design with taps 53.9%,
+under the floorplan check's 55%. Pins, macro columns, keep-outs, grid and
+the M7 reservation are placed by the released scripts from this core.

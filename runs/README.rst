@@ -253,6 +253,24 @@ a record in this folder.
      - 0
      - 0
      - 5,722 um2 with taps
+   * - Trial of the 1.2 GHz derivative
+     - bd16483 to 3b9acef
+     - detailed placement of each RTL cut on the provisional outline, testbenches through the handshake patch
+     - -5.4 ps at bd16483, +32.1 ps at 3b9acef (router, placed, ideal clocks, 833 ps)
+     - -20.3 ps at bd16483, 0 at 3b9acef
+     -
+     - 9 tracks on placement's global routes at 3b9acef
+     -
+     - 6,320 um2 with taps at 3b9acef
+   * - First full pass of the 1.2 GHz derivative
+     - 3d050a4, RTL of 3b9acef
+     - GDS, whole sign-off in both modes (all but the control mutants pass), own checks
+     - +23.8 ps flow, +29.8 ps sign-off at 833 ps
+     - 0
+     - +8.5 ps flow, +8.0 ps sign-off
+     - 21 tracks on 21 gcell edges, none over full capacity
+     - 0
+     - 6,667 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
