@@ -141,7 +141,7 @@ CI_STEPS := model-test synth gpl flow-check-gpl ci-equiv ci-early signoff-bench 
 # The derivative's steps run beside the released ones, on threads of their
 # own, once ECO 1's patched copy that both read has been made.
 CI_D1200_STEPS := d1200-synth d1200-gpl d1200-flow-check-gpl d1200-equiv d1200-early d1200-signoff-bench
-CI_D1200_THREADS := 4
+CI_D1200_THREADS := 6
 CI_D1200_LOG := build/ci/d1200.log
 
 .PHONY: ci-equiv ci-early

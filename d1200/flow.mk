@@ -143,8 +143,8 @@ d1200-checks:
 	test $$failed -eq 0
 
 # Whole sign-off of the derivative: the command on its configuration, then
-# the project's own checks
-d1200-signoff: d1200-gds
+# the project's own checks. Sign-off reads the patched testbench copies.
+d1200-signoff: d1200-gds d1200-tb
 	@failed=0; \
 	signoff run $(D1200_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory d1200-checks || failed=$$((failed + 1)); \
