@@ -187,13 +187,15 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_TT_SPEF := build/signoff/vertexer/parasitics/TT.spef
 OWN_CHECKS := scan-sim reset-sim vt-share gated-share clock-report flow-check-floorplan power
 
-# Compare this build's layouts with an earlier release's build
+# Compare this build's layouts with an earlier release's build, leaving out
+# the top-level build folders of parts that the earlier release does not hold
 COMPARE_REFERENCE ?=
+COMPARE_LEAVE_OUT ?=
 
 .PHONY: compare-builds compare-builds-bad
 compare-builds:
 	@test -d "$(COMPARE_REFERENCE)" || { echo "compare-builds: set COMPARE_REFERENCE to the earlier build folder"; exit 1; }
-	python3 scripts/compare_builds.py $(COMPARE_REFERENCE) build | tee build/compare_builds.txt
+	python3 scripts/compare_builds.py $(addprefix --leave-out ,$(COMPARE_LEAVE_OUT)) $(COMPARE_REFERENCE) build | tee build/compare_builds.txt
 
 # Run the comparison on a copy whose grade layout is ECO 1's, where it must fail
 compare-builds-bad:

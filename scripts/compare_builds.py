@@ -73,12 +73,13 @@ def gds_equal_but_times(first, second):
     return True, timed
 
 
-def layout_files(root):
+def layout_files(root, left_out=()):
     found = set()
     for folder, folders, files in os.walk(root):
         relative = os.path.relpath(folder, root)
         folders[:] = [name for name in folders
-                      if name not in SKIPPED and not name.startswith("timing-") and name != "logs"]
+                      if name not in SKIPPED and not name.startswith("timing-") and name != "logs"
+                      and not (relative == "." and name in left_out)]
         for name in files:
             if name.endswith((".odb", ".def", ".v", ".sha", ".sha256")):
                 found.add(os.path.normpath(os.path.join(relative, name)))
@@ -89,12 +90,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="build folder of the earlier release")
     parser.add_argument("build", help="build folder to compare with it")
+    parser.add_argument("--leave-out", action="append", default=[], metavar="FOLDER",
+                        help="top-level build folder of a part that the earlier release does not hold")
     args = parser.parse_args()
     faults = []
+    for folder in args.leave_out:
+        say(f"{folder}/ left out, a part that the earlier release does not hold")
 
     # Match the layout files of both folders
-    reference = layout_files(args.reference)
-    build = layout_files(args.build)
+    reference = layout_files(args.reference, args.leave_out)
+    build = layout_files(args.build, args.leave_out)
     if not reference:
         say(f"FAIL no layout files in {args.reference}")
         return 1
