@@ -129,8 +129,7 @@ all-modules draw, and 91, 100, 105 and 109); each fails the derivative's
 gating checks in a four-state run (``make d1200-mutant-plants``), which
 sign-off's runs cannot see because they observe the pins alone. Four
 change nothing that a run can reach (16, 24, 92, 101), each with a
-monitored argument in ``d1200/tb/README.rst``. The whole sign-off was not
-run again after the new run.
+monitored argument in ``d1200/tb/README.rst``.
 
 Own checks
 ----------
@@ -176,10 +175,39 @@ Sign-off, control mutants        65% against 70% (13 of 20)                   70
 Own check, power at 30%          53.4% against 50%                            pending, same cause as release 1.2
 ================================ ============================================ ==============================
 
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` ran on a clean clone of commit 76d03d4 with an
+empty build folder (4,794 s). Release 1.1, release 1.2 and the grade gave
+SIGNOFF PASS with 28, 29 and 29 checks passed, and each failed only its
+own power check at 30% occupancy, as in release 1.3.1. The derivative's
+sign-off there found no patched testbench copies, because its target did
+not make them, and failed every check that runs the testbench::
+
+    ERROR bench        0 of 1 items passed, 0 s
+            error run: the design's bench: there is no file build/d1200/tb/vertexer_tb.sv
+
+The target now makes them first (commit fe52697). ``make d1200-signoff
+THREADS=8`` in the same clone and build folder at that commit built no
+layout stage again and took 717 s::
+
+    PASS  mutants      2 of 2 items passed, 531 s
+    SIGNOFF PASS vertexer_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    partial / full load: 53.4% (limit 50%): FAIL
+    d1200: 1 own check(s) failed
+
+Its mutants were 27 of 30 over all modules and 14 of 20 in control, and
+every figure equalled that of the run above. The derivative's final DEF
+and netlist of the clean build equal those of the working tree byte for
+byte (sha256 8a475898 and df35591d). ``make compare-builds`` against the
+build of release 1.3.1, with the derivative's folder left out, found
+86 of 86 databases, DEF files and netlists equal, 21 of 27 stamps equal
+with the 6 known SPEF time stamps, and each released part's final DEF and
+netlist equal to release 1.3.1's.
+
 What was not run
 ----------------
 
-- The whole sign-off was not run again after ``ended_first`` was added;
-  only its function checks were (``make d1200-signoff-bench``).
 - The hand-off views of the derivative were not written.
 - Memory timing and power rest on typical-only models and are estimates.

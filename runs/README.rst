@@ -264,7 +264,7 @@ a record in this folder.
      - 6,320 um2 with taps at 3b9acef
    * - First full pass of the 1.2 GHz derivative
      - 3d050a4, RTL of 3b9acef
-     - GDS, whole sign-off in both modes (all but the control mutants pass), own checks
+     - GDS, whole sign-off in both modes (all but the control mutants pass; SIGNOFF PASS in a clean checkout's make signoff once ``ended_first`` was added), own checks
      - +23.8 ps flow, +29.8 ps sign-off at 833 ps
      - 0
      - +8.5 ps flow, +8.0 ps sign-off
