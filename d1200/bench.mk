@@ -149,12 +149,13 @@ d1200-gating-bad: $(D1200_TB_COPIES)
 	done; \
 	test $$passed -eq 0 && echo "d1200-gating-bad: every planted duration made the checks fail"
 
-# Survivors of sign-off's mutant draw, planted by hand
+# Survivors of sign-off's mutant draw and open new gates, planted by hand
 # Each survivor that a run or a gating check can see is planted in copies of
 # the RTL files, and its run must pass on the RTL and fail with the plant in
 # four states. A survivor that reaches the pins must fail a check of the
 # testbench, run without the gating checks as sign-off runs it, and one that
-# changes only clock gates must fail a gating check. A plant whose text is
+# changes only clock gates must fail a gating check, as must each clock gate
+# that is new in the derivative when it is held open. A plant whose text is
 # not found exactly once stops the target.
 define D1200_MUTANT_PLANTS
 import os, sys
@@ -162,7 +163,7 @@ import os, sys
 out = sys.argv[1]
 sources = sys.argv[2:]
 
-# number in the draw, check, testbench, plusargs, and the edits as (file, text, planted text)
+# number in the draw or gate, check, testbench, plusargs, and the edits as (file, text, planted text)
 plants = [
     ("99", "bench", "vertexer_lane_tb", "+test=ended_first",
      [("d1200/rtl/vtx_event_ctrl.sv", "permit = ~pending[lane] | beats_fits[step];",
@@ -185,6 +186,52 @@ plants = [
     ("109", "gating", "vertexer_tb", "+test=idle",
      [("d1200/rtl/vtx_hist_fill.sv", "assign mem_rd_en[copy] = fill_read || scan_read_early;",
        "assign mem_rd_en[copy] = (fill_read || (copy == 1 && LANE == 1)) || scan_read_early;")]),
+]
+
+# each clock gate that is new in the derivative, held open against its own rule
+gate = ".enable      ("
+plants += [
+    ("taken-open", "gating", "vertexer_lane_tb", "+test=last_held",
+     [("d1200/rtl/vtx_lane_in.sv", gate + "rst | ready_q | taken),", gate + "1'b1),")]),
+    ("ahead-open", "gating", "vertexer_tb", "+test=idle",
+     [("d1200/rtl/vtx_event_ctrl.sv", gate + "lead_enable | admission_enable),", gate + "1'b1),")]),
+    ("sent-high-open", "gating", "vertexer_tb", "+test=idle",
+     [("d1200/rtl/vtx_event_ctrl.sv", gate + "rst | (&sent_low)),", gate + "1'b1),")]),
+    ("number-high-open", "gating", "vertexer_tb", "+test=idle",
+     [("d1200/rtl/vtx_record.sv", gate + "rst | (form & (&number_low))),", gate + "1'b1),")]),
+    ("threshold-copy-open", "gating", "vertexer_tb", "+test=idle",
+     [("d1200/rtl/vtx_record.sv", gate + "rst | (seed_min_copy != seed_min)),", gate + "1'b1),")]),
+    ("held-write-open", "gating", "vertexer_tb", "+test=idle",
+     [("d1200/rtl/vtx_jet_search.sv",
+       gate + "rst | (|row_write_l0) | (|row_write_l1) | (|write_held_l0) | (|write_held_l1)),", gate + "1'b1),")]),
+    ("hist-read-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_hist_fill.sv", gate + "upd_valid),", gate + "1'b1),")]),
+    ("hist-stored-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_hist_fill.sv", gate + "read_valid & ~read_forward),", gate + "1'b1),")]),
+    ("hist-scan-flag-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_hist_fill.sv", gate + "rst | scan_rd_en | fill_write),", gate + "1'b1),")]),
+    ("jet-read-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_jet_fill.sv", gate + "upd_valid),", gate + "1'b1),")]),
+    ("jet-stored-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_jet_fill.sv", gate + "read_valid & ~read_forward),", gate + "1'b1),")]),
+    ("jet-scan-sel-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_jet_fill.sv", gate + "scan_rd_en),", gate + "1'b1),")]),
+    ("window-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_peak_scan.sv", gate + "hist_valid & ~(window_zero & hist_zero & previous_zero)),", gate + "1'b1),")]),
+    ("bin-previous-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_peak_scan.sv", gate + "hist_valid & ~(bin_previous_zero & bin_previous_cleared)),", gate + "1'b1),")]),
+    ("key-flag-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_peak_scan.sv", gate + "window_valid),", gate + "1'b1),")]),
+    ("part-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_jet_search.sv", gate + "sum_valid & ~(read_zero & part_zero)),", gate + "1'b1),")]),
+    ("reach-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_assoc.sv", gate + "field_pass[lane]),", gate + "1'b1),")]),
+    ("reach-control-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_assoc.sv", gate + "rst | field_valid | reach_valid),", gate + "1'b1),")]),
+    ("clear-open", "gating", "vertexer_tb", "+test=workload",
+     [("d1200/rtl/vtx_assoc.sv", gate + "rst | start | clear[0]),", gate + "1'b1),")]),
+    ("output-open", "gating", "vertexer_tb", "+test=backpressure",
+     [("d1200/rtl/vtx_record.sv", gate + "output_load),", gate + "1'b1),")]),
 ]
 
 # write the planted copies and each plant's file list
@@ -229,14 +276,14 @@ d1200-mutant-plants: $(D1200_TB_COPIES)
 	      echo "d1200-mutant-plants: $$top $$plusargs fails on the committed RTL, log in $$log"; \
 	      missed=$$((missed + 1)); \
 	    elif [ $$rtl = planted ] && [ $$passed -ne 0 ] && grep -q "$$pattern" $$log; then \
-	      echo "d1200-mutant-plants: mutant $$number failed $$top $$plusargs: $$(grep -m1 "$$pattern" $$log)"; \
+	      echo "d1200-mutant-plants: plant $$number failed $$top $$plusargs: $$(grep -m1 "$$pattern" $$log)"; \
 	    elif [ $$rtl = planted ]; then \
-	      echo "d1200-mutant-plants: mutant $$number passed $$top $$plusargs, or failed without a $$check check, log in $$log"; \
+	      echo "d1200-mutant-plants: plant $$number passed $$top $$plusargs, or failed without a $$check check, log in $$log"; \
 	      missed=$$((missed + 1)); \
 	    fi; \
 	  done; \
 	done < $(D1200_PLANTS)/plants.txt; \
-	test $$missed -eq 0 && echo "d1200-mutant-plants: $$(wc -l < $(D1200_PLANTS)/plants.txt) planted survivors fail their runs"
+	test $$missed -eq 0 && echo "d1200-mutant-plants: $$(wc -l < $(D1200_PLANTS)/plants.txt) plants fail their runs"
 
 # Netlist simulations through the patch
 # The released scripts take their testbench from tb/ beside them, so they

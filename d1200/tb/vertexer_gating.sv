@@ -40,9 +40,12 @@ endpackage
 
 // A gated clock runs only in cycles that its rule allows
 // The rule's terms are clk registers, so they are taken at the falling edge
-// before the rising edge that they enable.
+// before the rising edge that they enable. A rule with a port term, which
+// the testbench drives after the falling edge, is taken at the rising edge
+// instead (AT_RISE).
 module vtx_gated_rule #(
-  parameter string NAME = "clock"
+  parameter string NAME = "clock",
+  parameter bit AT_RISE = 1'b0
 ) (
   input logic clk,
   input logic rst,
@@ -51,13 +54,17 @@ module vtx_gated_rule #(
 );
   int edges = 0;
   bit allowed_before = 1'b1;
+  bit allowed_at_rise = 1'b1;
   bit armed = 1'b0;
 
   always @(posedge gated_clk)
     edges++;
 
+  always @(posedge clk)
+    allowed_at_rise = allowed === 1'b1;
+
   always @(negedge clk) begin
-    if (armed && edges > 0 && !allowed_before)
+    if (armed && edges > 0 && !(AT_RISE ? allowed_at_rise : allowed_before))
       vtx_gating_report::fail($sformatf("%m: %s ran in a cycle that its rule does not allow", NAME));
     edges = 0;
     allowed_before = allowed === 1'b1;
@@ -935,6 +942,185 @@ bind vtx_jet_search vtx_gated_rule #(.NAME("row flag clock of copy b")) u_gating
   .rst       (rst),
   .gated_clk (g_rows[1].row_clk),
   .allowed   (rst | write_held_l0[1] | write_held_l1[1] | g_rows[1].row_clear)
+);
+
+// taken flags clock only while the lane is open or a beat was just taken
+bind vtx_lane_in vtx_gated_rule #(.NAME("taken clock")) u_gating_taken (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (taken_clock),
+  .allowed   (rst | ready_q | taken)
+);
+
+// lane lead counts change only with beats out of step, a last beat, a next-event beat or an end
+bind vtx_event_ctrl vtx_gated_rule #(.NAME("lane lead count clock")) u_gating_ahead (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (ahead_clock),
+  .allowed   (rst | event_end | (taken_now[0] ^ taken_now[1]) | (|taken_next) | (~active & (|taken_now))
+              | last_taken_l0 | last_taken_l1)
+);
+
+// the record count's upper byte steps only as a sent record wraps the lower byte
+bind vtx_event_ctrl vtx_gated_rule #(.NAME("record count upper clock")) u_gating_sent_high (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (sent_high_clock),
+  .allowed   (rst | (record_sent & (&sent_low)))
+);
+
+// the record number's upper byte steps only as a formed record wraps the lower byte
+bind vtx_record vtx_gated_rule #(.NAME("record number upper clock")) u_gating_number_high (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (number_high_clock),
+  .allowed   (rst | (form & (&number_low)))
+);
+
+// the threshold copy loads only when the register differs from it
+bind vtx_record vtx_gated_change #(.NAME("threshold copy clock"), .WIDTH(8)) u_gating_seed_min (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (seed_min_clock),
+  .state     (seed_min_copy)
+);
+
+// held fill writes clock only with a fill write or in the cycle after one
+bind vtx_jet_search vtx_gated_rule #(.NAME("held write clock")) u_gating_write (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (write_clk),
+  .allowed   (rst | (|row_write_l0) | (|row_write_l1) | (|write_held_l0) | (|write_held_l1))
+);
+
+// fill stages clock only with a word in them, the stored copy only where no update hands it over
+bind vtx_hist_fill vtx_gated_rule #(.NAME("update capture clock")) u_gating_read (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (read_clk),
+  .allowed   (rst | upd_valid)
+);
+bind vtx_hist_fill vtx_gated_rule #(.NAME("stored word clock")) u_gating_stored (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (stored_clk),
+  .allowed   (rst | read_valid & ~read_forward)
+);
+bind vtx_jet_fill vtx_gated_rule #(.NAME("update capture clock")) u_gating_read (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (read_clk),
+  .allowed   (rst | upd_valid)
+);
+bind vtx_jet_fill vtx_gated_rule #(.NAME("stored word clock")) u_gating_stored (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (stored_clk),
+  .allowed   (rst | read_valid & ~read_forward)
+);
+
+// scan flag registers of each histogram copy clock only with a scan read, a fill write or a reset
+bind vtx_hist_fill vtx_gated_rule #(.NAME("scan flag clock of copy 0")) u_gating_scan_flag_0 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_port[0].scan_flag_clk),
+  .allowed   (rst | scan_rd_en | g_port[0].fill_write)
+);
+bind vtx_hist_fill vtx_gated_rule #(.NAME("scan flag clock of copy 1")) u_gating_scan_flag_1 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_port[1].scan_flag_clk),
+  .allowed   (rst | scan_rd_en | g_port[1].fill_write)
+);
+
+// jet map read selects load only with a search read
+bind vtx_jet_fill vtx_gated_rule #(.NAME("read select clock")) u_gating_scan_sel (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (scan_sel_clk),
+  .allowed   (rst | scan_rd_en)
+);
+
+// peak scan stages skip groups that are zero and follow zero groups, and flags load with a window
+bind vtx_peak_scan vtx_gated_rule #(.NAME("window clock")) u_gating_window (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (window_clk),
+  .allowed   (rst | hist_valid & ~(window_zero & hist_zero & previous_zero))
+);
+bind vtx_peak_scan vtx_gated_rule #(.NAME("previous bin clock")) u_gating_bin_previous (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (bin_previous_clk),
+  .allowed   (rst | hist_valid & ~(bin_previous_zero & bin_previous_cleared))
+);
+bind vtx_peak_scan vtx_gated_rule #(.NAME("key flag clock")) u_gating_flag (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (flag_clk),
+  .allowed   (rst | window_valid)
+);
+
+// jet search partial sums skip a zero word behind a zero word
+bind vtx_jet_search vtx_gated_rule #(.NAME("partial sum clock")) u_gating_part (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (part_clk),
+  .allowed   (rst | sum_valid & ~(read_zero & part_zero))
+);
+
+// association window reach loads only for a passing field, its control with a field or a reach
+bind vtx_assoc vtx_gated_rule #(.NAME("lane 0 reach clock")) u_gating_reach_0 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_lane[0].reach_clock),
+  .allowed   (rst | field_pass[0])
+);
+bind vtx_assoc vtx_gated_rule #(.NAME("lane 1 reach clock")) u_gating_reach_1 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_lane[1].reach_clock),
+  .allowed   (rst | field_pass[1])
+);
+bind vtx_assoc vtx_gated_rule #(.NAME("reach control clock")) u_gating_control_reach (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (control_clock[2]),
+  .allowed   (rst | field_valid | reach_valid)
+);
+
+// each vertex's sums clear only at a start, a clear or a reset
+bind vtx_assoc vtx_gated_rule #(.NAME("vertex 0 clear clock")) u_gating_clear_0 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_sum[0].clear_clock),
+  .allowed   (rst | start | g_sum[0].clear[0])
+);
+bind vtx_assoc vtx_gated_rule #(.NAME("vertex 1 clear clock")) u_gating_clear_1 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_sum[1].clear_clock),
+  .allowed   (rst | start | g_sum[1].clear[0])
+);
+bind vtx_assoc vtx_gated_rule #(.NAME("vertex 2 clear clock")) u_gating_clear_2 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_sum[2].clear_clock),
+  .allowed   (rst | start | g_sum[2].clear[0])
+);
+bind vtx_assoc vtx_gated_rule #(.NAME("vertex 3 clear clock")) u_gating_clear_3 (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (g_sum[3].clear_clock),
+  .allowed   (rst | start | g_sum[3].clear[0])
+);
+
+// the record's output stage clocks only when the port takes a beat or holds none
+bind vtx_record vtx_gated_rule #(.NAME("record output clock"), .AT_RISE(1)) u_gating_output (
+  .clk       (clk),
+  .rst       (rst),
+  .gated_clk (output_clock),
+  .allowed   (rst | rec_ready | ~beat_valid)
 );
 
 bind vertexer vertexer_jet_gating u_jet_gating (
