@@ -82,3 +82,9 @@ max = 340
 figure = "bench_record_latency_cycles"
 max = 520
 
+# Frozen outline: 1.4:1 at 52% utilization of the frozen netlist,
+# core 170.586 x 121.770 um, die 173.826 x 125.010 um
+[[goal]]
+figure = "die_area_um2"
+min = 21726
+max = 21734
