@@ -66,7 +66,7 @@ D1200_TIMING_REPORTS := $(addprefix $(D1200_PLACE)/reports/,classes.txt class_pa
 
 $(D1200_PLACE)/stamps/classes.sha: FORCE | $(D1200_PLACE)/place_detail.odb
 	@mkdir -p $(@D)
-	@sha256sum d1200/classes.tcl flow/common.tcl flow/settings.tcl $(D1200_SETTINGS) $(D1200_FUNC_SDC) \
+	@sha256sum d1200/classes.tcl d1200/class_report.tcl flow/common.tcl flow/settings.tcl $(D1200_SETTINGS) $(D1200_FUNC_SDC) \
 	  $(D1200_SDC_SOURCES) $(D1200_PLACE)/stamps/place_detail.sha | sed 's| .*||' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "d1200: classes inputs changed"; fi
 
@@ -127,11 +127,11 @@ d1200-power: d1200-tb
 	  --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) --period-ns 0.833 \
 	  --sdc $(abspath $(D1200_FUNC_SDC)) --limits $(abspath $(D1200_LIMITS))
 
-# The project's own checks on the final netlist and layout, each run
-# whatever the others give
+# The project's own checks on the final netlist and layout, then the planted
+# durations and faults of the RTL checks, each run whatever the others give
 D1200_CHECK_VARS = NETLIST=$(D1200_FINAL_NETLIST) D1200_CHAIN_REPORT=$(D1200_PLACE)/reports/scan_chains.txt
 D1200_OWN_CHECKS := d1200-scan-sim d1200-reset-sim vt-share gated-share d1200-clock-report d1200-flow-check-floorplan \
-  d1200-power
+  d1200-power d1200-gating-bad d1200-mutant-plants
 
 d1200-checks:
 	@failed=0; \
@@ -143,8 +143,9 @@ d1200-checks:
 	test $$failed -eq 0
 
 # Whole sign-off of the derivative: the command on its configuration, then
-# the project's own checks. Sign-off reads the patched testbench copies.
-d1200-signoff: d1200-gds d1200-tb
+# the project's own checks. Sign-off reads the patched testbench copies and
+# release 1.2's model from ECO 1's patched copy.
+d1200-signoff: d1200-gds d1200-tb $(ECO_BUILD)/source.sha256
 	@failed=0; \
 	signoff run $(D1200_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory d1200-checks || failed=$$((failed + 1)); \
@@ -159,3 +160,20 @@ d1200-unit-picture: d1200-final
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_BUILD=$(D1200_PLACE) FLOW_PICTURE=$(D1200_PICTURE) \
 	  FLOW_PICTURE_DEF=$(D1200_BUILD)/final/vertexer.def FLOW_PICTURE_UNITS=1 FLOW_PICTURE_WIDTH=1000 \
 	  $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
+
+# Routed timing by class at SS (setup) and FF (hold) in functional mode, on
+# the final layout with sign-off's extraction, each class's worst endpoint
+# held to sign-off's slack
+D1200_SIGNOFF_DIR := build/signoff/vertexer_1200
+
+.PHONY: d1200-signoff-classes
+d1200-signoff-classes:
+	@mkdir -p $(D1200_BUILD)/reports $(D1200_BUILD)/logs
+	@for corner in SS FF; do \
+	  log=$(D1200_BUILD)/logs/signoff_classes_$$corner.log; \
+	  CLASS_CORNER=$$corner CLASS_SIGNOFF=$(D1200_SIGNOFF_DIR) FLOW_BUILD=$(D1200_BUILD) FLOW_FINAL=$(D1200_BUILD)/final \
+	    FLOW_SDC=$(D1200_FUNC_SDC) FLOW_SETTINGS_EXTRA=$(D1200_SETTINGS) FLOW_THREADS=$(THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) d1200/signoff_classes.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "d1200: classes at $$corner failed, log in $$log"; exit 1; }; \
+	  grep '^flow:' $$log; \
+	done
