@@ -125,7 +125,7 @@ model-test:
 
 # Check that every tool the build names is on the path
 tool-check:
-	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE) signoff verilator klayout openroad; do \
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE) signoff verilator klayout openroad sby yosys; do \
 	  command -v $$tool >/dev/null || { echo "tool-check: $$tool is missing"; exit 1; }; \
 	done
 	@echo "tool-check: every tool found"
@@ -139,8 +139,10 @@ signoff-bench:
 CI_STEPS := model-test synth gpl flow-check-gpl ci-equiv ci-early signoff-bench eco1-bench grade1125-bench
 
 # The derivative's steps run beside the released ones, on threads of their
-# own, once ECO 1's patched copy that both read has been made.
-CI_D1200_STEPS := d1200-synth d1200-gpl d1200-flow-check-gpl d1200-equiv d1200-early d1200-signoff-bench
+# own, once ECO 1's patched copy that both read has been made, and end with
+# the planted durations and faults of its testbench checks.
+CI_D1200_STEPS := d1200-synth d1200-gpl d1200-flow-check-gpl d1200-equiv d1200-early d1200-signoff-bench d1200-gating-bad \
+  d1200-mutant-plants
 CI_D1200_THREADS := 6
 CI_D1200_LOG := build/ci/d1200.log
 

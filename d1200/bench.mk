@@ -9,6 +9,8 @@ D1200_TB_RELEASED := tb/vertexer_tb.sv tb/vertexer_case_tb.sv tb/vertexer_seed_t
 D1200_TB_COPIES := $(addprefix $(D1200_TB)/,$(notdir $(D1200_TB_RELEASED)))
 D1200_LANE_TB := d1200/tb/vertexer_lane_tb.sv
 D1200_GATING := d1200/tb/vertexer_gating.sv
+D1200_FORWARDING := d1200/tb/vertexer_forwarding.sv
+D1200_BOUND_CHECKS := $(D1200_GATING) $(D1200_FORWARDING)
 D1200_MODELS = sim/macros/*.v sim/cells/*.v
 D1200_PERIOD_NS := 0.833
 
@@ -36,12 +38,13 @@ $(D1200_TB)/source.sha256: $(D1200_BUILD)/stamps/testbench.sha
 
 $(D1200_TB_COPIES): $(D1200_TB)/source.sha256 ;
 
-# Runs: every released run of the main, case and seed testbenches, as
-# design.json and the grade's sign-off configuration list them, then the
-# lane testbench's own
+# Runs: every run of the main testbench that the derivative's design lists,
+# which are the released ones and ended_first, every released run of the
+# case and seed testbenches that the grade's sign-off configuration lists,
+# then the lane testbench's own
 define D1200_RELEASED_RUNS
 import json, tomllib
-bench = json.load(open("design.json"))["bench"]
+bench = json.load(open("designs/vertexer_1200.json"))["bench"]
 runs = [(bench["top"], plusargs) for plusargs in bench["plusargs"]]
 for extra in tomllib.load(open("signoff/vertexer_1125.toml", "rb"))["extra_bench"]:
     runs += [(extra["top"], plusargs) for plusargs in extra["plusargs"]]
@@ -51,7 +54,7 @@ endef
 export D1200_RELEASED_RUNS
 
 D1200_LANE_RUNS := reset_hold admission beat_256 short_after_full last_held ended_first reset_core reset_axi \
-  seed_min
+  seed_min forwarding
 
 d1200_run_list = { python3 -c "$$D1200_RELEASED_RUNS"; for test in $(D1200_LANE_RUNS); do \
   echo "vertexer_lane_tb +test=$$test"; done; } > $(1)
@@ -101,7 +104,7 @@ d1200-bench: $(foreach top,$(D1200_TOPS),$(D1200_BENCH)/$(top)/bench)
 	@$(call d1200_run_list,$(D1200_BENCH)/logs/runs.txt)
 	@$(call d1200_run_all,$(D1200_BENCH)/logs,$(D1200_BENCH)/$$top/bench,d1200-bench)
 
-# The same runs in four states, with the derivative's gating checks bound in
+# The same runs in four states, with the derivative's gating and forwarding checks bound in
 D1200_SIM_LOGS := $(D1200_BUILD)/sim
 
 d1200-sim: $(D1200_TB_COPIES)
@@ -109,7 +112,7 @@ d1200-sim: $(D1200_TB_COPIES)
 	@$(call d1200_run_list,$(D1200_SIM_LOGS)/runs.txt)
 	@$(call d1200_run_all,$(D1200_SIM_LOGS),$(SIM) $(D1200_MODELS) $(D1200_RTL_FILES) \
 	  $$(if [ $$top = vertexer_lane_tb ]; then echo $(D1200_LANE_TB); else echo $(D1200_TB)/$$top.sv; fi) \
-	  $(D1200_GATING) --top $$top,d1200-sim)
+	  $(D1200_BOUND_CHECKS) --top $$top,d1200-sim)
 
 # Each duration planted one cycle off must make the gating checks fail
 # A limit only allows its clock below it, so the limits are planted one
@@ -155,8 +158,10 @@ d1200-gating-bad: $(D1200_TB_COPIES)
 # four states. A survivor that reaches the pins must fail a check of the
 # testbench, run without the gating checks as sign-off runs it, and one that
 # changes only clock gates must fail a gating check, as must each clock gate
-# that is new in the derivative when it is held open. A plant whose text is
-# not found exactly once stops the target.
+# that is new in the derivative when it is held open. Each forwarding
+# distance of both fills, broken, must fail the forwarding checks in the
+# forwarding run. A plant whose text is not found exactly once stops the
+# target.
 define D1200_MUTANT_PLANTS
 import os, sys
 
@@ -166,6 +171,9 @@ sources = sys.argv[2:]
 # number in the draw or gate, check, testbench, plusargs, and the edits as (file, text, planted text)
 plants = [
     ("99", "bench", "vertexer_lane_tb", "+test=ended_first",
+     [("d1200/rtl/vtx_event_ctrl.sv", "permit = ~pending[lane] | beats_fits[step];",
+       "permit = ~pending[lane] | (beats_fits[step] & (lane != 0));")]),
+    ("99-main", "bench", "vertexer_tb", "+test=ended_first",
      [("d1200/rtl/vtx_event_ctrl.sv", "permit = ~pending[lane] | beats_fits[step];",
        "permit = ~pending[lane] | (beats_fits[step] & (lane != 0));")]),
     ("13", "gating", "vertexer_tb", "+test=idle",
@@ -186,6 +194,18 @@ plants = [
     ("109", "gating", "vertexer_tb", "+test=idle",
      [("d1200/rtl/vtx_hist_fill.sv", "assign mem_rd_en[copy] = fill_read || scan_read_early;",
        "assign mem_rd_en[copy] = (fill_read || (copy == 1 && LANE == 1)) || scan_read_early;")]),
+    ("16", "gating", "vertexer_tb", "+test=partial",
+     [("d1200/rtl/vtx_jet_fill.sv", "fill_idle <= !upd_valid && !read_valid && !merge_valid;",
+       "fill_idle <= !upd_valid && (!read_valid || LANE == 1) && !merge_valid;")]),
+    ("24", "gating", "vertexer_tb", "+test=idle",
+     [("d1200/rtl/vtx_event_ctrl.sv", "peak_busy <= (peak_busy & ~peak_done) | peak_go;",
+       "peak_busy <= (peak_busy & 1'b0) | peak_go;")]),
+    ("101", "gating", "vertexer_tb", "+test=reset_idle",
+     [("d1200/rtl/vtx_track_store.sv", ".enable      (track_write[lane] & (track_write_ptr == 3'(slot))),",
+       ".enable      ((track_write[lane] | (lane == 0 && slot == 7)) & (track_write_ptr == 3'(slot))),")]),
+    ("seed-min-open", "gating", "vertexer_seed_tb", "+test=bytes",
+     [("d1200/rtl/vtx_axi_regs.sv", ".enable      (axi_rst | (write_now & write_word == SEED_MIN_WORD & write_strobe[0])),",
+       ".enable      (1'b1),")]),
 ]
 
 # each clock gate that is new in the derivative, held open against its own rule
@@ -234,6 +254,26 @@ plants += [
      [("d1200/rtl/vtx_record.sv", gate + "output_load),", gate + "1'b1),")]),
 ]
 
+# each forwarding distance of both fills broken, caught by the forwarding checks
+# Distances 1 to 3 lose their hit, so the word is read from a copy that does
+# not hold it yet. At distance 4 the histogram writes the other copy and the
+# map reads the word of the next phi bin.
+hit_read = "assign hit_read = read_valid && read_addr == upd_addr && read_sel == upd_sel;"
+hit_merge = "assign hit_merge = merge_valid && merge_addr == upd_addr && merge_sel == upd_sel;"
+hit_write = "assign hit_write = write_valid && write_addr == upd_addr && write_sel == upd_sel;"
+for fill, path in (("hist", "d1200/rtl/vtx_hist_fill.sv"), ("jet", "d1200/rtl/vtx_jet_fill.sv")):
+    for distance, text in enumerate((hit_read, hit_merge, hit_write), 1):
+        plants.append((f"{fill}-distance-{distance}", "forwarding", "vertexer_lane_tb", "+test=forwarding",
+                       [(path, text, text.split("=")[0] + "= 1'b0;")]))
+plants += [
+    ("hist-distance-4", "forwarding", "vertexer_lane_tb", "+test=forwarding",
+     [("d1200/rtl/vtx_hist_fill.sv", "write_copy <= {merge_valid & merge_sel, merge_valid & ~merge_sel};",
+       "write_copy <= {merge_valid & ~merge_sel, merge_valid & merge_sel};")]),
+    ("jet-distance-4", "forwarding", "vertexer_lane_tb", "+test=forwarding",
+     [("d1200/rtl/vtx_jet_fill.sv", "assign mem_rd_addr[copy] = scan_read ? scan_rd_addr : upd_addr;",
+       "assign mem_rd_addr[copy] = scan_read ? scan_rd_addr : (upd_addr ^ 7'd4);")]),
+]
+
 # write the planted copies and each plant's file list
 for number, check, top, plusargs, edits in plants:
     folder = os.path.join(out, number)
@@ -265,7 +305,9 @@ d1200-mutant-plants: $(D1200_TB_COPIES)
 	@missed=0; \
 	while read -r number check top plusargs; do \
 	  if [ $$top = vertexer_lane_tb ]; then source=$(D1200_LANE_TB); else source=$(D1200_TB)/$$top.sv; fi; \
-	  if [ $$check = gating ]; then gating=$(D1200_GATING); pattern='^ERROR.*gating:'; else gating=; pattern='^ERROR'; fi; \
+	  if [ $$check = gating ]; then gating=$(D1200_GATING); pattern='^ERROR.*gating:'; \
+	  elif [ $$check = forwarding ]; then gating=$(D1200_FORWARDING); pattern='^ERROR.*forwarding:'; \
+	  else gating=; pattern='^ERROR'; fi; \
 	  for rtl in committed planted; do \
 	    log=$(D1200_PLANTS)/$$number/$$rtl.log; \
 	    if [ $$rtl = committed ]; then files="$(D1200_RTL_FILES)"; else files=$$(cat $(D1200_PLANTS)/$$number/files.txt); fi; \

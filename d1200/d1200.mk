@@ -13,3 +13,4 @@ D1200_MODEL_SOURCE := $(ECO_SOURCE)/model
 include tools/d1200.mk
 -include d1200/bench.mk
 -include d1200/flow.mk
+-include d1200/formal.mk

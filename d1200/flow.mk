@@ -128,10 +128,11 @@ d1200-power: d1200-tb
 	  --sdc $(abspath $(D1200_FUNC_SDC)) --limits $(abspath $(D1200_LIMITS))
 
 # The project's own checks on the final netlist and layout, then the planted
-# durations and faults of the RTL checks, each run whatever the others give
+# durations and faults of the RTL checks and the proof of mutant 92 with its
+# planted fault, each run whatever the others give
 D1200_CHECK_VARS = NETLIST=$(D1200_FINAL_NETLIST) D1200_CHAIN_REPORT=$(D1200_PLACE)/reports/scan_chains.txt
 D1200_OWN_CHECKS := d1200-scan-sim d1200-reset-sim vt-share gated-share d1200-clock-report d1200-flow-check-floorplan \
-  d1200-power d1200-gating-bad d1200-mutant-plants
+  d1200-power d1200-gating-bad d1200-mutant-plants d1200-mutant-92-proof d1200-mutant-92-proof-bad
 
 d1200-checks:
 	@failed=0; \

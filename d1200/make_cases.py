@@ -125,6 +125,81 @@ def case_lane_seed_min(generator):
     return case
 
 
+# Hits on one word at distances 1 to 4: a run at distance 1, then groups
+# with gaps of 4, 3, 2 and 1, from beat 3 to beat 252 of 256. The lanes
+# hold an event's second beat for a while behind a full event, so the hits
+# start after it. The weights before the update that saturates are trimmed
+# so that this update is the first of its group at the given distance.
+FORWARDING_GAPS = [1] * 109 + [4, 3, 2, 1] * 14
+FORWARDING_GROUP = 6
+
+
+def forwarding_weights(rng, distance):
+    if distance is None:
+        return [rng.randint(8, 200) for _ in range(len(FORWARDING_GAPS) + 1)]
+    crossing = 110 + 4 * FORWARDING_GROUP + [4, 3, 2, 1].index(distance)
+    weights = [rng.randint(440, 508) for _ in range(crossing)]
+    target = rng.randint(65100, 65500)
+    while sum(weights) != target:
+        index = rng.randrange(crossing)
+        step = 1 if sum(weights) < target else -1
+        weights[index] = min(508, max(8, weights[index] + step * rng.randint(1, 40)))
+        if abs(sum(weights) - target) < 40:
+            weights[index] = min(508, max(8, weights[index] + target - sum(weights)))
+    weights.append(rng.randint(65536 - target, 508))
+    weights += [rng.randint(8, 508) for _ in range(len(FORWARDING_GAPS) + 1 - len(weights))]
+    return weights
+
+
+def forwarding_positions():
+    positions = [2]
+    for gap in FORWARDING_GAPS:
+        positions.append(positions[-1] + gap)
+    return positions
+
+
+# Histogram bin 100 on lane 0 and 101 on lane 1, null beats in the gaps
+def forwarding_histogram_lane(generator, rng, z_bin, distance):
+    beats = [0] * 256
+    for count, (position, weight) in enumerate(zip(forwarding_positions(), forwarding_weights(rng, distance))):
+        beats[position] = generator.good_track(rng, generator.bin_z0(z_bin), weight,
+                                               generator.phi0_for_bin(rng, count % 32),
+                                               generator.tanl_for_eta(rng, 8))
+    return beats
+
+
+# Map cell at phi 9 of one eta, the gaps filled with tracks of other phi
+# bins. Without a distance the cell stays below saturation, so that its
+# value reaches the record as the seed's pT.
+def forwarding_map_lane(generator, rng, eta_bin, distance):
+    tanl = generator.tanl_for_eta(rng, eta_bin)
+    others = [phi for phi in range(32) if phi != 9]
+    beats = [None] * 256
+    for position, weight in zip(forwarding_positions(), forwarding_weights(rng, distance)):
+        beats[position] = generator.good_track(rng, generator.bin_z0(60), weight, generator.phi0_for_bin(rng, 9), tanl)
+    filler = 0
+    for position in range(256):
+        if beats[position] is None:
+            beats[position] = generator.good_track(rng, generator.bin_z0(60), rng.randint(8, 508),
+                                                   generator.phi0_for_bin(rng, others[filler % len(others)]), tanl)
+            filler += 1
+    return beats
+
+
+def case_lane_forwarding(generator):
+    case = LaneCase(generator, "lane_forwarding", 2009)
+    for distance in (1, 2, 3, 4):
+        case.add((forwarding_histogram_lane(generator, case.rng, 100, distance),
+                  forwarding_histogram_lane(generator, case.rng, 101, (distance + 1) % 4 + 1)))
+    for distance in (1, 2, 3, 4):
+        case.add((forwarding_map_lane(generator, case.rng, 5, distance),
+                  forwarding_map_lane(generator, case.rng, 6, (distance + 1) % 4 + 1)))
+    for _ in range(2):
+        case.add((forwarding_map_lane(generator, case.rng, 5, None),
+                  forwarding_map_lane(generator, case.rng, 6, None)))
+    return case
+
+
 CASES = {
     "lane_reset_hold": case_lane_reset_hold,
     "lane_admission": case_lane_admission,
@@ -134,6 +209,7 @@ CASES = {
     "lane_reset_core": case_lane_reset_core,
     "lane_reset_axi": case_lane_reset_axi,
     "lane_seed_min": case_lane_seed_min,
+    "lane_forwarding": case_lane_forwarding,
 }
 
 # Cases whose every record differs between the two thresholds, so that a

@@ -67,7 +67,8 @@
       "+test=reset_axi",
       "+test=corner_cases",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=ended_first"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,10 +42,11 @@ plusargs = ["+test=changed", "+test=mid_event", "+test=axi_reset", "+test=core_r
 # admission condition, a 256th beat without last, short events behind full
 # ones, a last beat held while the other lane runs ahead, a lane that ends
 # first with its ready kept at 1, each reset alone with an access after it,
-# and threshold writes around events
+# threshold writes around events, and hits on one word at each forwarding
+# distance of the fills
 [[extra_bench]]
 top = "vertexer_lane_tb"
 files = ["sim/macros/fakeregfile_64x64.v", "sim/macros/fakeregfile_128x64.v", "sim/macros/fakeram_256x128.v",
          "d1200/tb/vertexer_lane_tb.sv"]
 plusargs = ["+test=reset_hold", "+test=admission", "+test=beat_256", "+test=short_after_full", "+test=last_held",
-            "+test=ended_first", "+test=reset_core", "+test=reset_axi", "+test=seed_min"]
+            "+test=ended_first", "+test=reset_core", "+test=reset_axi", "+test=seed_min", "+test=forwarding"]

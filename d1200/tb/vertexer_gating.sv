@@ -830,6 +830,147 @@ module vtx_cell_zero_rule (
   );
 endmodule
 
+// A jet fill is idle exactly when its read, merge and write stages are empty
+module vtx_fill_idle_rule (
+  input logic clk,
+  input logic rst,
+  input logic fill_idle,
+  input logic read_valid,
+  input logic merge_valid,
+  input logic write_valid
+);
+  bit armed = 1'b0;
+
+  always @(negedge clk) begin
+    if (armed && rst === 1'b0 && fill_idle !== ~(read_valid | merge_valid | write_valid))
+      vtx_gating_report::fail($sformatf("%m: idle flag %b with the read, merge and write stages at %b%b%b",
+                                        fill_idle, read_valid, merge_valid, write_valid));
+    if (rst === 1'b1)
+      armed = 1'b1;
+  end
+endmodule
+
+// The peak scan's busy flag is 1 from the scan's start to its done
+module vertexer_peak_busy_rule (
+  input logic clk,
+  input logic rst,
+  input logic start,
+  input logic done,
+  input logic busy
+);
+  bit running = 1'b0;
+  bit armed = 1'b0;
+
+  always @(negedge clk) begin
+    if (armed && rst === 1'b0 && busy !== (start === 1'b1 || running))
+      vtx_gating_report::fail($sformatf("%m: peak scan busy flag %b %s", busy,
+                                        running || start === 1'b1 ? "while the scan runs" : "with no scan running"));
+    if (rst === 1'b1)
+      armed = 1'b1;
+  end
+
+  // follow the scan from its start pulse to its done
+  always @(posedge clk)
+    running <= rst === 1'b1 ? 1'b0 : (running || start === 1'b1) && done !== 1'b1;
+endmodule
+
+// A track slot's clock runs only for a valid field written to that slot
+// The ring is filled in order from slot 0 after every reset. A slot holds
+// no reset value, so the rule allows no edge in a reset without a write.
+module vtx_track_slot_rule (
+  input logic clk,
+  input logic rst,
+  input logic write,
+  input logic [7:0] slot_clocks
+);
+  int edges [8];
+  logic [2:0] next_slot;
+  bit [7:0] allowed_before;
+  bit reset_seen = 1'b0;
+  bit armed = 1'b0;
+
+  initial
+    for (int slot = 0; slot < 8; slot++)
+      edges[slot] = 0;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    always @(posedge slot_clocks[slot])
+      edges[slot]++;
+  end
+
+  always @(posedge clk)
+    next_slot <= rst === 1'b1 ? 3'd0 : next_slot + 3'(write === 1'b1);
+
+  always @(negedge clk) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      if (armed && edges[slot] > 0 && !allowed_before[slot])
+        vtx_gating_report::fail($sformatf("%m: slot %0d clock ran without a field written to it%s", slot,
+                                          rst === 1'b1 ? " in a reset" : ""));
+      edges[slot] = 0;
+      allowed_before[slot] = write === 1'b1 && next_slot === 3'(slot);
+    end
+
+    // judge from the end of the first reset, before which the ring pointer is unknown
+    if (rst === 1'b0 && reset_seen)
+      armed = 1'b1;
+    if (rst === 1'b1)
+      reset_seen = 1'b1;
+  end
+endmodule
+
+// The threshold register's clock runs only in a register reset or for a write of JET_SEED_MIN
+// A write takes effect on the edge that raises bvalid, with the address and
+// strobes of the last handshakes before it.
+module vtx_seed_min_rule (
+  input logic axi_clk,
+  input logic axi_rst,
+  input logic seed_min_clock,
+  input logic s_axi_awvalid,
+  input logic s_axi_awready,
+  input logic [11:0] s_axi_awaddr,
+  input logic s_axi_wvalid,
+  input logic s_axi_wready,
+  input logic [3:0] s_axi_wstrb,
+  input logic s_axi_bvalid
+);
+  localparam logic [11:0] SEED_MIN_ADDRESS = 12'h024;
+
+  int edges = 0;
+  bit address_taken = 1'b0;
+  bit low_byte_taken = 1'b0;
+  bit reset_at_edge = 1'b0;
+  bit response_before = 1'b0;
+  bit armed = 1'b0;
+
+  always @(posedge seed_min_clock)
+    edges++;
+
+  // take the handshakes and the response as the edge finds them
+  always @(posedge axi_clk) begin
+    reset_at_edge <= axi_rst === 1'b1;
+    response_before <= s_axi_bvalid === 1'b1;
+    if (axi_rst === 1'b1) begin
+      address_taken <= 1'b0;
+      low_byte_taken <= 1'b0;
+    end
+    else begin
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1)
+        address_taken <= s_axi_awaddr[11:2] === SEED_MIN_ADDRESS[11:2];
+      if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+        low_byte_taken <= s_axi_wstrb[0] === 1'b1;
+    end
+  end
+
+  always @(negedge axi_clk) begin
+    if (armed && edges > 0 && !reset_at_edge
+        && !(s_axi_bvalid === 1'b1 && !response_before && address_taken && low_byte_taken))
+      vtx_gating_report::fail($sformatf("%m: JET_SEED_MIN clock ran without a register reset or a write of it"));
+    edges = 0;
+    if (axi_rst === 1'b1)
+      armed = 1'b1;
+  end
+endmodule
+
 bind vtx_event_ctrl vtx_event_ctrl_gating u_gating (
   .*,
   .unit_state ({clearing, clear_count, core_ready, lane_enable_l0, lane_enable_l1, status_core_ready,
@@ -1149,3 +1290,32 @@ bind vertexer vertexer_gating u_gating (
                  u_track_store.unit_clock, u_hist_fill_l1.unit_clock, u_hist_fill_l0.unit_clock,
                  u_lane_in_l1.unit_clock, u_lane_in_l0.unit_clock})
 );
+
+bind vtx_jet_fill vtx_fill_idle_rule u_idle_rule (.*);
+bind vertexer vertexer_peak_busy_rule u_peak_busy_rule (
+  .clk   (clk),
+  .rst   (rst),
+  .start (u_peak_scan.start),
+  .done  (u_peak_scan.done),
+  .busy  (u_event_ctrl.peak_busy)
+);
+
+// each lane's track slots clock only for a valid field written to them
+bind vtx_track_store vtx_track_slot_rule u_slot_rule_l0 (
+  .clk         (clk),
+  .rst         (rst),
+  .write       (field_valid_l0 & field_l0[0]),
+  .slot_clocks ({g_lane[0].g_slot[7].slot_clock, g_lane[0].g_slot[6].slot_clock, g_lane[0].g_slot[5].slot_clock,
+                 g_lane[0].g_slot[4].slot_clock, g_lane[0].g_slot[3].slot_clock, g_lane[0].g_slot[2].slot_clock,
+                 g_lane[0].g_slot[1].slot_clock, g_lane[0].g_slot[0].slot_clock})
+);
+bind vtx_track_store vtx_track_slot_rule u_slot_rule_l1 (
+  .clk         (clk),
+  .rst         (rst),
+  .write       (field_valid_l1 & field_l1[0]),
+  .slot_clocks ({g_lane[1].g_slot[7].slot_clock, g_lane[1].g_slot[6].slot_clock, g_lane[1].g_slot[5].slot_clock,
+                 g_lane[1].g_slot[4].slot_clock, g_lane[1].g_slot[3].slot_clock, g_lane[1].g_slot[2].slot_clock,
+                 g_lane[1].g_slot[1].slot_clock, g_lane[1].g_slot[0].slot_clock})
+);
+
+bind vtx_axi_regs vtx_seed_min_rule u_seed_min_rule (.*);

@@ -280,6 +280,7 @@ module vertexer_lane_tb;
   int queue_stream [0:1][0:MAX_QUEUE-1];
   bit queue_end [0:1][0:MAX_QUEUE-1];
   int queue_total [0:1] = '{0, 0};
+  int queue_taken_edge [0:1][0:MAX_QUEUE-1];
   int stream_queue_first [0:1][0:MAX_STREAM-1];
 
   // event timing, by stream event
@@ -484,6 +485,7 @@ module vertexer_lane_tb;
             end_edge[stream] = this_edge();
           end
         end
+        queue_taken_edge[lane][index] = this_edge();
         lane_next[lane]++;
       end
     end
@@ -1469,6 +1471,38 @@ module vertexer_lane_tb;
       fail($sformatf("only %0d records had a write inside their interval, expected 3", records_either));
   endtask
 
+  // Hits on one histogram word and one map word at distances 1 to 4, on
+  // both lanes and both copies, offered back to back at full rate
+  localparam int FORWARDING_FIRST_HIT = 3;
+  localparam int FORWARDING_LAST_HIT = 252;
+
+  task automatic test_forwarding();
+    int first;
+    int last;
+    read_case("lane_forwarding");
+    configure();
+    driving = 1'b1;
+    append_events(0, case_events - 1);
+    release_all();
+    wait_idle();
+
+    // The hits run from beat 3 to beat 252 of each lane, which must be taken
+    // on consecutive edges. The lanes may hold the second beat and the last.
+    for (int s = 0; s < stream_total; s++)
+      for (int lane = 0; lane < 2; lane++) begin
+        first = stream_queue_first[lane][s] + FORWARDING_FIRST_HIT - 1;
+        last = stream_queue_first[lane][s] + FORWARDING_LAST_HIT - 1;
+        $display("event %0d lane%0d: beats %0d and %0d taken on edges %0d and %0d, last beat on edge %0d", s, lane,
+                 FORWARDING_FIRST_HIT, FORWARDING_LAST_HIT, queue_taken_edge[lane][first],
+                 queue_taken_edge[lane][last], lane_end_edge[lane][s]);
+        if (queue_taken_edge[lane][last] - queue_taken_edge[lane][first] != last - first)
+          fail($sformatf("event %0d: lane%0d's beats %0d to %0d were not taken on consecutive edges", s, lane,
+                         FORWARDING_FIRST_HIT, FORWARDING_LAST_HIT));
+      end
+
+    report_latency();
+  endtask
+
   // run the test
   initial begin
     lane_data[0] = '0;
@@ -1489,6 +1523,7 @@ module vertexer_lane_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "seed_min": test_seed_min();
+      "forwarding": test_forwarding();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
