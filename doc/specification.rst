@@ -1019,4 +1019,6 @@ Rounded to whole sites and rows, the core is 3,159 sites by 451 rows,
 1.62 um the die is 173.826 x 125.010 um (21,730.0 um2). The synthesized
 netlist takes 52.0% of the core and the placed design with taps 53.9%,
 under the floorplan check's 55%. Pins, macro columns, keep-outs, grid and
-the M7 reservation are placed by the released scripts from this core.
+the M7 reservation are placed by the released scripts from this core. The
+derivative's locked limits hold this die as a goal of 21,726 to 21,734
+um2 on ``die_area_um2``.

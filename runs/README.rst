@@ -271,6 +271,15 @@ a record in this folder.
      - 21 tracks on 21 gcell edges, none over full capacity
      - 0
      - 6,667 um2 with taps
+   * - Closure of the 1.2 GHz derivative
+     - c24d0c9, RTL of 3b9acef
+     - make d1200-signoff from a clean checkout on the locked outline (SIGNOFF PASS, die-area goal met), the release bars, routed classes on sign-off's extraction, findings of the first full pass answered
+     - +29.8 ps sign-off at 833 ps
+     - 0
+     - +8.0 ps sign-off
+     - the first full pass's layout, byte for byte
+     - 0
+     - 6,667 um2 with taps
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
