@@ -59,7 +59,8 @@ with those rows::
     SIGNOFF PASS vertexer_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 At the release bars the mutants were 26 of 30 (86.667%, at least 85) and
-14 of 20 in control (70%, at least 70), and coverage 99.2% of lines. The
+14 of 20 in control (70%, at least 70), and coverage 99.2% of lines and
+98.2% of branches. The
 further survivor there is 2, a seed's pT bit in the threshold compare,
 which only the threshold cases and testbench catch.
 
@@ -68,8 +69,10 @@ this run that testbench, the patched main testbench, caught 13 of the 20
 control mutants, because survivor 99 was caught only by a lane run, which
 is a further testbench (a trial of ``--release`` on the same layout at
 commit 1780014 failed on "control: 65 % (at least 70), 13 of 20 caught").
-The lane testbench alone gave 14 of 20 in control but only 24 of 30 over
-all modules, and sign-off allows a design testbench with one block and at
+The lane testbench alone, tried as the design's testbench in a run of
+``--only bench,coverage,mutants``, gave 14 of 20 in control but only 24
+of 30 over all modules and none of the main testbench's figures, and
+sign-off allows a design testbench with one block and at
 most 12 runs, so the lane runs could not join it. A twelfth run of the
 main testbench, ``ended_first`` from ``d1200/tb/ready_run.patch``, now
 catches 99 there, which gives 26 of 30 (86.7%) and 14 of 20 (70.0%) at
