@@ -57,28 +57,24 @@ module vertexer #(
   logic rst;
   logic axi_rst;
 
-  vtx_sync u_sync_rst (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (rst_sync)
+  // The lane ports close on a second stage of their own, fed by the core
+  // reset's first stage, so that each ready output is one gate behind a
+  // lightly loaded flip-flop and closes on the same edge as the registers
+  // behind it.
+  logic port_rst_sync;
+  logic port_rst;
+
+  vtx_sync_split u_sync_rst (
+    .clk    (clk),
+    .d      (rst_n),
+    .q      (rst_sync),
+    .q_port (port_rst_sync)
   );
 
   vtx_sync u_sync_axi_rst (
     .clk (axi_clk),
     .d   (axi_rst_n),
     .q   (axi_rst_sync)
-  );
-
-  // The lane ports close on a synchronizer of their own, so that each ready
-  // output is one gate behind its flip-flop and closes in the reset's first
-  // cycle.
-  logic port_rst_sync;
-  logic port_rst;
-
-  vtx_sync u_sync_port_rst (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (port_rst_sync)
   );
 
   assign rst = ~rst_sync;

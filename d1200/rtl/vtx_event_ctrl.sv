@@ -188,6 +188,8 @@ module vtx_event_ctrl #(
   logic       phase;
   logic       admit;
   logic [2:0] port_lead;
+  logic       assoc_ahead_done;
+  logic       assoc_age_full;
 
   // The event ends on the edge that takes the later of its two last beats.
   assign event_end = (pending[0] | last_taken_l0) & (pending[1] | last_taken_l1);
@@ -199,7 +201,12 @@ module vtx_event_ctrl #(
   // too.
   assign gap_full = gap == GAP_WIDTH'(GAP_LIMIT);
   assign port_lead = port_count - search_done_count;
-  assign admit = core_ready & gap_full & (port_lead <= 3'd1) & ~event_end;
+  assign admit = core_ready & gap_full & (port_lead <= 3'd1) & assoc_ahead_done & ~event_end;
+
+  // The association of the event before must have ended, or have run for
+  // ASSOC_AGE cycles, so that the one of this event starts in time. After a
+  // stall of the record port it starts late, waiting for its record bank.
+  assign assoc_ahead_done = (assoc_done_count == port_count) | ((assoc_count == port_count) & assoc_age_full);
 
   // Permission alternates with the phase, because a last beat taken on an
   // edge is only seen one cycle later in the boundary register.
@@ -421,25 +428,35 @@ module vtx_event_ctrl #(
     end
 
     // Lead permission
-    // The lane's ready assumes the beat now offered is taken as well, so the
-    // permission is ahead_next + port_ready <= 7. That sum would stand in
-    // front of the lane's ready, so each case compares registers with 7 less
-    // the steps of this cycle, which pick the compare.
-    assign step = {1'b0, beat_taken} + {1'b0, port_ready};
+    // The lane's ready counts the beat now offered as taken whenever the
+    // lane can take it, so the permission is ahead_next + port_ready <= 7.
+    // A last beat that last_ready refuses is not counted, so that it can be
+    // taken at a lead of 7 on the next edge that admits it. Each case
+    // compares registers with 7 less the steps of this cycle, and
+    // port_ready, which comes from the pins, picks between the two results.
+    logic permit_idle;
+    logic permit_taken;
+
     assign beats_fits = {next_beats[lane] <= 4'd5, next_beats[lane] <= 4'd6, next_beats[lane] <= 4'd7};
     assign ahead_fits = {ahead_held[lane] <= 5'd5, ahead_held[lane] <= 5'd6, ahead_held[lane] <= 5'd7, ahead_held[lane] <= 5'd8};
+    assign step = {1'b0, ahead_up[lane]} + {1'b0, ~ahead_down[lane]};
 
     always_comb begin
       if (event_end) begin
-        permit = ~pending[lane] | beats_fits[step];
+        permit_idle = ~pending[lane] | beats_fits[{1'b0, beat_taken}];
+        permit_taken = ~pending[lane] | beats_fits[{1'b0, beat_taken} + 2'd1];
       end
       else if (lane_ended[1-lane]) begin
-        permit = 1'b1;
+        permit_idle = 1'b1;
+        permit_taken = 1'b1;
       end
       else begin
-        permit = ahead_fits[{1'b0, ahead_up[lane]} + {1'b0, port_ready} + {1'b0, ~ahead_down[lane]}];
+        permit_idle = ahead_fits[step];
+        permit_taken = ahead_fits[step + 2'd1];
       end
     end
+
+    assign permit = port_ready ? permit_taken : permit_idle;
   end
 
   assign lead_permit_l0 = g_ahead[0].permit;
@@ -667,6 +684,35 @@ module vtx_event_ctrl #(
     end
   end
 
+  // Age of the latest association
+  // It counts on every edge after a start up to ASSOC_AGE, so its gate sits
+  // on clk, as the gap's does. Reset leaves it full.
+  localparam int ASSOC_AGE = 168;
+
+  logic [7:0] assoc_age;
+  logic       assoc_age_clock;
+
+  assign assoc_age_full = assoc_age == 8'(ASSOC_AGE);
+
+  vtx_clock_gate u_gate_assoc_age (
+    .clk         (clk),
+    .enable      (rst | assoc_go | ~assoc_age_full),
+    .test_enable (scan_en),
+    .gated_clk   (assoc_age_clock)
+  );
+
+  always_ff @(posedge assoc_age_clock) begin
+    if (rst) begin
+      assoc_age <= 8'(ASSOC_AGE);
+    end
+    else if (assoc_go) begin
+      assoc_age <= '0;
+    end
+    else begin
+      assoc_age <= assoc_age + 8'd1;
+    end
+  end
+
   vtx_clock_gate u_gate_candidate (
     .clk         (unit_clock),
     .enable      (assoc_go),
@@ -842,8 +888,6 @@ module vtx_event_ctrl #(
   assign unit_enable = ready_enable | admission_enable | lead_enable | in_enable | peak_enable | peak_done
                      | assoc_enable | search_enable | form_enable | sent_enable | status_enable;
 
-  // The register file samples on every second edge, so busy falls only
-  // after two idle cycles and never shows a one-cycle gap.
   always_ff @(posedge ready_clock) begin
     if (rst) begin
       status_core_ready <= 1'b0;
@@ -855,7 +899,9 @@ module vtx_event_ctrl #(
 
   logic status_clock;
 
-  // clock the busy flags only when one of them changes
+  // The register file samples on every second edge, so busy falls only
+  // after two idle cycles. A beat taken in the second of them holds it,
+  // because busy_next sees that beat only two edges later.
   assign status_enable = rst | (busy_next ^ busy_last) | (busy_last ^ status_busy);
 
   vtx_clock_gate u_gate_status (
@@ -871,7 +917,7 @@ module vtx_event_ctrl #(
       busy_last <= 1'b0;
     end
     else begin
-      status_busy <= busy_next | busy_last;
+      status_busy <= busy_next | busy_last | (status_busy & (beat_taken_l0 | beat_taken_l1));
       busy_last <= busy_next;
     end
   end

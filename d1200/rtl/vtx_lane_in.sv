@@ -51,7 +51,10 @@ module vtx_lane_in (
   // The finder applies last_ready to a last beat itself.
   assign lane_ready = ready_q & ~port_rst;
   assign lane_last_ready = last_ok_q & ~port_rst;
-  assign port_ready = ready_q;
+
+  // The lead permission counts the beat now offered unless it is a last
+  // beat that last_ready refuses.
+  assign port_ready = ready_q & ~(lane_valid & lane_last & ~last_ok_q);
 
   // Boundary register
   logic        boundary_clock;
