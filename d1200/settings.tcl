@@ -13,3 +13,19 @@ set pins(west) {
   {lane1_valid lane1_last lane1_ready lane1_last_ready lane1_data*}  0.02 0.48
   {lane0_valid lane0_last lane0_ready lane0_last_ready lane0_data*}  0.52 0.98
 }
+
+# Global route
+# The router writes a congestion report only where some gcell is over its
+# adjusted capacity, and the global-route stage reads the repaired route's
+# report back. Each report is therefore started empty, for the router to
+# replace, so that a route with no such gcell reads as none.
+if {[info commands global_route_reported] eq ""} {
+  rename global_route global_route_reported
+  proc global_route {args} {
+    set index [lsearch -exact $args -congestion_report_file]
+    if {$index >= 0} {
+      close [open [lindex $args [expr {$index + 1}]] w]
+    }
+    uplevel 1 [list global_route_reported {*}$args]
+  }
+}
