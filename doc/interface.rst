@@ -218,10 +218,11 @@ domain is applied. Inputs have no reset value.
      - Scan chain outputs, inserted with the chains
 
 The AXI port has no ``awprot``, ``arprot`` or burst signals. Outputs marked
-"not reset" keep their last value through a reset and are unknown until the
-first transfer after power-up. They carry meaning only while their valid is
-1, and ``rec_last`` also keeps its value of the last beat while
-``rec_valid`` is 0.
+"not reset" are not cleared by a reset and can change up to edge 3 of their
+domain's reset. They are unknown until the first transfer after power-up and
+carry meaning only while their valid is 1. ``rec_last`` keeps its value of
+the last beat while ``rec_valid`` is 0, and after a core reset it is 0 until
+the next record's first beat.
 
 Handshakes
 ----------
