@@ -303,6 +303,9 @@ true:
 * the edge comes at least 136 ``clk`` edges after the previous event end;
 * the jet search of the event two before has finished, which frees every
   memory copy that the event will use;
+* the association of the event before has finished or has run for 168
+  cycles, which holds back only a short event right behind a full one or
+  an event that ends soon after the record port has stalled;
 * the edge is even-numbered, counting the first rising edge of ``clk`` that
   samples ``rst_n`` high as edge 1, so a lane can take a last beat only on
   every second edge.
