@@ -318,17 +318,29 @@ Ordinary beats are not held to these conditions. The lane lowers
   other lane, counting the beats whose partner in the same track pair has
   not been taken;
 * after the lane's own last beat, once it holds two beats of the next event
-  and the current event has not yet passed into the block, which takes a few
-  cycles after the event end and waits while both copies of the histogram
-  or the track buffer are held by earlier events.
+  and the current event has not yet passed into the block. The lane can
+  take the third beat at most 94 cycles after the event end (96 in the
+  derivative). It waits that long only while the association of the event
+  before is still running, because that association frees the track buffer
+  copy that the next event will use.
+
+Besides these cases, ``lane*_ready`` can be 0 on single edges, never two in
+a row, mostly at a lead of 7 when the other lane takes a beat on the same
+edge, and on the edge after the lane takes a last beat. A last beat refused
+by the admission does not count against the lead, so a last beat offered at
+a lead of 7 is taken on the first even edge at which the admission holds,
+leaving the lane 8 beats ahead.
 
 A lane whose partner has already taken its last beat is never held for
-being ahead.
+being ahead from the second edge after that last beat.
 
-With ``rec_ready`` at 1, the record of an event ends at most 520 ``clk``
-cycles after the event end, and events of 512 tracks are taken at one every
-340 cycles or faster. Event ends are at least 136 cycles apart, so the
-records of a stream of short events follow each other at that interval.
+With ``rec_ready`` at 1 from the event end until its record has left, the
+record of an event ends at most 520 ``clk`` cycles after the event end, and
+events of 512 tracks are taken at one every 340 cycles or faster. Event ends
+are at least 136 cycles apart, so the records of a stream of short events
+follow each other at that interval on average. A record's latency varies by
+one cycle with its content (226 or 227 cycles after the end of a one-beat
+event), so two such records are 135 to 137 cycles apart.
 
 Record
 ------
