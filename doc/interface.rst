@@ -643,7 +643,7 @@ Where requests meet
    * - A beat offered while ``lane*_ready`` is 0
      - Not taken. The finder holds it.
    * - ``rec_ready`` at 0 while later events end
-     - The beat on the port holds, and later events are processed behind it. At most four events past the last record sent are held in the block (the one on the port and three behind it). The last beat of a fifth event is refused until the record on the port has left and the jet search of the third has run, so no record is lost.
+     - The beat on the port holds, and later events are processed behind it. At most four events past the last record sent are held in the block (the one on the port and three behind it) while the port shows beat 0, 1 or 2 of that record, and five once it shows beat 3, because the record register is free from then on. The last beat of any further event is refused, so no record is lost. Once the port moves again, a last beat also waits until the association of the event before has run for 168 cycles or has finished.
    * - Two tracks of one lane in one histogram or map word on consecutive cycles
      - Forwarded inside the block, with the same result as tracks in separate words.
 
