@@ -733,9 +733,11 @@ one more output.
      - 0
      - The lane also takes a beat with ``lane*_last`` at 1 on this edge
 
-Both outputs of a lane are flip-flops, each through one gate with a
-synchronized core reset of their own, so no input of the block reaches
-them in the same cycle. A beat transfers on a rising edge of ``clk`` at
+Both outputs of a lane are flip-flops, each through one gate with the
+synchronized core reset, so no input of the block reaches them in the same
+cycle. The gates take the reset from a lightly loaded copy of the core reset
+synchronizer's second stage, so the ports close on the same edge as the
+registers behind them. A beat transfers on a rising edge of ``clk`` at
 which ``lane*_valid`` and ``lane*_ready`` are 1 and, when ``lane*_last`` is
 1, ``lane*_last_ready`` is 1 too. Otherwise you hold the beat, as before.
 With release 1.2, ``lane*_ready`` was this whole condition, formed inside
@@ -744,8 +746,8 @@ AND-OR gate in its handshake, and it may now derive ``lane*_last`` from
 ``lane*_ready``.
 
 ``lane*_last_ready`` is the admission of section "Events on the lanes". It
-is 1 only on even-numbered edges, so the even-edge condition needs no
-logic in the finder. A lane's 256th beat ends its part of the event with or
+is 1 at exactly the even-numbered edges at which the admission holds, so
+the even-edge condition needs no logic in the finder. A lane's 256th beat ends its part of the event with or
 without ``last``. Where the admission does not hold, the lane lowers
 ``lane*_ready`` for that beat, so a 256th beat is held by ``lane*_ready``
 alone. Ordinary beats are held by ``lane*_ready`` under the rules of
@@ -754,8 +756,9 @@ section "Events on the lanes".
 Both outputs are 0 from the first cycle of a core reset, the cycle after
 edge 2, through the reset and the memory clear after it, as ``lane*_ready``
 is in section "Resets". ``lane*_ready`` rises after ``clk`` edge 132 of the
-release. ``lane*_last_ready`` rises on the first even edge after that at
-which the admission holds. The register reset alone leaves both unchanged.
+release. ``lane*_last_ready`` is first 1 at the first even edge after edge
+132 of the release at which the admission holds. The register reset alone
+leaves both unchanged.
 
 Both outputs have the lanes' output budget of 376 ps, and ``lane*_last`` the
 lanes' input budget of 376 ps, as the other lane pins. The pins of
