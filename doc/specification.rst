@@ -250,7 +250,28 @@ hold, which bounds every record to 520 cycles after its event end:
 * the lane has not already taken the last beat of an event that has not
   ended;
 * every copy that the event uses is free of earlier events, including the
-  jet map copy that its association will fill.
+  jet map copy that its association will fill;
+* the association of the event before has finished or has run for 168
+  cycles.
+
+The last condition covers an association that starts late. After a stall
+of the record port, the association of the event before waits for its
+record bank, and a full event taken without the condition would have its
+record end 533 cycles after its event end. Once that association starts at
+cycle *S*, the record of a full event behind it ends at most about *S* +
+673: that association (262 cycles), this event's association (262), its
+jet search (135) and the record (4) take 663 cycles, and the starts and
+the jet fills' drains between them about 10 more. A permission given on
+one edge is used on the edge after next, so a last beat held until *S* +
+168 is taken at *S* + 170 at the earliest, and the latency stays at about
+673 - 170 = 503 cycles. In a stream of full events the association of the
+event before starts at least 74 cycles after its own event end, and has
+run at least 185 cycles when the next event ends, so the condition never
+acts there and the event rate is unchanged. A short event right behind a
+full one waits for the condition, and its latency counts from its accepted
+last beat. Simulation of full and short events with the record port
+stalled at a range of points measured up to 503 cycles for every record
+whose port was free from its event end on.
 
 The permission is a register, and ``lane*_ready`` is formed from it and
 ``lane*_last`` in one gate, so the port can refuse a last beat in the same
