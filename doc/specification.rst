@@ -892,8 +892,13 @@ Lane interface
 ^^^^^^^^^^^^^^
 
 Each lane's ``ready`` and ``last_ready`` are flip-flops, each through one
-gate with a synchronized core reset of their own, so both close in the
-first cycle of a core reset as the released port does. The ready flip-flop
+gate with the synchronized core reset, so both close in the first cycle of
+a core reset as the released port does. ``rst_n`` passes one first
+synchronizer stage, whose second stage is split in two flip-flops
+(``vtx_sync_split``, instance ``u_sync_rst``). One drives the core reset and
+the other, with few loads, the gates of ``lane*_ready`` and
+``lane*_last_ready``, so the ports close on the same edge as the registers
+behind them. The ready flip-flop
 holds what the released port held before its last-beat gate, and the
 permission flip-flop holds the admission of section "Admission of last
 beats". The finder applies the permission to a last beat itself, so the
@@ -969,13 +974,23 @@ in section "Event sequence" from the event end:
      -
 
 The association takes the event's track pairs plus 8 cycles, in place of
-plus 6. Each step keeps a duration that does not depend on the load, so
-the partial and full loads keep one event rate.
+plus 6. The partial and full loads keep one event rate, because no step's
+duration depends on the load. The record's latency can vary by up to two
+cycles with the event's content. After a one-beat event it ends 230 cycles
+after the event end when no track passes, and 231 or 232 cycles when one
+does, depending on the content of the jet map, against 226 or 227 in
+release 1.2.
 
 The admission spacing is one jet-search period, which grows from 136 to
 137 cycles with the search's added stage. A last beat is therefore taken
 on the first even edge at least 137 edges after the previous event end,
-so the event ends of a stream of short events stand 138 cycles apart.
+so the event ends of a stream of short events stand 138 cycles apart, and
+their records 136 to 140. The hold for the association of the event
+before keeps its 168 cycles. With the derivative's durations (associations
+of 264 cycles, jet search 136, record 4, and about 10 cycles of hand-offs)
+the record of a full event ends about 678 cycles after that association
+starts, which bounds the latency to about 678 - 170 = 508 cycles.
+Simulation of the same stalls on the derivative measured up to 508.
 
 The table gives 480 of the 520 cycles that a record may take after its
 event end, 5 more than the released 475. The released part measured up to
