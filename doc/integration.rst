@@ -155,6 +155,9 @@ from these budgets. The uncertainty is 28 ps on ``clk`` and 56 ps on
    * - Every port in shift mode
      - 2 ns each way
      - the rest of 5 ns
+   * - ``scan_en``
+     - 2 ns in shift mode, held at 0 in functional mode
+     - the rest of 5 ns to every scan enable and clock-gate test enable
    * - ``rst_n``, ``axi_rst_n``
      - asynchronous
      - at most 470 ps to the synchronizer
