@@ -451,6 +451,9 @@ cycle is given when all of these hold:
   most 1, so every copy that the event uses is free;
 * the lane has not taken its last beat of the event, and the event is not
   ending in this cycle;
+* the association of the event before has finished, or has started and its
+  age counter has reached 168 (``assoc_age``, which counts on ``clk``
+  behind its own gate from each association's start and stops there);
 * the phase bit, which toggles every cycle, is 0.
 
 The boundary register shows a taken beat one cycle after its edge, so a
@@ -471,7 +474,10 @@ lane's. Once a lane has taken its last beat, its beats of the next event add
 to whatever lead it kept in the event that has not ended. The controller
 keeps the lead and the beats taken into the next event, and gives
 ``lead_permit`` for the next cycle when the lead, with the beat that the
-lane may take in this cycle, is at most 7. The track store applies the same
+lane may take in this cycle, is at most 7. ``port_ready`` counts an offered
+beat only where the lane can take it, so a last beat that ``last_permit``
+refuses does not count, and a last beat offered at a lead of 7 is taken on
+the next edge that admits it. The track store applies the same
 limit of 8 to the beats that the lanes issue, which bounds its skew buffers.
 
 Events behind the lanes
