@@ -274,7 +274,7 @@ of a core reset. It found R39 to R43.
    * - R39
      - Readies taken straight from flip-flops take a beat in the first cycle of a core reset. With valid and last held at 1 on both lanes as ``rst_n`` falls, the registers clear on edge 3, but the ready and permission flip-flops are still 1 between edges 2 and 3, so the finder transfers on edge 3 and the beat is lost. The released testbench checks ready only from the fourth cycle of a reset.
      - high
-     - Each of ``lane*_ready`` and ``lane*_last_ready`` is a flip-flop through one gate with the synchronized core reset, taken from a lightly loaded second stage of the core reset synchronizer (``u_sync_rst``, whose second stage is split in two flip-flops fed by one first stage), so the ports close on the same edge as the registers behind them.
+     - Each of ``lane*_ready`` and ``lane*_last_ready`` is a flip-flop through one gate with the synchronized core reset, the output of the one synchronizer of ``rst_n`` (``u_sync_rst``) that also clears the registers behind the ports, so the ports close on the same edge as those registers.
      - Lane testbench ``+test=reset_hold``, which fails on either output at 1 in the reset's first cycle and was seen to fail with either gate removed; the reset simulation of the derivative with both new outputs
    * - R40
      - The released gating checks fix the durations and names that the derivative changes (peak scan 70 cycles, the association's done at ``pair_count + 6``, the gap rule at 134), so one added cycle fails every event, and dropping the file loses the checks that the power figures rest on. The reset simulation lists nine outputs.

@@ -735,9 +735,8 @@ one more output.
 
 Both outputs of a lane are flip-flops, each through one gate with the
 synchronized core reset, so no input of the block reaches them in the same
-cycle. The gates take the reset from a lightly loaded copy of the core reset
-synchronizer's second stage, so the ports close on the same edge as the
-registers behind them. A beat transfers on a rising edge of ``clk`` at
+cycle. That reset also clears the registers behind them, so the ports close
+on the same edge as those registers. A beat transfers on a rising edge of ``clk`` at
 which ``lane*_valid`` and ``lane*_ready`` are 1 and, when ``lane*_last`` is
 1, ``lane*_last_ready`` is 1 too. Otherwise you hold the beat, as before.
 With release 1.2, ``lane*_ready`` was this whole condition, formed inside

@@ -893,12 +893,11 @@ Lane interface
 
 Each lane's ``ready`` and ``last_ready`` are flip-flops, each through one
 gate with the synchronized core reset, so both close in the first cycle of
-a core reset as the released port does. ``rst_n`` passes one first
-synchronizer stage, whose second stage is split in two flip-flops
-(``vtx_sync_split``, instance ``u_sync_rst``). One drives the core reset and
-the other, with few loads, the gates of ``lane*_ready`` and
-``lane*_last_ready``, so the ports close on the same edge as the registers
-behind them. The ready flip-flop
+a core reset as the released port does. ``rst_n`` passes one two-stage
+synchronizer (``u_sync_rst``), whose output is the core reset that clears
+the registers behind the ports and gates ``lane*_ready`` and
+``lane*_last_ready``, so the ports close on the same edge as those
+registers. The ready flip-flop
 holds what the released port held before its last-beat gate, and the
 permission flip-flop holds the admission of section "Admission of last
 beats". The finder applies the permission to a last beat itself, so the
