@@ -456,6 +456,12 @@ cycle is given when all of these hold:
   behind its own gate from each association's start and stops there);
 * the phase bit, which toggles every cycle, is 0.
 
+In release 1.2 with ECO 2 the association condition reaches each lane as a
+flag of its own (``assoc_ready_l0``, ``assoc_ready_l1``), registered a
+cycle after the counts, and the lane adds it to ``last_permit`` where it
+registers the permission and where its 256th beat needs one. ECO 2 leaves
+the released cones of ``last_permit`` and ``lane_ready`` in place this way.
+
 The boundary register shows a taken beat one cycle after its edge, so a
 last beat taken on one edge cannot withdraw the permission for the next
 cycle. The phase bit removes the permission in that cycle instead, so a
@@ -474,10 +480,13 @@ lane's. Once a lane has taken its last beat, its beats of the next event add
 to whatever lead it kept in the event that has not ended. The controller
 keeps the lead and the beats taken into the next event, and gives
 ``lead_permit`` for the next cycle when the lead, with the beat that the
-lane may take in this cycle, is at most 7. ``port_ready`` counts an offered
-beat only where the lane can take it, so a last beat that ``last_permit``
-refuses does not count, and a last beat offered at a lead of 7 is taken on
-the next edge that admits it. The track store applies the same
+lane may take in this cycle, is at most 7. A last beat that the
+permission refuses does not count against the lead, so a last beat offered
+at a lead of 7 is taken on the next edge that admits it. The derivative's
+``port_ready`` leaves such a beat out of the count. In release 1.2 with ECO
+2 ``port_ready`` is still the registered ready, and the lane keeps its
+ready up for the refused beat itself (``ready_kept``), since a lane whose
+ready is 1 is at most 7 ahead. The track store applies the same
 limit of 8 to the beats that the lanes issue, which bounds its skew buffers.
 
 Events behind the lanes
