@@ -3,7 +3,6 @@
   "files": [
     "rtl/vtx_clock_gate.sv",
     "rtl/vtx_sync.sv",
-    "d1200/rtl/vtx_sync_split.sv",
     "rtl/vtx_sram_2p_64x64.sv",
     "rtl/vtx_sram_2p_128x64.sv",
     "rtl/vtx_sram_1p_256x128.sv",

@@ -57,18 +57,10 @@ module vertexer #(
   logic rst;
   logic axi_rst;
 
-  // The lane ports close on a second stage of their own, fed by the core
-  // reset's first stage, so that each ready output is one gate behind a
-  // lightly loaded flip-flop and closes on the same edge as the registers
-  // behind it.
-  logic port_rst_sync;
-  logic port_rst;
-
-  vtx_sync_split u_sync_rst (
-    .clk    (clk),
-    .d      (rst_n),
-    .q      (rst_sync),
-    .q_port (port_rst_sync)
+  vtx_sync u_sync_rst (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (rst_sync)
   );
 
   vtx_sync u_sync_axi_rst (
@@ -78,7 +70,6 @@ module vertexer #(
   );
 
   assign rst = ~rst_sync;
-  assign port_rst = ~port_rst_sync;
   assign axi_rst = ~axi_rst_sync;
 
   // Registers and configuration
@@ -218,7 +209,7 @@ module vertexer #(
     .lane_valid        (lane0_valid),
     .lane_last         (lane0_last),
     .lane_data         (lane0_data),
-    .port_rst          (port_rst),
+    .port_rst          (rst),
     .lane_ready        (lane0_ready),
     .lane_last_ready   (lane0_last_ready),
     .cfg_chi2_rphi_max (cfg_chi2_rphi_max),
@@ -252,7 +243,7 @@ module vertexer #(
     .lane_valid        (lane1_valid),
     .lane_last         (lane1_last),
     .lane_data         (lane1_data),
-    .port_rst          (port_rst),
+    .port_rst          (rst),
     .lane_ready        (lane1_ready),
     .lane_last_ready   (lane1_last_ready),
     .cfg_chi2_rphi_max (cfg_chi2_rphi_max),
