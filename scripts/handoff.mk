@@ -144,16 +144,19 @@ handoff-bad-inputs:
 	mkdir -p $(HANDOFF_BAD)
 	cp -r $(HANDOFF_DIR)/reports $(HANDOFF_BAD)/
 	for view in vertexer.gds vertexer.v vertexer_SS.lib vertexer_FF.lib vertexer_scan.json vertexer_SS.spef vertexer_TT.spef \
-	            vertexer_func.sdc vertexer_shift.sdc vertexer_power_TT.txt; do \
+	            vertexer_func.sdc vertexer_power_TT.txt; do \
 	  ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/$$view; \
 	done
 	cp $(HANDOFF_DIR)/work/vertexer_abstract.lef $(HANDOFF_BAD)/vertexer.lef
 	touch $(HANDOFF_BAD)/vertexer_FF.spef
+	@# hold scan_en by case analysis in the shift mode, as the constraints once did
+	{ cat $(HANDOFF_DIR)/vertexer_shift.sdc; echo 'set_case_analysis 1 [get_ports {scan_en}]'; } > $(HANDOFF_BAD)/vertexer_shift.sdc
 	@if scripts/handoff_views.py check $(HANDOFF_BAD) > $(HANDOFF_BAD)/check.log 2>&1; then \
 	  cat $(HANDOFF_BAD)/check.log; echo "handoff: the check passed bad views"; exit 1; \
 	fi
 	@grep 'FAIL' $(HANDOFF_BAD)/check.log
 	@grep -q 'vertexer_FF.spef is empty' $(HANDOFF_BAD)/check.log || { echo "handoff: the empty SPEF went unseen"; exit 1; }
+	@grep -q 'holds scan_en at 1 by case analysis' $(HANDOFF_BAD)/check.log || { echo "handoff: scan_en held in shift mode went unseen"; exit 1; }
 	@echo "handoff: the check failed on the bad views, as it must"
 
 clean::

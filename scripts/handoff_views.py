@@ -267,7 +267,14 @@ def check_verdict(path, faults):
         say(f"{os.path.basename(path)}: PASS")
 
 
-def check_sdc(path, shift_value, faults, periods):
+# The functional mode holds scan_en at 0, and the shift mode times it as a
+# tester input with the scan budget, so it must not be held there.
+SCAN_EN_CASE = re.compile(r"set_case_analysis\s+(\d)\s+\[get_ports\s+\{?scan_en\}?\]")
+SCAN_EN_DELAY = re.compile(r"^set_input_delay\s+([-\d.]+)\s+(.*\[get_ports\s+\{?scan_en\}?\].*)$", re.M)
+SCAN_BUDGET_PS = 2000.0
+
+
+def check_sdc(path, mode, faults, periods):
     text = open(path).read()
     created = CLOCK.findall(text)
     clocks = [name for name, _ in created]
@@ -278,13 +285,22 @@ def check_sdc(path, shift_value, faults, periods):
             faults.append(f"{path} creates {name} without a period")
         else:
             periods[name] = float(period)
-    match = re.search(r"set_case_analysis\s+(\d)\s+\[get_ports\s+\{?scan_en\}?\]", text)
-    if match is None or int(match.group(1)) != shift_value:
-        faults.append(f"{path} does not hold scan_en at {shift_value}")
+    cases = [int(value) for value in SCAN_EN_CASE.findall(text)]
+    if mode == "func":
+        if cases != [0]:
+            faults.append(f"{path} does not hold scan_en at 0 alone")
+        scan_en = "scan_en at 0"
+    else:
+        if cases:
+            faults.append(f"{path} holds scan_en at {cases[0]} by case analysis, so its tree goes untimed")
+        late = [float(value) for value, rest in SCAN_EN_DELAY.findall(text) if "-min" not in rest.split()]
+        if not late or abs(max(late) - SCAN_BUDGET_PS) > PERIOD_TOLERANCE_PS:
+            faults.append(f"{path} gives scan_en no input delay of {SCAN_BUDGET_PS:g} ps")
+        scan_en = f"scan_en timed at {max(late) if late else 0:g} ps"
     if "-library" in text:
         faults.append(f"{path} still names a library")
     say(f"{os.path.basename(path)}: clocks "
-        + ", ".join(f"{name} {float(period or 0):g} ps" for name, period in created) + f", scan_en at {shift_value}")
+        + ", ".join(f"{name} {float(period or 0):g} ps" for name, period in created) + f", {scan_en}")
 
 
 # The power figures hold only at the functional clock of the views
@@ -361,8 +377,8 @@ def check(folder):
         (["vertexer_SS.spef"], lambda: check_spef(path("vertexer_SS.spef"), faults)),
         (["vertexer_TT.spef"], lambda: check_spef(path("vertexer_TT.spef"), faults)),
         (["vertexer_FF.spef"], lambda: check_spef(path("vertexer_FF.spef"), faults)),
-        (["vertexer_func.sdc"], lambda: check_sdc(path("vertexer_func.sdc"), 0, faults, func_periods)),
-        (["vertexer_shift.sdc"], lambda: check_sdc(path("vertexer_shift.sdc"), 1, faults, shift_periods)),
+        (["vertexer_func.sdc"], lambda: check_sdc(path("vertexer_func.sdc"), "func", faults, func_periods)),
+        (["vertexer_shift.sdc"], lambda: check_sdc(path("vertexer_shift.sdc"), "shift", faults, shift_periods)),
         (["vertexer_func.sdc", "vertexer_power_TT.txt"],
          lambda: check_power(path("vertexer_power_TT.txt"), func_periods, faults)),
         (["vertexer_scan.json"], lambda: check_scan(path("vertexer_scan.json"), faults)),
