@@ -85,6 +85,7 @@ include tools/handoff.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include eco/cases.mk
+include eco/eco2/eco2.mk
 include grade1125/grade.mk
 include d1200/d1200.mk
 
@@ -136,7 +137,8 @@ signoff-bench:
 
 # Continuous integration: model, testbench, flow through global placement,
 # equivalence of its netlist, early sign-off of its DEF and the floorplan check
-CI_STEPS := model-test synth gpl flow-check-gpl ci-equiv ci-early signoff-bench eco1-bench grade1125-bench
+CI_STEPS := model-test synth gpl flow-check-gpl ci-equiv ci-early signoff-bench eco1-bench eco2-bench eco2-repair-bench \
+  eco2-repair-bench-bad grade1125-bench
 
 # The derivative's steps run beside the released ones, on threads of their
 # own, once ECO 1's patched copy that both read has been made, and end with
@@ -154,7 +156,7 @@ ci-early:
 	$(MAKE) early EARLY_INPUT=build/place/vertexer_gpl.def EARLY_OUT=build/signoff-early
 
 ci:
-	@$(MAKE) --no-print-directory eco1-source
+	@$(MAKE) --no-print-directory eco2-source
 	@mkdir -p $(dir $(CI_D1200_LOG))
 	@run_steps() { \
 	  local passed=0 settings=$$1; shift; \
@@ -179,7 +181,8 @@ ci:
 
 # Whole sign-off: release 1.1 (every stage to GDS, the sign-off command,
 # then the project's own checks on the final netlist), then ECO 1 on its
-# routed database (release 1.2), and then the 1.125 GHz grade on ECO 1's.
+# routed database (release 1.2), ECO 2 on ECO 1's, and then the 1.125 GHz
+# grade on ECO 2's.
 # The 1.2 GHz derivative follows, built from its own RTL and outline.
 # Each part runs whatever the others give, and the target fails if any part
 # failed.
@@ -218,9 +221,10 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco1-signoff || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco2-signoff || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory grade1125-signoff || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory d1200-signoff || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of release 1.1, ECO 1, the grade and the derivative failed"; \
+	echo "signoff: $$failed of release 1.1, ECO 1, ECO 2, the grade and the derivative failed"; \
 	test $$failed -eq 0
 
 signoff-release: gds
