@@ -200,6 +200,30 @@ def case_lane_forwarding(generator):
     return case
 
 
+# A lane part of 8 beats whose last is offered at a lead of 7, then short
+# events of 8 and 1 beats on either lane
+def case_lane_lead_last(generator):
+    case = LaneCase(generator, "lane_lead_last", 2010)
+    case.add(physics(generator, case, 8, 8))
+    for counts in ((8, 1),) * 4 + ((1, 8),) * 4:
+        case.add(physics(generator, case, *counts))
+    return case
+
+
+def case_lane_stall_latency(generator):
+    case = LaneCase(generator, "lane_stall_latency", 2011)
+    for _ in range(8):
+        case.add(physics(generator, case, 256, 256))
+    return case
+
+
+def case_lane_busy_gap(generator):
+    case = LaneCase(generator, "lane_busy_gap", 2012)
+    for _ in range(16):
+        case.add(physics(generator, case, 1, 1))
+    return case
+
+
 CASES = {
     "lane_reset_hold": case_lane_reset_hold,
     "lane_admission": case_lane_admission,
@@ -210,6 +234,9 @@ CASES = {
     "lane_reset_axi": case_lane_reset_axi,
     "lane_seed_min": case_lane_seed_min,
     "lane_forwarding": case_lane_forwarding,
+    "lane_lead_last": case_lane_lead_last,
+    "lane_stall_latency": case_lane_stall_latency,
+    "lane_busy_gap": case_lane_busy_gap,
 }
 
 # Cases whose every record differs between the two thresholds, so that a
