@@ -25,6 +25,16 @@ module vertexer_lane_tb;
   // this many cycles of the record's first beat.
   localparam int SEARCH_SLACK = 4;
 
+  // A last beat also waits until the association of the event before has
+  // ended or has run for 168 cycles. A full event's association starts 79
+  // edges after its event end, the 76 of the event sequence's histogram
+  // drain and peak scan and the 3 in which the event passes into the block.
+  // The age reaches the permission register on the next edge, and
+  // last_ready on the one after.
+  localparam int ASSOC_AGE_CYCLES = 168;
+  localparam int FULL_ASSOC_START_EDGES = 79;
+  localparam int AGE_PERMIT_EDGES = 2;
+
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [11:0] STATUS_ADDRESS = 12'h004;
   localparam logic [11:0] CUT_PT_ADDRESS = 12'h018;
@@ -1042,6 +1052,9 @@ module vertexer_lane_tb;
     int next_edge;
     int offered_edge;
     int gap_edges;
+    int gap_edge;
+    int age_edge;
+    int refused;
     read_case("lane_admission");
     configure();
     driving = 1'b1;
@@ -1084,12 +1097,41 @@ module vertexer_lane_tb;
     wait_idle();
     wait_cycles(200);
 
-    // hold a last beat two events behind a full one until the full event's jet search ends
+    // hold the last beats right behind a full event past the gap, until its association has run 168 cycles
     release_through(4);
     wait_ended(4);
     release_through(5);
-    wait_ended(5);
-    expect_end_edge("gap after a full event", 5, even_from(end_edge[4] + GAP_EDGES));
+    gap_edge = even_from(end_edge[4] + GAP_EDGES);
+    age_edge = even_from(end_edge[4] + FULL_ASSOC_START_EDGES + ASSOC_AGE_CYCLES + AGE_PERMIT_EDGES);
+    if (age_edge < gap_edge)
+      age_edge = gap_edge;
+    refused = 0;
+    while (!event_ended[5]) begin
+      @(negedge clk);
+      #(period_ns / 8.0);
+      next_edge = release_count + 1;
+      if (next_edge % 2 == 0 && next_edge >= gap_edge && next_edge < age_edge) begin
+        if (lane_valid !== 2'b11 || lane_last !== 2'b11)
+          fail($sformatf("the last beats of event 5 were not offered before edge %0d", next_edge));
+        else if (lane_last_ready !== 2'b00)
+          fail($sformatf("last_ready %b before edge %0d, inside the association's 168 cycles", lane_last_ready,
+                         next_edge));
+        else
+          refused++;
+      end
+      if (next_edge > age_edge + 400) begin
+        fail($sformatf("the last beats of event 5 not taken by edge %0d", next_edge));
+        finish_run();
+      end
+    end
+    $display("age: event 4 ended on edge %0d, the gap allows edge %0d and its association's age edge %0d, %s",
+             end_edge[4], gap_edge, age_edge, $sformatf("last beats refused on %0d even edges", refused));
+    if (refused != (age_edge - gap_edge) / 2)
+      fail($sformatf("last beats refused on %0d even edges from edge %0d, expected %0d", refused, gap_edge,
+                     (age_edge - gap_edge) / 2));
+    expect_end_edge("gap after a full event", 5, age_edge);
+
+    // hold a last beat two events behind a full one until the full event's jet search ends
     release_through(6);
     wait_ended(6);
     release_all();
