@@ -54,7 +54,7 @@ endef
 export D1200_RELEASED_RUNS
 
 D1200_LANE_RUNS := reset_hold admission beat_256 short_after_full last_held ended_first reset_core reset_axi \
-  seed_min forwarding
+  seed_min forwarding lead_last stall_latency busy_gap
 
 d1200_run_list = { python3 -c "$$D1200_RELEASED_RUNS"; for test in $(D1200_LANE_RUNS); do \
   echo "vertexer_lane_tb +test=$$test"; done; } > $(1)

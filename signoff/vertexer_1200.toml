@@ -49,4 +49,5 @@ top = "vertexer_lane_tb"
 files = ["sim/macros/fakeregfile_64x64.v", "sim/macros/fakeregfile_128x64.v", "sim/macros/fakeram_256x128.v",
          "d1200/tb/vertexer_lane_tb.sv"]
 plusargs = ["+test=reset_hold", "+test=admission", "+test=beat_256", "+test=short_after_full", "+test=last_held",
-            "+test=ended_first", "+test=reset_core", "+test=reset_axi", "+test=seed_min", "+test=forwarding"]
+            "+test=ended_first", "+test=reset_core", "+test=reset_axi", "+test=seed_min", "+test=forwarding",
+            "+test=lead_last", "+test=stall_latency", "+test=busy_gap"]

@@ -305,6 +305,7 @@ module vertexer_lane_tb;
   int end_edge [0:MAX_STREAM-1];
   int record_start [0:MAX_STREAM-1];
   int record_end [0:MAX_STREAM-1];
+  int record_end_edge [0:MAX_STREAM-1];
 
   task automatic append_event(input int case_event, input int number);
     int stream;
@@ -592,6 +593,7 @@ module vertexer_lane_tb;
     end
     record_start[stream] = current_start;
     record_end[stream] = cycle;
+    record_end_edge[stream] = this_edge();
     if (!event_ended[stream]) begin
       fail($sformatf("record of event %0d ended before its event", stream - epoch_start));
     end else begin
@@ -1545,6 +1547,269 @@ module vertexer_lane_tb;
     report_latency();
   endtask
 
+  // Lane 0 takes beats 1 to 7 of an event on edges 134 to 140 with lane 1
+  // idle, then offers its last beat at a lead of 7. Taking it leaves the
+  // lane 8 ahead, which the lead rule allows, so it must be taken on edge
+  // 142, the first even edge. Short events of 8 and 1 beats follow, whose
+  // ends must keep the admission spacing.
+  localparam int LEAD_FIRST_EDGE = 134;
+  localparam int LEAD_WAIT_EDGES = 400;
+
+  task automatic test_lead_last();
+    int last_index;
+    int next_edge;
+    int ready_low;
+    int last_ready_high;
+    int expected_edge;
+    read_case("lane_lead_last");
+    if (case_writes != 0 || event_length[0][0] != LEAD_LIMIT)
+      fail($sformatf("case %s: event 0 must have %0d beats on lane 0 and no write", case_name, LEAD_LIMIT));
+    driving = 1'b1;
+    append_events(0, case_events - 1);
+
+    // offer lane 0's part from edge 134, lane 1 held back
+    while (this_edge() < LEAD_FIRST_EDGE)
+      settle();
+    if (this_edge() != LEAD_FIRST_EDGE) begin
+      fail($sformatf("lane 0 could not be offered from edge %0d, now %0d", LEAD_FIRST_EDGE, this_edge()));
+      finish_run();
+    end
+    lane_limit[0] = event_length[0][0];
+    last_index = event_length[0][0] - 1;
+    ready_low = 0;
+    last_ready_high = 0;
+    while (!lane_ended[0][0]) begin
+      @(negedge clk);
+      #(period_ns / 8.0);
+      if (lane_ended[0][0])
+        break;
+      next_edge = release_count + 1;
+      if (lane_ready[0] !== 1'b1)
+        ready_low++;
+      if (lane_offered[0] == last_index && next_edge % 2 == 0 && lane_last_ready[0] === 1'b1 && lane_ready[0] !== 1'b1)
+        last_ready_high++;
+      if (next_edge > LEAD_FIRST_EDGE + LEAD_WAIT_EDGES) begin
+        fail($sformatf("lane0's last beat at a lead of 7 refused up to edge %0d, ready 0 on %0d edges, %0d %s",
+                       next_edge, ready_low, last_ready_high, "of them even edges with last_ready at 1"));
+        break;
+      end
+    end
+    for (int i = 0; i < last_index; i++)
+      if (queue_taken_edge[0][i] != LEAD_FIRST_EDGE + i)
+        fail($sformatf("lane0's beat %0d taken on edge %0d, expected %0d", i + 1, queue_taken_edge[0][i],
+                       LEAD_FIRST_EDGE + i));
+    if (lane_ended[0][0]) begin
+      expected_edge = even_from(LEAD_FIRST_EDGE + last_index + 1);
+      $display("lead: lane0's beats 1 to 7 taken on edges %0d to %0d, its last beat at a lead of 7 on edge %0d",
+               queue_taken_edge[0][0], queue_taken_edge[0][last_index - 1], lane_end_edge[0][0]);
+      if (lane_end_edge[0][0] != expected_edge)
+        fail($sformatf("lane0's last beat at a lead of 7 taken on edge %0d, expected %0d", lane_end_edge[0][0],
+                       expected_edge));
+      if (ready_low != 0)
+        fail($sformatf("lane0_ready was 0 before %0d edges of lane 0's part, which no rule holds", ready_low));
+      if (most_ahead != LEAD_LIMIT)
+        fail($sformatf("lane 0 was at most %0d beats ahead, expected %0d", most_ahead, LEAD_LIMIT));
+    end
+
+    // lane 1's part ends the event, and lets a refused last beat go
+    lane_limit[1] = event_length[1][0];
+    wait_ended(0);
+    $display("lead: event 0 ended on edge %0d", end_edge[0]);
+
+    // short events of 8 and 1 beats, one end every admission spacing
+    release_all();
+    wait_idle();
+    for (int s = 1; s < stream_total; s++) begin
+      expected_edge = even_from(end_edge[s - 1] + GAP_EDGES);
+      $display("spacing: event %0d of %0d and %0d beats ended %0d edges after the one before", s,
+               event_length[0][stream_event[s]], event_length[1][stream_event[s]], end_edge[s] - end_edge[s - 1]);
+      expect_end_edge("spacing", s, expected_edge);
+    end
+    report_latency();
+  endtask
+
+  // Records held back from reset while full events come back to back, so
+  // that four are taken and the last beats of the fifth are refused, then
+  // rec_ready at 1 for good. Every record of an event that ended with
+  // rec_ready at 1 must end within 520 cycles of its event end.
+  localparam int STALL_RELEASE_EDGE = 1582;
+  localparam int STALL_HELD_EVENTS = 4;
+
+  task automatic test_stall_latency();
+    int covered;
+    int latency;
+    int worst_after;
+    string note;
+    read_case("lane_stall_latency");
+    configure();
+    driving = 1'b1;
+    record_hold = 1'b1;
+    append_events(0, case_events - 1);
+    release_all();
+
+    // hold rec_ready at 0 to the release edge, with the fifth event held at the lanes
+    while (this_edge() < STALL_RELEASE_EDGE)
+      settle();
+    if (!event_ended[STALL_HELD_EVENTS - 1] || event_ended[STALL_HELD_EVENTS] || rec_index != 0)
+      fail($sformatf("at edge %0d: event %0d %s, %0d records sent, expected events 0 to %0d ended and no record",
+                     this_edge(), STALL_HELD_EVENTS, event_ended[STALL_HELD_EVENTS] ? "ended" : "open", rec_index,
+                     STALL_HELD_EVENTS - 1));
+    if (lane_valid !== 2'b11 || queue_stream[0][lane_next[0]] != STALL_HELD_EVENTS
+        || queue_stream[1][lane_next[1]] != STALL_HELD_EVENTS)
+      fail($sformatf("at edge %0d the lanes do not hold beats of event %0d", this_edge(), STALL_HELD_EVENTS));
+    $display("cycle %0d: rec_ready rises before edge %0d, with %0d and %0d beats of event %0d taken", cycle,
+             this_edge(), taken_count[0][STALL_HELD_EVENTS], taken_count[1][STALL_HELD_EVENTS], STALL_HELD_EVENTS);
+    record_hold = 1'b0;
+    wait_idle();
+
+    // each record of an event that ended with rec_ready at 1 counts
+    covered = 0;
+    worst_after = 0;
+    for (int s = 0; s < stream_total; s++) begin
+      latency = record_end[s] - end_cycle[s];
+      note = end_cycle[s] > ready_low_cycle ? "" : ", ended with rec_ready at 0";
+      $display("event %0d: ended on edge %0d, %0d edges after the one before, record %0d cycles after its end%s", s,
+               end_edge[s], s == 0 ? 0 : end_edge[s] - end_edge[s - 1], latency, note);
+      if (end_cycle[s] > ready_low_cycle) begin
+        covered++;
+        if (latency > worst_after)
+          worst_after = latency;
+      end
+    end
+    $display("stall: %0d records held to %0d cycles, the worst %0d", covered, LATENCY_LIMIT, worst_after);
+    if (covered != stream_total - STALL_HELD_EVENTS)
+      fail($sformatf("%0d records held to the latency bound, expected %0d", covered, stream_total - STALL_HELD_EVENTS));
+    report_latency();
+  endtask
+
+  // STATUS busy across the end of a record, read on a chosen axi_clk edge
+  // Beat 3 of the only record in the block is taken on edge T. A one-beat
+  // event on both lanes is taken on edge T + beat, or never, and STATUS is
+  // sampled on axi_clk edge T + sample. Busy falls on edge T + 3 unless a
+  // beat has been taken by then, and rises on the second edge after a first
+  // beat. A read sampled on an edge shows the value before it.
+  localparam int BUSY_ROUNDS = 12;
+  localparam int BUSY_NO_BEAT = -1;
+  localparam int BUSY_LEAD_EDGES = 8;
+
+  int busy_beat [0:BUSY_ROUNDS-1] = '{-1, -1, -1, -1, 2, 2, 2, 1, 1, 4, 4, 4};
+  int busy_sample [0:BUSY_ROUNDS-1] = '{2, 4, 3, 5, 4, 2, 6, 3, 5, 4, 6, 8};
+
+  // expected busy for a beat offset and a sampling offset
+  function automatic bit busy_expected(input int beat, input int sample);
+    bit old_busy;
+    bit new_busy;
+    old_busy = sample <= 3 || (beat != BUSY_NO_BEAT && beat <= 2);
+    new_busy = beat != BUSY_NO_BEAT && sample > beat + 2;
+    return old_busy || new_busy;
+  endfunction
+
+  // read a register sampled on a given axi_clk edge, its address taken two clk edges before
+  task automatic read_sampled_at(input logic [11:0] address, input int sample_edge, output logic [31:0] data);
+    data = 'x;
+    if (this_edge() > sample_edge - 2) begin
+      fail($sformatf("read for edge %0d placed too late, at edge %0d", sample_edge, this_edge()));
+      return;
+    end
+    while (this_edge() < sample_edge - 2)
+      settle();
+    @(negedge clk);
+    if (s_axi_arready !== 1'b1)
+      fail("arready is 0 ahead of a placed read");
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    @(posedge axi_clk);
+    #(period_ns / 8.0);
+    if (release_count != sample_edge - 2)
+      fail($sformatf("read address taken on edge %0d, expected %0d, which is no axi_clk edge", release_count,
+                     sample_edge - 2));
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    @(posedge axi_clk);
+    #(period_ns / 8.0);
+    if (s_axi_rvalid !== 1'b1)
+      fail($sformatf("rvalid did not rise on edge %0d", release_count));
+    data = s_axi_rdata;
+    activity_cycle = cycle;
+    @(posedge axi_clk);
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic test_busy_gap();
+    int stream;
+    int end_at;
+    int count;
+    int misses;
+    bit busy;
+    logic [31:0] status;
+    read_case("lane_busy_gap");
+    configure();
+    driving = 1'b1;
+    record_hold = 1'b1;
+    misses = 0;
+    for (int round = 0; round < BUSY_ROUNDS; round++) begin
+      // a record waits on the port, the only one in the block
+      if (round == 0 || busy_beat[round - 1] == BUSY_NO_BEAT) begin
+        append_events(stream_total, stream_total);
+        release_through(stream_total - 1);
+      end
+      stream = stream_total - 1;
+      wait_ended(stream);
+      wait_record_start(stream);
+      wait_cycles(GAP_EDGES);
+      count = stream + 1 - epoch_start;
+
+      // edge T, of the parity that puts the read on an axi_clk edge
+      end_at = this_edge() + BUSY_LEAD_EDGES;
+      if ((end_at + busy_sample[round]) % 2 != 0)
+        end_at++;
+      if (busy_beat[round] != BUSY_NO_BEAT)
+        append_events(stream_total, stream_total);
+
+      // release the record for edges T - 3 to T, the next event for T + beat, and read
+      fork
+        begin
+          while (this_edge() < end_at - 3)
+            settle();
+          record_hold = 1'b0;
+          while (this_edge() <= end_at)
+            settle();
+          record_hold = 1'b1;
+        end
+        if (busy_beat[round] != BUSY_NO_BEAT) begin
+          while (this_edge() < end_at + busy_beat[round])
+            settle();
+          release_through(stream_total - 1);
+        end
+        read_sampled_at(STATUS_ADDRESS, end_at + busy_sample[round], status);
+      join
+      if (rec_index != stream + 1 || record_end_edge[stream] != end_at)
+        fail($sformatf("round %0d: beat 3 of the record taken on edge %0d, expected %0d", round,
+                       record_end_edge[stream], end_at));
+      if (busy_beat[round] != BUSY_NO_BEAT) begin
+        wait_first_beat(stream_total - 1);
+        if (first_beat_edge[stream_total - 1] != end_at + busy_beat[round])
+          fail($sformatf("round %0d: the next event's beats taken on edge %0d, expected %0d", round,
+                         first_beat_edge[stream_total - 1], end_at + busy_beat[round]));
+      end
+
+      busy = busy_expected(busy_beat[round], busy_sample[round]);
+      $display("busy: record ended on edge T = %0d, next beats %s, STATUS sampled on T + %0d reads %h, busy %0d",
+               end_at, busy_beat[round] == BUSY_NO_BEAT ? "none" : $sformatf("on T + %0d", busy_beat[round]),
+               busy_sample[round], status, busy);
+      if (status !== {16'(count), 14'b0, busy, 1'b1}) begin
+        misses++;
+        fail($sformatf("round %0d: STATUS %h sampled on T + %0d, expected %h", round, status, busy_sample[round],
+                       {16'(count), 14'b0, busy, 1'b1}));
+      end
+    end
+    record_hold = 1'b0;
+    wait_idle();
+    $display("busy: %0d of %0d reads as stated", BUSY_ROUNDS - misses, BUSY_ROUNDS);
+  endtask
+
   // run the test
   initial begin
     lane_data[0] = '0;
@@ -1566,6 +1831,9 @@ module vertexer_lane_tb;
       "reset_axi": test_reset_axi();
       "seed_min": test_seed_min();
       "forwarding": test_forwarding();
+      "lead_last": test_lead_last();
+      "stall_latency": test_stall_latency();
+      "busy_gap": test_busy_gap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
