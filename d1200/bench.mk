@@ -168,14 +168,17 @@ import os, sys
 out = sys.argv[1]
 sources = sys.argv[2:]
 
+# Survivor 99 takes lane 0's lead permission at an event's end from the
+# pending flag alone. The lead permission now has one term for a beat that
+# the lane takes and one for a beat that it refuses, and the plant cuts both.
+survivor_99 = [("d1200/rtl/vtx_event_ctrl.sv", f"permit_{step} = ~pending[lane] | beats_fits[{index}];",
+                f"permit_{step} = ~pending[lane] | (beats_fits[{index}] & (lane != 0));")
+               for step, index in (("idle", "{1'b0, beat_taken}"), ("taken", "{1'b0, beat_taken} + 2'd1"))]
+
 # number in the draw or gate, check, testbench, plusargs, and the edits as (file, text, planted text)
 plants = [
-    ("99", "bench", "vertexer_lane_tb", "+test=ended_first",
-     [("d1200/rtl/vtx_event_ctrl.sv", "permit = ~pending[lane] | beats_fits[step];",
-       "permit = ~pending[lane] | (beats_fits[step] & (lane != 0));")]),
-    ("99-main", "bench", "vertexer_tb", "+test=ended_first",
-     [("d1200/rtl/vtx_event_ctrl.sv", "permit = ~pending[lane] | beats_fits[step];",
-       "permit = ~pending[lane] | (beats_fits[step] & (lane != 0));")]),
+    ("99", "bench", "vertexer_lane_tb", "+test=ended_first", survivor_99),
+    ("99-main", "bench", "vertexer_tb", "+test=ended_first", survivor_99),
     ("13", "gating", "vertexer_tb", "+test=idle",
      [("rtl/vtx_sram_2p_64x64.sv", "module vtx_sram_2p_64x64 (",
        "module vtx_sram_2p_64x64 #(parameter bit HELD_OPEN = 0) ("),
