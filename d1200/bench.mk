@@ -390,3 +390,42 @@ d1200-cases: eco1-source
 	  diff -r -q $$folder tests/cases/$$(basename $$folder) || { echo "d1200-cases: $$(basename $$folder) differs"; exit 1; }; \
 	done
 	@echo "d1200-cases: $$(ls $(D1200_BUILD)/cases | wc -l) cases written again byte for byte"
+
+# Reset structure: rst_n reaches the core through one first stage
+# The RTL is flattened with the clock gate and memories as library cells.
+# Each bad input in tests/cases/reset_structure is a patch on copies of the
+# derivative's RTL whose header names the rules that must fail.
+D1200_RESET_STRUCTURE := $(D1200_BUILD)/reset-structure
+D1200_RESET_LIBERTY = $(filter %/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(addprefix %/,$(addsuffix .lib,$(MEMORIES))), \
+  $(LIBERTY))
+D1200_RESET_CHECK = python3 d1200/reset_structure.py $(addprefix --liberty ,$(D1200_RESET_LIBERTY))
+D1200_RESET_BAD := $(sort $(wildcard tests/cases/reset_structure/*.patch))
+
+.PHONY: d1200-reset-structure d1200-reset-structure-bad
+
+d1200-reset-structure:
+	@test -n "$(D1200_RESET_LIBERTY)" || { echo "d1200-reset-structure: no library of the clock gate"; exit 1; }
+	$(D1200_RESET_CHECK) $(D1200_RTL_FILES) --work $(D1200_RESET_STRUCTURE)/rtl
+
+d1200-reset-structure-bad:
+	@test -n "$(D1200_RESET_BAD)" || { echo "d1200-reset-structure-bad: no bad input in tests/cases/reset_structure"; exit 1; }
+	@missed=0; \
+	for bad in $(D1200_RESET_BAD); do \
+	  name=$$(basename $$bad .patch); work=$(D1200_RESET_STRUCTURE)/$$name; log=$$work.log; \
+	  rules=$$(sed -n 's/^Must fail: //p' $$bad); \
+	  test -n "$$rules" || { echo "d1200-reset-structure-bad: $$bad names no rule"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work/d1200; cp -r d1200/rtl $$work/d1200/; \
+	  patch -d $$work -p1 -F 0 --no-backup-if-mismatch -s < $$bad \
+	    || { echo "d1200-reset-structure-bad: $$bad does not apply"; exit 1; }; \
+	  files=$$(for file in $(D1200_RTL_FILES); do echo $$file | sed "s|^d1200/rtl/|$$work/d1200/rtl/|"; done); \
+	  $(D1200_RESET_CHECK) $$files --work $$work/check > $$log 2>&1 && status=0 || status=$$?; \
+	  absent=$$(echo "$$rules" | tr ',' '\n' | sed 's/^ *//' | while read -r rule; do \
+	    grep -q "^reset structure: $$rule: FAIL" $$log || echo "$$rule"; done | paste -sd, -); \
+	  if [ $$status -eq 1 ] && [ -z "$$absent" ]; then \
+	    echo "d1200-reset-structure-bad: $$name failed $$(grep -c ': FAIL' $$log) rules as it must, $$(grep -m1 ': FAIL' $$log)"; \
+	  else \
+	    echo "d1200-reset-structure-bad: $$name ended with status $$status, rules not failed: $${absent:-none}, log in $$log"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	test $$missed -eq 0 && echo "d1200-reset-structure-bad: every bad input made the check fail"
