@@ -42,8 +42,9 @@ plusargs = ["+test=changed", "+test=mid_event", "+test=axi_reset", "+test=core_r
 # admission condition, a 256th beat without last, short events behind full
 # ones, a last beat held while the other lane runs ahead, a lane that ends
 # first with its ready kept at 1, each reset alone with an access after it,
-# threshold writes around events, and hits on one word at each forwarding
-# distance of the fills
+# threshold writes around events, hits on one word at each forwarding
+# distance of the fills, a last beat at a lead of 7, latency after a record
+# port stall, and STATUS busy around a record's last beat
 [[extra_bench]]
 top = "vertexer_lane_tb"
 files = ["sim/macros/fakeregfile_64x64.v", "sim/macros/fakeregfile_128x64.v", "sim/macros/fakeram_256x128.v",
