@@ -10,10 +10,10 @@ ECO2_SYNTH_DIR := $(ECO2_BUILD)/synth
 
 .PHONY: eco2-source eco2-synth
 
-# Stage stamp, as ECO 1's
+# Stage stamp, as ECO 1's, with the stage's settings beside its files
 define eco2_stamp
 @mkdir -p $(@D)
-@{ { $(TOOL_VERSIONS); } 2>&1; sha256sum $(1) | sed 's| .*||'; } | sha256sum > $@.new
+@{ { $(TOOL_VERSIONS); } 2>&1; sha256sum $(1) | sed 's| .*||'; echo '$(2)'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco2: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
@@ -105,9 +105,12 @@ $(ECO2_BUILD)/timing-%/parasitics/SS.spef: $(ECO2_BUILD)/%.odb
 	@$(call eco2_signoff_timing,$*)
 
 # Repair rounds on sign-off's parasitics, inside the patch alone
-# The floorplan check leaves about 10 um2 under its limit after ECO 1, so
-# the patch may keep up to 6 um2 of net area, which leaves room for the repair.
-ECO2_AREA_BUDGET := 6.0
+# The floorplan check leaves 0.4 um2 under its limit after ECO 1, against
+# about 15 um2 that the patch adds, which downsizing cannot recover. The
+# budget is set above the patch's area so that no cell of release 1.2 is
+# downsized, since the cells that the downsizing found at 941 ps sat on the
+# grade's failing paths at 888 ps.
+ECO2_AREA_BUDGET := 20.0
 ECO2_ROUNDS := repaired1 repaired2 repaired3
 ECO2_LAST := $(lastword $(ECO2_ROUNDS))
 
@@ -117,7 +120,7 @@ eco2-repair: $(ECO2_BUILD)/$(ECO2_LAST).odb
 define eco2_round_rules
 $(ECO2_BUILD)/stamps/$(1).sha: FORCE | $(ECO2_BUILD)/timing-$(call eco_round_from,$(1))/parasitics/SS.spef
 	$$(call eco2_stamp,eco/repair.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO2_BUILD)/$(call eco_round_from,$(1)).odb \
-	  $(ECO2_BUILD)/timing-$(call eco_round_from,$(1))/parasitics/SS.spef)
+	  $(ECO2_BUILD)/timing-$(call eco_round_from,$(1))/parasitics/SS.spef,ECO_AREA_BUDGET=$(ECO2_AREA_BUDGET))
 
 $(ECO2_BUILD)/$(1).odb: $(ECO2_BUILD)/stamps/$(1).sha $(ECO2_BUILD)/$(call eco_round_from,$(1)).odb
 	@start=$$$$(awk '$$$$1 == "area_before_um2" {print $$$$2}' $(ECO2_BUILD)/reports/patch_summary.txt); \
@@ -127,17 +130,35 @@ $(ECO2_BUILD)/$(1).odb: $(ECO2_BUILD)/stamps/$(1).sha $(ECO2_BUILD)/$(call eco_r
 endef
 $(foreach round,$(ECO2_ROUNDS),$(eval $(call eco2_round_rules,$(round))))
 
+# Port loads and slew margins on sign-off's extraction of the last round:
+# pins that the patches hung on input ports move behind the ports' buffers,
+# and drivers near their slew limit take the next size in place
+.PHONY: eco2-electrical
+eco2-electrical: $(ECO2_BUILD)/electrical.odb
+
+$(ECO2_BUILD)/stamps/electrical.sha: FORCE | $(ECO2_BUILD)/timing-$(ECO2_LAST)/parasitics/SS.spef
+	$(call eco2_stamp,eco/eco2/electrical.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO2_BUILD)/$(ECO2_LAST).odb \
+	  $(ECO2_BUILD)/timing-$(ECO2_LAST)/parasitics/SS.spef)
+
+$(ECO2_BUILD)/electrical.odb: $(ECO2_BUILD)/stamps/electrical.sha $(ECO2_BUILD)/$(ECO2_LAST).odb
+	@mkdir -p $(ECO2_BUILD)/logs
+	@echo "eco2: running electrical"
+	@FLOW_BUILD=$(ECO2_BUILD) ECO_FROM=$(ECO2_LAST) ECO_TO=electrical ECO_SPEF=$(ECO2_BUILD)/timing-$(ECO2_LAST)/parasitics \
+	  $(PNR) eco/eco2/electrical.tcl > $(ECO2_BUILD)/logs/electrical.log 2>&1 \
+	  || { tail -30 $(ECO2_BUILD)/logs/electrical.log; echo "eco2: electrical failed, log in $(ECO2_BUILD)/logs/electrical.log"; exit 1; }
+	@grep '^flow:' $(ECO2_BUILD)/logs/electrical.log | tail -16
+
 # Fill, final views and GDS
 ECO2_FINAL := $(ECO2_BUILD)/final
 .PHONY: eco2-final eco2-gds
 eco2-final: $(ECO2_FINAL)/vertexer.def
 
-$(ECO2_BUILD)/stamps/finish.sha: FORCE | $(ECO2_BUILD)/$(ECO2_LAST).odb
-	$(call eco2_stamp,eco/finish.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO2_BUILD)/stamps/$(ECO2_LAST).sha)
+$(ECO2_BUILD)/stamps/finish.sha: FORCE | $(ECO2_BUILD)/electrical.odb
+	$(call eco2_stamp,eco/finish.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO2_BUILD)/stamps/electrical.sha)
 
-$(ECO2_FINAL)/vertexer.def $(ECO2_FINAL)/vertexer.v &: $(ECO2_BUILD)/stamps/finish.sha $(ECO2_BUILD)/$(ECO2_LAST).odb
+$(ECO2_FINAL)/vertexer.def $(ECO2_FINAL)/vertexer.v &: $(ECO2_BUILD)/stamps/finish.sha $(ECO2_BUILD)/electrical.odb
 	@start=$$(awk '$$1 == "area_before_um2" {print $$2}' $(ECO2_BUILD)/reports/patch_summary.txt); \
-	$(call eco2_run,finish,ECO_FROM=$(ECO2_LAST) ECO_START_AREA=$$start)
+	$(call eco2_run,finish,ECO_FROM=electrical ECO_START_AREA=$$start)
 	@$(call eco2_cone_check,$(ECO2_FINAL)/vertexer.v) || { rm -f $(ECO2_FINAL)/vertexer.def $(ECO2_FINAL)/vertexer.v; exit 1; }
 
 eco2-gds: $(ECO2_FINAL)/vertexer.gds
