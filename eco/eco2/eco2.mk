@@ -148,17 +148,32 @@ $(ECO2_BUILD)/electrical.odb: $(ECO2_BUILD)/stamps/electrical.sha $(ECO2_BUILD)/
 	  || { tail -30 $(ECO2_BUILD)/logs/electrical.log; echo "eco2: electrical failed, log in $(ECO2_BUILD)/logs/electrical.log"; exit 1; }
 	@grep '^flow:' $(ECO2_BUILD)/logs/electrical.log | tail -16
 
+# Clock pins of the new registers and gates on leaf nets of clk, and each
+# new gate's buffer beside its gate
+.PHONY: eco2-clock
+eco2-clock: $(ECO2_BUILD)/clocked.odb
+
+$(ECO2_BUILD)/stamps/clocked.sha: FORCE | $(ECO2_BUILD)/electrical.odb
+	$(call eco2_stamp,eco/eco2/clock.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO2_BUILD)/stamps/electrical.sha)
+
+$(ECO2_BUILD)/clocked.odb: $(ECO2_BUILD)/stamps/clocked.sha $(ECO2_BUILD)/electrical.odb
+	@mkdir -p $(ECO2_BUILD)/logs
+	@echo "eco2: running clock"
+	@FLOW_BUILD=$(ECO2_BUILD) ECO_FROM=electrical ECO_TO=clocked $(PNR) eco/eco2/clock.tcl > $(ECO2_BUILD)/logs/clock.log 2>&1 \
+	  || { tail -30 $(ECO2_BUILD)/logs/clock.log; echo "eco2: clock failed, log in $(ECO2_BUILD)/logs/clock.log"; exit 1; }
+	@grep '^flow:' $(ECO2_BUILD)/logs/clock.log | tail -16
+
 # Fill, final views and GDS
 ECO2_FINAL := $(ECO2_BUILD)/final
 .PHONY: eco2-final eco2-gds
 eco2-final: $(ECO2_FINAL)/vertexer.def
 
-$(ECO2_BUILD)/stamps/finish.sha: FORCE | $(ECO2_BUILD)/electrical.odb
-	$(call eco2_stamp,eco/finish.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO2_BUILD)/stamps/electrical.sha)
+$(ECO2_BUILD)/stamps/finish.sha: FORCE | $(ECO2_BUILD)/clocked.odb
+	$(call eco2_stamp,eco/finish.tcl $(ECO_SCRIPTS) $(FLOW_SDC) $(ECO2_BUILD)/stamps/clocked.sha)
 
-$(ECO2_FINAL)/vertexer.def $(ECO2_FINAL)/vertexer.v &: $(ECO2_BUILD)/stamps/finish.sha $(ECO2_BUILD)/electrical.odb
+$(ECO2_FINAL)/vertexer.def $(ECO2_FINAL)/vertexer.v &: $(ECO2_BUILD)/stamps/finish.sha $(ECO2_BUILD)/clocked.odb
 	@start=$$(awk '$$1 == "area_before_um2" {print $$2}' $(ECO2_BUILD)/reports/patch_summary.txt); \
-	$(call eco2_run,finish,ECO_FROM=electrical ECO_START_AREA=$$start)
+	$(call eco2_run,finish,ECO_FROM=clocked ECO_START_AREA=$$start)
 	@$(call eco2_cone_check,$(ECO2_FINAL)/vertexer.v) || { rm -f $(ECO2_FINAL)/vertexer.def $(ECO2_FINAL)/vertexer.v; exit 1; }
 
 eco2-gds: $(ECO2_FINAL)/vertexer.gds
@@ -239,3 +254,13 @@ eco2-bench: $(ECO2_BUILD)/source.sha256
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-eco2-bench
 
 -include eco/eco2/bench.mk
+
+# Pictures of the ECO 2 layout for the README: the routed block, and the
+# units in colour with the cells that ECO 2 added selected
+.PHONY: eco2-pictures
+eco2-pictures: $(ECO2_FINAL)/vertexer.def
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(ROUTED_PICTURE) FLOW_PICTURE_DEF=$(ECO2_FINAL)/vertexer.def \
+	  FLOW_PICTURE_ROUTED=1 FLOW_PICTURE_WIDTH=640 $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(UNIT_PICTURE) FLOW_PICTURE_DEF=$(ECO2_FINAL)/vertexer.def \
+	  FLOW_PICTURE_UNITS=1 FLOW_PICTURE_WIDTH=1000 FLOW_PICTURE_MARK=$(ECO2_BUILD)/reports/new_cells.txt \
+	  FLOW_PICTURE_MARK_LABEL="ECO 2" $(OPENROAD) -gui -exit -no_splash scripts/layout_picture.tcl
