@@ -264,14 +264,17 @@ jet search (135) and the record (4) take 663 cycles, and the starts and
 the jet fills' drains between them about 10 more. A permission given on
 one edge is used on the edge after next, so a last beat held until *S* +
 168 is taken at *S* + 170 at the earliest, and the latency stays at about
-673 - 170 = 503 cycles. In a stream of full events the association of the
+673 - 170 = 503 cycles. Release 1.2 with ECO 2 registers the condition in
+the controller before the lanes take it, so there the beat is taken at *S*
++ 171 at the earliest. In a stream of full events the association of the
 event before starts at least 74 cycles after its own event end, and has
 run at least 185 cycles when the next event ends, so the condition never
 acts there and the event rate is unchanged. A short event right behind a
 full one waits for the condition, and its latency counts from its accepted
 last beat. Simulation of full and short events with the record port
 stalled at a range of points measured up to 503 cycles for every record
-whose port was free from its event end on.
+whose port was free from its event end on, and the repair testbench's
+stall run measures 499 cycles on release 1.2 with ECO 2.
 
 The permission is a register, and ``lane*_ready`` is formed from it and
 ``lane*_last`` in one gate, so the port can refuse a last beat in the same
