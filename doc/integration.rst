@@ -212,12 +212,14 @@ with a lockup latch between them. Each
 scan flip-flop has only an inverted output and drives the next from it, so
 the chains invert, and a chain of odd length delivers every bit inverted.
 
-Release 1.2 has 7,856 flip-flops, 16 chains of 197 and 24 of 196, against
-7,848 in release 1.1 (8 of 197 and 32 of 196). The 8 flip-flops of the jet
-seed threshold are on ``axi_clk`` and sit in the ``axi_clk`` chains and the
-mixed chain, whose boundary between the two clocks moved with the change.
+Release 1.2 with ECO 2 has 7,866 flip-flops, 26 chains of 197 and 14 of
+196, against 7,856 before ECO 2 (16 of 197 and 24 of 196) and 7,848 in
+release 1.1 (8 of 197 and 32 of 196). The 8 flip-flops of the jet seed
+threshold are on ``axi_clk`` and sit in the ``axi_clk`` chains and the
+mixed chain, whose boundary between the two clocks moved with ECO 1. The
+10 flip-flops of ECO 2 are on ``clk`` and each lengthens a chain of 196.
 Take each chain's length, order and inversion from the scan description of
-release 1.2, because some chains of release 1.1 changed length.
+the part that you integrate, because chains changed length with each ECO.
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 5 ns (200 MHz) with
 their rising edges together. The tester has 2 ns of each period on each
@@ -229,6 +231,12 @@ constraints time. In the chip's functional mode, tie ``scan_en`` to 0. The
 
 Hand-off views
 --------------
+
+The views and figures in this section are those of release 1.3.1, whose
+1.0625 GHz part is release 1.2 before ECO 2. The views of ECO 2's layout
+and of the grade made on it have not been written yet. ECO 2 keeps every
+port, pin, placement and clock buffer of release 1.2 and adds 150 cells,
+10 of them flip-flops, and the figures below were not measured on it.
 
 ``make eco1-handoff`` builds the views below from the final layout of
 release 1.2, which is release 1.1 with ECO 1, into ``build/eco1/handoff/``.
