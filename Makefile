@@ -144,7 +144,7 @@ CI_STEPS := model-test synth gpl flow-check-gpl ci-equiv ci-early signoff-bench 
 # own, once ECO 1's patched copy that both read has been made, and end with
 # the planted durations and faults of its testbench checks.
 CI_D1200_STEPS := d1200-synth d1200-gpl d1200-flow-check-gpl d1200-equiv d1200-early d1200-signoff-bench d1200-gating-bad \
-  d1200-mutant-plants
+  d1200-mutant-plants d1200-reset-structure d1200-reset-structure-bad
 CI_D1200_THREADS := 6
 CI_D1200_LOG := build/ci/d1200.log
 
