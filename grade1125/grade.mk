@@ -1,9 +1,9 @@
-# The 1.125 GHz grade on release 1.2's routed layout
+# The 1.125 GHz grade on release 1.2's routed layout with ECO 2
 # The targets are named grade1125-*. Every stage changes threshold-voltage
-# flavours alone, so the wires, vias and placement stay release 1.2's.
+# flavours alone, so the wires, vias and placement stay those of ECO 2.
 
 GRADE_BUILD := build/grade1125
-GRADE_CONFIG := signoff/vertexer_1125.toml
+GRADE_CONFIG := signoff/vertexer_1125_eco2.toml
 GRADE_LIMITS := signoff/vertexer_1125.limits.toml
 GRADE_SDC := constraints/grade1125/vertexer_1125_func.sdc
 GRADE_SHIFT_SDC := constraints/grade1125/vertexer_1125_shift.sdc
@@ -32,8 +32,8 @@ grade_run = mkdir -p $(GRADE_BUILD)/logs $(GRADE_BUILD)/reports; echo "grade1125
   || { tail -30 $(grade_log); echo "grade1125: $(1) failed, log in $(grade_log)"; exit 1; }; \
   grep '^flow:' $(grade_log) | tail -20
 
-# Start: release 1.2's final layout as make rebuilds it
-$(GRADE_BUILD)/start.def: $(ECO_FINAL)/vertexer.def
+# Start: ECO 2's final layout as make rebuilds it
+$(GRADE_BUILD)/start.def: $(ECO2_FINAL)/vertexer.def
 	@mkdir -p $(@D)
 	cp $< $@.part
 	mv $@.part $@
@@ -52,7 +52,7 @@ $(GRADE_BUILD)/timing-%/parasitics/SS.spef: $(GRADE_BUILD)/%.def
 	@echo "grade1125: sign-off timing of $*.def"
 	@$(call grade_signoff_timing,$*)
 
-# Trial: release 1.2's layout at the grade's clocks, its failing endpoints by
+# Trial: ECO 2's layout at the grade's clocks, its failing endpoints by
 # class, and what swapping their paths' cells to LVT and to SLVT would give
 grade1125-trial: $(GRADE_BUILD)/reports/trial.txt
 
@@ -93,17 +93,17 @@ GRADE_SWAP_LISTS := $(foreach round,$(GRADE_ROUNDS),$(GRADE_BUILD)/reports/swaps
 
 $(GRADE_BUILD)/stamps/finish.sha: FORCE | $(GRADE_BUILD)/$(GRADE_LAST).def
 	$(call grade_stamp,grade1125/finish.tcl eco/common.tcl flow/back_end.tcl flow/common.tcl flow/settings.tcl \
-	  $(ECO_FINAL)/vertexer.def $(GRADE_BUILD)/$(GRADE_LAST).def $(GRADE_SWAP_LISTS))
+	  $(ECO2_FINAL)/vertexer.def $(GRADE_BUILD)/$(GRADE_LAST).def $(GRADE_SWAP_LISTS))
 
 $(GRADE_FINAL)/vertexer.def $(GRADE_FINAL)/vertexer.v $(GRADE_FINAL)/vertexer.odb &: $(GRADE_BUILD)/stamps/finish.sha \
     $(GRADE_BUILD)/$(GRADE_LAST).def
-	@start=$$(awk '$$1 == "final_area_um2" {print $$2}' $(ECO_BUILD)/reports/area.txt); \
-	$(call grade_run,finish,finish,GRADE_START_DB=$(ECO_FINAL)/vertexer.odb GRADE_SWAP_LISTS="$(GRADE_SWAP_LISTS)" \
+	@start=$$(awk '$$1 == "final_area_um2" {print $$2}' $(ECO2_BUILD)/reports/area.txt); \
+	$(call grade_run,finish,finish,GRADE_START_DB=$(ECO2_FINAL)/vertexer.odb GRADE_SWAP_LISTS="$(GRADE_SWAP_LISTS)" \
 	  GRADE_START_AREA=$$start,$(PNR))
 	@cmp -s <($(call grade_masters,$(GRADE_FINAL)/vertexer.def)) <($(call grade_masters,$(GRADE_BUILD)/$(GRADE_LAST).def)) \
 	  || { echo "grade1125: the final masters differ from $(GRADE_LAST).def"; rm -f $(GRADE_FINAL)/vertexer.def; exit 1; }
 	@echo "grade1125: every cell of the final layout has the master and place of $(GRADE_LAST).def"
-	cp $(ECO_BUILD)/reports/scan_chains.txt $(GRADE_BUILD)/reports/scan_chains.txt
+	cp $(ECO2_BUILD)/reports/scan_chains.txt $(GRADE_BUILD)/reports/scan_chains.txt
 	awk '!/^#/ {print $$1}' $(GRADE_SWAP_LISTS) | sort -u \
 	  | sed -e 's/\[/\\[/g; s/\]/\\]/g' > $(GRADE_BUILD)/reports/swapped_cells.txt
 
@@ -119,19 +119,20 @@ $(GRADE_FINAL)/vertexer.gds: $(GRADE_FINAL)/vertexer.def scripts/merge_gds.py
 	@mv $@.part $@
 
 # Own checks on the grade's layout, as on a release
-# The scan chains are release 1.2's. The floorplan check takes release 1.1's
-# placed design plus ECO 1's and the grade's net placed area.
+# The scan chains are ECO 2's. The floorplan check takes release 1.1's
+# placed design plus the net placed area of ECO 1, ECO 2 and the grade.
 GRADE_NETLIST := $(GRADE_FINAL)/vertexer.v
-GRADE_TT_SPEF := build/signoff/vertexer_1125/parasitics/TT.spef
+GRADE_TT_SPEF := build/signoff/vertexer_1125_eco2/parasitics/TT.spef
 GRADE_CHECKS := scan-sim reset-sim vt-share gated-share
-GRADE_CHECK_VARS := NETLIST=$(GRADE_NETLIST) CHAIN_REPORT=$(ECO_BUILD)/reports/scan_chains.txt \
+GRADE_CHECK_VARS := NETLIST=$(GRADE_NETLIST) CHAIN_REPORT=$(ECO2_BUILD)/reports/scan_chains.txt \
   CHECKS_BUILD=$(GRADE_BUILD)/checks
 
 grade1125-floorplan: $(GRADE_FINAL)/vertexer.def $(FLOW_BUILD)/vertexer_placed.def
 	@eco=$$(awk '$$1 == "net_area_um2" {print $$2}' $(ECO_BUILD)/reports/area.txt); \
+	eco2=$$(awk '$$1 == "net_area_um2" {print $$2}' $(ECO2_BUILD)/reports/area.txt); \
 	grade=$$(awk '$$1 == "net_area_um2" {print $$2}' $(GRADE_BUILD)/reports/area.txt); \
-	added=$$(awk -v a=$$eco -v b=$$grade 'BEGIN {printf "%.4f", a + b}'); \
-	echo "grade1125: ECO 1 adds $$eco um2 and the grade $$grade um2 to the released placed area"; \
+	added=$$(awk -v a=$$eco -v b=$$eco2 -v c=$$grade 'BEGIN {printf "%.4f", a + b + c}'); \
+	echo "grade1125: ECO 1 adds $$eco um2, ECO 2 $$eco2 um2 and the grade $$grade um2 to the released placed area"; \
 	FLOW_CHECK_DEF=$(FLOW_BUILD)/vertexer_placed.def FLOW_CHECK_ADDED_AREA=$$added $(PNR) scripts/check_floorplan.tcl
 
 grade1125-power: $(GRADE_NETLIST)
@@ -164,18 +165,18 @@ grade1125-signoff: grade1125-gds
 	test $$failed -eq 0
 
 # Hand-off views of the grade, timed at its clocks, and a comparison of its
-# LEF and metal with release 1.2's, which must be equal while the metal
-# freeze holds
-grade1125-handoff: $(GRADE_FINAL)/vertexer.gds $(ECO_BUILD)/handoff/vertexer.lef
+# LEF and metal with ECO 2's, which must be equal while the metal freeze
+# holds
+grade1125-handoff: $(GRADE_FINAL)/vertexer.gds $(ECO2_BUILD)/handoff/vertexer.lef
 	$(MAKE) --no-print-directory -f Makefile handoff FLOW_FINAL=$(GRADE_FINAL) FLOW_BUILD=$(GRADE_BUILD) \
 	  HANDOFF_DIR=$(GRADE_BUILD)/handoff HANDOFF_CONFIG=$(GRADE_CONFIG) HANDOFF_FUNC_SDC=$(GRADE_SDC) HANDOFF_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
 	  POWER_WORK=$(GRADE_BUILD)/handoff_power HANDOFF_POWER_REPORT=$(GRADE_BUILD)/handoff_power/report.txt \
 	  POWER_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=$(GRADE_LIMITS)
-	python3 scripts/compare_layouts.py --lef $(ECO_BUILD)/handoff/vertexer.lef $(GRADE_BUILD)/handoff/vertexer.lef \
-	  --gds $(ECO_FINAL)/vertexer.gds $(GRADE_FINAL)/vertexer.gds | tee $(GRADE_BUILD)/handoff/reports/release_1_2.txt
+	python3 scripts/compare_layouts.py --lef $(ECO2_BUILD)/handoff/vertexer.lef $(GRADE_BUILD)/handoff/vertexer.lef \
+	  --gds $(ECO2_FINAL)/vertexer.gds $(GRADE_FINAL)/vertexer.gds | tee $(GRADE_BUILD)/handoff/reports/eco2.txt
 
-$(ECO_BUILD)/handoff/vertexer.lef: $(ECO_FINAL)/vertexer.gds
-	$(MAKE) --no-print-directory eco1-handoff
+$(ECO2_BUILD)/handoff/vertexer.lef: $(ECO2_FINAL)/vertexer.gds
+	$(MAKE) --no-print-directory eco2-handoff
 
 # Picture of the grade's layout for the README: the units in colour, with
 # the swapped cells selected
@@ -189,5 +190,5 @@ grade1125-pictures: $(GRADE_FINAL)/vertexer.def
 # Function of the grade for CI: sign-off's lock, design and bench checks on
 # its configuration, which run every testbench at the grade's period
 .PHONY: grade1125-bench
-grade1125-bench: $(ECO_BUILD)/source.sha256
+grade1125-bench: $(ECO2_BUILD)/source.sha256
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff-1125-bench
