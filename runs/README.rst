@@ -280,6 +280,15 @@ a record in this folder.
      - the first full pass's layout, byte for byte
      - 0
      - 6,667 um2 with taps
+   * - Repairs of the lane lead, the admission and the busy flag
+     - 402c9c7 to da57ec2, working tree
+     - ECO 2 on release 1.2's routed database, the grade made again on it, the derivative laid out again, whole sign-off of each (SIGNOFF PASS) and own checks
+     - +20.1 ps ECO 2, +1.0 ps grade at 888 ps, +13.1 ps derivative at 833 ps (sign-off)
+     - 0
+     - +4.5 ps ECO 2 and grade, +9.3 ps derivative (sign-off)
+     - none over full capacity (derivative)
+     - 0
+     - 5,739 um2 ECO 2 and grade, 6,601 um2 derivative
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser
