@@ -35,8 +35,8 @@ def shown(name):
 
 
 # Flatten the RTL without merging registers
-# No opt pass runs, because opt_merge would join the two halves of a split
-# synchronizer stage, which synthesis keeps apart.
+# No opt pass runs, because opt_merge would join equal registers, such as
+# two first stages that sample one pin, which synthesis keeps apart.
 def read_netlist(files, liberty, top, work):
     os.makedirs(work, exist_ok=True)
     netlist = os.path.join(work, "netlist.json")
