@@ -111,7 +111,7 @@ handoff:
 
 	@echo "handoff: describing the scan chains"
 	scripts/handoff_scan.py $(HANDOFF_DIR)/vertexer.v --chains $(FLOW_BUILD)/reports/scan_chains.txt \
-	  --shift-sdc $(HANDOFF_DIR)/vertexer_shift.sdc --out $(HANDOFF_DIR)/vertexer_scan.json \
+	  --shift-sdc $(HANDOFF_DIR)/vertexer_shift.sdc --func-sdc $(HANDOFF_DIR)/vertexer_func.sdc --out $(HANDOFF_DIR)/vertexer_scan.json \
 	  > $(HANDOFF_DIR)/logs/scan.log 2>&1 || { tail -25 $(HANDOFF_DIR)/logs/scan.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/logs/scan.log
 

@@ -49,17 +49,22 @@ def clock_port(netlist, instance, pin):
     return None
 
 
-# Shift value of the enable and the shift clocks, from the resolved shift constraints
-def shift_mode(sdc_path):
-    text = open(sdc_path).read()
-    match = re.search(rf"set_case_analysis\s+(\d)\s+\[get_ports\s+\{{?{ENABLE_PORT}\}}?\]", text)
+# Shift value of the enable and the shift clocks, from the resolved constraints
+# The shift constraints time the enable as a tester input, so its shift
+# value is the complement of the one that the functional constraints hold.
+def shift_mode(shift_sdc_path, func_sdc_path):
+    case = rf"set_case_analysis\s+(\d)\s+\[get_ports\s+\{{?{ENABLE_PORT}\}}?\]"
+    text = open(shift_sdc_path).read()
+    if re.search(case, text):
+        raise ValueError(f"{shift_sdc_path} holds {ENABLE_PORT} by case analysis, so the shift mode does not time it")
+    match = re.search(case, open(func_sdc_path).read())
     if match is None:
-        raise ValueError(f"{sdc_path} holds no case analysis on {ENABLE_PORT}")
+        raise ValueError(f"{func_sdc_path} holds no case analysis on {ENABLE_PORT}")
     clocks = {name: float(period) for name, period in
               re.findall(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", text)}
     if not clocks:
-        raise ValueError(f"{sdc_path} creates no clock")
-    return int(match.group(1)), clocks
+        raise ValueError(f"{shift_sdc_path} creates no clock")
+    return 1 - int(match.group(1)), clocks
 
 
 def main():
@@ -67,15 +72,16 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", required=True, help="chain report of the layout")
     parser.add_argument("--shift-sdc", required=True, help="resolved constraints of the shift mode")
+    parser.add_argument("--func-sdc", required=True, help="resolved constraints of the functional mode")
     parser.add_argument("--out", required=True, help="scan description to write (JSON)")
     arguments = parser.parse_args()
 
-    for path in (arguments.netlist, arguments.chains, arguments.shift_sdc):
+    for path in (arguments.netlist, arguments.chains, arguments.shift_sdc, arguments.func_sdc):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             say(f"FAIL no file or an empty one at {path}")
             return 1
     tracer = load_tracer()
-    enable_value, shift_clocks = shift_mode(arguments.shift_sdc)
+    enable_value, shift_clocks = shift_mode(arguments.shift_sdc, arguments.func_sdc)
     say(f"{ENABLE_PORT} is {enable_value} in shift, clocks " +
         ", ".join(f"{name} {period:g} ps" for name, period in shift_clocks.items()))
 
