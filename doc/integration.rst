@@ -232,11 +232,16 @@ constraints time. In the chip's functional mode, tie ``scan_en`` to 0. The
 Hand-off views
 --------------
 
-The views and figures in this section are those of release 1.3.1, whose
-1.0625 GHz part is release 1.2 before ECO 2. The views of ECO 2's layout
-and of the grade made on it have not been written yet. ECO 2 keeps every
-port, pin, placement and clock buffer of release 1.2 and adds 150 cells,
-10 of them flip-flops, and the figures below were not measured on it.
+The figures in this section are those of release 1.3.1, whose 1.0625 GHz
+part is release 1.2 before ECO 2, unless they name ECO 2. ``make
+eco2-handoff`` writes ECO 2's views into ``build/eco2/handoff/``, and they
+pass the read-back, model agreement, minimum-period and view checks below.
+Their minimum periods are 917.8 ps for ``clk`` (model 917.9) and 1,634.6
+ps for ``axi_clk`` (model 1,634.4), and their scan description gives
+``scan_en`` at 1 in shift. ECO 2 keeps every port, pin, placement and
+clock buffer of release 1.2 and adds 150 cells, 10 of them flip-flops,
+and the other figures below were not measured on it. The views of the
+grade made on ECO 2 and of the derivative are not written yet.
 
 ``make eco1-handoff`` builds the views below from the final layout of
 release 1.2, which is release 1.1 with ECO 1, into ``build/eco1/handoff/``.

@@ -223,8 +223,15 @@ What was not run or not checked
   were signed off one by one in the working tree, as above. CI
   (``.ci/run`` with an empty home) passed on a clean checkout of commit
   5c576dd in 1,032 s, beside ECO 1's sign-off.
-- The hand-off views of ECO 2, the grade and the derivative were not
-  written, so the integration notes keep release 1.3.1's views.
+- The hand-off views of the grade and the derivative were not written.
+  ECO 2's were (``make eco2-handoff``), after the scan description took
+  ``scan_en``'s shift value from the functional constraints, and every
+  check passed (read-back in both modes at SS and FF, model agreement,
+  minimum period 917.8 ps for ``clk`` and 1,634.6 ps for ``axi_clk``, and
+  the view check, which now finds ``scan_en`` timed at 2000 ps in the shift
+  SDC). ``make handoff-bad-inputs`` on those views failed as it must, on
+  the bad abstract, the empty SPEF and a shift SDC that holds ``scan_en``
+  at 1.
 - The derivative's release bars (``--release``) were not run.
 - ECO 2's survivors in control are 91, 100 and 103, where release 1.2 had
   91, 99 and 102. 100 keeps the core reset from setting the jet search's
