@@ -240,8 +240,11 @@ Their minimum periods are 917.8 ps for ``clk`` (model 917.9) and 1,634.6
 ps for ``axi_clk`` (model 1,634.4), and their scan description gives
 ``scan_en`` at 1 in shift. ECO 2 keeps every port, pin, placement and
 clock buffer of release 1.2 and adds 150 cells, 10 of them flip-flops,
-and the other figures below were not measured on it. The views of the
-grade made on ECO 2 and of the derivative are not written yet.
+and the other figures below were not measured on it. ``make
+grade1125-handoff`` writes the views of the grade made on ECO 2, which
+pass the same checks, with ``clk`` at 885.0 ps minimum (model 885.0) and
+``axi_clk`` at 1,634.6 ps (model 1,634.4), and its LEF and every metal and
+via layer equal ECO 2's. The derivative's views are not written yet.
 
 ``make eco1-handoff`` builds the views below from the final layout of
 release 1.2, which is release 1.1 with ECO 1, into ``build/eco1/handoff/``.

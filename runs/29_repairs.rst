@@ -223,7 +223,9 @@ What was not run or not checked
   were signed off one by one in the working tree, as above. CI
   (``.ci/run`` with an empty home) passed on a clean checkout of commit
   5c576dd in 1,032 s, beside ECO 1's sign-off.
-- The hand-off views of the grade and the derivative were not written.
+- The derivative's hand-off views were not written. The grade's were
+  (``make grade1125-handoff``): every check passes, ``clk`` minimum 885.0
+  ps at 888 ps, and its LEF and every metal and via layer equal ECO 2's.
   ECO 2's were (``make eco2-handoff``), after the scan description took
   ``scan_en``'s shift value from the functional constraints, and every
   check passed (read-back in both modes at SS and FF, model agreement,
