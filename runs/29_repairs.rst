@@ -222,7 +222,8 @@ What was not run or not checked
 - No ``make signoff`` ran from a clean checkout at this commit. The parts
   were signed off one by one in the working tree, as above. CI
   (``.ci/run`` with an empty home) passed on a clean checkout of commit
-  5c576dd in 1,032 s, beside ECO 1's sign-off.
+  5c576dd in 1,032 s, beside ECO 1's sign-off, and of commit 85ed51c in
+  819 s on an idle machine.
 - The derivative's hand-off views were not written. The grade's were
   (``make grade1125-handoff``): every check passes, ``clk`` minimum 885.0
   ps at 888 ps, and its LEF and every metal and via layer equal ECO 2's.
