@@ -32,8 +32,8 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "both resets are asynchronous at the pin and pass a two-stage synchronizer in their own domain"
+modes = ["func", "shift"]
+reason = "both resets are asynchronous at the pin and pass a two-stage synchronizer in their own domain, in shift mode as in the functional one, since the shift-mode constraints time scan_en"
 
 
 # Port drivers and loads, as the constraints set them

@@ -14,16 +14,6 @@ def = "$layout"
 gds = "build/eco2/final/vertexer.gds"
 
 # Released runs beyond the twelve that the design lists
-# Resets in shift mode
-# The shift-mode constraints time scan_en as a tester input, so the
-# crossing search runs through the reset synchronizers there too, and the
-# included entry names the functional mode alone.
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "both resets are asynchronous at the pin and pass a two-stage synchronizer in their own domain, in shift mode as in the functional one"
-
 [[extra_bench]]
 top = "vertexer_tb"
 files = ["sim/macros/fakeregfile_64x64.v", "sim/macros/fakeregfile_128x64.v", "sim/macros/fakeram_256x128.v",
