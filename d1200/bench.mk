@@ -119,8 +119,7 @@ d1200-sim: $(D1200_TB_COPIES)
 # short and the exact durations one long. Each plant runs where its step
 # shows: a saturated lead in the skew run, events with pairs beyond their
 # stored words in the workload run, a row 0 candidate in the jet wrap run,
-# and in the admission run a last beat taken as the lanes fall quiet and an
-# association that runs for 168 cycles.
+# and in the admission run a last beat taken as the lanes fall quiet.
 D1200_GATING_PLANTS := PEAK_SCAN_CYCLES:1:vertexer_tb:+test=idle \
   ASSOC_PIPELINE_CYCLES:1:vertexer_tb:+test=idle \
   ASSOC_DRAIN_EDGES:-1:vertexer_tb:+test=workload \
@@ -128,8 +127,7 @@ D1200_GATING_PLANTS := PEAK_SCAN_CYCLES:1:vertexer_tb:+test=idle \
   LEAD_LIMIT:-1:vertexer_tb:+test=skew \
   SEARCH_WINDOW_WORDS:1:vertexer_tb:+test=idle \
   SEARCH_FIRST_PICKED_WORD:-1:vertexer_tb:+test=jet_wrap \
-  IDLE_SETTLE_CYCLES:-1:vertexer_lane_tb:+test=admission \
-  ASSOC_AGE_LIMIT:-1:vertexer_lane_tb:+test=admission
+  IDLE_SETTLE_CYCLES:-1:vertexer_lane_tb:+test=admission
 D1200_GATING_BAD := $(D1200_BUILD)/gating-bad
 
 d1200-gating-bad: $(D1200_TB_COPIES)
@@ -257,8 +255,6 @@ plants += [
      [("d1200/rtl/vtx_assoc.sv", gate + "rst | start | clear[0]),", gate + "1'b1),")]),
     ("output-open", "gating", "vertexer_tb", "+test=backpressure",
      [("d1200/rtl/vtx_record.sv", gate + "output_load),", gate + "1'b1),")]),
-    ("assoc-age-open", "gating", "vertexer_tb", "+test=idle",
-     [("d1200/rtl/vtx_event_ctrl.sv", gate + "rst | assoc_go | ~assoc_age_full),", gate + "1'b1),")]),
 ]
 
 # each forwarding distance of both fills broken, caught by the forwarding checks

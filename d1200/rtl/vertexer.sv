@@ -163,6 +163,7 @@ module vertexer #(
   logic [31:0] cand_vtx_bins;
   logic        cand_hist_sat;
   logic        assoc_done;
+  logic        assoc_pace_aged;
   logic        jet_idle_l0;
   logic        jet_idle_l1;
   logic [1:0]  jet_sat_l0;
@@ -416,6 +417,7 @@ module vertexer #(
     .jf_eta_l1    (jf_eta_l1),
     .jf_weight_l1 (jf_weight_l1),
     .done         (assoc_done),
+    .pace_aged    (assoc_pace_aged),
     .vtx_slots    (vtx_slots),
     .sum_sat      (sum_sat)
   );
@@ -557,6 +559,7 @@ module vertexer #(
     .cand_vtx_bins       (cand_vtx_bins),
     .cand_hist_sat       (cand_hist_sat),
     .assoc_done          (assoc_done),
+    .assoc_pace_aged     (assoc_pace_aged),
     .jet_idle_l0         (jet_idle_l0),
     .jet_idle_l1         (jet_idle_l1),
     .jet_sat_l0          (jet_sat_l0),

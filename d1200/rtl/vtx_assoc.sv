@@ -29,6 +29,7 @@ module vtx_assoc #(
   output logic [8:0]   jf_weight_l1,
 
   output logic         done,
+  output logic         pace_aged,
   output logic [279:0] vtx_slots,
   output logic         sum_sat
 );
@@ -119,6 +120,14 @@ module vtx_assoc #(
       read_addr <= read_addr + 8'd1;
     end
   end
+
+  // Age for the admission
+  // The controller holds the next event's last beats until this
+  // association has ended or paced AGE_PAIRS pairs, so this marks the cycle
+  // that paces pair AGE_PAIRS.
+  localparam int AGE_PAIRS = 168;
+
+  assign pace_aged = pacing & (read_addr == 8'(AGE_PAIRS - 1));
 
   // count the pairs and stored words left
   always_ff @(posedge pace_clock) begin

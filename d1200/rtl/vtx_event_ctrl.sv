@@ -51,6 +51,7 @@ module vtx_event_ctrl #(
   output logic [31:0] cand_vtx_bins,
   output logic        cand_hist_sat,
   input  logic        assoc_done,
+  input  logic        assoc_pace_aged,
 
   input  logic        jet_idle_l0,
   input  logic        jet_idle_l1,
@@ -189,7 +190,7 @@ module vtx_event_ctrl #(
   logic       admit;
   logic [2:0] port_lead;
   logic       assoc_ahead_done;
-  logic       assoc_age_full;
+  logic       assoc_aged;
 
   // The event ends on the edge that takes the later of its two last beats.
   assign event_end = (pending[0] | last_taken_l0) & (pending[1] | last_taken_l1);
@@ -203,10 +204,21 @@ module vtx_event_ctrl #(
   assign port_lead = port_count - search_done_count;
   assign admit = core_ready & gap_full & (port_lead <= 3'd1) & assoc_ahead_done & ~event_end;
 
-  // The association of the event before must have ended, or have run for
-  // ASSOC_AGE cycles, so that the one of this event starts in time. After a
-  // stall of the record port it starts late, waiting for its record bank.
-  assign assoc_ahead_done = (assoc_done_count == port_count) | ((assoc_count == port_count) & assoc_age_full);
+  // The association of the event before must have ended, or have paced
+  // 168 pairs, so that the one of this event starts in time. After a stall
+  // of the record port it starts late, waiting for its record bank.
+  assign assoc_ahead_done = (assoc_done_count == port_count) | ((assoc_count == port_count) & assoc_aged);
+
+  // The association paces one pair a cycle, so its flag for pair 168 comes
+  // 168 cycles after the start decision. Reset leaves the age flag set.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assoc_aged <= 1'b1;
+    end
+    else begin
+      assoc_aged <= ~assoc_go & (assoc_aged | assoc_pace_aged);
+    end
+  end
 
   // Permission alternates with the phase, because a last beat taken on an
   // edge is only seen one cycle later in the boundary register.
@@ -681,35 +693,6 @@ module vtx_event_ctrl #(
       bank_load <= {assoc_done & assoc_sel, assoc_done & ~assoc_sel};
       bank_full[0] <= (bank_full[0] & ~(form_go & ~form_count[0])) | (assoc_done & ~assoc_sel);
       bank_full[1] <= (bank_full[1] & ~(form_go & form_count[0])) | (assoc_done & assoc_sel);
-    end
-  end
-
-  // Age of the latest association
-  // It counts on every edge after a start up to ASSOC_AGE, so its gate sits
-  // on clk, as the gap's does. Reset leaves it full.
-  localparam int ASSOC_AGE = 168;
-
-  logic [7:0] assoc_age;
-  logic       assoc_age_clock;
-
-  assign assoc_age_full = assoc_age == 8'(ASSOC_AGE);
-
-  vtx_clock_gate u_gate_assoc_age (
-    .clk         (clk),
-    .enable      (rst | assoc_go | ~assoc_age_full),
-    .test_enable (scan_en),
-    .gated_clk   (assoc_age_clock)
-  );
-
-  always_ff @(posedge assoc_age_clock) begin
-    if (rst) begin
-      assoc_age <= 8'(ASSOC_AGE);
-    end
-    else if (assoc_go) begin
-      assoc_age <= '0;
-    end
-    else begin
-      assoc_age <= assoc_age + 8'd1;
     end
   end
 

@@ -22,8 +22,6 @@ package vtx_gating_timing;
   localparam int SEARCH_FIRST_PICKED_WORD = 9;
   // quiet cycles before STATUS busy shows a beat taken as the lanes fell quiet
   localparam int IDLE_SETTLE_CYCLES = 1;
-  // association age at which its counter stops, the admission's limit
-  localparam int ASSOC_AGE_LIMIT = 168;
 endpackage
 
 package vtx_gating_report;
@@ -1102,14 +1100,6 @@ bind vtx_event_ctrl vtx_gated_rule #(.NAME("lane lead count clock")) u_gating_ah
   .gated_clk (ahead_clock),
   .allowed   (rst | event_end | (taken_now[0] ^ taken_now[1]) | (|taken_next) | (~active & (|taken_now))
               | last_taken_l0 | last_taken_l1)
-);
-
-// the association's age counts only from a start up to its limit
-bind vtx_event_ctrl vtx_gated_rule #(.NAME("association age clock")) u_gating_assoc_age (
-  .clk       (clk),
-  .rst       (rst),
-  .gated_clk (assoc_age_clock),
-  .allowed   (rst | assoc_go | (assoc_age != 8'(vtx_gating_timing::ASSOC_AGE_LIMIT)))
 );
 
 // the record count's upper byte steps only as a sent record wraps the lower byte
