@@ -124,15 +124,25 @@ d1200-power: d1200-tb
 	SIM_GATES='$(SIM_GATES)' SIM_DUMP='$(SIM_DUMP)' SIM_ACTIVITY='$(SIM_ACTIVITY)' STA='$(STA)' \
 	  $(D1200_POWER_ROOT)/scripts/power_report $(abspath $(or $(NETLIST),$(D1200_FINAL_NETLIST))) \
 	  --spef $(abspath $(or $(SPEF),$(D1200_TT_SPEF))) --work $(abspath $(D1200_BUILD)/power) \
+	  $(if $(filter 1,$(POWER_REUSE)),--reuse) --report $(POWER_REPORT) \
 	  --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) --period-ns 0.833 \
 	  --sdc $(abspath $(D1200_FUNC_SDC)) --limits $(abspath $(D1200_LIMITS))
+
+# The 30% ratio held to the derivative's figure before the lane, admission
+# and busy repairs (53.4%, run "First full pass of the 1.2 GHz derivative"),
+# on the simulations of make d1200-power
+D1200_POWER_BEFORE := 53.4
+
+.PHONY: d1200-power-before
+d1200-power-before:
+	$(MAKE) --no-print-directory d1200-power POWER_REUSE=1 POWER_PARTIAL_LIMIT=$(D1200_POWER_BEFORE) POWER_REPORT=report_before.txt
 
 # The project's own checks on the final netlist and layout, then the planted
 # durations and faults of the RTL checks and the proof of mutant 92 with its
 # planted fault, each run whatever the others give
 D1200_CHECK_VARS = NETLIST=$(D1200_FINAL_NETLIST) D1200_CHAIN_REPORT=$(D1200_PLACE)/reports/scan_chains.txt
 D1200_OWN_CHECKS := d1200-scan-sim d1200-reset-sim vt-share gated-share d1200-clock-report d1200-flow-check-floorplan \
-  d1200-power d1200-gating-bad d1200-mutant-plants d1200-mutant-92-proof d1200-mutant-92-proof-bad
+  d1200-power d1200-power-before d1200-gating-bad d1200-mutant-plants d1200-mutant-92-proof d1200-mutant-92-proof-bad
 
 d1200-checks:
 	@failed=0; \

@@ -139,6 +139,16 @@ grade1125-power: $(GRADE_NETLIST)
 	$(MAKE) --no-print-directory power NETLIST=$(GRADE_NETLIST) SPEF=$(GRADE_TT_SPEF) POWER_WORK=$(GRADE_BUILD)/power \
 	  POWER_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=$(GRADE_LIMITS)
 
+# The 30% ratio held to the grade's figure before the repairs (55.9%, run
+# "1.125 GHz grade"), on the simulations of make grade1125-power
+GRADE_POWER_BEFORE := 55.9
+
+.PHONY: grade1125-power-before
+grade1125-power-before: $(GRADE_NETLIST)
+	$(MAKE) --no-print-directory power NETLIST=$(GRADE_NETLIST) SPEF=$(GRADE_TT_SPEF) POWER_WORK=$(GRADE_BUILD)/power \
+	  POWER_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=$(GRADE_LIMITS) \
+	  POWER_REUSE=1 POWER_PARTIAL_LIMIT=$(GRADE_POWER_BEFORE) POWER_REPORT=report_before.txt
+
 grade1125-clocks: $(GRADE_FINAL)/vertexer.odb
 	$(MAKE) --no-print-directory clock-report FLOW_BUILD=$(GRADE_BUILD) CLOCK_CHECKPOINT=final/vertexer.odb FLOW_SDC=$(GRADE_SDC)
 
@@ -148,7 +158,7 @@ grade1125-checks: $(GRADE_FINAL)/vertexer.def
 	  echo "grade1125: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check $(GRADE_CHECK_VARS) || failed=$$((failed + 1)); \
 	done; \
-	for check in grade1125-clocks grade1125-floorplan grade1125-power; do \
+	for check in grade1125-clocks grade1125-floorplan grade1125-power grade1125-power-before; do \
 	  echo "grade1125: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \

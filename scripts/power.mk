@@ -6,6 +6,7 @@ STA ?= sta -no_splash -exit
 SPEF ?=
 POWER_WORK ?=
 POWER_REUSE ?=
+POWER_REPORT ?= report.txt
 
 # Clock, constraints and limits of the part
 # A grade sets all three. The files are named to the script only where they
@@ -26,5 +27,5 @@ power: THREADS = 4
 power:
 	SIM_GATES='$(SIM_GATES)' SIM_DUMP='$(SIM_DUMP)' SIM_ACTIVITY='$(SIM_ACTIVITY)' STA='$(STA)' \
 	  scripts/power_report $(NETLIST) $(if $(SPEF),--spef $(SPEF)) \
-	  $(if $(POWER_WORK),--work $(POWER_WORK)) $(if $(filter 1,$(POWER_REUSE)),--reuse) \
+	  $(if $(POWER_WORK),--work $(POWER_WORK)) $(if $(filter 1,$(POWER_REUSE)),--reuse) --report $(POWER_REPORT) \
 	  --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT)$(POWER_PERIOD_OPTION)$(POWER_SDC_OPTION)$(POWER_LIMITS_OPTION)
