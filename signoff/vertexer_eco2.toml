@@ -47,19 +47,18 @@ files = ["sim/macros/fakeregfile_64x64.v", "sim/macros/fakeregfile_128x64.v", "s
 plusargs = ["+test=lead_last", "+test=stall_latency", "+test=busy_gap"]
 
 # Own targets of the ECO, set from the patch before its repair rounds: the
-# cones copy 102 gates, 10 registers and a clock gate, the gate gets one
-# clock buffer, repair adds hold buffers on the new scan links and a few
-# buffers on the lanes' ready paths, 2 gates of the old cones go, no cell
-# of release 1.2 is downsized and a driver near its slew limit may take the
-# next size in place, no cell of release 1.2 moves, and each new or resized
-# cell reroutes about two nets.
+# cones copy about 50 gates and one register, repair adds a few buffers on
+# the lanes' ready paths, 2 gates of the old cones and 448 write-mask ties
+# go, no cell of release 1.2 is downsized and a driver near its slew limit
+# may take the next size in place, no cell of release 1.2 moves, and each
+# new or resized cell reroutes about two nets.
 [[goal]]
 figure = "cells_added"
 max = 250
 
 [[goal]]
 figure = "cells_removed"
-max = 60
+max = 500
 
 [[goal]]
 figure = "cells_resized"

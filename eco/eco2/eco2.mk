@@ -54,14 +54,15 @@ ECO2_START_NETLIST := $(ECO_FINAL)/vertexer.v
 eco2-cones: $(ECO2_BUILD)/patch.tcl
 
 $(ECO2_BUILD)/stamps/cones.sha: FORCE | $(ECO_SYNTH_DIR)/vertexer.v $(ECO2_SYNTH_DIR)/vertexer.v $(ECO2_START_NETLIST)
-	$(call eco2_stamp,eco/cone_diff.py eco/eco2/rename_patch.py $(ECO_SYNTH_DIR)/vertexer.v $(ECO2_SYNTH_DIR)/vertexer.v $(ECO2_START_NETLIST))
+	$(call eco2_stamp,eco/cone_diff.py eco/eco2/rename_patch.py eco/eco2/tie_merge.py $(ECO_SYNTH_DIR)/vertexer.v $(ECO2_SYNTH_DIR)/vertexer.v $(ECO2_START_NETLIST))
 
 $(ECO2_BUILD)/patch.tcl: $(ECO2_BUILD)/stamps/cones.sha
 	@mkdir -p $(ECO2_BUILD)/reports
 	python3 eco/cone_diff.py --released $(ECO_SYNTH_DIR)/vertexer.v --patched $(ECO2_SYNTH_DIR)/vertexer.v \
 	  --routed $(ECO2_START_NETLIST) --lef-dir $(FLOW_PLATFORM)/lef --liberty "$(LIBERTY)" \
 	  --tcl $(ECO2_BUILD)/cones.tcl --report $(ECO2_BUILD)/reports/cones.txt
-	python3 eco/eco2/rename_patch.py --patch $(ECO2_BUILD)/cones.tcl --lef-dir $(FLOW_PLATFORM)/lef --out $@.part
+	python3 eco/eco2/rename_patch.py --patch $(ECO2_BUILD)/cones.tcl --lef-dir $(FLOW_PLATFORM)/lef --out $(ECO2_BUILD)/renamed.tcl
+	python3 eco/eco2/tie_merge.py --patch $(ECO2_BUILD)/renamed.tcl --routed $(ECO2_START_NETLIST) --out $@.part
 	mv $@.part $@
 
 # Start: release 1.2's final database as make rebuilds it
@@ -105,11 +106,9 @@ $(ECO2_BUILD)/timing-%/parasitics/SS.spef: $(ECO2_BUILD)/%.odb
 	@$(call eco2_signoff_timing,$*)
 
 # Repair rounds on sign-off's parasitics, inside the patch alone
-# The floorplan check leaves 0.4 um2 under its limit after ECO 1, against
-# about 15 um2 that the patch adds, which downsizing cannot recover. The
-# budget is set above the patch's area so that no cell of release 1.2 is
-# downsized, since the cells that the downsizing found at 941 ps sat on the
-# grade's failing paths at 888 ps.
+# The merged write-mask ties give the patch a net area of about -14 um2, so
+# the budget never binds and no cell of release 1.2 is downsized: the cells
+# that downsizing found at 941 ps sat on the grade's failing paths at 888 ps.
 ECO2_AREA_BUDGET := 20.0
 ECO2_ROUNDS := repaired1 repaired2 repaired3
 ECO2_LAST := $(lastword $(ECO2_ROUNDS))
@@ -223,13 +222,22 @@ eco2-floorplan: $(ECO2_FINAL)/vertexer.def $(FLOW_BUILD)/vertexer_placed.def
 eco2-power: $(ECO2_NETLIST)
 	$(MAKE) --no-print-directory power NETLIST=$(ECO2_NETLIST) SPEF=$(ECO2_TT_SPEF) POWER_WORK=$(ECO2_BUILD)/power
 
+# The 30% ratio held to release 1.2's figure before the repairs (55.9%, run
+# "ECO 1"), on the simulations of make eco2-power
+ECO2_POWER_BEFORE := 55.9
+
+.PHONY: eco2-power-before
+eco2-power-before: $(ECO2_NETLIST)
+	$(MAKE) --no-print-directory power NETLIST=$(ECO2_NETLIST) SPEF=$(ECO2_TT_SPEF) POWER_WORK=$(ECO2_BUILD)/power \
+	  POWER_REUSE=1 POWER_PARTIAL_LIMIT=$(ECO2_POWER_BEFORE) POWER_REPORT=report_before.txt
+
 eco2-checks: $(ECO2_FINAL)/vertexer.def
 	@failed=0; \
 	for check in $(ECO_CHECKS); do \
 	  echo "eco2: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARS) || failed=$$((failed + 1)); \
 	done; \
-	for check in eco2-floorplan eco2-power eco2-repair-bench eco2-repair-bench-bad; do \
+	for check in eco2-floorplan eco2-power eco2-power-before eco2-repair-bench eco2-repair-bench-bad; do \
 	  echo "eco2: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
