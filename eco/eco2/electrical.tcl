@@ -84,11 +84,13 @@ puts "flow: $moved_pins pins moved off input ports"
 
 # Give drivers near their slew limit a larger size in place
 # Sign-off holds every pin to the kit's 320 ps, and it and this timer read
-# the same parasitics a little apart, so a driver within 2% of that limit
-# here takes the next size where its row has room, and no other cell moves.
-# The limit is in ps, the unit of the constraints.
+# the same parasitics a little apart. The stages after this one reroute the
+# nets at the memories' edges, which moved an inverter from under 98% of the
+# limit to 321 ps, so a driver within 5% of the limit here takes the next
+# size where its row has room, and no other cell moves. The limit is in ps,
+# the unit of the constraints.
 set slew_limit 320
-set slew_margin 0.98
+set slew_margin 0.95
 set_max_transition [expr {$slew_margin * $slew_limit}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -104,7 +106,7 @@ foreach word [regexp -all -inline {\S+} $text] {
     lappend drivers [$driver getInst]
   }
 }
-puts "flow: [llength $drivers] drivers within 2% of their slew limit"
+puts "flow: [llength $drivers] drivers within 5% of their slew limit"
 
 proc eco_larger_variant {master_name} {
   if {![regexp {^(.+?)x([0-9p]+)(f?)_ASAP7_75t_(\w+)$} $master_name -> function drive fast flavour]} {
