@@ -212,12 +212,12 @@ with a lockup latch between them. Each
 scan flip-flop has only an inverted output and drives the next from it, so
 the chains invert, and a chain of odd length delivers every bit inverted.
 
-Release 1.2 with ECO 2 has 7,866 flip-flops, 26 chains of 197 and 14 of
+Release 1.2 with ECO 2 has 7,857 flip-flops, 17 chains of 197 and 23 of
 196, against 7,856 before ECO 2 (16 of 197 and 24 of 196) and 7,848 in
 release 1.1 (8 of 197 and 32 of 196). The 8 flip-flops of the jet seed
 threshold are on ``axi_clk`` and sit in the ``axi_clk`` chains and the
 mixed chain, whose boundary between the two clocks moved with ECO 1. The
-10 flip-flops of ECO 2 are on ``clk`` and each lengthens a chain of 196.
+flip-flop of ECO 2 is on ``clk`` and lengthens a chain of 196.
 Take each chain's length, order and inversion from the scan description of
 the part that you integrate, because chains changed length with each ECO.
 
@@ -234,15 +234,17 @@ Hand-off views
 
 The figures in this section are those of release 1.3.1, whose 1.0625 GHz
 part is release 1.2 before ECO 2, unless they name ECO 2. ``make
-eco2-handoff`` writes ECO 2's views into ``build/eco2/handoff/``, and they
-pass the read-back, model agreement, minimum-period and view checks below.
-Their minimum periods are 917.8 ps for ``clk`` (model 917.9) and 1,634.6
+eco2-handoff`` writes ECO 2's views into ``build/eco2/handoff/``. They were
+not written again for the layouts of ECO 2 and the grade at this commit,
+which merge the memories' write-mask ties and add 53 cells in place of
+114. On the first layouts (commit d4d6dfc) they passed the read-back,
+model agreement, minimum-period and view checks below, and their minimum
+periods were 917.8 ps for ``clk`` (model 917.9) and 1,634.6
 ps for ``axi_clk`` (model 1,634.4), and their scan description gives
 ``scan_en`` at 1 in shift. ECO 2 keeps every port, pin, placement and
-clock buffer of release 1.2 and adds 150 cells, 10 of them flip-flops,
-and the other figures below were not measured on it. ``make
-grade1125-handoff`` writes the views of the grade made on ECO 2, which
-pass the same checks, with ``clk`` at 885.0 ps minimum (model 885.0) and
+clock buffer of release 1.2, and the other figures below were not measured
+on it. ``make grade1125-handoff`` writes the views of the grade made on
+ECO 2, which on the first layouts passed the same checks, with ``clk`` at 885.0 ps minimum (model 885.0) and
 ``axi_clk`` at 1,634.6 ps (model 1,634.4), and its LEF and every metal and
 via layer equal ECO 2's. The derivative's views are not written yet.
 
@@ -487,20 +489,21 @@ The 1.125 GHz grade
 
 The grade is the same block at ``clk`` 888 ps and ``axi_clk`` 1776 ps. Its
 outline, pins, supply pins, clock pins, scan chains, resets and every wire
-are those of release 1.2, so you can place either part in the same spot of
-the top. Only the threshold-voltage flavour of 105 cells differs, which
-changes the implant layers and nothing on a metal or via layer. Give it
+are those of release 1.2 with ECO 2, so you can place either part in the
+same spot of the top. Only the threshold-voltage flavour of 111 cells
+differs, which changes the implant layers and nothing on a metal or via
+layer. Give it
 the same clock relation (``axi_clk`` rising on every second ``clk`` edge,
 at most 15 ps of skew between the pins), the same uncertainties and the
 same port budgets in picoseconds. The table above holds for the grade with
 two rows changed: ``lane*_last`` to ``lane*_ready`` leaves the block 108 ps
-(888 - 376 - 376 - 28), of which it uses 105.1, and ``rec_ready`` leaves
+(888 - 376 - 376 - 28), and ``rec_ready`` leaves
 390 ps to the output stage's load enable.
 
 ``make grade1125-handoff`` builds the grade's views into
 ``build/grade1125/handoff/`` with the same names and by the same tools as
-those of release 1.2, and compares the grade's LEF and GDS with release
-1.2's (``reports/release_1_2.txt`` there). Its Liberty models and SDC are
+those of release 1.2 with ECO 2, and compares the grade's LEF and GDS with
+those of ECO 2 (``reports/eco2.txt`` there). Its Liberty models and SDC are
 at the grade's clocks, and its power report at 888 ps. No swapped cell lies
 on a port path, so the hold that the lane and AXI inputs need is as given
 above.

@@ -451,14 +451,15 @@ cycle is given when all of these hold:
   most 1, so every copy that the event uses is free;
 * the lane has not taken its last beat of the event, and the event is not
   ending in this cycle;
-* the association of the event before has finished, or has started and its
-  age counter has reached 168 (``assoc_age``, which counts on ``clk``
-  behind its own gate from each association's start and stops there);
+* the association of the event before has finished, or has started and
+  paced 168 pairs (``assoc_aged``, set on the edge after the association
+  paces pair 168 and cleared by the start decision, so that it stands 168
+  cycles after that decision);
 * the phase bit, which toggles every cycle, is 0.
 
-In release 1.2 with ECO 2 the association condition reaches each lane as a
-flag of its own (``assoc_ready_l0``, ``assoc_ready_l1``), registered a
-cycle after the counts, and the lane adds it to ``last_permit`` where it
+In release 1.2 with ECO 2 the association condition reaches each lane as
+``assoc_ready_l0`` and ``assoc_ready_l1``, formed from the counts and the
+flag in the same cycle, and the lane adds it to ``last_permit`` where it
 registers the permission and where its 256th beat needs one. ECO 2 leaves
 the released cones of ``last_permit`` and ``lane_ready`` in place this way.
 

@@ -251,8 +251,8 @@ hold, which bounds every record to 520 cycles after its event end:
   ended;
 * every copy that the event uses is free of earlier events, including the
   jet map copy that its association will fill;
-* the association of the event before has finished or has run for 168
-  cycles.
+* the association of the event before has finished or has paced 168 of
+  its pairs, which it does one a cycle.
 
 The last condition covers an association that starts late. After a stall
 of the record port, the association of the event before waits for its
@@ -264,9 +264,7 @@ jet search (135) and the record (4) take 663 cycles, and the starts and
 the jet fills' drains between them about 10 more. A permission given on
 one edge is used on the edge after next, so a last beat held until *S* +
 168 is taken at *S* + 170 at the earliest, and the latency stays at about
-673 - 170 = 503 cycles. Release 1.2 with ECO 2 registers the condition in
-the controller before the lanes take it, so there the beat is taken at *S*
-+ 171 at the earliest. In a stream of full events the association of the
+673 - 170 = 503 cycles. In a stream of full events the association of the
 event before starts at least 74 cycles after its own event end, and has
 run at least 185 cycles when the next event ends, so the condition never
 acts there and the event rate is unchanged. A short event right behind a
@@ -274,7 +272,7 @@ full one waits for the condition, and its latency counts from its accepted
 last beat. Simulation of full and short events with the record port
 stalled at a range of points measured up to 503 cycles for every record
 whose port was free from its event end on, and the repair testbench's
-stall run measures 499 cycles on release 1.2 with ECO 2.
+stall run measures 501 cycles on release 1.2 with ECO 2.
 
 The permission is a register, and ``lane*_ready`` is formed from it and
 ``lane*_last`` in one gate, so the port can refuse a last beat in the same
@@ -757,7 +755,7 @@ Release 1.3 adds a faster grade of release 1.2 that shares its metal. The
 grade runs ``clk`` at 888 ps (1.125 GHz) and ``axi_clk`` at 1776 ps, divided
 by two and aligned as before, with scan shift at 5 ns. Its function, RTL,
 outline, pins, macros, placement, clock tree and wires are those of
-release 1.2, which stays the 1.0625 GHz part.
+release 1.2 with ECO 2, which stays the 1.0625 GHz part.
 
 Budgets at 888 ps
 ^^^^^^^^^^^^^^^^^
@@ -779,7 +777,8 @@ How the grade is made
 The ASAP7 libraries give each cell in three threshold-voltage flavours
 (R, L and SL) with the same footprint and pins, and at SS a cell is about
 20% faster in LVT and 32% in SLVT than in RVT. The grade is made by
-swapping flavours alone on release 1.2's routed database, so no cell moves
+swapping flavours alone on the routed database of release 1.2 with ECO 2,
+so no cell moves
 and no wire changes. Each swap round times the layout in sign-off's timer
 with sign-off's parasitics and the grade's functional constraints, and
 walks the failing endpoints from the worst:
@@ -797,12 +796,12 @@ walks the failing endpoints from the worst:
 After each step, hold is timed at FF, and a swap on a path that falls
 below 3 ps of hold is taken back. Clock cells, clock gates, memories, the
 port buffers and the hold buffers of the repair stages are never swapped.
-The final stage applies the rounds' swap lists to release 1.2's own
-database and checks that every cell then has the master and place of the
-last round. The grade adds no area, so the floorplan check reads release
-1.2's figure.
-The grade's configuration, ``signoff/vertexer_1125.toml``, takes release
-1.2's final layout as its frozen start and keeps ports, pins, pin order,
+The final stage applies the rounds' swap lists, 111 cells in all, to ECO
+2's own database and checks that every cell then has the master and place
+of the last round. The grade adds no area, so the floorplan check reads
+ECO 2's figure.
+The grade's configuration, ``signoff/vertexer_1125_eco2.toml``, takes ECO
+2's final layout as its frozen start and keeps ports, pins, pin order,
 outline, placement, clock tree, logic and every metal and via layer. Its
 make targets begin with ``grade1125-``.
 
@@ -988,7 +987,7 @@ The admission spacing is one jet-search period, which grows from 136 to
 on the first even edge at least 137 edges after the previous event end,
 so the event ends of a stream of short events stand 138 cycles apart, and
 their records 136 to 140. The hold for the association of the event
-before keeps its 168 cycles. With the derivative's durations (associations
+before keeps its 168 pairs. With the derivative's durations (associations
 of 264 cycles, jet search 136, record 4, and about 10 cycles of hand-offs)
 the record of a full event ends about 678 cycles after that association
 starts, which bounds the latency to about 678 - 170 = 508 cycles.
