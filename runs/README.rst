@@ -289,6 +289,15 @@ a record in this folder.
      - none over full capacity (derivative)
      - 0
      - 5,739 um2 ECO 2 and grade, 6,601 um2 derivative
+   * - Area and power of the repairs
+     - 65db1b7 to 71ce339
+     - ECO 2 made again with a smaller patch and the write-mask ties merged, the grade made again on it, the derivative laid out again, whole sign-off of each (SIGNOFF PASS) and own checks
+     - +22.2 ps ECO 2, +1.0 ps grade at 888 ps, +30.6 ps derivative at 833 ps (sign-off)
+     - 0
+     - +2.5 ps ECO 2, +2.5 ps grade, +9.2 ps derivative (sign-off)
+     - none over full capacity (derivative)
+     - 0
+     - 5,708 um2 ECO 2 and grade, 6,556 um2 derivative
 
 The run "Power grid at the bumps" (commit 0328c21 layout, ``--only
 power,ir``) moved the IR feed points to the top's bumps and tried a denser

@@ -40,37 +40,37 @@ vertexer_1125_eco2,bench_idle_end_ns,2818
 vertexer_1125_eco2,bench_idle_start_ns,155
 vertexer_1125_eco2,bench_record_latency_cycles,486
 vertexer_1125_eco2,bench_unequal_rate_interval_cycles,331
-vertexer_1125_eco2,cell_area_um2,5738.57
+vertexer_1125_eco2,cell_area_um2,5708.03
 vertexer_1125_eco2,core_area_um2,18889.7
 vertexer_1125_eco2,die_area_um2,19803.5
 vertexer_1125_eco2,excepted_endpoints,8
 vertexer_1125_eco2,exceptions,3
-vertexer_1125_eco2,hold_slack_ns,0.004488
+vertexer_1125_eco2,hold_slack_ns,0.002469
 vertexer_1125_eco2,max_delays_ns,0.47
 vertexer_1125_eco2,period_ns,0.888
-vertexer_1125_eco2,power_mw,65.886
-vertexer_1125_eco2,setup_slack_ns,0.001012
-vertexer_1125_eco2,synth_cells,28792
-vertexer_1125_eco2,timed_endpoints,42480
-vertexer_1125_eco2,wire_length_um,264351
+vertexer_1125_eco2,power_mw,65.8463
+vertexer_1125_eco2,setup_slack_ns,0.00101
+vertexer_1125_eco2,synth_cells,28754
+vertexer_1125_eco2,timed_endpoints,42432
+vertexer_1125_eco2,wire_length_um,261686
 vertexer_1200,bench_event_interval_cycles,300
 vertexer_1200,bench_idle_end_ns,2644
 vertexer_1200,bench_idle_start_ns,145
 vertexer_1200,bench_record_latency_cycles,491
 vertexer_1200,bench_unequal_rate_interval_cycles,332
-vertexer_1200,cell_area_um2,6600.61
+vertexer_1200,cell_area_um2,6555.47
 vertexer_1200,core_area_um2,20772.3
 vertexer_1200,die_area_um2,21730
 vertexer_1200,excepted_endpoints,8
 vertexer_1200,exceptions,3
-vertexer_1200,hold_slack_ns,0.009342
+vertexer_1200,hold_slack_ns,0.009228
 vertexer_1200,max_delays_ns,0.47
 vertexer_1200,period_ns,0.833
-vertexer_1200,power_mw,71.6587
-vertexer_1200,setup_slack_ns,0.013109
-vertexer_1200,synth_cells,34091
-vertexer_1200,timed_endpoints,47850
-vertexer_1200,wire_length_um,280835
+vertexer_1200,power_mw,71.088
+vertexer_1200,setup_slack_ns,0.030558
+vertexer_1200,synth_cells,34179
+vertexer_1200,timed_endpoints,47812
+vertexer_1200,wire_length_um,278420
 vertexer_eco,bench_event_interval_cycles,298
 vertexer_eco,bench_idle_end_ns,2987
 vertexer_eco,bench_idle_start_ns,164
@@ -94,16 +94,16 @@ vertexer_eco2,bench_idle_end_ns,2987
 vertexer_eco2,bench_idle_start_ns,164
 vertexer_eco2,bench_record_latency_cycles,486
 vertexer_eco2,bench_unequal_rate_interval_cycles,331
-vertexer_eco2,cell_area_um2,5738.57
+vertexer_eco2,cell_area_um2,5708.03
 vertexer_eco2,core_area_um2,18889.7
 vertexer_eco2,die_area_um2,19803.5
 vertexer_eco2,excepted_endpoints,8
 vertexer_eco2,exceptions,3
-vertexer_eco2,hold_slack_ns,0.004488
+vertexer_eco2,hold_slack_ns,0.002469
 vertexer_eco2,max_delays_ns,0.47
 vertexer_eco2,period_ns,0.941
-vertexer_eco2,power_mw,62.0867
-vertexer_eco2,setup_slack_ns,0.020065
-vertexer_eco2,synth_cells,28792
-vertexer_eco2,timed_endpoints,42480
-vertexer_eco2,wire_length_um,264351
+vertexer_eco2,power_mw,62.0494
+vertexer_eco2,setup_slack_ns,0.02223
+vertexer_eco2,synth_cells,28754
+vertexer_eco2,timed_endpoints,42432
+vertexer_eco2,wire_length_um,261686
