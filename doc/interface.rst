@@ -304,8 +304,10 @@ true:
 * the jet search of the event two before has finished, which frees every
   memory copy that the event will use;
 * the association of the event before has finished or has paced 168 pairs,
-  one a cycle from its start, which holds back only a short event right behind a full one or
-  an event that ends soon after the record port has stalled;
+  one a cycle from its start, which holds back each event of a stream of
+  events of more than about 50 pairs (one event every 186 cycles at 100
+  pairs, 190 in the derivative), a short event right behind a full one,
+  and an event that ends soon after the record port has stalled;
 * the edge is even-numbered, counting the first rising edge of ``clk`` that
   samples ``rst_n`` high as edge 1, so a lane can take a last beat only on
   every second edge.
@@ -319,7 +321,7 @@ Ordinary beats are not held to these conditions. The lane lowers
   not been taken;
 * after the lane's own last beat, once it holds two beats of the next event
   and the current event has not yet passed into the block. The lane can
-  take the third beat at most 94 cycles after the event end (97 in the
+  take the third beat at most 95 cycles after the event end (97 in the
   derivative). It waits that long only while the association of the event
   before is still running, because that association frees the track buffer
   copy that the next event will use.
